@@ -1,0 +1,399 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and ordering rules of bachata_ifu
+.. ===========================================================================
+
+=======================================
+Bachata-IFU interface specification
+=======================================
+
+1 Overview
+==========
+
+``bachata_ifu`` accepts one 64-byte prediction window a cycle, splits it into
+fetch blocks of at most 32 bytes, reads them from a 64 KB, 4-way, physically
+indexed instruction cache and delivers them as 32-byte packets to two decode
+clusters. This document gives every rule that is visible at the ports and
+registers. Cycles are counted in ``clk`` unless ``pclk`` is named. A transfer
+on a valid/ready interface happens in a cycle in which both are high at the
+rising edge.
+
+2 Ports
+=======
+
+2.1 Port list
+-------------
+
+The ports are listed in the following table by interface. Every input and
+output passes through a register next to its pin, except the ready inputs,
+which enable the output registers directly.
+
+================== ===== ======= =================================================
+Port               Dir   Width   Function
+================== ===== ======= =================================================
+clk                in    1       Core clock, 800 MHz
+rst_n              in    1       Core reset, asynchronous, active low
+bp_valid           in    1       Window valid
+bp_ready           out   1       Window accepted when high with ``bp_valid``
+bp_start_addr      in    48      Virtual start address of the window
+bp_taken_valid     in    2       Bit 0: first taken branch; bit 1: second
+bp_taken_end0      in    6       Line offset of the first branch's last byte
+bp_taken_end1      in    6       Line offset of the second branch's last byte
+bp_target0         in    6       Line offset of the first branch's target
+itlb_frame         in    34      Physical frame (address bits 45:12), with the window
+c0_pkt_valid       out   1       Cluster 0 packet valid
+c0_pkt_ready       in    1       Cluster 0 packet ready
+c0_pkt_data        out   256     The 32 bytes of the block's line half
+c0_pkt_start       out   5       Offset of the first fetched byte in the half
+c0_pkt_end         out   5       Offset of the last fetched byte in the half
+c0_pkt_seq         out   6       Sequence number of the block
+c0_kill_valid      out   1       Kill, one cycle
+c0_kill_seq        out   6       Block after which everything is killed
+c0_resteer_valid   in    1       Cluster 0 redirect
+c0_resteer_seq     in    6       Block after which fetch is wrong
+c1_*               ..    ..      The same ports for cluster 1
+l2_req_valid       out   1       Miss request valid
+l2_req_ready       in    1       Miss request accepted
+l2_req_paddr       out   40      Line address, physical bits 45:6
+l2_fill_valid      in    1       Fill beat valid, no back-pressure
+l2_fill_paddr      in    40      Line address of the beat
+l2_fill_half       in    1       Half of the line that the beat carries
+l2_fill_data       in    256     The 32 bytes of that half
+be_redirect_valid  in    1       Back-end redirect
+be_redirect_seq    in    6       Block after which fetch is wrong
+ord_valid          out   2       Order transfer: bit 0 first block, bit 1 second
+ord_ready          in    1       Order transfer accepted
+ord_seq            out   6       Sequence number of the first block
+ord_kill_valid     out   1       Kill, one cycle
+ord_kill_seq       out   6       Block after which everything is killed
+pclk               in    1       APB clock, 100 MHz, asynchronous to ``clk``
+presetn            in    1       APB reset, asynchronous, active low
+apb_psel           in    1       APB select
+apb_penable        in    1       APB enable
+apb_pwrite         in    1       APB write
+apb_paddr          in    12      APB byte address
+apb_pwdata         in    32      APB write data
+apb_prdata         out   32      APB read data
+apb_pready         out   1       APB ready
+apb_pslverr        out   1       APB error
+scan_en            in    1       Scan shift enable
+test_mode          in    1       Forces every clock gate open
+scan_in            in    16      Scan chain inputs
+scan_out           out   16      Scan chain outputs
+================== ===== ======= =================================================
+
+Byte ``i`` of a packet or fill beat is ``data[8i+7:8i]``.
+
+2.2 Parameter
+-------------
+
+``DELIVERY_DEPTH`` is the number of packet entries in each cluster's delivery
+buffer, not counting the packet output register. The accepted range is 3 to
+6 and the default is 4. Every value in the range sustains one packet a cycle
+per cluster.
+
+3 Windows and blocks
+====================
+
+3.1 Window
+----------
+
+A window names the 64-byte line that holds ``bp_start_addr``. Its bytes are
+given by the taken-branch fields, which are line offsets (address bits 5:0).
+
+================ ==================================================
+bp_taken_valid   Fetched byte ranges
+================ ==================================================
+00 or 10         [start, 63]
+01               [start, end0]
+11               [start, end0] and then [target0, end1]
+================ ==================================================
+
+Here start is ``bp_start_addr[5:0]``. Bit 1 is ignored unless bit 0 is set.
+The predictor must give end0 >= start, and end1 >= target0 when both bits are
+set. The second segment is in the same line, so one frame serves the window.
+
+3.2 Split
+---------
+
+Each segment is cut at the 32-byte boundary, so a window gives one to four
+blocks, in the order of the table above. A block is described by its half
+(offset bit 5), its first byte and its last byte within the half. For
+example [10, 40] gives the blocks (half 0, 10, 31) and (half 1, 0, 8).
+
+3.3 Addresses
+-------------
+
+The cache is indexed and tagged physically. The physical address of a block
+is {``itlb_frame``, ``bp_start_addr[11:6]``, half, 5'b0}, which gives the
+following fields.
+
+=========== ================================== =================
+Field       Bits                               Source
+=========== ================================== =================
+Set         physical 13:6                      {frame[1:0], start[11:6]}
+Tag         physical 45:14                     frame[33:2]
+Line        physical 45:6                      ``l2_req_paddr``, ``l2_fill_paddr``
+=========== ================================== =================
+
+``bp_start_addr[47:12]`` is not used. The frame must be the translation of
+that page, and a hit never depends on the virtual address above bit 11.
+
+3.4 Sequence numbers and steering
+---------------------------------
+
+Each block gets a 6-bit sequence number in program order. The first block
+after a core reset is 0, and the numbers continue across windows, modulo 64.
+After a kill naming block ``s`` the next block is ``s + 1``. Block ``k`` goes
+to pipeline and cluster ``k[0]``.
+
+4 Packets
+=========
+
+Each cluster receives its blocks in increasing program order, as packets on
+a valid/ready interface. A packet is held while valid and not ready, except
+that a kill removes it (section 6). The packet carries the whole 32-byte half
+of the line in which the block lies, and ``cN_pkt_start`` and ``cN_pkt_end``
+mark the fetched bytes.
+
+5 Order stream
+==============
+
+The order stream gives allocation the order of blocks across the clusters.
+Blocks are issued in program order, one or two a cycle, and each issue group
+is one transfer. ``ord_valid`` is 01 for a group of one block (``ord_seq``)
+and 11 for a group of two (``ord_seq`` and ``ord_seq + 1``). It is never 10.
+Groups leave in program order through an order queue of 8 groups, and issue
+waits while that queue is full, so ``ord_ready`` low stops fetch. A block's
+cluster is bit 0 of its number.
+
+6 Redirects and kills
+=====================
+
+6.1 Sources
+-----------
+
+A redirect names block ``s``, after which fetch is wrong. It comes from
+cluster 0 (``c0_resteer_*``), cluster 1 (``c1_resteer_*``) or the back end
+(``be_redirect_*``). Each source has a port register. A redirect present at
+the pins in cycle ``t`` is applied in cycle ``t + 1`` and its kill is seen on
+the kill outputs in cycle ``t + 2``.
+
+6.2 Age
+-------
+
+Let ``y`` be the youngest block issued. Block ``x`` is younger than ``s`` when
+``(y - x) mod 64 < (y - s) mod 64``. A cluster may hold at most
+63 - 2 x (``DELIVERY_DEPTH`` + 6) blocks between its packet port and the
+point at which it raises a resteer, so that the rule stays exact.
+
+6.3 Effect
+----------
+
+The effects of each source are given in the following table.
+
+================= ===========================================================
+Source            Effect when applied in cycle t + 1
+================= ===========================================================
+Back end          Empties every stage, buffer, output register and queue
+Cluster resteer   Removes every block younger than ``s`` and keeps ``s`` and
+                  older blocks; empties the FTQ and the window port register
+================= ===========================================================
+
+In both cases numbering restarts at ``s + 1``, a window at the pins in cycle
+``t + 1`` is discarded, and ``bp_ready`` is low in cycle ``t + 2``. A packet
+transferred in cycle ``t + 1`` or earlier has been delivered. A packet that
+is valid in cycle ``t + 1`` but not transferred is removed if its block is
+killed. Order entries of killed blocks that have not left are removed, and
+a group with only its second block killed leaves with ``ord_valid`` 01.
+
+The kill is sent for one cycle, in cycle ``t + 2``, on ``c0_kill_*``,
+``c1_kill_*`` and ``ord_kill_*`` with ``s`` as the sequence number. Each
+receiver must drop the blocks younger than ``s`` that it already holds. No
+packet or order entry of a block numbered after the kill reaches a port
+before the kill is seen.
+
+6.4 Redirects that meet
+-----------------------
+
+The outcome where redirects meet is given in the following table.
+
+============================================== =================================
+Case                                           Outcome
+============================================== =================================
+Back end with any cluster resteer, same cycle  The back end wins; resteers are dropped
+Both clusters, same cycle                      The older named block wins
+Cluster resteer at the pins in cycle t + 1     Ignored if it names a block younger
+or t + 2 after a kill at t                     than the kill's ``s`` (age taken
+                                               with ``y`` from before the kill),
+                                               otherwise applied as usual
+Back end in cycle t + 1 or t + 2               Applied as usual
+Redirect during a miss or fill                 The miss and its fill complete
+                                               (section 7.3); killed blocks are
+                                               dropped
+============================================== =================================
+
+A cluster resteer named in the two cycles after a kill comes from a block
+that the kill removed, which is why it is ignored.
+
+7 Cache, misses and fills
+=========================
+
+7.1 Organization
+----------------
+
+The cache has 256 sets of four 64-byte lines. Each pipeline has its own copy
+of the tags, one 256 x 34 macro per way, whose word is {parity, valid,
+tag[31:0]} with even parity over all 34 bits. The data lie in sixteen
+256 x 128 banks, one 16-byte chunk a row.
+
+============== =======================================================
+Item           Rule
+============== =======================================================
+Bank           {way[1], set[0], chunk[1:0]}, chunk = offset bits 5:4
+Bank row       {set[7:1], way[0]}
+Block read     The two chunks of its half, from two banks that differ
+               only in chunk bit 0
+Conflict       Two blocks in one cycle with equal way[1], set[0] and half
+============== =======================================================
+
+7.2 Bank arbitration
+--------------------
+
+Each bank is granted once a cycle. On a conflict the older block is granted
+and the younger waits one cycle. A pipeline is granted only while its
+delivery buffer has room. A fill beat takes its two banks only in a cycle in
+which neither pipeline requests them.
+
+7.3 Misses and fills
+--------------------
+
+One miss is outstanding at a time. The rules are given in the following
+table.
+
+=============================================== =====================================
+Event                                           Outcome
+=============================================== =====================================
+Block misses, miss register free                The miss register takes the line, the
+                                                victim's tag is invalidated in both
+                                                copies, one ``l2_req`` is sent
+Two blocks miss in one cycle                    The older allocates, the younger waits
+Block misses, miss register busy                It waits, and looks up again after the
+                                                fill's tag write
+Block misses on the line being filled           As above; no second request is sent
+Fill beat, paddr equal to the outstanding miss  Buffered, written to its two banks of
+                                                the victim way when they are free
+Fill beat, no miss or another paddr             Dropped
+Fill beat during core reset or tag init         Dropped
+Second beat written                             New tag written in both copies in one
+                                                cycle with no tag read; the waiting
+                                                block proceeds with the victim way
+Tag write against a tag read, same cycle        The write goes first, the read a cycle
+                                                later
+Block holding a hit on the victim's set and way Marked stale at allocation, looks the
+                                                tags up again before reading data
+Block that read the tags before a tag write     Looks the tags up again
+Missing block killed                            The miss stays busy until both beats
+                                                arrive, and the line is installed
+=============================================== =====================================
+
+The victim is the lowest invalid way of the set if there is one, else the way
+given by a 2-bit round-robin counter that advances at every allocation. A way
+whose tag fails parity while ``parity_check`` is set is treated as a miss and
+is the victim. Both halves must arrive; their order is free. The L2 sends each
+half of a requested line once.
+
+8 Resets
+========
+
+8.1 Core reset
+--------------
+
+``rst_n`` is synchronized by two ``clk`` flops, so the core logic enters reset
+on the second rising edge after the pin falls and leaves it on the second
+after the pin rises; ``clk`` must run during reset. After reset the tags are
+initialized to invalid, one set a cycle, for 256 cycles. During reset and tag
+initialization ``bp_ready`` is low, no packet, kill, order entry or miss
+request is valid, redirects are ignored and fill beats are dropped. A core
+reset alone clears the mode bits and counters, empties all fetch state and
+restarts numbering at 0. The APB side keeps running: an access to a core
+register during core reset completes at once with ``apb_pslverr``.
+
+8.2 APB reset
+-------------
+
+``presetn`` is synchronized by two ``pclk`` flops in the same way. During APB
+reset ``apb_pready`` is low and no access is taken. An APB reset alone
+leaves fetch running, the mode bits unchanged and the counters counting. An
+access pending across either reset is ended by it: an APB reset drops it, a
+core reset completes it with ``apb_pslverr``.
+
+9 Registers
+===========
+
+9.1 Access
+----------
+
+The APB slave has no wait states for APB-side registers. An access to a core
+register crosses to ``clk`` by a toggle handshake and completes when the
+acknowledgement returns, a few ``pclk`` cycles later, with ``apb_pready`` low
+until then. Mode changes take effect between two ``clk`` cycles. An access to
+an unmapped address, a write to a read-only register, or an access to a core
+register while the core is in reset completes at once with ``apb_pslverr``
+and has no effect.
+
+9.2 Register map
+----------------
+
+The registers are listed in the following table. Offsets are byte addresses;
+bits 1:0 of ``apb_paddr`` are ignored.
+
+======= =============== ====== ======= =============================================
+Offset  Name            Access Domain  Contents
+======= =============== ====== ======= =============================================
+0x000   MODE            RW     clk     Bit 0 single_issue, bit 1 parity_check,
+                                       bit 2 count_enable, bit 3 parity_inject;
+                                       reset value 0x6
+0x004   SNAPSHOT        W      clk     Any write copies every counter to its
+                                       snapshot register
+0x008   CONFLICT_P0     R      clk     Snapshot: bank conflicts lost by pipeline 0
+0x00C   CONFLICT_P1     R      clk     Snapshot: bank conflicts lost by pipeline 1
+0x010   FILL_WAIT       R      clk     Snapshot: cycles in which a buffered fill
+                                       beat waited for its banks
+0x014   PARITY_ERRORS   R      clk     Snapshot: tag parity errors seen
+0x018   STATUS          R      pclk    Bit 0 core in reset; bits 7:4 DELIVERY_DEPTH
+======= =============== ====== ======= =============================================
+
+Reads of SNAPSHOT return 0. The counters are 32 bits, count while
+``count_enable`` is set, wrap at 2^32 and are cleared only by the core reset.
+
+9.3 Mode bits
+-------------
+
+=============== ===========================================================
+Bit             Effect when set
+=============== ===========================================================
+single_issue    The FTQ issues at most one block a cycle
+parity_check    A tag whose parity fails is a miss and that way is the victim
+count_enable    The conflict, fill-wait and parity counters count
+parity_inject   Every tag write stores the inverse of the parity bit, to test
+                the parity check
+=============== ===========================================================
+
+10 Test ports
+=============
+
+``scan_en`` selects shift, ``test_mode`` opens every clock gate, and
+``scan_in`` and ``scan_out`` are the 16 chains. Chains 0 to 14 hold ``clk``
+registers and chain 15 holds the ``pclk`` registers. In functional use
+``scan_en`` and ``test_mode`` are low. Before scan insertion ``scan_out``
+is driven low and ``scan_in`` and ``scan_en`` are unread.
+
+11 Latency and throughput
+=========================
+
+For a window accepted while the FTQ holds no unissued block, with every
+block a hit, no conflict and both clusters ready, the first packet is valid
+7 cycles after the cycle in which the window was accepted. The third and
+fourth blocks of a window issue one cycle later and arrive in cycle 8. The
+requirement is at most 9. Sequential windows that each start at offset 0
+give two blocks a cycle, one on each cluster.
