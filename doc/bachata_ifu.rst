@@ -1,0 +1,516 @@
+.. ===========================================================================
+.. bachata_ifu.rst : specification of the bachata_ifu fetch unit
+.. ===========================================================================
+
+=================================
+Bachata-IFU specification
+=================================
+
+1 Design
+========
+
+Bachata-IFU is the instruction fetch unit of one core of a wide x86 server
+processor. It accepts one 64-byte prediction window a cycle, cuts it into
+fetch blocks of at most 32 bytes and fetches two blocks a cycle from a 64 KB,
+4-way instruction cache. Two fetch pipelines share the data array. Pipeline 0
+feeds decode cluster 0 and pipeline 1 feeds decode cluster 1, and an order
+stream tells allocation how the two streams merge in program order.
+
+The block is built in ASAP7 for 800 MHz as one level, ``bachata_ifu``, with no
+hardened partition. Both pipelines read every data bank, so a partition
+boundary would cut the 2,048 read-data wires of the crossbar. The die holds
+64 cores and therefore 64 instances, so every square micron and every
+microwatt of leakage counts 64 times.
+
+The main figures are listed in the following table.
+
+==================================== =========================================
+Figure                               Value
+==================================== =========================================
+Core clock                           800 MHz at SS, 0.63 V, 100 C
+APB clock                            100 MHz, asynchronous
+Throughput                           2 blocks a cycle, one to each cluster
+Latency, window to first packet      7 cycles (limit 9)
+Cache                                64 KB, 4 ways, 64-byte lines, physical
+Macros                               16 data banks and 8 tag macros
+Standard cells                       About 50,000 (estimate)
+Outline                              About 386 x 193 um (estimate, section 8)
+==================================== =========================================
+
+The ports, the cycle rules seen at them and the register map are given in the
+interface specification. This document describes how the block is built.
+
+2 Units
+=======
+
+The units are listed in the following table, hardest first. Each is one RTL
+module in its own file.
+
+======================= ======================= ===============================================
+Unit                    Module                  Function
+======================= ======================= ===============================================
+Bank arbiter            ``ifu_bank_arbiter``    Grants each bank once a cycle, stalls the losing
+                                                pipeline in the same cycle, places fill writes
+Fetch target queue      ``ifu_ftq``             24 windows in flops, block split, sequence
+                                                numbers, steering, order stream
+Fetch pipeline (two)    ``ifu_fetch_pipe``      Issue skid buffer, tag read and compare, bank
+                                                request, data register
+Data array              ``ifu_data_array``      16 bank wrappers, address and write
+                                                multiplexers, read crossbar
+Miss unit               ``ifu_miss_unit``       One outstanding miss, L2 request, fill buffer,
+                                                victim choice, tag writes, tag initialization
+Delivery buffer (two)   ``ifu_delivery_buffer`` ``DELIVERY_DEPTH`` packets and the packet output
+                                                register of one cluster
+Redirect unit           ``ifu_redirect``        Three redirect sources, oldest selection, kill
+                                                broadcast
+Register file           ``ifu_apb_regs``        APB slave in the ``pclk`` domain, mode bits,
+                                                counter snapshots
+Wrappers                ``ifu_sram_tag``,       The only modules that name kit cells or macros
+                        ``ifu_sram_data``,
+                        ``ifu_clock_gate``,
+                        ``ifu_sync``,
+                        ``ifu_reset_sync``
+======================= ======================= ===============================================
+
+3 Memories and banking
+======================
+
+3.1 Organization
+----------------
+
+The cache has 256 sets of four 64-byte lines. The macros are listed in the
+following table. All 24 are kit macros whose only timing view is typical, so
+every figure below that rests on their timing is an estimate.
+
+======= ====================== ======= ============== ==========================================
+Array   Macro                  Count   Size (um)      Use
+======= ====================== ======= ============== ==========================================
+Tags    ``fakeram7_256x34``    8       8.93 x 42      One per way for each pipeline, one set a row
+Data    ``fakeram_256x128``    16      16.72 x 84     One 16-byte chunk a row
+======= ====================== ======= ============== ==========================================
+
+Each pipeline has its own copy of the tags, so tag reads never meet and only
+the data banks are arbitrated. The tag word and its parity are given in the
+interface specification, section 7.1. The tag parity and its error
+injection follow the slide "ICache" of "KunMingHu V3 Front-end Architecture
+Evolution".
+
+3.2 Physical index
+------------------
+
+A way holds 16 KB, so the set index needs two address bits above the 4 KB
+page offset. The TLB frame arrives with the window, so the index is taken
+from the physical address, set = {frame[1:0], start[11:6]}, and the tag is
+frame[33:2]. A virtual index would let two pages whose physical bits 45:14
+are equal hit each other's lines (DR-01).
+
+3.3 Bank mapping and conflicts
+------------------------------
+
+A bank is selected by {way[1], set[0], chunk[1:0]} and a bank row by
+{set[7:1], way[0]}, where the chunk is offset bits 5:4. A block lies in one
+half of a line and reads the two chunks of that half, from two banks that
+differ only in chunk bit 0. Two blocks in one cycle therefore use the same
+two banks or none in common, and they conflict when way bit 1, set bit 0 and
+the half are equal, even when their rows are equal. The two blocks of
+sequential code are the two halves of one line, or the second half of one
+line and the first half of the next, whose set bit 0 differs, so sequential
+fetch never conflicts. Two blocks chosen at random conflict in one case of
+eight.
+
+The banking and conflict rules are taken from two references. The slide
+"2-(pre)fetch" of "KunMingHu V3 Front-end Architecture Evolution" fetches two
+blocks in a cycle only where their SRAM accesses do not conflict, banks the
+data array and decouples the tag lookup from the data read, which this design
+follows with a tag stage ahead of the arbitrate stage. The slides interleave
+the tag array as well, and this design copies it per pipeline instead. The
+section on I-cache, BTB and PT organization for double fetch in the notes on
+"Multiple-Block Ahead Branch Predictors" (ASPLOS 1996) requires a cache that
+is either fully double-ported or interleaved for two non-consecutive blocks a
+cycle, and the interleaved choice is taken here. The bank bits above are this
+design's own. The decoupling of prediction from fetch through a queue follows
+the asynchronous lookahead search described in section 4 of the notes on
+"Two Level Bulk Preload Branch Prediction", which gives no banking rule.
+
+3.4 Fills
+---------
+
+A fill brings one line as two 256-bit beats, one per half, in either order. A
+beat writes the two banks of its half in the victim way, in a cycle in which
+neither pipeline requests them. After the second beat the new tag is written
+into both tag copies in one cycle, in which no tag is read. The victim choice,
+the address check of each beat and the handling of blocks that hold a hit on
+the victim are given in the interface specification, section 7.3.
+
+4 Pipeline
+==========
+
+The stages of one block are listed in the following table. Cycle 0 is the
+cycle in which the window is accepted (``bp_valid`` and ``bp_ready`` high).
+
+===== ========== ===========================================================
+Cycle Stage      Work
+===== ========== ===========================================================
+0     Port       Window and frame captured in the port register
+1     Queue      Window written to the FTQ, next two blocks split off, issue
+                 registers loaded
+2     Issue      Tag address driven to the pipeline's four tag macros
+3     Tag        Tag outputs checked for parity and compared with the frame,
+                 hit and way registered
+4     Arbitrate  Bank requests and grants, stall of the loser, bank address,
+                 enable and write data driven to the macros
+5     Data       Bank outputs through the crossbar into the 256-bit data
+                 register
+6     Buffer     Packet loaded into the output register when it and the
+                 buffer are empty, else written to the buffer
+7     Port       ``cN_pkt_valid`` high
+===== ========== ===========================================================
+
+The first packet of a window is therefore valid in cycle 7. The third and
+fourth blocks of a window issue one cycle later and arrive in cycle 8, which
+is within the limit of 9 cycles. The arbitrate stage drives the macro pins
+with no register between, because a register in the channels would add a
+stage, put the packets of a four-block window at cycle 10 and lengthen the
+credit loop to five cycles (DR-10).
+
+The load of the output register straight from the data register is a bypass
+of the buffer (DR-04). A pipeline is granted only while its delivery buffer
+has room, counting packets already in the data stage, and the credit is
+released when the packet enters the output register. A packet thus holds its
+credit for two cycles while the cluster is ready, so every depth from 3 to 6
+sustains one packet a cycle per cluster. Without the bypass a grant was held
+for four cycles (data, buffer, dequeue and the registered count), a depth of 3
+gave three grants in four cycles and the unit fell to 1.5 blocks a cycle, and
+the latency was 8.
+
+The latency figure is defined for windows accepted while the FTQ holds no
+unissued block (DR-05). A run of four-block windows outpaces issue, which takes
+two blocks a cycle, and leaves a backlog that delays every later window. That
+backlog is the predictor running ahead, which is the purpose of the queue, and
+it is not counted. Every testbench run reports the longest such latency of
+blocks that met no conflict, miss or full buffer as ``latency_cycles``.
+
+5 Arbitration, misses, redirects and ordering
+=============================================
+
+This section summarizes the behaviour. The exact rules are given in the
+interface specification, sections 5 to 7.
+
+The FTQ issues in order. Block ``k`` issues only if pipeline ``k[0]`` can take
+it, and block ``k+1`` issues in the same cycle if the other pipeline can also
+take it. Each pipeline has a two-entry skid buffer at issue, so the FTQ sees
+only registered readiness and a stall raised in the arbitrate stage never
+reaches the issue pointer in the same cycle.
+
+The A0 arbiter gives a contested bank pair to the older block, and the younger
+block waits one cycle in its arbitrate register. Fill beats take banks that
+neither pipeline requests. One miss is outstanding at a time. At allocation
+the victim's tag is invalidated in both copies, and every block in either
+pipeline whose registered hit names the victim's set and way is marked stale
+and looks the tags up again before it reads data (DR-03). Holding the beats
+back instead could deadlock through the in-order merge in allocation. Each
+beat carries its line address and is dropped unless it matches the
+outstanding miss, and the miss stays busy until both beats arrive even when
+its block is killed (DR-09).
+
+A redirect from either cluster or the back end passes a port register, is
+applied in the next cycle and is seen on the kill outputs one cycle later. A
+back-end redirect empties the whole unit and wins any tie. A cluster resteer
+removes the blocks younger than the one it names, with age counted back from
+the youngest issued block, which gives a window of 63 blocks (DR-06). The kill
+reaches both clusters and allocation before any block of the new path, whose
+numbers are reused (DR-07). The order stream carries one issue group of one or
+two blocks per transfer, so it keeps up with issue (DR-02).
+
+6 Clocks, resets, modes and scan
+================================
+
+6.1 Clocks
+----------
+
+The clocks are listed in the following table.
+
+======= ====== ========== =========== ==================================
+Clock   Port   Functional Shift       Notes
+======= ====== ========== =========== ==================================
+Core    clk    1.25 ns    10 ns       North edge, root at the die centre
+APB     pclk   10 ns      10 ns       East edge, asynchronous to ``clk``
+======= ====== ========== =========== ==================================
+
+The uncertainty is 40 ps for setup and 10 ps for hold on both clocks. Timing
+is closed at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
+
+6.2 Resets
+----------
+
+Every register has a synchronous reset or none, because no ASAP7 scan flop has
+an asynchronous reset. ``rst_n`` and ``presetn`` are each synchronized by two
+flops of their own clock, so the logic enters reset on the second edge after
+the pin falls and the clock must run during reset. The effect of each reset
+alone is given in the interface specification, section 8.
+
+6.3 Crossings
+-------------
+
+The crossings between ``clk`` and ``pclk`` are listed in the following table.
+Every crossing path has a ``set_max_delay`` of 1.25 ns, so that held data
+settle within one core cycle and well before the two-flop synchronizer passes
+the request that qualifies them.
+
+================================== ============ =============================================
+Signal                             Direction    Scheme
+================================== ============ =============================================
+``rst_n``                          pin to clk   Two-flop reset synchronizer
+``presetn``                        pin to pclk  Two-flop reset synchronizer
+Mode write and snapshot request    pclk to clk  Toggle request through two flops, address
+                                                and data held until acknowledged
+Acknowledge                        clk to pclk  Toggle through two flops
+Mode read data and snapshots       clk to pclk  Held in registers that change only before
+                                                the acknowledge toggles
+Core in reset                      clk to pclk  Two-flop synchronizer
+Reset of the other domain          both         Two-flop synchronizer into each handshake
+                                                flop's own domain
+================================== ============ =============================================
+
+The handshake flops are reset by both domains' synchronized resets, so that a
+reset of one side alone cannot leave request and acknowledge out of phase
+(DR-08).
+
+6.4 Modes and scan
+------------------
+
+The modes are ``func`` and ``shift``. Scan is full scan with 16 chains. Chains
+0 to 14 hold the ``clk`` registers and chain 15 holds the ``pclk`` registers,
+so no chain crosses clocks. At about 6,850 flops (section 8.2) a ``clk``
+chain holds about 450 flops. ``scan_en`` selects shift and ``test_mode``
+forces every clock gate open.
+
+Clock gates are kit ICG cells behind ``ifu_clock_gate``. They are placed on
+the FTQ entries, the delivery buffer entries, the fill buffer and the data
+registers. These groups hold about 5,400 of the 6,850 flops and are written
+only on a window, packet, beat or grant.
+
+7 Floorplan, power grid and clock tree
+======================================
+
+7.1 Regions
+-----------
+
+The die is a rectangle of about 2:1 (section 8.1). The floorplan follows the
+data flow from the predictor on the north edge to the clusters on the south
+edge. The bank row is 84 um high, which leaves about 54 um for each of the
+north and south bands. The regions are listed in the following table.
+
+============================ ==================================================
+Region                       Contents
+============================ ==================================================
+North band, centre           Window port registers, FTQ, issue
+North band, west and east    Tag macros and compare of pipeline 0 on the west,
+                             of pipeline 1 on the east
+Middle row                   16 data banks in 8 mirrored pairs, pin edges
+                             facing a shared channel that holds the bank
+                             drivers and the first crossbar stage, with the
+                             arbiter above the row's centre
+South band                   Second crossbar stage, data registers, delivery
+                             buffers and packet output registers, cluster 0 on
+                             the west and cluster 1 on the east
+West end                     Miss unit, fill buffer, L2 port registers
+East end                     Redirect unit, order queue, APB register file,
+                             test ports
+============================ ==================================================
+
+Every input and output is registered beside its pin, except the ready inputs,
+which enable their output registers directly. The pin edges are listed in the
+integration notes, section 4.
+
+7.2 Macros and routing layers
+-----------------------------
+
+The macro pins lie on M4 along one vertical edge, and M4 runs horizontally in
+ASAP7, so macros keep the orientations N, FN, S or FS and are never rotated.
+The two banks of a pair are mirrored so that their pin edges face the channel.
+The macros block M1 to M4 only, so the fill data run east from the west end
+along M6 over the bank row.
+
+Signals use M1 to M7. Every third M7 track over the die, counted from the west
+edge, is reserved for the core's predictor-to-back-end wiring. M7 runs
+vertically at a 64 nm pitch, so a 386 um die has about 6,030 M7 tracks, of
+which about 2,010 are reserved. The floorplan script creates M7 tracks only on
+the other two of every three, and no shape of the block lies on a reserved
+track.
+
+7.3 Power grid
+--------------
+
+The grid has M1 and M2 rails, M5 and M6 straps over the rows and macros, and
+an M8 and M9 mesh whose M9 stripes are the supply pins. M7 carries only via
+stacks, placed off the reserved tracks. The static drop limit is 3% of the
+supply on each rail, about 19 mV at 0.63 V. The analysis takes 3 mW for each
+data bank and 1.5 mW for each tag macro, 60 mW in all, so the bank row draws
+most of the macro current (about 76 mA of 95 mA at 0.63 V).
+
+7.4 Clock tree
+--------------
+
+``clk`` enters at the middle of the north edge and is driven from a root at
+the die's centre, so that the paths to the four edges' port registers are of
+similar length. Port registers must arrive within 30 ps of the mean register
+arrival.
+
+A macro clock pin has 25 fF, the load of about 56 scan flops (0.45 fF each).
+Each macro clock pin therefore gets a leaf of its own, balanced to the mean
+register arrival, and no port register shares a leaf with a macro (DR-11).
+Hung on a finished 15 fF leaf, one macro pin would add about 40 ps to that
+leaf. The macro inputs need about 50 ps of hold in the typical view, so flops
+that drive them directly would miss hold at FF, and hold buffers are placed on
+the 2,560 macro input pins (138 per bank and 44 per tag macro) as needed.
+These buffers are counted in the cell and channel budgets.
+
+8 Budgets
+=========
+
+8.1 Area and outline
+--------------------
+
+The macro area is fixed by the kit.
+
+  16 x 16.72 x 84 + 8 x 8.93 x 42 = 22,472 + 3,000 = 25,470 um2
+
+The standard-cell area is estimated from the flop count of section 8.2.
+About 6,850 scan flops of 0.36 um2 (SDFHx1) take about 2,500 um2, and the
+other 43,150 cells at a mean of 0.14 um2 take about 6,050 um2. The mean is
+above that of simple gates because the 256-bit paths are built from
+multiplexers and strong buffers. The estimate is therefore 8,500 um2 for
+50,000 cells, and 8,755 um2 with 3% of spare cells.
+
+Utilization counts macros and standard cells over the core area. At 46% the
+core area is (25,470 + 8,755) / 0.46 = 74,400 um2, which at 2:1 gives about
+386 x 193 um. The floorplan script computes the outline from the synthesized
+area, so the first synthesis fixes the figure.
+
+8.2 Cell count and delivery depth
+---------------------------------
+
+The flops are estimated by unit in the following table, at a depth of 4.
+
+========================================== ==========
+Unit                                       Flops
+========================================== ==========
+Window port register and FTQ (24 x 66)     1,650
+Fetch pipelines, skid to arbitrate         500
+Data registers (2 x 273)                   550
+Delivery buffers and output registers      2,730
+Miss unit, fill buffer, L2 port registers  920
+Redirect unit, order queue, kill outputs   140
+Register file, counters and snapshots      360
+Total                                      6,850
+========================================== ==========
+
+The cell estimate is 50,000 placed cells without taps, fill and spares, and
+it includes the hold buffers of section 7.4. ``DELIVERY_DEPTH`` (nominally 4,
+accepted from 3 to 6) moves the size most. One entry more in both clusters
+adds 2 x 273 flops and a leg of the read multiplexer, about 1,100 cells, so
+the accepted range spans about 3,300 cells. The depth is set after the first
+synthesis to the value whose count, scaled by the placed-to-synthesized ratio
+of the first placement, comes nearest to 50,000. Every depth in the range must
+meet the throughput, and the testbench is also built at 3 and 6 (make target
+``bench-depths``).
+
+8.3 Arbitrate stage and B0 reserve
+----------------------------------
+
+The arbitrate stage runs from the tag-stage registers through request, grant
+and address selection to the pins of the farthest bank, about 175 um from the
+arbiter. Its budget at SS is the period less the setup uncertainty and the
+macro setup time (typical view, estimate).
+
+  1,250 - 40 - 50 = 1,160 ps
+
+The path is estimated at about 800 ps, or 840 ps with the 5% OCV derate, which
+leaves about 320 ps. A0 must close this stage with at least 100 ps of setup
+slack at SS, so that B0 can add the occupancy comparison and the wires to
+spare cells (section 9). The path may therefore grow to about
+(1,160 - 100) / 1.05 = 1,010 ps before the reserve is spent.
+
+8.4 Threshold voltages
+----------------------
+
+SLVT cells may be at most 25% of the cells, because their leakage is paid 64
+times over. Synthesis maps to LVT and RVT only, and SLVT enters only by swaps
+on failing paths.
+
+8.5 Spare cells
+---------------
+
+Spare cells take 3% of the cell area, about 255 um2. A group must lie within
+20 um of every point of the die. On a square grid the farthest point is
+pitch / 1.41 from a node, so the pitch is at most 28 um, and 24 um is used to
+leave room for legalization. In the bank row the groups sit in the pin
+channels. The outer edge of a bank lies 16.7 um from its channel, so groups in
+a channel are at most 22 um apart vertically. A group holds one scan flop on
+an existing clock leaf and scan chain, and NAND2, NOR2, AOI22, OAI22, XOR2,
+INV and BUF cells with tied inputs, about three of each, or about 2 um2. A
+24 um grid over the die gives about 128 groups, which meets the 3%. The grid
+is doubled around the arbiter for B0.
+
+8.6 Measured figures
+--------------------
+
+The figures above are derived from estimates. Their measured values are kept
+in runs/ and are listed in the following table by the run that measures them.
+
+================================== =============== ===============================
+Figure                             Derived         Measured
+================================== =============== ===============================
+Standard-cell area                 8,500 um2       measured in run synthesis,
+                                                   see runs/
+Placed cells without spares        50,000          measured in run placement,
+                                                   see runs/
+DELIVERY_DEPTH chosen              4               measured in run synthesis,
+                                                   see runs/
+Core outline                       386 x 193 um    measured in run placement,
+                                                   see runs/
+Arbitrate-stage slack at SS        320 ps          measured in run placement,
+                                                   see runs/
+SLVT share                         at most 25%     measured in run route,
+                                                   see runs/
+Spare-cell area                    255 um2         measured in run placement,
+                                                   see runs/
+Throughput at depths 3 and 6       2.0 blocks      measured in run bench-depths,
+                                                   see runs/
+Port-register arrival spread       within 30 ps    measured in run clock tree,
+                                                   see runs/
+Static IR drop                     3% per rail     measured in run route,
+                                                   see runs/
+================================== =============== ===============================
+
+9 B0 stepping
+=============
+
+The B0 stepping changes two arbiter rules. On a bank conflict, the pipeline
+whose delivery buffer holds fewer packets is granted, and the older block wins
+only a tie. A fill beat that has waited four cycles behind fetch reads takes
+its banks ahead of both pipelines. Both steppings are delivered.
+
+Both changes are made with spare cells and metal alone on the routed A0
+database. No cell is placed, moved, resized or swapped in threshold voltage,
+and only spare cells are connected, so nothing below M1 changes. A0 prepares
+for them in three ways. The occupancy counts are registers next to the
+arbiter, so the first change needs only a comparator of two counts and a
+change of the grant select. The spare flops already sit on clock leaves and
+scan chains, so the wait counter of the second change needs no new clock or
+scan connection. The spare grid is doubled around the arbiter, and the stage
+keeps the reserve of section 8.3.
+
+Each change is a script on the routed A0 database, with the RTL change kept as
+a patch that the build applies to a copy of the frozen RTL. The result is
+proved equivalent to the B0 RTL and signed off at the A0 targets by its own
+configuration, ``signoff/bachata_ifu_b0.toml``. A layer comparison shows that
+B0 is identical to A0 below M1.
+
+10 RTL freeze
+=============
+
+The RTL freeze of A0 is declared in the README with the commit at which it
+took effect. From then on the A0 RTL and scripts stay as they are, so that the
+build can always recreate the A0 database on which the B0 scripts run.

@@ -1,0 +1,133 @@
+.. ===========================================================================
+.. integration.rst : notes for integrating bachata_ifu on the die
+.. ===========================================================================
+
+==================================
+Bachata-IFU integration notes
+==================================
+
+1 Design
+========
+
+``bachata_ifu`` is delivered as one hard block, instantiated once in each of
+the 64 cores. It is delivered in two steppings, A0 and B0, which share the
+outline, the pins and the power grid and differ only in metal. The ports and
+their cycle rules are given in the interface specification.
+
+2 Clocks
+========
+
+``clk`` (800 MHz) enters at the middle of the north edge and ``pclk``
+(100 MHz, asynchronous to ``clk``) on the east edge. In scan shift both run at
+100 MHz. The block has its own clock tree with a root at its centre, and its
+port registers arrive within 30 ps of their mean. The port budgets of section
+4 are counted from that mean arrival, so the chip times its paths to the
+block with the insertion delay given in the block's Liberty view.
+
+3 Resets
+========
+
+``rst_n`` and ``presetn`` are asynchronous, active low, and synchronized inside
+the block by two flops of their own clock. Each clock must run while its reset
+is asserted, because the logic enters reset on the second edge after the pin
+falls. The two resets need no sequence and either can be asserted alone.
+After ``rst_n`` rises, the tags are initialized for 256 cycles, during which
+``bp_ready`` is low. The effect of each reset is given in the interface
+specification, section 8.
+
+4 Port timing budgets
+=====================
+
+The budgets that the chip may use outside the block are listed in the
+following table, by edge and interface. The input delay is the time after the
+clock edge by which an input must be stable at its pin, and the output delay
+is the time that the chip needs from the pin to its own register.
+
+============ ============ ============================================= ======= ========
+Edge         Interface    Ports                                         In      Out
+============ ============ ============================================= ======= ========
+North        Predictor    ``bp_*``                                      500 ps  500 ps
+North        TLB          ``itlb_frame``                                500 ps
+South west   Cluster 0    ``c0_*``                                      500 ps  450 ps
+South east   Cluster 1    ``c1_*``                                      500 ps  450 ps
+West         L2           ``l2_*``                                      550 ps  550 ps
+East         Back end     ``be_redirect_*``                             650 ps
+East         Order        ``ord_*``                                     650 ps  650 ps
+East         APB          ``apb_*`` on ``pclk``                         4 ns    4 ns
+East         Test         ``scan_*``, ``test_mode``                     25%     25%
+============ ============ ============================================= ======= ========
+
+``clk`` and ``rst_n`` are on the north edge, and ``pclk`` and ``presetn`` on
+the east edge. The minimum input delay is 0, so an input may change at the
+clock edge. The views assume a BUFx2 driver on each input and a 10 fF load on
+each output. The block keeps the rest of the period less the 40 ps setup
+uncertainty, such as 710 ps from a 500 ps input to its port register. The
+ready inputs (``c0_pkt_ready``, ``c1_pkt_ready``, ``l2_req_ready`` and
+``ord_ready``) are not registered and enable output registers directly,
+within the same share.
+
+5 Clusters' holding limit
+=========================
+
+A cluster may hold at most 63 - 2 x (``DELIVERY_DEPTH`` + 6) blocks between
+its packet port and the point at which it raises a resteer. The age of a
+resteer is counted back from the youngest issued block over a window of 63,
+and the unit itself holds up to ``DELIVERY_DEPTH`` + 6 issued blocks for each
+pipeline, so the clusters get the rest. The limit for each accepted depth is
+listed in the following table.
+
+=================== ===============
+DELIVERY_DEPTH      Blocks held
+=================== ===============
+3                   45
+4                   43
+5                   41
+6                   39
+=================== ===============
+
+The delivered depth is read from the STATUS register (interface specification,
+section 9.2).
+
+6 Scan
+======
+
+The block has full scan with 16 chains on ``scan_in[15:0]`` and
+``scan_out[15:0]``, shifted at 100 MHz. Chains 0 to 14 hold ``clk`` registers
+and chain 15 holds ``pclk`` registers, so chain 15 is shifted by ``pclk``.
+``scan_en`` selects shift and is buffered inside the block. ``test_mode``
+forces every clock gate open. In functional use the chip must hold
+``scan_en`` and ``test_mode`` low.
+
+7 Power
+=======
+
+The supply pins are the M9 stripes of the block's M8 and M9 mesh, ``VDD`` and
+``VSS``, and the chip's grid connects to them from above. Signals of the block
+use M1 to M7. Every third M7 track over the block, counted from its west edge,
+is left free for the core's predictor-to-back-end wiring, and no shape of the
+block lies on those tracks.
+
+The block holds its static drop within 3% of the supply on each rail, measured
+from its M9 pins, with 3 mW for each data bank and 1.5 mW for each tag macro.
+The chip's drop to those pins adds to it and must be budgeted at the chip
+level. The macro figures alone come to 60 mW an instance, or 3.84 W for the 64
+instances (estimate, typical macro model).
+
+8 Hand-off views
+================
+
+The Makefile builds the following views for each stepping, A0 and B0.
+
+=========== ====================================================
+View        Content
+=========== ====================================================
+GDS         Merged layout with the macros
+LEF         Outline, pins and obstructions
+Liberty     Timing at the slow and fast corners, ``func`` mode
+Netlist     Verilog netlist of the routed block
+SPEF        Extracted parasitics of the routed block
+SDC         Constraints of the ``func`` and ``shift`` modes
+=========== ====================================================
+
+A layer comparison is delivered with them, which shows that B0 is identical to
+A0 below M1.
