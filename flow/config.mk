@@ -1,0 +1,116 @@
+# ============================================================================
+# config.mk : layout flow settings of bachata_ifu, by stage
+# ============================================================================
+FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# ----------------------------------------------------------------------------
+# Design and libraries
+# ----------------------------------------------------------------------------
+export DESIGN_NAME           = bachata_ifu
+export PLATFORM              = asap7
+export ASAP7_USE_VT          = RVT LVT
+
+export MACRO_MASTERS         = fakeram_256x128 fakeram7_256x34
+export ADDITIONAL_LEFS       = $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS       = $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# Repair works at the slow corner, hold is seen at the fast one
+export CORNERS               = slow fast
+export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform sets its own list after this file, hence the override.
+# DFFHQx4 has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+
+# ----------------------------------------------------------------------------
+# Floorplan: outline
+# ----------------------------------------------------------------------------
+# Core = (cells with scan flops + 3% spares + 25,472 um2 of macros) / 46%,
+# at 2:1. Widths snap to 1.728 um (sites, M5 and M7 triples), heights to
+# two rows.
+export PRE_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/outline.tcl
+export FLOOR_UTILIZATION     = 46
+export FLOOR_UTIL_TOLERANCE  = 1.0
+export FLOOR_ASPECT          = 2.0
+export FLOOR_CORE_SPACE      = 2.16
+export FLOOR_WIDTH_GRID      = 1.728
+export FLOOR_HEIGHT_GRID     = 0.54
+
+# ----------------------------------------------------------------------------
+# Floorplan: tracks and layers
+# ----------------------------------------------------------------------------
+# The platform sets its own tracks after this file, hence the override
+override export MAKE_TRACKS  = $(FLOW_SCRIPTS)/tracks.tcl
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
+
+# Every third M7 track over the die belongs to the core. Tracks count from
+# 0 at the die's west edge, and those with index mod 3 = 2 are reserved.
+export M7_TRACK_OFFSET       = 0.016
+export M7_TRACK_PITCH        = 0.064
+export M7_RESERVED_PHASE     = 2
+
+# ----------------------------------------------------------------------------
+# Floorplan: scan flops, macros and keep-outs
+# ----------------------------------------------------------------------------
+export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL   = $(FLOW_SCRIPTS)/macros.tcl
+
+# Rows are cut one halo around each macro, which keeps cells out
+export MACRO_HALO            = 1.08
+export MACRO_ROWS_HALO_X     = $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y     = $(MACRO_HALO)
+export MACRO_PLACE_HALO      = $(MACRO_HALO) $(MACRO_HALO)
+
+# Edge strips hold a spare group. The bank channels take the width that
+# the eight pairs leave.
+export MACRO_EDGE_SPACE      = 8.64
+export BANK_TAG_GAP          = 4.32
+export BANK_CHANNEL_MIN      = 6.0
+export TAG_CHANNEL           = 6.48
+export SOUTH_BAND_MIN        = 30.0
+
+# ----------------------------------------------------------------------------
+# Floorplan: power grid
+# ----------------------------------------------------------------------------
+export PDN_TCL               = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL          = $(FLOW_SCRIPTS)/floorplan_done.tcl
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# South edge pins stay on M5, below the core's M7
+export PRE_IO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/pins.tcl
+export IO_PLACER_H           = M4 M6
+export IO_PLACER_V           = M5
+export PINS_NORTH            = bp_* itlb_* clk rst_n
+export PINS_SOUTH_WEST       = c0_*
+export PINS_SOUTH_EAST       = c1_*
+export PINS_WEST             = l2_*
+export PINS_EAST             = be_* ord_* pclk presetn apb_* scan_en test_mode scan_in* scan_out*
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY         = 0.35
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS   = 1
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_spares.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_done.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_done.tcl
+
+# Scan chains 0 to 14 on clk, 15 on pclk
+export SCAN_CHAINS           = 16
+export SCAN_CHAIN_CLOCKS     = clk:0-14 pclk:15
+
+# Spare groups on a grid of at most 28.28 um (20 um times the square root
+# of 2), so that every row point lies within 20 um of a node
+export SPARE_AREA_PCT        = 3
+export SPARE_REACH           = 20
+export SPARE_LOGIC           = NAND2x1 NOR2x1 AOI22x1 OAI22x1 XOR2x1 INVx1 BUFx2
+export SPARE_FLOP            = SDFHx1
+export SPARE_DENSE_PATTERN   = u_arbiter

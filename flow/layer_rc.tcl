@@ -1,0 +1,8 @@
+# ============================================================================
+# layer_rc.tcl : wire values, with the M8 and M9 mesh
+# ============================================================================
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform gives M8 and M9 no resistance, which stops grid analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1

@@ -1,0 +1,19 @@
+# ============================================================================
+# picture.tcl : PNG of a layout DEF, drawn without a window
+# ============================================================================
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeram7_256x34} {
+    read_lef $platform/lef/$macro.lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Cells and macros, without the supply mesh
+set options {}
+foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock Tracks/Pref Tracks/Non\ Pref} {
+    lappend options -display_option [list $control false]
+}
+save_image -resolution 0.25 {*}$options $::env(PICTURE_PNG)
