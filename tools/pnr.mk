@@ -1,0 +1,113 @@
+# ============================================================================
+# pnr.mk : floorplan and placement with laypnr on the flow scripts
+# ============================================================================
+export FLOW_HOME ?= /opt/orfs/flow
+
+PNR_EXE      ?= $(shell command -v laypnr)
+PNR_THREADS  ?= 4
+PNR_NETLIST  ?= build/synth/bachata_ifu.v
+PNR_SDC      ?= constraints/func.sdc
+PNR_WORK     ?= build/flow
+PNR_CONFIG   := flow/config.mk
+PNR_RESULTS  := $(PNR_WORK)/results/asap7/bachata_ifu/base
+PNR_LOGS     := $(PNR_WORK)/logs/asap7/bachata_ifu/base
+
+FLOORPLAN_DEF_OUT := $(PNR_RESULTS)/2_floorplan.def
+PLACED_DEF        := $(PNR_RESULTS)/3_place.def
+PLACED_NETLIST    := $(PNR_RESULTS)/3_place.v
+PLACE_PICTURE     := $(PNR_WORK)/place.png
+
+PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath $(PNR_CONFIG)) \
+    WORK_HOME=$(abspath $(PNR_WORK)) \
+    OPENROAD_EXE=$(PNR_EXE) \
+    NUM_CORES=$(PNR_THREADS) \
+    SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) \
+    SDC_FILE=$(abspath $(PNR_SDC)) \
+    -o $(abspath $(PNR_RESULTS))/1_2_yosys.v \
+    -o $(abspath $(PNR_RESULTS))/1_2_yosys.sdc
+
+# Hooks that each stage reads, beyond those the flow itself tracks
+PNR_FLOORPLAN_HOOKS := $(PNR_CONFIG) flow/outline.tcl flow/tracks.tcl flow/scan_swap.tcl flow/layer_rc.tcl
+PNR_MACRO_HOOKS     := flow/macros.tcl
+PNR_PDN_HOOKS       := flow/pdn.tcl flow/floorplan_done.tcl
+PNR_PIN_HOOKS       := flow/pins.tcl
+PNR_GLOBAL_HOOKS    := flow/scan_spares.tcl flow/global_place_done.tcl
+PNR_DETAIL_HOOKS    := flow/place_done.tcl
+
+.PHONY: floorplan place place-picture check-floorplan check-floorplan-bad pnr-clean
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# The flow takes the netlist as its own synthesis result. A changed netlist
+# or SDC drops the first database, so that every later stage is redone.
+$(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+	rm -f $(PNR_RESULTS)/1_synth.odb
+
+$(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+	rm -f $(PNR_RESULTS)/1_synth.odb
+
+# A changed hook drops the stage's own database
+define pnr-stale
+	@for hook in $(2); do \
+	    if [ -e $(PNR_RESULTS)/$(1) ] && [ $$hook -nt $(PNR_RESULTS)/$(1) ]; then \
+	        echo "$$hook changed, $(1) is redone"; rm -f $(PNR_RESULTS)/$(1); \
+	    fi; \
+	done
+endef
+
+# ----------------------------------------------------------------------------
+# Floorplan and placement
+# ----------------------------------------------------------------------------
+floorplan: $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc
+	$(call pnr-stale,2_1_floorplan.odb,$(PNR_FLOORPLAN_HOOKS))
+	$(call pnr-stale,2_2_floorplan_macro.odb,$(PNR_MACRO_HOOKS))
+	$(call pnr-stale,2_4_floorplan_pdn.odb,$(PNR_PDN_HOOKS))
+	$(PNR_FLOW) floorplan
+
+place: floorplan
+	$(call pnr-stale,3_2_place_iop.odb,$(PNR_PIN_HOOKS))
+	$(call pnr-stale,3_3_place_gp.odb,$(PNR_GLOBAL_HOOKS))
+	$(call pnr-stale,3_5_place_dp.odb,$(PNR_DETAIL_HOOKS))
+	$(PNR_FLOW) place
+
+# ----------------------------------------------------------------------------
+# Picture of the placed block, drawn by OpenROAD from the DEF
+# ----------------------------------------------------------------------------
+place-picture: $(PLACE_PICTURE)
+
+$(PLACE_PICTURE): $(PLACED_DEF) flow/picture.tcl
+	PICTURE_DEF=$(abspath $(PLACED_DEF)) PICTURE_PNG=$(abspath $@) \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl \
+	    > $(PNR_LOGS)/place_picture.log 2>&1 || { tail -20 $(PNR_LOGS)/place_picture.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets on the placed block
+# ----------------------------------------------------------------------------
+check-floorplan:
+	CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF_OUT) CHECK_PLACED_DEF=$(PLACED_DEF) CHECK_CONFIG=$(PNR_CONFIG) \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Fed damaged settings and a damaged block, every item must fail
+PNR_CHECK_ITEMS := utilization orientation keep-out layers m7-tracks m7-shapes ports chains
+
+check-floorplan-bad:
+	@CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF_OUT) CHECK_PLACED_DEF=$(PLACED_DEF) \
+	    CHECK_CONFIG="$(PNR_CONFIG) tests/cases/check_floorplan_bad.mk" \
+	    CHECK_CORRUPT=tests/cases/check_floorplan_bad.tcl \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(PNR_LOGS)/check_floorplan_bad.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL)' $(PNR_LOGS)/check_floorplan_bad.log; \
+	    if [ $$status -ne 1 ]; then echo "check-floorplan exited $$status on the bad input, not 1"; exit 1; fi; \
+	    for item in $(PNR_CHECK_ITEMS); do \
+	        grep -q "^FAIL $$item " $(PNR_LOGS)/check_floorplan_bad.log \
+	            || { echo "check-floorplan missed the damage to $$item"; exit 1; }; \
+	    done; \
+	    echo "check-floorplan failed every item on the bad input, as it must"
+
+pnr-clean:
+	rm -rf $(PNR_WORK)
