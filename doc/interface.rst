@@ -162,8 +162,8 @@ The order stream gives allocation the order of blocks across the clusters.
 Blocks are issued in program order, one or two a cycle, and each issue group
 is one transfer. ``ord_valid`` is 01 for a group of one block (``ord_seq``)
 and 11 for a group of two (``ord_seq`` and ``ord_seq + 1``). It is never 10.
-Groups leave in program order through an order queue of 8 groups, and issue
-waits while that queue is full, so ``ord_ready`` low stops fetch. A block's
+Groups leave in program order through an order queue of 8 groups, counting
+the group at the ``ord_*`` pins, and issue waits while that queue is full, so ``ord_ready`` low stops fetch. A block's
 cluster is bit 0 of its number.
 
 6 Redirects and kills
@@ -262,7 +262,8 @@ Conflict       Two blocks in one cycle with equal way[1], set[0] and half
 Each bank is granted once a cycle. On a conflict the older block is granted
 and the younger waits one cycle. A pipeline is granted only while its
 delivery buffer has room. A fill beat takes its two banks only in a cycle in
-which neither pipeline requests them.
+which no pipeline with room in its delivery buffer requests them, so a
+cluster that holds its ready low cannot hold a fill off.
 
 7.3 Misses and fills
 --------------------
@@ -291,15 +292,18 @@ Tag write against a tag read, same cycle        The write goes first, the read a
                                                 later
 Block holding a hit on the victim's set and way Marked stale at allocation, looks the
                                                 tags up again before reading data
-Block that read the tags before a tag write     Looks the tags up again
+Any tag write (invalidation, new tag, init)     Every block that read the tags before
+                                                it and has not been granted looks them
+                                                up again, except the block that owns
+                                                the miss
 Missing block killed                            The miss stays busy until both beats
                                                 arrive, and the line is installed
 =============================================== =====================================
 
 The victim is the lowest invalid way of the set if there is one, else the way
 given by a 2-bit round-robin counter that advances at every allocation. A way
-whose tag fails parity while ``parity_check`` is set is treated as a miss and
-is the victim. Both halves must arrive; their order is free. The L2 sends each
+whose tag fails parity while ``parity_check`` is set does not hit. When the
+block misses, the lowest such way is the victim, ahead of any invalid way. Both halves must arrive; their order is free. The L2 sends each
 half of a requested line once.
 
 8 Resets
@@ -308,11 +312,12 @@ half of a requested line once.
 8.1 Core reset
 --------------
 
-``rst_n`` is synchronized by two ``clk`` flops, so the core logic enters reset
-on the second rising edge after the pin falls and leaves it on the second
-after the pin rises; ``clk`` must run during reset. After reset the tags are
-initialized to invalid, one set a cycle, for 256 cycles. During reset and tag
-initialization ``bp_ready`` is low, no packet, kill, order entry or miss
+``rst_n`` is synchronized by two ``clk`` flops, so the synchronized reset is
+asserted from the second rising edge after the pin falls, the registers take
+their reset values at the next edge, and the reset ends in the same way
+after the pin rises. ``clk`` must run during reset. After reset the tags are
+initialized to invalid, one set a cycle, for 256 cycles. During reset, tag
+initialization and one cycle after it ``bp_ready`` is low, no packet, kill, order entry or miss
 request is valid, redirects are ignored and fill beats are dropped. A core
 reset alone clears the mode bits and counters, empties all fetch state and
 restarts numbering at 0. The APB side keeps running: an access to a core
@@ -333,7 +338,9 @@ core reset completes it with ``apb_pslverr``.
 9.1 Access
 ----------
 
-The APB slave has no wait states for APB-side registers. An access to a core
+An access is taken in its setup phase. The APB slave has no wait states for
+APB-side registers, errors, and accesses to core registers during core
+reset. An access to a core
 register crosses to ``clk`` by a toggle handshake and completes when the
 acknowledgement returns, a few ``pclk`` cycles later, with ``apb_pready`` low
 until then. Mode changes take effect between two ``clk`` cycles. An access to
@@ -359,7 +366,8 @@ Offset  Name            Access Domain  Contents
 0x00C   CONFLICT_P1     R      clk     Snapshot: bank conflicts lost by pipeline 1
 0x010   FILL_WAIT       R      clk     Snapshot: cycles in which a buffered fill
                                        beat waited for its banks
-0x014   PARITY_ERRORS   R      clk     Snapshot: tag parity errors seen
+0x014   PARITY_ERRORS   R      clk     Snapshot: tag lookups that found at least
+                                       one parity error, per pipeline
 0x018   STATUS          R      pclk    Bit 0 core in reset; bits 7:4 DELIVERY_DEPTH
 ======= =============== ====== ======= =============================================
 
@@ -373,7 +381,8 @@ Reads of SNAPSHOT return 0. The counters are 32 bits, count while
 Bit             Effect when set
 =============== ===========================================================
 single_issue    The FTQ issues at most one block a cycle
-parity_check    A tag whose parity fails is a miss and that way is the victim
+parity_check    A way whose tag fails parity does not hit, and is the victim
+                of the next miss in its set
 count_enable    The conflict, fill-wait and parity counters count
 parity_inject   Every tag write stores the inverse of the parity bit, to test
                 the parity check
