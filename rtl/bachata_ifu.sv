@@ -2,7 +2,7 @@
 // bachata_ifu.sv : dual-cluster instruction fetch unit, top level
 // ============================================================================
 module bachata_ifu #(
-  parameter int DELIVERY_DEPTH = 4
+  parameter int DELIVERY_DEPTH = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
