@@ -225,7 +225,9 @@ Both clusters, same cycle                      The older named block wins
 Cluster resteer at the pins in cycle t + 1     Ignored if it names a block younger
 or t + 2 after a kill at t                     than the kill's ``s`` (age taken
                                                with ``y`` from before the kill),
-                                               otherwise applied as usual
+                                               otherwise applied as usual; with
+                                               two kills in that window it is
+                                               ignored if either rule says so
 Back end in cycle t + 1 or t + 2               Applied as usual
 Redirect during a miss or fill                 The miss and its fill complete
                                                (section 7.3); killed blocks are
