@@ -114,3 +114,48 @@ export SPARE_REACH           = 20
 export SPARE_LOGIC           = NAND2x1 NOR2x1 AOI22x1 OAI22x1 XOR2x1 INVx1 BUFx2
 export SPARE_FLOP            = SDFHx1
 export SPARE_DENSE_PATTERN   = u_arbiter
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_done.tcl
+export CLOCK_PORT             = clk
+export CLOCK_PORTS            = clk pclk
+export CLOCK_ROOT_CELL        = BUFx12f_ASAP7_75t_R
+export CLOCK_WIRE_LAYER       = M5
+export SMALL_CLOCK_CELL       = BUFx4_ASAP7_75t_R
+
+# SRAM clock pins get their own leaf, sized to meet the registers' mean
+export MACRO_CLOCK_PIN        = clk
+export MACRO_LEAF_CELLS       = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R \
+                                BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+# The tree step leaves repair to POST_CTS_TCL, which first reads the
+# constraints again so that port budgets follow the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export REPAIR_SDC_FILE        = $(SDC_FILE)
+
+# Times in ps. The SRAM inputs need 50 ps of hold at both corners, and the
+# margin covers the difference to extracted wires.
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Signals keep to M2 to M7, clocks to M4 to M7 (floorplan section). The
+# router makes no wire on a reserved M7 track, because tracks.tcl makes none.
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route_done.tcl
+export POST_DETAIL_ROUTE_TCL  = $(FLOW_SCRIPTS)/detail_route_done.tcl
+export OR_SEED                = 1
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+export POST_FILLCELL_TCL      = $(FLOW_SCRIPTS)/fill_done.tcl
+export POST_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final_done.tcl
