@@ -34,8 +34,14 @@ PNR_PDN_HOOKS       := flow/pdn.tcl flow/floorplan_done.tcl
 PNR_PIN_HOOKS       := flow/pins.tcl
 PNR_GLOBAL_HOOKS    := flow/scan_spares.tcl flow/global_place_done.tcl
 PNR_DETAIL_HOOKS    := flow/place_done.tcl
+PNR_CTS_HOOKS       := flow/cts.tcl flow/cts_done.tcl flow/stage_timing.tcl
+PNR_GRT_HOOKS       := flow/global_route_done.tcl flow/stage_timing.tcl
+PNR_DRT_HOOKS       := flow/detail_route_done.tcl
+PNR_FILL_HOOKS      := flow/fill_done.tcl
+PNR_FINAL_HOOKS     := flow/final_done.tcl flow/stage_timing.tcl
 
 .PHONY: floorplan place place-picture check-floorplan check-floorplan-bad pnr-clean
+.PHONY: cts route final final-def route-picture clock-report clock-report-bad check-routed check-routed-bad
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -75,6 +81,95 @@ place: floorplan
 	$(call pnr-stale,3_3_place_gp.odb,$(PNR_GLOBAL_HOOKS))
 	$(call pnr-stale,3_5_place_dp.odb,$(PNR_DETAIL_HOOKS))
 	$(PNR_FLOW) place
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# laypnr's tree builder trades skew for slack unless -max_skew bounds it.
+# 20 ps keeps the port registers well inside 30 ps of the mean.
+PNR_CTS_ARGS ?= -max_skew 20
+
+cts: place
+	$(call pnr-stale,4_1_cts.odb,$(PNR_CTS_HOOKS))
+	$(PNR_FLOW) CTS_ARGS="$(PNR_CTS_ARGS)" cts
+
+# ----------------------------------------------------------------------------
+# Routing, fill and GDS
+# ----------------------------------------------------------------------------
+# The route runs on eight threads, always the same count, so that its
+# results repeat.
+PNR_ROUTE_THREADS ?= 8
+
+route: cts
+	$(call pnr-stale,5_1_grt.odb,$(PNR_GRT_HOOKS))
+	$(call pnr-stale,5_2_route.odb,$(PNR_DRT_HOOKS))
+	$(call pnr-stale,5_3_fillcell.odb,$(PNR_FILL_HOOKS))
+	$(PNR_FLOW) NUM_CORES=$(PNR_ROUTE_THREADS) route
+
+final: route
+	$(call pnr-stale,6_1_fill.odb,$(PNR_FINAL_HOOKS))
+	$(PNR_FLOW) NUM_CORES=$(PNR_ROUTE_THREADS) finish
+
+FINAL_DEF := $(PNR_WORK)/results/final.def
+FINAL_GDS := $(PNR_WORK)/results/final.gds
+
+final-def: final
+	cp $(PNR_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(PNR_RESULTS)/6_final.gds $(FINAL_GDS)
+
+# ----------------------------------------------------------------------------
+# Clock arrival report, on the tree's DEF unless another is given
+# ----------------------------------------------------------------------------
+CLOCK_DEF ?= $(PNR_RESULTS)/4_cts.def
+
+clock-report:
+	CLOCK_REPORT_DEF=$(CLOCK_DEF) CLOCK_REPORT_SDC=$(PNR_SDC) \
+	    openroad -no_init -no_splash -exit scripts/clock_report.tcl 2>&1 | tee $(PNR_LOGS)/clock_report.log \
+	    | grep -E '^(PASS|FAIL)|^Clock arrival|^clock |^clk |^pclk '; exit $${PIPESTATUS[0]}
+
+# A port register clocked from the root must fail, and so must the placed
+# block, which has no tree
+clock-report-bad:
+	@CLOCK_REPORT_DEF=$(PNR_RESULTS)/4_cts.def CLOCK_REPORT_SDC=$(PNR_SDC) \
+	    CLOCK_REPORT_CORRUPT=tests/cases/clock_report_bad.tcl \
+	    openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(PNR_LOGS)/clock_report_bad.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL)' $(PNR_LOGS)/clock_report_bad.log; \
+	    if [ $$status -ne 1 ] || ! grep -q '^FAIL ports-clk ' $(PNR_LOGS)/clock_report_bad.log; then \
+	        echo "clock-report passed a port register clocked from the root"; exit 1; fi
+	@CLOCK_REPORT_DEF=$(PLACED_DEF) CLOCK_REPORT_SDC=$(PNR_SDC) \
+	    openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(PNR_LOGS)/clock_report_untreed.log 2>&1; \
+	    status=$$?; grep -aE '^(PASS|FAIL)' $(PNR_LOGS)/clock_report_untreed.log; \
+	    if [ $$status -ne 1 ] || ! grep -aq '^FAIL tree-clk ' $(PNR_LOGS)/clock_report_untreed.log; then \
+	        echo "clock-report passed a block without a clock tree"; exit 1; fi
+	@echo "clock-report failed both bad inputs, as it must"
+
+# ----------------------------------------------------------------------------
+# Reserved M7 tracks on the routed block
+# ----------------------------------------------------------------------------
+check-routed:
+	CHECK_ROUTED_DEF=$(FINAL_DEF) CHECK_CONFIG=$(PNR_CONFIG) \
+	    openroad -no_init -no_splash -exit scripts/check_routed.tcl
+
+# An M7 wire laid along a reserved track must fail
+check-routed-bad:
+	@CHECK_ROUTED_DEF=$(FINAL_DEF) CHECK_CONFIG=$(PNR_CONFIG) CHECK_CORRUPT=tests/cases/check_routed_bad.tcl \
+	    openroad -no_init -no_splash -exit scripts/check_routed.tcl > $(PNR_LOGS)/check_routed_bad.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL)' $(PNR_LOGS)/check_routed_bad.log; \
+	    if [ $$status -ne 1 ] || ! grep -q '^FAIL m7-routes ' $(PNR_LOGS)/check_routed_bad.log; then \
+	        echo "check-routed passed a wire on a reserved track"; exit 1; fi; \
+	    echo "check-routed failed the bad input, as it must"
+
+# ----------------------------------------------------------------------------
+# Picture of the routed block
+# ----------------------------------------------------------------------------
+ROUTE_PICTURE := $(PNR_WORK)/route.png
+
+route-picture: $(ROUTE_PICTURE)
+
+$(ROUTE_PICTURE): $(FINAL_DEF) flow/route_picture.tcl
+	PICTURE_DEF=$(abspath $(FINAL_DEF)) PICTURE_PNG=$(abspath $@) \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/route_picture.tcl \
+	    > $(PNR_LOGS)/route_picture.log 2>&1 || { tail -20 $(PNR_LOGS)/route_picture.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Picture of the placed block, drawn by OpenROAD from the DEF
