@@ -66,22 +66,32 @@ module ifu_redirect (
   // ---------------------------------------------------------------------------
   // Stale resteer window after a kill
   // ---------------------------------------------------------------------------
-  logic [1:0] window_count;
-  logic [5:0] window_youngest;
-  logic [5:0] window_distance;
-  logic [5:0] c0_window_age;
-  logic [5:0] c1_window_age;
-  logic       window_active;
+  // Each of the last two kills keeps its own rule, with the youngest block from
+  // before that kill. A later kill renumbers from its block, so its rule alone
+  // would let a resteer from a block removed by the earlier kill through.
+  logic       recent_valid;
+  logic [5:0] recent_youngest;
+  logic [5:0] recent_distance;
+  logic       older_valid;
+  logic [5:0] older_youngest;
+  logic [5:0] older_distance;
+  logic [5:0] c0_recent_age;
+  logic [5:0] c1_recent_age;
+  logic [5:0] c0_older_age;
+  logic [5:0] c1_older_age;
   logic       c0_ignored;
   logic       c1_ignored;
 
-  assign window_active = window_count != 2'd0;
-  assign c0_window_age = window_youngest - c0_seq;
-  assign c1_window_age = window_youngest - c1_seq;
+  assign c0_recent_age = recent_youngest - c0_seq;
+  assign c1_recent_age = recent_youngest - c1_seq;
+  assign c0_older_age  = older_youngest - c0_seq;
+  assign c1_older_age  = older_youngest - c1_seq;
 
-  // A resteer from a block that the last kill removed names a younger block
-  assign c0_ignored = window_active & (c0_window_age < window_distance);
-  assign c1_ignored = window_active & (c1_window_age < window_distance);
+  // A resteer from a block that either kill removed names a younger block
+  assign c0_ignored = (recent_valid & (c0_recent_age < recent_distance)) |
+                      (older_valid & (c0_older_age < older_distance));
+  assign c1_ignored = (recent_valid & (c1_recent_age < recent_distance)) |
+                      (older_valid & (c1_older_age < older_distance));
 
   // ---------------------------------------------------------------------------
   // Selection
@@ -118,19 +128,19 @@ module ifu_redirect (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      window_count <= '0;
-    end else if (kill_valid) begin
-      window_count <= 2'd2;
-    end else if (window_active) begin
-      window_count <= window_count - 2'd1;
+      recent_valid <= 1'b0;
+      older_valid  <= 1'b0;
+    end else begin
+      recent_valid <= kill_valid;
+      older_valid  <= recent_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (kill_valid) begin
-      window_youngest <= youngest;
-      window_distance <= kill_distance;
-    end
+    recent_youngest <= youngest;
+    recent_distance <= kill_distance;
+    older_youngest  <= recent_youngest;
+    older_distance  <= recent_distance;
   end
 
   // ---------------------------------------------------------------------------
