@@ -30,7 +30,10 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=conflicts", "+test=misses",
+                 "+test=redirects", "+test=backpressure", "+test=core_reset",
+                 "+test=apb_reset", "+test=apb", "+test=parity", "+test=seq_wrap",
+                 "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/interface.rst",
   "model": "model/ifu_ref_model.sv",
