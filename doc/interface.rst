@@ -178,6 +178,10 @@ cluster 0 (``c0_resteer_*``), cluster 1 (``c1_resteer_*``) or the back end
 the pins in cycle ``t`` is applied in cycle ``t + 1`` and its kill is seen on
 the kill outputs in cycle ``t + 2``.
 
+A cluster names a block that it holds. The back end names only a block that
+both clusters have released to allocation, so it never names a block that a
+kill it has not yet seen could remove.
+
 6.2 Age
 -------
 
@@ -303,7 +307,8 @@ Missing block killed                            The miss stays busy until both b
 =============================================== =====================================
 
 The victim is the lowest invalid way of the set if there is one, else the way
-given by a 2-bit round-robin counter that advances at every allocation. A way
+given by a 2-bit round-robin counter that is 0 after reset and advances at
+every allocation. A way
 whose tag fails parity while ``parity_check`` is set does not hit. When the
 block misses, the lowest such way is the victim, ahead of any invalid way. Both halves must arrive; their order is free. The L2 sends each
 half of a requested line once.
