@@ -304,6 +304,9 @@ Any tag write (invalidation, new tag, init)     Every block that read the tags b
                                                 the miss
 Missing block killed                            The miss stays busy until both beats
                                                 arrive, and the line is installed
+Block killed before it allocates                No miss and no request, also when the
+                                                kill is applied in the cycle in which
+                                                the block would allocate
 =============================================== =====================================
 
 The victim is the lowest invalid way of the set if there is one, else the way
@@ -380,6 +383,8 @@ Offset  Name            Access Domain  Contents
 
 Reads of SNAPSHOT return 0. The counters are 32 bits, count while
 ``count_enable`` is set, wrap at 2^32 and are cleared only by the core reset.
+The snapshot registers are also cleared by the core reset, so they read 0
+until the first SNAPSHOT write.
 
 9.3 Mode bits
 -------------
