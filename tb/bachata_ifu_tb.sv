@@ -14,7 +14,7 @@ module bachata_ifu_tb;
   localparam int     APB_TIMEOUT      = 40;
   localparam int     STALL_LIMIT      = 4000;
   localparam longint RUN_CYCLE_LIMIT  = 60000;
-  localparam int     REQUEST_KILL_MARGIN = 4;
+  localparam int     KILL_SWEEP       = 10;
 
   // ==========================================================================
   // Design ports
@@ -277,7 +277,6 @@ module bachata_ifu_tb;
   int         installs[bit [39:0]];
   bit         wanted_lines[bit [39:0]];
   int         live_wanting[bit [39:0]];
-  longint     last_killed_wanting[bit [39:0]];
   bit         previous_l2_wait;
   bit [39:0]  previous_l2_paddr;
 
@@ -299,6 +298,9 @@ module bachata_ifu_tb;
   bit         previous_order_wait;
   bit [7:0]   previous_order_fields;
   bit         kill_applied_previous;
+
+  // Snapshot registers hold their reset value until the first SNAPSHOT write
+  bit         snapshots_clear;
 
   // Mode shadow
   bit [3:0]   mode_shadow;
@@ -429,7 +431,6 @@ module bachata_ifu_tb;
     bp_ready_low.delete();
     wanted_lines.delete();
     live_wanting.delete();
-    last_killed_wanting.delete();
     release_hold_until = '{0, 0};
     next_position       = 0;
     youngest_position   = -1;
@@ -442,6 +443,7 @@ module bachata_ifu_tb;
     redirects.reset();
     mode_shadow         = MODE_RESET;
     mode_changed_cycle  = cycle;
+    snapshots_clear     = 1;
     measuring           = 0;
   endfunction
 
@@ -501,9 +503,7 @@ module bachata_ifu_tb;
         if (blocks[packet_expect[c][index]].position <= position) begin
           kept.push_back(packet_expect[c][index]);
         end else begin
-          bit [39:0] line = blocks[packet_expect[c][index]].line;
-          live_wanting[line]--;
-          last_killed_wanting[line] = cycle;
+          live_wanting[blocks[packet_expect[c][index]].line]--;
         end
       packet_expect[c] = kept;
     end
@@ -711,12 +711,12 @@ module bachata_ifu_tb;
     if (previous_l2_wait && (!l2_req_valid || l2_req_paddr != previous_l2_paddr))
       fail("l2 request withdrawn or changed before it was accepted");
 
-    // A new request needs a block that still waits for the line, or one
-    // killed in the last few cycles while its miss was being registered
+    // A new request needs a block that still waits for the line. The request
+    // register follows the allocation by one cycle, and this check runs
+    // before the kill of this cycle is applied, so a block killed in the
+    // cycle in which it allocated or earlier no longer counts.
     if (l2_req_valid && !previous_l2_wait &&
-        !(live_wanting.exists(l2_req_paddr) && live_wanting[l2_req_paddr] > 0) &&
-        !(last_killed_wanting.exists(l2_req_paddr) &&
-          cycle <= last_killed_wanting[l2_req_paddr] + REQUEST_KILL_MARGIN))
+        !(live_wanting.exists(l2_req_paddr) && live_wanting[l2_req_paddr] > 0))
       fail($sformatf("l2 request %h with no block waiting for the line", l2_req_paddr));
 
     if (l2_req_valid && l2_req_ready) begin
@@ -1108,6 +1108,8 @@ module bachata_ifu_tb;
       mode_write_pending = 1;
     apb_access(write, address, write_data, result);
     mode_write_pending = 0;
+    if (write && kind == REGISTER_CORE_WO && !(result.done && result.error))
+      snapshots_clear = 0;
     if (!result.done)
       return;
 
@@ -1144,6 +1146,10 @@ module bachata_ifu_tb;
         REGISTER_CORE_WO:
           if (result.data != 0)
             fail($sformatf("SNAPSHOT read %h, expected 0", result.data));
+        REGISTER_CORE_RO:
+          if (firm_run && snapshots_clear && result.data != 0)
+            fail($sformatf("register %h read %h after a core reset and before any SNAPSHOT write",
+                           address, result.data));
         REGISTER_APB_RO: begin
           if ((result.data & ~32'hF1) != 0 || (depth_known && result.data[7:4] != 4'(depth)))
             fail($sformatf("STATUS read %h, depth %0d expected", result.data, depth));
@@ -1231,6 +1237,18 @@ module bachata_ifu_tb;
     apb_read(REG_CONFLICT_P1, counters.conflict[1]);
     apb_read(REG_FILL_WAIT, counters.fill_wait);
     apb_read(REG_PARITY_ERRORS, counters.parity_errors);
+  endtask
+
+  // Every snapshot register reads 0 after a core reset
+  task automatic check_snapshots_clear();
+    bit [31:0] value;
+    if (!snapshots_clear)
+      fail("SNAPSHOT written before the reset values were read");
+    for (bit [11:0] address = REG_CONFLICT_P0; address <= REG_PARITY_ERRORS; address += 4) begin
+      apb_read(address, value);
+      if (value != 0)
+        fail($sformatf("register %h read %h after a core reset", address, value));
+    end
   endtask
 
   // Background accesses that leave the mode unchanged
@@ -1467,6 +1485,7 @@ module bachata_ifu_tb;
     core_reset_left = 2;
     wait_bp_ready();
     check_depth();
+    check_snapshots_clear();
     run_probes();
   endtask
 
@@ -1526,6 +1545,10 @@ module bachata_ifu_tb;
   // DR-08  apb_reset    presetn alone, access in the first cycle after
   //        core_reset   rst_n alone with accesses running
   // DR-09  core_reset   miss beats returned after the reset, also in misses
+  //
+  // bench_snapshot_reset and bench_killed_block_miss hold two faults that
+  // only the mutant check had found: snapshot registers that leave core
+  // reset nonzero, and a miss from a block killed as it leaves the tag stage.
 
   // ==========================================================================
   // Run: workload
@@ -1710,6 +1733,7 @@ module bachata_ifu_tb;
     core_reset(12);
     release_withheld(3);
     wait_bp_ready();
+    check_snapshots_clear();
     misses = miss_count;
     send(sequential_window(new_line));
     while (miss_count == misses) clk_wait(1);
@@ -1722,6 +1746,44 @@ module bachata_ifu_tb;
     send(sequential_window(old_line));
     send(sequential_window(new_line));
     wait_idle();
+  endtask
+
+  // A back-end redirect kills a lone missing block at each cycle from its
+  // window's acceptance on. A kill that comes before the block allocates
+  // leaves no request, so once a request is sent every later kill must send
+  // it too, and the sweep must see both outcomes.
+  task automatic killed_miss_case(int pipe);
+    bit [39:0] pad_line = line_at(8'hCF, 32'h000E_00FF);
+    bit        sent[KILL_SWEEP];
+    int        misses;
+    longint    accept;
+
+    for (int delay = 0; delay < KILL_SWEEP; delay++) begin
+      bit [39:0] line = line_at(8'(8'hD0 + 2 * delay + pipe), 32'h000E_0000);
+      if (int'(next_position[0]) != pipe)
+        send(branch_window(pad_line, 6'd40, 2'b00, 6'd0, 6'd0, 6'd0));
+      wait_idle();
+
+      misses = miss_count;
+      accept = cycle;
+      send(branch_window(line, 6'd40, 2'b00, 6'd0, 6'd0, 6'd0));
+      plan(accept + delay, 2, -1, 0);
+      clk_wait(1);
+      if (program_list.size() == 0 || blocks[program_list[$]].accept_cycle != accept)
+        fail($sformatf("kill sweep window not accepted in cycle %0d", accept));
+      wait_idle();
+      sent[delay] = miss_count != misses;
+    end
+
+    if (sent[0])
+      fail($sformatf("pipeline %0d sent a request for a block killed as its window was accepted", pipe));
+    if (!sent[KILL_SWEEP - 1])
+      fail($sformatf("pipeline %0d sent no request for a block killed %0d cycles after acceptance",
+                     pipe, KILL_SWEEP - 1));
+    for (int delay = 1; delay < KILL_SWEEP; delay++)
+      if (sent[delay - 1] && !sent[delay])
+        fail($sformatf("pipeline %0d sent a request when killed %0d cycles after acceptance, none at %0d",
+                       pipe, delay - 1, delay));
   endtask
 
   task automatic run_misses();
@@ -1772,6 +1834,8 @@ module bachata_ifu_tb;
     for (int wake = 0; wake < 10; wake++)
       stale_victim_case(wake);
     stale_fill_case();
+    killed_miss_case(0);
+    killed_miss_case(1);
 
     busy_knobs();
     fill_delay_min = 2;
@@ -2091,6 +2155,15 @@ module bachata_ifu_tb;
       core_reset(20 + 13 * round);
       release_withheld(30);
       stray_permille = 300;
+
+      // Background accesses pause for the reset values, during tag initialization
+      stop_apb_traffic();
+      clk_wait(40);
+      check_snapshots_clear();
+      apb_traffic_on = 1;
+      fork
+        apb_traffic();
+      join_none
       while (!core_active()) clk_wait(1);
       stray_permille  = 0;
       reset_redirects = 0;
@@ -2123,6 +2196,7 @@ module bachata_ifu_tb;
       if (result.error || result.data != {28'b0, MODE_RESET})
         fail($sformatf("MODE read after core reset: pslverr %0d data %h", result.error, result.data));
       wait_bp_ready();
+      check_snapshots_clear();
     end
 
     // Accesses during a long core reset end at once
@@ -2135,6 +2209,7 @@ module bachata_ifu_tb;
     if (!result.data[0])
       fail("STATUS bit 0 low in core reset");
     wait_bp_ready();
+    check_snapshots_clear();
     stale_fill_case();
     settle();
   endtask
@@ -2422,6 +2497,7 @@ module bachata_ifu_tb;
       if (phase == 2) begin
         core_reset(rand_range(5, 40));
         wait_bp_ready();
+        check_snapshots_clear();
         calm_knobs();
         make_hot_lines(32);
       end
@@ -2458,6 +2534,7 @@ module bachata_ifu_tb;
     apb_traffic_running = 0;
     traffic_running     = 0;
     mode_shadow         = MODE_RESET;
+    snapshots_clear     = 1;
     mode_write_pending  = 0;
     mode_changed_cycle  = 0;
     order_lag_limit     = 2 * ORDER_GROUPS;
