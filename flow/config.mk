@@ -73,6 +73,11 @@ export BANK_CHANNEL_MIN      = 6.0
 export TAG_CHANNEL           = 6.48
 export SOUTH_BAND_MIN        = 30.0
 
+# The die's centre falls between the two middle bank pairs. Their gap is
+# widened to leave a row strip there for the clock root, and the channels
+# give up the width. The root's site is blocked until the tree is built.
+export ROOT_CHANNEL          = 5.4
+
 # ----------------------------------------------------------------------------
 # Floorplan: power grid
 # ----------------------------------------------------------------------------
@@ -101,6 +106,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS   = 1
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_spares.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_done.tcl
+export PORT_BUFFER_CELL      = BUFx3_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_done.tcl
 
 # Scan chains 0 to 14 on clk, 15 on pclk
@@ -108,8 +114,12 @@ export SCAN_CHAINS           = 16
 export SCAN_CHAIN_CLOCKS     = clk:0-14 pclk:15
 
 # Spare groups on a grid of at most 28.28 um (20 um times the square root
-# of 2), so that every row point lies within 20 um of a node
+# of 2), then more groups where points of the die, macros included, are
+# still out of reach. The area target is taken of the cell area after the
+# tree and repair, which the first routed run found 1.29 times that at
+# this step, and the growth factor adds margin to that.
 export SPARE_AREA_PCT        = 3
+export SPARE_AREA_GROWTH     = 1.45
 export SPARE_REACH           = 20
 export SPARE_LOGIC           = NAND2x1 NOR2x1 AOI22x1 OAI22x1 XOR2x1 INVx1 BUFx2
 export SPARE_FLOP            = SDFHx1
@@ -128,6 +138,9 @@ export SMALL_CLOCK_CELL       = BUFx4_ASAP7_75t_R
 
 # SRAM clock pins get their own leaf, sized to meet the registers' mean
 export MACRO_CLOCK_PIN        = clk
+
+# Spare flops hang on clk leaves beside working registers
+export SPARE_FLOPS_PER_LEAF   = 2
 export MACRO_LEAF_CELLS       = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R \
                                 BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 
@@ -140,8 +153,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export REPAIR_SDC_FILE        = $(SDC_FILE)
 
 # Times in ps. The SRAM inputs need 50 ps of hold at both corners, and the
-# margin covers the difference to extracted wires.
-export HOLD_SLACK_MARGIN      = 15
+# margin covers the difference to extracted wires. A margin of 15 left
+# 3.8 ps at the fast corner after extraction.
+export HOLD_SLACK_MARGIN      = 25
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 
@@ -150,7 +164,18 @@ export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_
 # ----------------------------------------------------------------------------
 # Signals keep to M2 to M7, clocks to M4 to M7 (floorplan section). The
 # router makes no wire on a reserved M7 track, because tracks.tcl makes none.
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/global_route_start.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route_done.tcl
+
+# Fill data and bank addresses cross the bank row on M6, the one free
+# horizontal layer over the macros. The straps already take 7.7% of M6
+# and no cell pin lies on it, so M6 keeps no further reserve. With the
+# kit's 25% the first run ended 1,165 tracks over, all on M6, and the
+# detailed router still filled it without a violation.
+export M6_ADJUSTMENT          = 0.0
+
+# Overflow was still falling at the stock 30 rounds
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 export POST_DETAIL_ROUTE_TCL  = $(FLOW_SCRIPTS)/detail_route_done.tcl
 export OR_SEED                = 1
 

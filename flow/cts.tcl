@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl : clock root at the die's centre, SRAM clocks held back
+# cts.tcl : clock root at the centre, SRAM and spare clocks held back
 # ============================================================================
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -24,17 +24,48 @@ foreach inst [$block getInsts] {
 puts "Clock tree: $held SRAM clock pins held back"
 
 # ----------------------------------------------------------------------------
+# Spare flop clock pins
+# ----------------------------------------------------------------------------
+# Left on the tree, the spare flops get leaves of their own. cts_done.tcl
+# hangs each one on the nearest leaf that clocks working flops.
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_\d+_SDF} [$inst getName]]} continue
+    [$inst findITerm CLK] disconnect
+    incr spare_flops
+}
+puts "Clock tree: $spare_flops spare flop clock pins held back"
+
+# ----------------------------------------------------------------------------
 # Root buffer
 # ----------------------------------------------------------------------------
 # The port sits at the middle of the north edge. One fixed buffer at the
 # die's centre drives the whole tree, so that every branch starts there.
-set die     [$block getDieArea]
-set centre  [list [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}] [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]]
-set port    [$block findBTerm $::env(CLOCK_PORT)]
-set root    [insert_buffer -buffer_cell $::env(CLOCK_ROOT_CELL) -net [[$port getNet] getName] \
-                 -location $centre -buffer_name clk_root -net_name clk_root]
-detailed_placement
+# The floorplan blocked the root's site, which the buffer now takes.
+set die      [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set site     ""
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] <= $centre_x && [$box xMax] >= $centre_x && [$box yMin] <= $centre_y && [$box yMax] >= $centre_y} {
+        set site [list [$box xMin] [$box yMin]]
+        odb::dbBlockage_destroy $blockage
+    }
+}
+if {$site eq ""} { utl::error FLW 941 "The floorplan left no blocked site for the clock root at the die's centre." }
+
+set port [$block findBTerm $::env(CLOCK_PORT)]
+set root [insert_buffer -buffer_cell $::env(CLOCK_ROOT_CELL) -net [[$port getNet] getName] \
+              -location [list [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]] \
+              -buffer_name clk_root -net_name clk_root]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == [lindex $site 1]} { $root setOrient [$row getOrient] }
+}
+$root setLocation [expr {[lindex $site 0] + 2 * $site_width}] [lindex $site 1]
 $root setPlacementStatus FIRM
+detailed_placement
 set_dont_touch [get_cells [$root getName]]
 puts [format "Clock tree: root %s at %.3f %.3f um" [$root getName] \
     [expr {[[$root getBBox] xMin] / double($dbu)}] [expr {[[$root getBBox] yMin] / double($dbu)}]]

@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_done.tcl : SRAM clock leaves, timing repair, DEF and reports
+# cts_done.tcl : SRAM and spare clock leaves, repair, DEF, reports
 # ============================================================================
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -36,7 +36,7 @@ foreach name $::env(CLOCK_PORTS) {
     }
     if {$registers == 0} continue
     insert_buffer -buffer_cell $::env(SMALL_CLOCK_CELL) -net [$net getName] \
-        -buffer_name ${name}_tree -net_name ${name}_tree
+        -buffer_name ${name}_tree -net_name ${name}_tree_net
     puts "Clock tree: $name drove $registers registers without a tree, one buffer added"
 }
 
@@ -82,6 +82,76 @@ foreach inst [$block getInsts] {
 puts "Clock tree: [llength $leaves] ungated leaf drivers"
 
 # ----------------------------------------------------------------------------
+# Spare flops on the leaf of a nearby working register
+# ----------------------------------------------------------------------------
+# The clk tree has few ungated leaves, and most lie far from the west and
+# south edges. Hung on the nearest of them, three spare flops pulled one
+# leaf's slew to 300 ps. A spare flop takes the nearest ungated leaf
+# within reach, else the nearest gated one, and a leaf takes at most
+# SPARE_FLOPS_PER_LEAF of them.
+set ungated_reach [expr {30 * $dbu}]
+
+# Port at the top of a clock net, through buffers, inverters and clock gates
+proc clock_root_of {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set net [input_net $inst]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+set ungated_nets {}
+foreach leaf $leaves { dict set ungated_nets [[$leaf findITerm Y] getNet] 1 }
+set sinks {}
+set roots {}
+foreach inst [$block getInsts] {
+    if {![is_register $inst] || [string match spare_* [$inst getName]]} continue
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    set net [$pin getNet]
+    if {![dict exists $roots $net]} { dict set roots $net [clock_root_of $net] }
+    if {[dict get $roots $net] ne $::env(CLOCK_PORT)} continue
+    lappend sinks [list {*}[centre_of [$inst getBBox]] $net [dict exists $ungated_nets $net]]
+}
+
+set spares_on {}
+set hung {0 0}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_\d+_SDF} [$inst getName]]} continue
+    lassign [centre_of [$inst getBBox]] x y
+    set distances [lmap sink $sinks { expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)} }]
+    set order [lsort -real -indices $distances]
+    set chosen ""
+    foreach pass {ungated any} {
+        foreach index $order {
+            lassign [lindex $sinks $index] sink_x sink_y net ungated
+            if {$pass eq "ungated" && (!$ungated || [lindex $distances $index] > $ungated_reach)} continue
+            if {![dict exists $spares_on $net] || [dict get $spares_on $net] < $::env(SPARE_FLOPS_PER_LEAF)} {
+                set chosen [list $net $ungated]
+                break
+            }
+        }
+        if {$chosen ne ""} break
+    }
+    if {$chosen eq ""} { utl::error FLW 932 "No register leaf has room for [$inst getName]." }
+    lassign $chosen net ungated
+    [$inst findITerm CLK] connect $net
+    dict incr spares_on $net
+    lset hung $ungated [expr {[lindex $hung $ungated] + 1}]
+}
+puts "Clock tree: spare flops hung on [dict size $spares_on] register leaves, [lindex $hung 1] ungated and [lindex $hung 0] gated"
+
+# ----------------------------------------------------------------------------
 # SRAM clock leaves
 # ----------------------------------------------------------------------------
 # Each SRAM clock pin gets a buffer of its own beside the nearest ungated
@@ -111,7 +181,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     }
 
     set buffer [odb::dbInst_create $block [$best getMaster] clk_macro_leaf_$index]
-    set net    [odb::dbNet_create $block clk_macro_leaf_$index]
+    set net    [odb::dbNet_create $block clk_macro_leaf_net_$index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [lindex $feeds 0]
     [$buffer findITerm Y] connect $net

@@ -70,13 +70,15 @@ set bank_y      [expr {$core_bottom + floor(($bank_y - $core_bottom) / $row) * $
 if {$bank_y - $core_bottom < $::env(SOUTH_BAND_MIN)} {
     utl::error FLW 906 [format "The south band of %.2f um is lower than %.2f um." [expr {$bank_y - $core_bottom}] $::env(SOUTH_BAND_MIN)]
 }
-set channel     [expr {($core_width - 2 * $edge - 7 * $pair_gap) / 8.0 - 2 * $bank_width}]
+set root_gap    $::env(ROOT_CHANNEL)
+set channel     [expr {($core_width - 2 * $edge - 6 * $pair_gap - $root_gap) / 8.0 - 2 * $bank_width}]
 if {$channel < $::env(BANK_CHANNEL_MIN)} {
     utl::error FLW 905 [format "Bank channels of %.2f um are narrower than %.2f um." $channel $::env(BANK_CHANNEL_MIN)]
 }
 
 for {set pair 0} {$pair < 8} {incr pair} {
     set x [expr {$core_left + $edge + $pair * (2 * $bank_width + $channel + $pair_gap)}]
+    if {$pair >= 4} { set x [expr {$x + $root_gap - $pair_gap}] }
     set x [on_grid $x $core_left $site]
     put [dict get $banks [expr {2 * $pair}]] $x $bank_y MY
     set x [on_grid [expr {$x + $bank_width + $channel}] $core_left $site]

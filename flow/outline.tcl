@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
 }
 
 # Core at the target utilization, spares included
-set spare_area [expr {$cell_area * $::env(SPARE_AREA_PCT) / 100.0}]
+set spare_area [expr {$cell_area * $::env(SPARE_AREA_PCT) / 100.0 * $::env(SPARE_AREA_GROWTH)}]
 set core_area  [expr {($cell_area + $spare_area + $macro_area) * 100.0 / $::env(FLOOR_UTILIZATION)}]
 set width      [expr {sqrt($core_area * $::env(FLOOR_ASPECT))}]
 set height     [expr {$width / $::env(FLOOR_ASPECT)}]

@@ -157,13 +157,26 @@ for {set i 0} {$i <= $columns} {incr i} {
 }
 
 # ----------------------------------------------------------------------------
-# Legal spots in the rows, clear of taps and of each other
+# Legal spots in the rows, clear of taps, blockages and each other
 # ----------------------------------------------------------------------------
 set taken {}
 foreach inst [$block getInsts] {
     if {![$inst isFixed] || [[$inst getMaster] getType] eq "BLOCK"} continue
     set box [$inst getBBox]
     dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] < [$box yMax] && [$row_box yMax] > [$box yMin]} {
+            dict lappend taken [$row_box yMin] [list [$box xMin] [$box xMax]]
+        }
+    }
+}
+set row_at {}
+foreach row [$block getRows] {
+    dict lappend row_at [[$row getBBox] yMin] $row
 }
 
 proc free_at {taken y x0 x1} {
@@ -175,24 +188,38 @@ proc free_at {taken y x0 x1} {
     return 1
 }
 
-proc find_spot {block taken x y width} {
+# Row above a row that spans x0 to x1 with a site to spare
+proc row_above {row_at box x0 x1 site} {
+    if {![dict exists $row_at [$box yMax]]} { return "" }
+    foreach row [dict get $row_at [$box yMax]] {
+        set upper [$row getBBox]
+        if {$x0 >= [$upper xMin] + $site && $x1 <= [$upper xMax] - $site} { return $row }
+    }
+    return ""
+}
+
+# A group takes the same span of two rows, one above the other
+proc find_spot {x y} {
+    upvar block block taken taken row_at row_at width width
     set best {}
     foreach row [$block getRows] {
         set box  [$row getBBox]
         set site [[$row getSite] getWidth]
-        if {[$box dx] < $width + 4 * $site} continue
-        set distance_y [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $y)}]
+        if {[$box dx] < $width + 2 * $site} continue
+        set distance_y [expr {abs([$box yMax] - $y)}]
         if {$best ne "" && $distance_y > [lindex $best 0]} continue
         set start [expr {min(max($x - $width / 2.0, [$box xMin] + $site), [$box xMax] - $width - $site)}]
         set start [expr {[$box xMin] + round(($start - [$box xMin]) / double($site)) * $site}]
         foreach shift {0 1 -1 2 -2 4 -4 8 -8 16 -16 32 -32} {
-            set x0 [expr {$start + $shift * $site * 6}]
+            set x0 [expr {$start + $shift * $site * 4}]
             set x1 [expr {$x0 + $width}]
-            if {$x0 < [$box xMin] || $x1 > [$box xMax]} continue
-            if {![free_at $taken [$box yMin] $x0 $x1]} continue
+            if {$x0 < [$box xMin] + $site || $x1 > [$box xMax] - $site} continue
+            set upper [row_above $row_at $box $x0 $x1 $site]
+            if {$upper eq ""} continue
+            if {![free_at $taken [$box yMin] $x0 $x1] || ![free_at $taken [$box yMax] $x0 $x1]} continue
             set distance [expr {hypot($distance_y, $x0 + $width / 2.0 - $x)}]
             if {$best eq "" || $distance < [lindex $best 0]} {
-                set best [list $distance $row $x0]
+                set best [list $distance $row $upper $x0]
             }
             break
         }
@@ -201,125 +228,144 @@ proc find_spot {block taken x y width} {
 }
 
 # ----------------------------------------------------------------------------
-# Spots for the grid nodes, then for any row point still out of reach
+# Spots: grid nodes, then the die's farthest points, then area
 # ----------------------------------------------------------------------------
-set target  [expr {$cell_area * $::env(SPARE_AREA_PCT) / 100.0}]
-set nominal [expr {max(1, int(ceil(($target / [llength $nodes] - $base_area) / $logic_area)))}]
-set width   [expr {[$tie getWidth] + [$flop getWidth]}]
-foreach master $logic { incr width [expr {$nominal * [$master getWidth]}] }
+# A group is split over two rows, so that it fits the tag and bank
+# channels. The area target is met by more groups, each at the point
+# farthest from the others.
+set masters    [list $tie $flop {*}$logic]
+set full_width 0
+foreach master $masters { incr full_width [$master getWidth] }
+set lower_cells {}
+set upper_cells {}
+set lower_width 0
+foreach master $masters {
+    if {$lower_width + [$master getWidth] <= $full_width / 2 || [llength $lower_cells] < 2} {
+        lappend lower_cells $master
+        incr lower_width [$master getWidth]
+    } else {
+        lappend upper_cells $master
+    }
+}
+set width [expr {max($lower_width, $full_width - $lower_width)}]
+
+set group_area [expr {$base_area + $logic_area}]
+set target     [expr {$cell_area * $::env(SPARE_AREA_PCT) / 100.0 * $::env(SPARE_AREA_GROWTH)}]
+set needed     [expr {int(ceil($target / $group_area))}]
+
+# Points on a 1 um raster over the die, edges included, with the distance
+# of each to the nearest group outline
+set die    [$block getDieArea]
+set points {}
+for {set x [$die xMin]} {$x < [$die xMax] + $dbu} {incr x $dbu} {
+    for {set y [$die yMin]} {$y < [$die yMax] + $dbu} {incr y $dbu} {
+        lappend points [list [expr {min($x, [$die xMax])}] [expr {min($y, [$die yMax])}]]
+    }
+}
+set nearest [lrepeat [llength $points] 1e18]
 
 set spots {}
 proc take_spot {x y} {
-    upvar block block taken taken spots spots width width dbu dbu
-    set spot [find_spot $block $taken $x $y $width]
-    if {$spot eq ""} { utl::error FLW 921 "No row has room for a spare group near ([expr {$x / $dbu}], [expr {$y / $dbu}])." }
-    lassign $spot distance row x0
+    upvar block block taken taken row_at row_at spots spots width width dbu dbu points points nearest nearest
+    set spot [find_spot $x $y]
+    if {$spot eq ""} { utl::error FLW 921 "No rows have room for a spare group near ([expr {$x / $dbu}], [expr {$y / $dbu}])." }
+    lassign $spot distance row upper x0
     set y0 [[$row getBBox] yMin]
-    dict lappend taken $y0 [list $x0 [expr {$x0 + $width}]]
-    lappend spots [list $row $x0 [expr {$x0 + $width / 2.0}] [expr {$y0 + [[$row getSite] getHeight] / 2.0}]]
+    set y1 [[$upper getBBox] yMax]
+    set x1 [expr {$x0 + $width}]
+    dict lappend taken $y0 [list $x0 $x1]
+    dict lappend taken [[$upper getBBox] yMin] [list $x0 $x1]
+    lappend spots [list $row $upper $x0]
+    set nearest [lmap point $points distance $nearest {
+        lassign $point px py
+        set dx [expr {$px < $x0 ? $x0 - $px : ($px > $x1 ? $px - $x1 : 0)}]
+        set dy [expr {$py < $y0 ? $y0 - $py : ($py > $y1 ? $py - $y1 : 0)}]
+        expr {min($distance, hypot($dx, $dy))}
+    }]
+}
+proc farthest {} {
+    upvar points points nearest nearest
+    set index [lindex [lsort -real -decreasing -indices $nearest] 0]
+    list $index [lindex $nearest $index] {*}[lindex $points $index]
 }
 foreach node $nodes { take_spot {*}$node }
 
-# Points on a 2 um raster: those on a row, where a spare can be wired in,
-# and the rest (macros, halos and the gaps between macros)
-set segments {}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set points {}
-set over_macros {}
-for {set x [$core xMin]} {$x <= [$core xMax]} {incr x [expr {2 * $dbu}]} {
-    for {set y [$core yMin]} {$y < [$core yMax]} {incr y [expr {2 * $dbu}]} {
-        set row_y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
-        set on_row 0
-        if {[dict exists $segments $row_y]} {
-            foreach span [dict get $segments $row_y] {
-                if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} { set on_row 1 }
-            }
-        }
-        if {$on_row} { lappend points [list $x $y] } else { lappend over_macros [list $x $y] }
-    }
-}
-proc farthest {points spots} {
-    set worst {0 0 0}
-    foreach point $points {
-        lassign $point x y
-        set nearest 1e12
-        foreach spot $spots {
-            set distance [expr {hypot($x - [lindex $spot 2], $y - [lindex $spot 3])}]
-            if {$distance < $nearest} { set nearest $distance }
-        }
-        if {$nearest > [lindex $worst 0]} { set worst [list $nearest $x $y] }
-    }
-    return $worst
-}
-set added 0
-while {1} {
-    lassign [farthest $points $spots] distance x y
-    if {$distance <= $reach || $added >= 100} break
+# A point that the nearest free spot leaves out of reach is set aside
+set added  0
+set beyond {}
+while {$added < 300} {
+    lassign [farthest] index distance x y
+    if {$distance <= $reach} break
     take_spot $x $y
+    if {[lindex $nearest $index] > $reach} {
+        lappend beyond [list [lindex $nearest $index] $x $y]
+        lset nearest $index 0
+    }
     incr added
 }
-set reach_rows   [expr {[lindex [farthest $points $spots] 0] / $dbu}]
-set reach_macros [expr {[lindex [farthest $over_macros $spots] 0] / $dbu}]
+set reach_die [expr {[lindex [farthest] 1] / $dbu}]
+foreach point $beyond { set reach_die [expr {max($reach_die, [lindex $point 0] / $dbu)}] }
+
+set topped 0
+while {[llength $spots] < $needed} {
+    lassign [farthest] index distance x y
+    take_spot $x $y
+    incr topped
+}
 
 # ----------------------------------------------------------------------------
-# Groups: a tie cell, one scan flop and the logic sets
+# Groups: a tie cell, one scan flop and one logic set
 # ----------------------------------------------------------------------------
 set groups [llength $spots]
-set sets   [expr {max($groups, int(ceil(($target - $groups * $base_area) / $logic_area)))}]
 set clock_net [port_net $block clk]
 set group 0
 set placed_area 0.0
 set spare_flops {}
 foreach spot $spots {
-    lassign $spot row x
-    set y [[$row getBBox] yMin]
-    set count [expr {min($nominal, $sets / $groups + ($group < $sets % $groups ? 1 : 0))}]
-    set masters [list $tie $flop]
-    for {set k 0} {$k < $count} {incr k} { lappend masters {*}$logic }
-
+    lassign $spot row upper x0
     set tie_net [odb::dbNet_create $block spare_${group}_tie]
     set index 0
-    foreach master $masters {
-        set name [format "spare_%d_%s_%d" $group [lindex [split [$master getName] _] 0] $index]
-        set inst [odb::dbInst_create $block $master $name]
-        $inst setOrient [$row getOrient]
-        $inst setLocation $x $y
-        $inst setPlacementStatus FIRM
-        set x [expr {$x + [$master getWidth]}]
-        set placed_area [expr {$placed_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-        incr index
-        if {$master eq $tie} {
-            [$inst findITerm L] connect $tie_net
-            $inst setDoNotTouch 1
-        } elseif {$master eq $flop} {
-            [$inst findITerm CLK] connect $clock_net
-            [$inst findITerm D] connect $tie_net
-            lappend spare_flops $inst
-        } else {
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isInputSignal]} { $iterm connect $tie_net }
+    foreach half [list $lower_cells $upper_cells] half_row [list $row $upper] {
+        set x $x0
+        foreach master $half {
+            set name [format "spare_%d_%s_%d" $group [lindex [split [$master getName] _] 0] $index]
+            set inst [odb::dbInst_create $block $master $name]
+            $inst setOrient [$half_row getOrient]
+            $inst setLocation $x [[$half_row getBBox] yMin]
+            $inst setPlacementStatus FIRM
+            set x [expr {$x + [$master getWidth]}]
+            set placed_area [expr {$placed_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+            incr index
+            if {$master eq $tie} {
+                [$inst findITerm L] connect $tie_net
+                $inst setDoNotTouch 1
+            } elseif {$master eq $flop} {
+                [$inst findITerm CLK] connect $clock_net
+                [$inst findITerm D] connect $tie_net
+                lappend spare_flops $inst
+            } else {
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isInputSignal]} { $iterm connect $tie_net }
+                }
+                $inst setDoNotTouch 1
             }
-            $inst setDoNotTouch 1
         }
     }
     incr group
 }
 
 set spare_pct [expr {100.0 * $placed_area / $cell_area}]
-puts [format "Spares: %d groups, %d on a %dx%d grid of %.2f x %.2f um, doubled over %s, %d added for reach" \
-    $groups [llength $nodes] $columns $rows [expr {$step_x / $dbu}] [expr {$step_y / $dbu}] $dense_source $added]
-puts [format "Spares: %d logic sets, %.1f um2, %.2f%% of %.1f um2 of cells" $sets $placed_area $spare_pct $cell_area]
-puts [format "Spares: every row point lies within %.2f um of a group, every point over a macro within %.2f um" \
-    $reach_rows $reach_macros]
-if {$reach_rows > $::env(SPARE_REACH)} {
-    utl::warn FLW 923 [format "A row point lies %.2f um from the nearest spare group." $reach_rows]
+puts [format "Spares: %d groups, %d on a %dx%d grid of %.2f x %.2f um, doubled over %s, %d added for reach, %d for area" \
+    $groups [llength $nodes] $columns $rows [expr {$step_x / $dbu}] [expr {$step_y / $dbu}] $dense_source $added $topped]
+puts [format "Spares: %.1f um2, %.2f%% of %.1f um2 of cells now, sized for %.2f times that after repair" \
+    $placed_area $spare_pct $cell_area $::env(SPARE_AREA_GROWTH)]
+puts [format "Spares: every point of the die lies within %.2f um of a group" $reach_die]
+foreach point [lrange [lsort -real -decreasing -index 0 $beyond] 0 4] {
+    lassign $point distance x y
+    puts [format "Spares: (%.1f, %.1f) lies %.2f um from the nearest group" [expr {$x / $dbu}] [expr {$y / $dbu}] [expr {$distance / $dbu}]]
 }
-if {$spare_pct < $::env(SPARE_AREA_PCT)} {
-    utl::warn FLW 924 [format "Spares take %.2f%% of the cell area, less than %s%%." $spare_pct $::env(SPARE_AREA_PCT)]
+if {$reach_die > $::env(SPARE_REACH)} {
+    utl::warn FLW 923 [format "A point of the die lies %.2f um from the nearest spare group." $reach_die]
 }
 
 # ============================================================================

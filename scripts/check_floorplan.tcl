@@ -102,7 +102,7 @@ set core_x1 [tcl::mathfunc::max {*}[lmap row $rows { [$row getBBox] xMax }]]
 set core_y1 [tcl::mathfunc::max {*}[lmap row $rows { [$row getBBox] yMax }]]
 set core_area [expr {($core_x1 - $core_x0) * double($core_y1 - $core_y0)}]
 if {$stage eq "floorplan"} {
-    set spares [expr {1 + [setting SPARE_AREA_PCT] / 100.0}]
+    set spares [expr {1 + [setting SPARE_AREA_PCT] / 100.0 * [setting SPARE_AREA_GROWTH]}]
     set utilization [expr {100.0 * ([area $cells] * $spares + [area $macros]) / $core_area}]
     set target    [setting FLOOR_UTILIZATION]
     set tolerance [setting FLOOR_UTIL_TOLERANCE]

@@ -146,9 +146,11 @@ foreach clock [all_clocks] {
 # inverters only, forward from inputs and back from outputs
 proc is_repeater {inst} { regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] }
 
+# Scan outputs shift at 100 MHz and carry no port budget, like scan inputs
 set port_registers {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getName] in $clock_ports || [$bterm getNet] eq "NULL"} continue
+    if {[string match scan_out* [$bterm getName]]} continue
     set queue [list [$bterm getNet]]
     while {[llength $queue]} {
         set queue [lassign $queue net]

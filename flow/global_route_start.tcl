@@ -1,0 +1,4 @@
+# ============================================================================
+# global_route_start.tcl : M6 routing reserve over the bank row
+# ============================================================================
+set_global_routing_layer_adjustment M6 $::env(M6_ADJUSTMENT)
