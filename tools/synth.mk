@@ -68,7 +68,7 @@ equiv: $(SYNTH_NET)
 equiv-placed: $(SYNTH_LIBS)
 	@[ -n "$(PLACED_NET)" ] || { echo "equiv-placed: set PLACED_NET to the netlist after scan insertion"; exit 2; }
 	tools/eqcheck/run.sh --work $(EQCHECK_OUT)/placed --netlist $(PLACED_NET) \
-	    --scan --libs "$(SYNTH_LIBS)" --sources "$(RTL_FILES)" --threads $(THREADS)
+	    --scan --hints $(SYNTH_OUT)/stages --libs "$(SYNTH_LIBS)" --sources "$(RTL_FILES)" --threads $(THREADS)
 
 # The job must refuse a netlist with one gate changed.
 equiv-bad: $(SYNTH_NET)

@@ -68,6 +68,19 @@ if [ "$scan" = 1 ]; then
                   s{^(\s*)output(\s[^;]*\bscan_out\s*;)}{$1wire$2}m' "$real_work/in/netlist.v"
 fi
 
+# Spare cells have tied inputs, and a spare flop feeds only the next scan
+# input, which scan_en at 0 leaves unread: take them off the netlist's copy
+# and tie the scan nets they drove.
+if [ "$scan" = 1 ]; then
+    perl -0pi -e 's/^[ \t]*\w+[ \t]+spare_\w+[ \t]*\([^;]*\);\n//gm;
+                  my @q = /^\s*wire\s+(spare_\w+_scan_q)\s*;/mg;
+                  my $tie = join("", map { "  assign $_ = 1\x27b0;\n" } @q);
+                  s/^endmodule/${tie}endmodule/m' "$real_work/in/netlist.v"
+    if grep -q "^[ \t]*\w\+[ \t]\+spare_\w\+[ \t]*(" "$real_work/in/netlist.v"; then
+        echo "run.sh: spare cells are left in the netlist copy" >&2; exit 2
+    fi
+fi
+
 lib_words=()
 for lib in $libs; do
     lib_words+=(--lib "$lib")
@@ -102,6 +115,7 @@ fi
     if [ "$scan" = 1 ]; then
         echo "constants: {scan_en: 0}"
         echo "ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']"
+
     fi
     [ -n "$hint_line" ] && echo "$hint_line"
     echo "threads: $threads"
