@@ -416,6 +416,26 @@ of the first placement, comes nearest to 50,000. Every depth in the range must
 meet the throughput, and the testbench is also built at 3 and 6 (make target
 ``bench-depths``).
 
+The counts measured at the first synthesis and placement are listed in the
+following table. The placed count excludes taps, fill and spare cells.
+
+============================== ============ ============ ===================
+Build                          Synthesized  Placed       Source
+============================== ============ ============ ===================
+``DELIVERY_DEPTH`` 4           21,134       25,870       run p1
+``DELIVERY_DEPTH`` 6           22,672       27,800 (x)   synthesis, scaled
+============================== ============ ============ ===================
+
+(x) The synthesized count scaled by the placed-to-synthesized ratio of run
+p1, which is 1.225.
+
+The estimate of 50,000 cells was high by about a factor of two, because the
+flop count above came out near 7,500 at depth 4 and the logic between the
+flops is shallow. No depth in the accepted range comes near the estimate,
+so ``DELIVERY_DEPTH`` is set to 6, the largest, which comes nearest. Logic is
+not added to reach a size. The routed block of run r3 holds about 41,000
+cells without spares, of which about 8,700 are hold buffers.
+
 8.3 Arbitrate stage and B0 reserve
 ----------------------------------
 
