@@ -1,6 +1,8 @@
 # ============================================================================
 # place_done.tcl : placed DEF and timing by pipeline stage
 # ============================================================================
+# Port buffers and spare cells are added after the grid: tie their supplies
+global_connect
 write_def $::env(RESULTS_DIR)/3_place.def
 
 # ----------------------------------------------------------------------------
