@@ -15,10 +15,10 @@ include scripts/checks.mk
 include tb/bench.mk
 
 # ----------------------------------------------------------------------------
-# Function: lock, design, testbench and mutants
+# Function: lock, design, testbench, coverage (from the RTL freeze on) and mutants
 # ----------------------------------------------------------------------------
 bench-signoff:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff-bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-bench
 
 # ----------------------------------------------------------------------------
 # Placed block: constraints and taps, macros and supplies

@@ -476,32 +476,26 @@ is doubled around the arbiter for B0.
 8.6 Measured figures
 --------------------
 
-The figures above are derived from estimates. Their measured values are kept
-in runs/ and are listed in the following table by the run that measures them.
+The figures above are derived from estimates. Their measured values are
+listed in the following table with the run that measured them. The records
+are in runs/.
 
 ================================== =============== ===============================
 Figure                             Derived         Measured
 ================================== =============== ===============================
-Standard-cell area                 8,500 um2       measured in run synthesis,
-                                                   see runs/
-Placed cells without spares        50,000          measured in run placement,
-                                                   see runs/
-DELIVERY_DEPTH chosen              4               measured in run synthesis,
-                                                   see runs/
-Core outline                       386 x 193 um    measured in run placement,
-                                                   see runs/
-Arbitrate-stage slack at SS        320 ps          measured in run placement,
-                                                   see runs/
-SLVT share                         at most 25%     measured in run route,
-                                                   see runs/
-Spare-cell area                    255 um2         measured in run placement,
-                                                   see runs/
-Throughput at depths 3 and 6       2.0 blocks      measured in run bench-depths,
-                                                   see runs/
-Port-register arrival spread       within 30 ps    measured in run clock tree,
-                                                   see runs/
-Static IR drop                     3% per rail     measured in run route,
-                                                   see runs/
+Standard-cell area                 8,500 um2       4,071 um2 synthesized, 6,441 um2
+                                                   routed (r3)
+Placed cells without spares        50,000          27,800 placed (scaled), 41,000
+                                                   routed with hold buffers (r3)
+DELIVERY_DEPTH chosen              4               6 (section 8.2)
+Core outline                       386 x 193 um    362.88 x 181.98 um (r3)
+Arbitrate-stage slack at SS        320 ps          200.8 ps routed (r3)
+SLVT share                         at most 25%     0% (r3)
+Spare-cell area                    255 um2         205 um2, 3.29% of the routed
+                                                   cell area (r2)
+Throughput at depths 3 and 6       2.0 blocks      2.000 and 2.000 (bench-depths)
+Port-register arrival spread       within 30 ps    68.0 ps after extraction (r3)
+Static IR drop                     3% per rail     0.57% (r3)
 ================================== =============== ===============================
 
 9 B0 stepping
@@ -531,6 +525,9 @@ B0 is identical to A0 below M1.
 10 RTL freeze
 =============
 
-The RTL freeze of A0 is declared in the README with the commit at which it
-took effect. From then on the A0 RTL and scripts stay as they are, so that the
-build can always recreate the A0 database on which the B0 scripts run.
+The RTL freeze of A0 took effect at commit c5e4232, as the README also
+states. At the freeze, 46% utilization gives a core of 362.88 x 181.98 um
+(66,037 um2) and a die of 367.20 x 186.30 um (68,409 um2). From then on an
+RTL change needs a reason from a report, a review or a failing test. Once
+A0 is signed off, its RTL and scripts stay as they are, so that the build
+can always recreate the A0 database on which the B0 scripts run.

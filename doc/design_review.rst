@@ -103,8 +103,8 @@ the following table with the testbench run or flow run that covers each.
      - High
      - The arbitrate stage drives the macro pins directly, estimated at about
        0.8 ns at SS to the farthest bank.
-     - Placed timing report of the arbitrate stage against the 100 ps B0
-       reserve, in the runs/ record of the placement run
+     - Timing report of the arbitrate stage against the 100 ps B0 reserve,
+       runs p1 to r3
    * - 11
      - A 25 fF macro clock pin on a finished 15 fF leaf added about 40 ps, so
        port registers on that leaf left the 30 ps window, and macro inputs
@@ -113,5 +113,33 @@ the following table with the testbench run or flow run that covers each.
      - Each macro clock pin gets its own leaf balanced to the register mean,
        no port register shares a leaf with a macro, and hold buffers on macro
        inputs are budgeted.
-     - Clock-tree arrival report and hold at FF from the clock-tree run, not
-       yet run
+     - Clock-tree arrival report and hold at FF, runs r1 to r3
+
+The results of the covering tests and runs are listed in the following
+table. The testbench results are from the whole sign-off of run r3 (bench
+at commit cabb95d), and ``make bench-faults`` applies each fault named in a
+row to a copy of the RTL and requires its run to fail.
+
+====== ========================================================== ==========
+DR     Result                                                     State
+====== ========================================================== ==========
+01     Run ``misses`` passes; the fault patch is caught by it     Closed
+02     2.0 blocks a cycle in ``workload``; ``backpressure``       Closed
+       passes; the one-block order port patch is caught
+03     Run ``misses`` passes; the no-stale patch is caught        Closed
+04     2.000 blocks a cycle at depths 3 and 6 (``bench-depths``)  Closed
+05     Latency 8 cycles at most in every run, 7 for a window's    Closed
+       first two blocks
+06     Run ``redirects`` passes; the age patch is caught          Closed
+07     Run ``redirects`` passes; the no-ignore patch is caught    Closed
+08     Runs ``core_reset`` and ``apb_reset`` pass; both DR-08     Closed
+       patches are caught
+09     Run ``core_reset`` passes; the no-address-check patch is   Closed
+       caught
+10     Arbitrate stage +272.9 ps at placement (p1) and +200.8 ps  Closed
+       after routing (r3), 100.8 ps over the B0 reserve
+11     Each SRAM clock pin has a leaf of its own and hold at FF   Open
+       is +9.7 ps (r3), but the SRAM leaves arrive 56 ps late on
+       average at SS, and 67 port registers lie up to 68 ps from
+       the mean after extraction (r3)
+====== ========================================================== ==========
