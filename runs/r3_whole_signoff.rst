@@ -68,6 +68,23 @@ flow's timer, 100.8 ps over the B0 reserve. The worst stage slacks by the
 same timer were: delivery buffer +56.8 ps (a clock-gate enable), input
 ports +58.2 ps, tag compare +87.7 ps, fill data to banks +190.5 ps.
 
+The block's own checks ran on the same DEF and netlist
+(``make checks``), and all passed. Their summary reads as follows.
+
+.. code-block:: text
+
+   PASS scan_shift 16 of 16 chains shift a pattern through
+   PASS scan_shift 8833 flops in the chains, 8833 scan flops in the netlist
+   PASS xcheck no control output unknown after reset
+   PASS slvt SLVT 0.00% of 42584 cells, limit 25%
+   PASS spares 205.3 um2 of spares, 3.29% of 6235.6 um2 of cells, target 3%
+   PASS spares farthest point of the die from a group: 19.58 um at
+        (86.0, 0.0) off the rows, limit 20 um
+   PASS spares 176 spare flops on clock leaves that also clock working flops
+   PASS spares 176 spare flops between scan stages, shifting on scan_en
+   PASS utilization 46.02% of a 362.880 x 181.980 um core, target 46% within 1.0
+   PASS m7_tracks 44293 M7 shapes, none on a reserved track
+
 3 Findings
 ==========
 

@@ -34,7 +34,7 @@ that made it (records in `runs/`) and the commit of its inputs.
 | Port registers' arrival | within 30 ps of the mean | 68.0 ps at SS after extraction (open); 22 ps on the tree's own estimate | r3, 9f3c6c0 |
 | SLVT share | at most 25% of cells | 0% | r3 (own check), 9f3c6c0 |
 | Utilization at floorplan, spares included | 46% | 46.02% (48.8% after the tree and repair) | r3, 9f3c6c0 |
-| Spare cells | 3% of cell area, a group within 20 um of every point | 3.29%, 19.58 um worst reach, 176 spare flops on shared leaves and chains | r2 (own check), b0e2020 |
+| Spare cells | 3% of cell area, a group within 20 um of every point | 3.29%, 19.58 um worst reach, 176 spare flops on shared leaves and chains | r3 (own check), 9f3c6c0 |
 | Static IR drop | at most 3% per rail | 0.57% (4.0 mV) | r3, 9f3c6c0 |
 | Signals on M1 to M7, every third M7 track free | no shape on a reserved track | 0 shapes on reserved tracks, no signal above M7 | r3, 9f3c6c0 |
 | Standard cells (estimate) | about 50,000 | 22,778 synthesized, 42,584 placed with 1,584 spares (about 8,700 hold buffers) | r3, 9f3c6c0 |
