@@ -21,6 +21,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M7 holds only the via stacks from M5 up to M8. Each M5 strap is centred
 # between the two free M7 tracks of a triple, and the stacks' M7 metal is
 # held to one free track at the least width, clear of the reserved tracks.
+# Eight rows of cuts keep the stacks' M6 pads under the 0.64 um height
+# limit, and give V6 and V7 columns of equal length, so the M7 of the V6
+# array encloses the end cuts of V7 by 11 nm.
 set m7_pitch   $::env(M7_TRACK_PITCH)
 set m7_free    [expr {$::env(M7_TRACK_OFFSET) + ($::env(M7_RESERVED_PHASE) + 1) * $m7_pitch}]
 set m5_centre  [expr {$m7_free + 0.5 * $m7_pitch}]
@@ -50,7 +53,7 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -ongrid M7 -min_width_layers M7
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -ongrid M7 -min_width_layers M7 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
