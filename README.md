@@ -14,9 +14,10 @@ decode clusters with an order stream for allocation. It is built in ASAP7 at
 
 ![Placed block, run r2](runs/images/r2_place.png)
 
-The block is **not signed off**: the whole sign-off run on the routed
-layout ends SIGNOFF OPEN with the open items listed in `signoff/pending` and
-below.
+The block is **not signed off**. The whole sign-off of the routed layout
+(run r3) passed 26 checks and failed `clocks` and `drc`. The DRC faults were
+mended in the power grid (run r4); the clock items stay open in
+`signoff/pending` and below.
 
 ## Targets and results
 
@@ -35,7 +36,7 @@ that made it (records in `runs/`) and the commit of its inputs.
 | SLVT share | at most 25% of cells | 0% | r3 (own check), 9f3c6c0 |
 | Utilization at floorplan, spares included | 46% | 46.02% (48.8% after the tree and repair) | r3, 9f3c6c0 |
 | Spare cells | 3% of cell area, a group within 20 um of every point | 3.29%, 19.58 um worst reach, 176 spare flops on shared leaves and chains | r3 (own check), 9f3c6c0 |
-| Static IR drop | at most 3% per rail | 0.57% (4.0 mV) | r3, 9f3c6c0 |
+| Static IR drop | at most 3% per rail | 0.61% (VSS), 0.60% (VDD); 0.57% in r3 | r4, 010d046 |
 | Signals on M1 to M7, every third M7 track free | no shape on a reserved track | 0 shapes on reserved tracks, no signal above M7 | r3, 9f3c6c0 |
 | Standard cells (estimate) | about 50,000 | 22,778 synthesized, 42,584 placed with 1,584 spares (about 8,700 hold buffers) | r3, 9f3c6c0 |
 | Coverage, lines and branches | 90% | 532/532 lines, 248/248 branches | sign-off coverage, cabb95d |
@@ -54,18 +55,20 @@ Closed, with the run that shows it:
   limits, constraints and exceptions, crossings, structure, placement,
   macros, the supply grid, static IR drop, power, routing and LVS as the
   command runs it for ASAP7 (r3).
+- DRC: no judged marker after the grid's via stacks were limited to eight
+  rows (r4, 010d046); r3 had 676 of M6.W.2 and 104 of
+  V7.M7.EN.1.
 - The block's own checks on the final layout: 16 of 16 scan chains shift,
   no control output is unknown after reset, SLVT share, spares, utilization
   and the reserved M7 tracks (r3).
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- DRC: 676 markers of M6.W.2 and 104 of V7.M7.EN.1, both in the power
-  grid's M6 straps and M5-to-M8 via stacks (r3).
 - Clocks: 67 of 1,101 port registers lie up to 68.0 ps from the mean at the
   slow corner, against sign-off's 62.5 ps and the specification's 30 ps;
   eight spare flops see 90.6 ps of clock slew at the typical corner,
-  against 60 ps (r3).
+  against 60 ps (r3). The clock check has not been rerun on r4, whose grid
+  change moved the routing.
 - Global route ends 4 tracks over the flow's reserve on M3, M4 and M7
   before a clean detailed route (r2).
 - Four mutants survive in control logic. Mutant 99 changes only how blocks
