@@ -18,7 +18,8 @@ which the Verilog reader of sign-off refused, so ``rtl``, ``structure``,
 it. The layout is otherwise the same as r2's, and the flow's timing report
 gives the same figures. The whole sign-off was then run on it with
 ``--record``, which wrote ``signoff.csv``, and the block's own checks were
-run on the same DEF and netlist.
+run on the same DEF and netlist. The layout is drawn in ``images/r2_place.png`` and
+``images/r2_route.png``, which show the same placement and routing.
 
 2 Sign-off
 ==========

@@ -16,7 +16,7 @@ of 21 rows, 1.592 um long, past the 1.536 um of M7 that the V6 array laid,
 so the end cuts of V7 had no enclosure (V7.M7.EN.1). The grid script now
 limits the stacks to eight rows, which gives 0.600 um pads and V6 and V7
 columns of equal length. The layout was rebuilt from the floorplan with the
-flow of the commit that makes this change.
+flow of the commit that makes this change. The picture is ``images/r4_route.png``.
 
 2 Results
 =========
