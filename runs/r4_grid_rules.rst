@@ -36,6 +36,23 @@ at the fast corner (r3: +56.8 and +12.0), and the arbitrate stage +187.4 ps,
 87.4 ps over the B0 reserve. The floorplan check, the M7 check and the spare
 check pass on the rebuilt layout.
 
+Sign-off's ``slack`` and ``clocks`` checks were then run on r4 itself.
+
+.. code-block:: text
+
+   PASS  slack   36 of 36 items passed (setup +75.1 ps, hold +11.8 ps)
+   FAIL  clocks  12 of 16 items passed
+     fail port_skew/func/TT/clk: 0.070469 ns (at most 0.0625),
+          u_ftq.port_frame[1] at 0.3486, mean 0.2782; 50 of 1101 over
+     fail port_skew/func/SS/clk: 0.11039 ns (at most 0.0625),
+          u_ftq.port_frame[1] at 0.497, mean 0.3866; 50 of 1101 over
+     fail slew/func/TT: 74.151 ps (at most 60), spare_120_SDFHx1_1/CLK;
+          8 of 8833 pins over
+
+The grid change moved the routing, and the port-register spread grew from
+68.0 to 110.4 ps at the slow corner and now fails at the typical corner
+too. The pending list carries these figures.
+
 3 Not checked
 =============
 
@@ -43,6 +60,4 @@ The drc check ran on an intermediate build whose grid is the same as r4's
 but whose spare flops were hung on other leaves. That change made the clock
 results worse (port registers up to 107.9 ps from the mean at the slow
 corner, 14 spare flop pins at 78.6 ps of slew) and was taken back. The
-sign-off ``clocks``, ``slack`` and the rest of the whole run have not been
-run on r4 itself, so the clock items stand in the pending list with r3's
-figures.
+rest of the whole run has not been run on r4.

@@ -19,11 +19,11 @@ p1    depth 4, flow 129d78a    placement      +22.0   0       ..     ..        .
 r1    depth 4, flow 660c86e    GDS            +97.3   0       +3.8   1,165     0     37,412    31,394
 r2    depth 6, flow b0e2020    GDS            +62.5   0       +9.7   4         0     42,584    32,258
 r3    depth 6, flow b0e2020    sign-off       +62.5   0       +9.7   4         780   42,584    32,258
-r4    depth 6, flow 010d046    GDS, drc       +55.0   0       +14.8  ..        0     ..        ..
+r4    depth 6, flow 010d046    drc, clocks    +75.1   0       +11.8  ..        0     ..        ..
 ===== ======================== ============== ======= ======= ====== ========= ===== ========= ================
 
 The WNS and hold of r1 to r3 are sign-off's figures on parasitics that it
-extracted itself, and r4's are the flow's own timer. The DRC column gives the router's violations for r1 and r2,
+extracted itself. The DRC column gives the router's violations for r1 and r2,
 where the sign-off deck was not run, and the deck's judged markers for r3,
 whose router count was 0. p1 is timed with ideal clocks. Figures that involve the
 SRAM macros rest on their typical-only timing views and are estimates.

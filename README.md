@@ -29,10 +29,10 @@ that made it (records in `runs/`) and the commit of its inputs.
 | Throughput, sequential all-hit windows | 2.0 blocks/cycle | 2.0 | bench workload, cabb95d |
 | Window-to-packet latency, no conflict or miss | at most 9 cycles | 8 (7 for a window's first two blocks) | bench, every run, cabb95d |
 | Throughput at DELIVERY_DEPTH 3 and 6 | 2.0 | 2.000 and 2.000 | make bench-depths, cabb95d |
-| Setup at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | >= 0 | +62.5 ps | r3, 9f3c6c0 |
-| Hold at FF, 10 ps uncertainty | >= 0 | +9.7 ps | r3, 9f3c6c0 |
-| Arbitrate stage, B0 reserve | >= 100 ps at SS | 200.8 ps (100.8 over the reserve) | r3 (flow timer), 9f3c6c0 |
-| Port registers' arrival | within 30 ps of the mean | 68.0 ps at SS after extraction (open); 22 ps on the tree's own estimate | r3, 9f3c6c0 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | >= 0 | +75.1 ps (+62.5 ps in r3) | r4, 010d046 |
+| Hold at FF, 10 ps uncertainty | >= 0 | +11.8 ps (+9.7 ps in r3) | r4, 010d046 |
+| Arbitrate stage, B0 reserve | >= 100 ps at SS | 187.4 ps (87.4 over the reserve; 200.8 ps in r3) | r4 (flow timer), 010d046 |
+| Port registers' arrival | within 30 ps of the mean | 110.4 ps at SS after extraction (open; 68.0 ps in r3) | r4, 010d046 |
 | SLVT share | at most 25% of cells | 0% | r3 (own check), 9f3c6c0 |
 | Utilization at floorplan, spares included | 46% | 46.02% (48.8% after the tree and repair) | r3, 9f3c6c0 |
 | Spare cells | 3% of cell area, a group within 20 um of every point | 3.29%, 19.58 um worst reach, 176 spare flops on shared leaves and chains | r3 (own check), 9f3c6c0 |
@@ -64,11 +64,11 @@ Closed, with the run that shows it:
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Clocks: 67 of 1,101 port registers lie up to 68.0 ps from the mean at the
-  slow corner, against sign-off's 62.5 ps and the specification's 30 ps;
-  eight spare flops see 90.6 ps of clock slew at the typical corner,
-  against 60 ps (r3). The clock check has not been rerun on r4, whose grid
-  change moved the routing.
+- Clocks: 50 of 1,101 port registers lie up to 110.4 ps from the mean at
+  the slow corner and 70.5 ps at the typical corner, against sign-off's
+  62.5 ps and the specification's 30 ps; eight spare flops see 74.2 ps of
+  clock slew at the typical corner, against 60 ps (r4). Run r3 had 68.0 ps
+  and 90.6 ps; the grid fix of r4 moved the routing.
 - Global route ends 4 tracks over the flow's reserve on M3, M4 and M7
   before a clean detailed route (r2).
 - Four mutants survive in control logic. Mutant 99 changes only how blocks
