@@ -478,7 +478,7 @@ is doubled around the arbiter for B0.
 
 The figures above are derived from estimates. Their measured values are
 listed in the following table with the run that measured them. The records
-are in runs/.
+are in runs/, and the run table there gives each run's commit.
 
 ================================== =============== ===============================
 Figure                             Derived         Measured
@@ -489,13 +489,16 @@ Placed cells without spares        50,000          27,800 placed (scaled), 41,00
                                                    routed with hold buffers (r3)
 DELIVERY_DEPTH chosen              4               6 (section 8.2)
 Core outline                       386 x 193 um    362.88 x 181.98 um (r3)
-Arbitrate-stage slack at SS        320 ps          200.8 ps routed (r3)
+Arbitrate-stage slack at SS        320 ps          187.4 ps routed (r4;
+                                                   200.8 ps in r3)
 SLVT share                         at most 25%     0% (r3)
 Spare-cell area                    255 um2         205 um2, 3.29% of the routed
                                                    cell area (r2)
-Throughput at depths 3 and 6       2.0 blocks      2.000 and 2.000 (bench-depths)
-Port-register arrival spread       within 30 ps    68.0 ps after extraction (r3)
-Static IR drop                     3% per rail     0.57% (r3)
+Throughput at depths 3 and 6       2.0 blocks      2.000 and 2.000 (bench-depths,
+                                                   commit cabb95d)
+Port-register arrival spread       within 30 ps    110.4 ps after extraction (r4;
+                                                   68.0 ps in r3), open
+Static IR drop                     3% per rail     0.61% (r4; 0.57% in r3)
 ================================== =============== ===============================
 
 9 B0 stepping

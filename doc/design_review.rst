@@ -136,10 +136,11 @@ DR     Result                                                     State
        patches are caught
 09     Run ``core_reset`` passes; the no-address-check patch is   Closed
        caught
-10     Arbitrate stage +272.9 ps at placement (p1) and +200.8 ps  Closed
-       after routing (r3), 100.8 ps over the B0 reserve
+10     Arbitrate stage +272.9 ps at placement (p1), +200.8 ps     Closed
+       after routing (r3) and +187.4 ps in r4, 87.4 ps over the
+       B0 reserve
 11     Each SRAM clock pin has a leaf of its own and hold at FF   Open
        is +9.7 ps (r3), but the SRAM leaves arrive 56 ps late on
-       average at SS, and 67 port registers lie up to 68 ps from
-       the mean after extraction (r3)
+       average at SS, and port registers lie up to 68 ps (r3)
+       and 110.4 ps (r4) from the mean after extraction
 ====== ========================================================== ==========

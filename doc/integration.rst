@@ -20,7 +20,9 @@ their cycle rules are given in the interface specification.
 ``clk`` (800 MHz) enters at the middle of the north edge and ``pclk``
 (100 MHz, asynchronous to ``clk``) on the east edge. In scan shift both run at
 100 MHz. The block has its own clock tree with a root at its centre, and its
-port registers arrive within 30 ps of their mean. The port budgets of section
+port registers must arrive within 30 ps of their mean. This is not met yet:
+after extraction they spread up to 110.4 ps from the mean at the slow
+corner (run r4), and the item is open. The port budgets of section
 4 are counted from that mean arrival, so the chip times its paths to the
 block with the insertion delay given in the block's Liberty view.
 
@@ -107,7 +109,8 @@ use M1 to M7. Every third M7 track over the block, counted from its west edge,
 is left free for the core's predictor-to-back-end wiring, and no shape of the
 block lies on those tracks.
 
-The block holds its static drop within 3% of the supply on each rail, measured
+The block must hold its static drop within 3% of the supply on each rail
+(0.61% at most in run r4), measured
 from its M9 pins, with 3 mW for each data bank and 1.5 mW for each tag macro.
 The chip's drop to those pins adds to it and must be budgeted at the chip
 level. The macro figures alone come to 60 mW an instance, or 3.84 W for the 64
