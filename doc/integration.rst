@@ -68,24 +68,31 @@ ready inputs (``c0_pkt_ready``, ``c1_pkt_ready``, ``l2_req_ready`` and
 ``ord_ready``) are not registered and enable output registers directly,
 within the same share.
 
-5 Clusters' holding limit
-=========================
+5 Clusters' holding limit and kills
+===================================
 
-A cluster may hold at most 63 - 2 x (``DELIVERY_DEPTH`` + 6) blocks between
-its packet port and the point at which it raises a resteer. The age of a
-resteer is counted back from the youngest issued block over a window of 63,
-and the unit itself holds up to ``DELIVERY_DEPTH`` + 6 issued blocks for each
-pipeline, so the clusters get the rest. The limit for each accepted depth is
-listed in the following table.
+A cluster may hold at most 32 - (``DELIVERY_DEPTH`` + 5) blocks that
+allocation has not taken, counted from its packet port. Resteer age is
+counted back from the youngest issued block over 63 numbers, each pipeline
+holds up to ``DELIVERY_DEPTH`` + 5 issued blocks, and a cluster receives
+every second number (interface specification, section 6.2). The limit for
+each accepted depth is listed in the following table.
 
 =================== ===============
 DELIVERY_DEPTH      Blocks held
 =================== ===============
-3                   45
-4                   43
-5                   41
-6                   39
+3                   24
+4                   23
+5                   22
+6                   21
 =================== ===============
+
+A kill with ``cN_kill_all`` or ``ord_kill_all`` high comes from the back end
+and removes every block that allocation has not taken, whatever its number. A
+cluster must stop raising resteers from killed blocks by the second cycle
+after it sees the kill, and the predictor must mark its first window after
+``bp_kill_valid`` with ``bp_restart`` (interface specification, sections 6.3
+and 6.4).
 
 The delivered depth is read from the STATUS register (interface specification,
 section 9.2).

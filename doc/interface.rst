@@ -39,6 +39,9 @@ bp_taken_valid     in    2       Bit 0: first taken branch; bit 1: second
 bp_taken_end0      in    6       Line offset of the first branch's last byte
 bp_taken_end1      in    6       Line offset of the second branch's last byte
 bp_target0         in    6       Line offset of the first branch's target
+bp_restart         in    1       Window is the first of the new path after a kill
+bp_kill_valid      out   1       Kill, one cycle
+bp_kill_seq        out   6       Block after which everything is killed
 itlb_frame         in    34      Physical frame (address bits 45:12), with the window
 c0_pkt_valid       out   1       Cluster 0 packet valid
 c0_pkt_ready       in    1       Cluster 0 packet ready
@@ -48,6 +51,7 @@ c0_pkt_end         out   5       Offset of the last fetched byte in the half
 c0_pkt_seq         out   6       Sequence number of the block
 c0_kill_valid      out   1       Kill, one cycle
 c0_kill_seq        out   6       Block after which everything is killed
+c0_kill_all        out   1       The kill removes every block not yet allocated
 c0_resteer_valid   in    1       Cluster 0 redirect
 c0_resteer_seq     in    6       Block after which fetch is wrong
 c1_*               ..    ..      The same ports for cluster 1
@@ -65,6 +69,7 @@ ord_ready          in    1       Order transfer accepted
 ord_seq            out   6       Sequence number of the first block
 ord_kill_valid     out   1       Kill, one cycle
 ord_kill_seq       out   6       Block after which everything is killed
+ord_kill_all       out   1       The kill removes every block not yet allocated
 pclk               in    1       APB clock, 100 MHz, asynchronous to ``clk``
 presetn            in    1       APB reset, asynchronous, active low
 apb_psel           in    1       APB select
@@ -186,9 +191,21 @@ kill it has not yet seen could remove.
 -------
 
 Let ``y`` be the youngest block issued. Block ``x`` is younger than ``s`` when
-``(y - x) mod 64 < (y - s) mod 64``. A cluster may hold at most
-63 - 2 x (``DELIVERY_DEPTH`` + 6) blocks between its packet port and the
-point at which it raises a resteer, so that the rule stays exact.
+``(y - x) mod 64 < (y - s) mod 64``. The rule is exact while ``y - s`` is at
+most 63, counted without the modulo. Each pipeline holds at most
+``DELIVERY_DEPTH`` + 5 issued blocks: two in the issue buffer, one in each of
+the tag and arbitrate stages, and ``DELIVERY_DEPTH`` + 1 from the data stage
+to the packet output register, which the delivery credit bounds (section
+7.2). Every block from a cluster's oldest block ``s`` to ``y`` is held by one
+of the two clusters or the two pipelines, because allocation has not taken
+``s``. With L blocks held by each cluster, ``y - s`` is therefore at most
+2 x (L + ``DELIVERY_DEPTH`` + 5) - 1. A cluster must hold at most
+32 - (``DELIVERY_DEPTH`` + 5) blocks that allocation has not taken, counted
+from its packet port, which is 23 at depth 4 and 21 at depth 6.
+
+A back-end redirect can name a block much older than ``y``, because blocks
+that allocation has taken are not counted, so its kill is not given by age
+(section 6.3).
 
 6.3 Effect
 ----------
@@ -211,12 +228,48 @@ killed. Order entries of killed blocks that have not left are removed, and
 a group with only its second block killed leaves with ``ord_valid`` 01.
 
 The kill is sent for one cycle, in cycle ``t + 2``, on ``c0_kill_*``,
-``c1_kill_*`` and ``ord_kill_*`` with ``s`` as the sequence number. Each
-receiver must drop the blocks younger than ``s`` that it already holds. No
-packet or order entry of a block numbered after the kill reaches a port
-before the kill is seen.
+``c1_kill_*``, ``ord_kill_*`` and ``bp_kill_*`` with ``s`` as the sequence
+number. ``c0_kill_all``, ``c1_kill_all`` and ``ord_kill_all`` are high with a
+back-end kill and low with a cluster resteer. With ``kill_all`` low, each
+receiver must drop the blocks younger than ``s`` that it already holds. With
+``kill_all`` high, each cluster must drop every block it holds and allocation
+must drop every order entry that it has not allocated, whatever their
+numbers. No packet or order entry of a block numbered after the kill reaches
+a port before the kill is seen.
 
-6.4 Redirects that meet
+A cluster that sees a kill in cycle ``t + 2`` must raise no resteer from a
+killed block at its pins in cycle ``t + 4`` or later. A cluster that registers
+the kill and its resteer output meets this, and can still drive a resteer
+from a killed block in cycles ``t + 1`` to ``t + 3``, which the unit ignores
+(section 6.5).
+
+6.4 Predictor restart
+---------------------
+
+The predictor sees every redirect itself, with its target, and learns from
+``bp_kill_valid`` and ``bp_kill_seq`` which of them the unit applied. A
+redirect with no kill naming its block two cycles later was ignored
+(section 6.5) and must not move the predictor.
+
+From the cycle in which a kill is applied (``t + 1``), every window is
+discarded until a window with ``bp_restart`` set is accepted. That window and
+the windows after it are taken as usual. ``bp_ready`` is low in cycle
+``t + 2``, so the first window that can be accepted after a kill is at the
+pins in cycle ``t + 3``. ``bp_restart`` is ignored on a window accepted while
+no kill is pending, and a core reset ends the discarding.
+
+The predictor must set ``bp_restart`` on the first window that it presents
+after a cycle with ``bp_kill_valid`` high, and on no other window, and that
+window must start the new path after block ``bp_kill_seq``. A window held at
+the pins while ``bp_ready`` is low may be replaced after a kill. When two
+kills are shown in successive cycles, the window after the second carries
+``bp_restart`` and starts that kill's path, and since ``bp_ready`` is low in
+the cycle of each kill, no window is accepted between them. Old-path windows
+that the predictor still presents after a kill are discarded whatever their
+timing, and the first new-path window is never lost, because it is not
+accepted before the kill is shown.
+
+6.5 Redirects that meet
 -----------------------
 
 The outcome where redirects meet is given in the following table.
@@ -226,20 +279,25 @@ Case                                           Outcome
 ============================================== =================================
 Back end with any cluster resteer, same cycle  The back end wins; resteers are dropped
 Both clusters, same cycle                      The older named block wins
-Cluster resteer at the pins in cycle t + 1     Ignored if it names a block younger
-or t + 2 after a kill at t                     than the kill's ``s`` (age taken
-                                               with ``y`` from before the kill),
+Cluster resteer at the pins in cycle t + 1,    Ignored if it names a block younger
+t + 2 or t + 3 after a cluster resteer kill    than the kill's ``s`` (age taken
+at t                                           with ``y`` from before the kill),
                                                otherwise applied as usual; with
-                                               two kills in that window it is
-                                               ignored if either rule says so
-Back end in cycle t + 1 or t + 2               Applied as usual
+                                               several kills in that window it is
+                                               ignored if any rule says so
+Cluster resteer at the pins in cycle t + 1,    Ignored
+t + 2 or t + 3 after a back-end kill at t
+Back end in cycle t + 1, t + 2 or t + 3        Applied as usual
 Redirect during a miss or fill                 The miss and its fill complete
                                                (section 7.3); killed blocks are
                                                dropped
 ============================================== =================================
 
-A cluster resteer named in the two cycles after a kill comes from a block
-that the kill removed, which is why it is ignored.
+A cluster resteer at the pins in the three cycles after a kill comes from a
+block that the kill removed or from a block older than ``s``, because no
+new-path block reaches a cluster that soon. The first kind is ignored. After
+a back-end kill the clusters hold no block older than ``s``, so every cluster
+resteer in those cycles is ignored.
 
 7 Cache, misses and fills
 =========================
@@ -266,10 +324,15 @@ Conflict       Two blocks in one cycle with equal way[1], set[0] and half
 --------------------
 
 Each bank is granted once a cycle. On a conflict the older block is granted
-and the younger waits one cycle. A pipeline is granted only while its
-delivery buffer has room. A fill beat takes its two banks only in a cycle in
-which no pipeline with room in its delivery buffer requests them, so a
-cluster that holds its ready low cannot hold a fill off.
+and the younger waits one cycle. A pipeline has room while fewer than
+``DELIVERY_DEPTH`` + 1 of its packets are in the data stage, the data
+register, the delivery buffer and the packet output register together, as
+counted in the cycle before. A block in a pipeline without room requests no
+bank, so it is not granted, causes no conflict and holds no fill beat off. A
+fill beat takes its two banks in any cycle in which no block with room
+requests them. A cluster that holds its ready low therefore cannot hold a
+fill off, even when allocation waits for the missing block before it drains
+that cluster.
 
 7.3 Misses and fills
 --------------------
@@ -296,12 +359,19 @@ Second beat written                             New tag written in both copies i
                                                 block proceeds with the victim way
 Tag write against a tag read, same cycle        The write goes first, the read a cycle
                                                 later
-Block holding a hit on the victim's set and way Marked stale at allocation, looks the
-                                                tags up again before reading data
 Any tag write (invalidation, new tag, init)     Every block that read the tags before
                                                 it and has not been granted looks them
                                                 up again, except the block that owns
-                                                the miss
+                                                the miss. This includes a block whose
+                                                compare is in the tag stage in the
+                                                write's cycle or the cycle before
+Block holding a hit on the victim's set and way Looks the tags up again by the rule
+                                                above unless granted by the cycle of
+                                                the invalidation write, which follows
+                                                allocation by one cycle. No beat can
+                                                be written before the second cycle
+                                                after that write, so a block granted
+                                                earlier reads the old line
 Missing block killed                            The miss stays busy until both beats
                                                 arrive, and the line is installed
 Block killed before it allocates                No miss and no request, also when the
