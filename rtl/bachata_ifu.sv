@@ -10,6 +10,9 @@ module bachata_ifu #(
   // predictor and TLB
   input  logic         bp_valid,
   output logic         bp_ready,
+  input  logic         bp_restart,
+  output logic         bp_kill_valid,
+  output logic [5:0]   bp_kill_seq,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [47:0]  bp_start_addr,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -28,6 +31,7 @@ module bachata_ifu #(
   output logic [5:0]   c0_pkt_seq,
   output logic         c0_kill_valid,
   output logic [5:0]   c0_kill_seq,
+  output logic         c0_kill_all,
   input  logic         c0_resteer_valid,
   input  logic [5:0]   c0_resteer_seq,
 
@@ -40,6 +44,7 @@ module bachata_ifu #(
   output logic [5:0]   c1_pkt_seq,
   output logic         c1_kill_valid,
   output logic [5:0]   c1_kill_seq,
+  output logic         c1_kill_all,
   input  logic         c1_resteer_valid,
   input  logic [5:0]   c1_resteer_seq,
 
@@ -60,6 +65,7 @@ module bachata_ifu #(
   output logic [5:0]   ord_seq,
   output logic         ord_kill_valid,
   output logic [5:0]   ord_kill_seq,
+  output logic         ord_kill_all,
 
   // APB
   input  logic         pclk,
@@ -188,6 +194,7 @@ module bachata_ifu #(
     .single_issue   (single_issue),
     .bp_valid       (bp_valid),
     .bp_ready       (bp_ready),
+    .bp_restart     (bp_restart),
     .bp_start_addr  (bp_start_addr[11:0]),
     .bp_taken_valid (bp_taken_valid),
     .bp_taken_end0  (bp_taken_end0),
@@ -491,10 +498,15 @@ module bachata_ifu #(
     .kill_distance1    (kill_distance1),
     .c0_kill_valid     (c0_kill_valid),
     .c0_kill_seq       (c0_kill_seq),
+    .c0_kill_all       (c0_kill_all),
     .c1_kill_valid     (c1_kill_valid),
     .c1_kill_seq       (c1_kill_seq),
+    .c1_kill_all       (c1_kill_all),
     .ord_kill_valid    (ord_kill_valid),
-    .ord_kill_seq      (ord_kill_seq)
+    .ord_kill_seq      (ord_kill_seq),
+    .ord_kill_all      (ord_kill_all),
+    .bp_kill_valid     (bp_kill_valid),
+    .bp_kill_seq       (bp_kill_seq)
   );
 
   // ===========================================================================

@@ -11,6 +11,7 @@ module ifu_ftq (
   // predictor and TLB pins
   input  logic        bp_valid,
   output logic        bp_ready,
+  input  logic        bp_restart,
   input  logic [11:0] bp_start_addr,
   input  logic [1:0]  bp_taken_valid,
   input  logic [5:0]  bp_taken_end0,
@@ -60,14 +61,19 @@ module ifu_ftq (
   logic [5:0]  port_target0;
   logic [33:0] port_frame;
   logic        accept;
+  logic        discarding;
 
   assign accept = bp_valid & bp_ready;
 
+  // After a kill the predictor may still send old-path windows, so every window is
+  // dropped until one arrives marked as the restart of the new path.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       port_valid <= 1'b0;
+      discarding <= 1'b0;
     end else begin
-      port_valid <= accept & ~kill_valid;
+      port_valid <= accept & ~kill_valid & (~discarding | bp_restart);
+      discarding <= kill_valid | (discarding & ~(accept & bp_restart));
     end
   end
 

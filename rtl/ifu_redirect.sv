@@ -29,10 +29,15 @@ module ifu_redirect (
   // kill outputs
   output logic       c0_kill_valid,
   output logic [5:0] c0_kill_seq,
+  output logic       c0_kill_all,
   output logic       c1_kill_valid,
   output logic [5:0] c1_kill_seq,
+  output logic       c1_kill_all,
   output logic       ord_kill_valid,
-  output logic [5:0] ord_kill_seq
+  output logic [5:0] ord_kill_seq,
+  output logic       ord_kill_all,
+  output logic       bp_kill_valid,
+  output logic [5:0] bp_kill_seq
 );
 
   // ---------------------------------------------------------------------------
@@ -66,32 +71,31 @@ module ifu_redirect (
   // ---------------------------------------------------------------------------
   // Stale resteer window after a kill
   // ---------------------------------------------------------------------------
-  // Each of the last two kills keeps its own rule, with the youngest block from
-  // before that kill. A later kill renumbers from its block, so its rule alone
-  // would let a resteer from a block removed by the earlier kill through.
-  logic       recent_valid;
-  logic [5:0] recent_youngest;
-  logic [5:0] recent_distance;
-  logic       older_valid;
-  logic [5:0] older_youngest;
-  logic [5:0] older_distance;
-  logic [5:0] c0_recent_age;
-  logic [5:0] c1_recent_age;
-  logic [5:0] c0_older_age;
-  logic [5:0] c1_older_age;
+  // A cluster can still raise a resteer from a killed block at the pins in the
+  // three cycles after the kill's own redirect. Each of those kills keeps its own
+  // rule, with the youngest block from before that kill, because a later kill
+  // renumbers from its block. After a back-end kill every cluster block is gone.
+  logic       history_valid    [3];
+  logic       history_all      [3];
+  logic [5:0] history_youngest [3];
+  logic [5:0] history_distance [3];
+  logic [2:0] c0_stale;
+  logic [2:0] c1_stale;
   logic       c0_ignored;
   logic       c1_ignored;
 
-  assign c0_recent_age = recent_youngest - c0_seq;
-  assign c1_recent_age = recent_youngest - c1_seq;
-  assign c0_older_age  = older_youngest - c0_seq;
-  assign c1_older_age  = older_youngest - c1_seq;
+  for (genvar k = 0; k < 3; k++) begin : g_history
+    logic [5:0] c0_age;
+    logic [5:0] c1_age;
 
-  // A resteer from a block that either kill removed names a younger block
-  assign c0_ignored = (recent_valid & (c0_recent_age < recent_distance)) |
-                      (older_valid & (c0_older_age < older_distance));
-  assign c1_ignored = (recent_valid & (c1_recent_age < recent_distance)) |
-                      (older_valid & (c1_older_age < older_distance));
+    assign c0_age      = history_youngest[k] - c0_seq;
+    assign c1_age      = history_youngest[k] - c1_seq;
+    assign c0_stale[k] = history_valid[k] & (history_all[k] | (c0_age < history_distance[k]));
+    assign c1_stale[k] = history_valid[k] & (history_all[k] | (c1_age < history_distance[k]));
+  end
+
+  assign c0_ignored = |c0_stale;
+  assign c1_ignored = |c1_stale;
 
   // ---------------------------------------------------------------------------
   // Selection
@@ -128,39 +132,57 @@ module ifu_redirect (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      recent_valid <= 1'b0;
-      older_valid  <= 1'b0;
+      history_valid[0] <= 1'b0;
+      history_valid[1] <= 1'b0;
+      history_valid[2] <= 1'b0;
     end else begin
-      recent_valid <= kill_valid;
-      older_valid  <= recent_valid;
+      history_valid[0] <= kill_valid;
+      history_valid[1] <= history_valid[0];
+      history_valid[2] <= history_valid[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    recent_youngest <= youngest;
-    recent_distance <= kill_distance;
-    older_youngest  <= recent_youngest;
-    older_distance  <= recent_distance;
+    history_all[0]      <= be_valid;
+    history_youngest[0] <= youngest;
+    history_distance[0] <= kill_distance;
+    history_all[1]      <= history_all[0];
+    history_youngest[1] <= history_youngest[0];
+    history_distance[1] <= history_distance[0];
+    history_all[2]      <= history_all[1];
+    history_youngest[2] <= history_youngest[1];
+    history_distance[2] <= history_distance[1];
   end
 
   // ---------------------------------------------------------------------------
   // Kill outputs
   // ---------------------------------------------------------------------------
+  // One register for each receiver, placed at its own edge
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       c0_kill_valid  <= 1'b0;
       c0_kill_seq    <= '0;
+      c0_kill_all    <= 1'b0;
       c1_kill_valid  <= 1'b0;
       c1_kill_seq    <= '0;
+      c1_kill_all    <= 1'b0;
       ord_kill_valid <= 1'b0;
       ord_kill_seq   <= '0;
+      ord_kill_all   <= 1'b0;
+      bp_kill_valid  <= 1'b0;
+      bp_kill_seq    <= '0;
     end else begin
       c0_kill_valid  <= kill_valid;
       c0_kill_seq    <= kill_seq;
+      c0_kill_all    <= be_valid;
       c1_kill_valid  <= kill_valid;
       c1_kill_seq    <= kill_seq;
+      c1_kill_all    <= be_valid;
       ord_kill_valid <= kill_valid;
       ord_kill_seq   <= kill_seq;
+      ord_kill_all   <= be_valid;
+      bp_kill_valid  <= kill_valid;
+      bp_kill_seq    <= kill_seq;
     end
   end
 
