@@ -13,6 +13,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include scripts/checks.mk
 include tb/bench.mk
+include scripts/views.mk
 
 # ----------------------------------------------------------------------------
 # Function: lock, design, testbench, coverage (from the RTL freeze on) and mutants
