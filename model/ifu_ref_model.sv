@@ -17,6 +17,8 @@ package ifu_ref_model;
   localparam int DEFAULT_DEPTH      = 4;
   localparam int MIN_DEPTH          = 3;
   localparam int MAX_DEPTH          = 6;
+  localparam int KILL_SHOWN         = 2;
+  localparam int IGNORE_CYCLES      = 3;
 
   // ==========================================================================
   // Register map
@@ -171,8 +173,15 @@ package ifu_ref_model;
     return position[5:0];
   endfunction
 
+  // Issued blocks of one pipeline: issue buffer, tag and arbitrate stages,
+  // and the delivery credit from the data stage to the packet register
+  function automatic int pipeline_blocks(int depth);
+    return depth + 5;
+  endfunction
+
+  // Blocks a cluster may hold that allocation has not taken
   function automatic int holding_limit(int depth);
-    return 63 - 2 * (depth + 6);
+    return 32 - pipeline_blocks(depth);
   endfunction
 
   // ==========================================================================
@@ -251,8 +260,8 @@ package ifu_ref_model;
   // Redirect resolution
   // ==========================================================================
   // One redirect request at the pins. The bench names blocks by unbounded
-  // position and keeps every named block within 40 of the youngest, so the
-  // modulo-64 age rule and a plain comparison agree.
+  // position. A cluster names only blocks it holds, which stay within 63 of
+  // the youngest, so the modulo-64 age rule and a plain comparison agree.
   typedef struct {
     bit     valid;
     longint position;
@@ -261,21 +270,27 @@ package ifu_ref_model;
   typedef struct {
     longint pins_cycle;
     longint position;
+    bit     back_end;
   } kill_record_t;
 
   class redirect_model;
     kill_record_t recent[$];
+    bit           winner_back_end;
 
     function void reset();
       recent.delete();
+      winner_back_end = 0;
     endfunction
 
-    // A cluster resteer in the two cycles after a kill is ignored when it
-    // names a block younger than that kill's block.
+    // A cluster resteer in the three cycles after a kill is ignored when it
+    // names a block younger than that kill's block, and always after a
+    // back-end kill. The age is the one from before the kill, which the
+    // positions give directly.
     function bit stale(longint cycle, longint position);
       foreach (recent[index])
-        if (cycle - recent[index].pins_cycle >= 1 && cycle - recent[index].pins_cycle <= 2 &&
-            position > recent[index].position)
+        if (cycle - recent[index].pins_cycle >= 1 &&
+            cycle - recent[index].pins_cycle <= IGNORE_CYCLES &&
+            (recent[index].back_end || position > recent[index].position))
           return 1;
       return 0;
     endfunction
@@ -283,19 +298,53 @@ package ifu_ref_model;
     // Returns the position named by the winning redirect, or -1 for none
     function longint resolve(longint cycle, redirect_t back_end, redirect_t cluster[2]);
       longint winner = -1;
+      winner_back_end = 0;
       if (back_end.valid) begin
-        winner = back_end.position;
+        winner          = back_end.position;
+        winner_back_end = 1;
       end else begin
         for (int index = 0; index < 2; index++)
           if (cluster[index].valid && !stale(cycle, cluster[index].position))
             if (winner < 0 || cluster[index].position < winner)
               winner = cluster[index].position;
       end
-      while (recent.size() > 0 && cycle - recent[0].pins_cycle > 2)
+      while (recent.size() > 0 && cycle - recent[0].pins_cycle > IGNORE_CYCLES)
         void'(recent.pop_front());
       if (winner >= 0)
-        recent.push_back('{cycle, winner});
+        recent.push_back('{cycle, winner, winner_back_end});
       return winner;
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Predictor restart
+  // ==========================================================================
+  // From the cycle in which a kill is applied, accepted windows are dropped
+  // until one carries bp_restart. The window of the application cycle is
+  // dropped even with bp_restart, because the kill that starts the new
+  // discarding is applied after it.
+  class restart_model;
+    bit pending;
+
+    function void reset();
+      pending = 0;
+    endfunction
+
+    function void kill_applied();
+      pending = 1;
+    endfunction
+
+    // Whether an accepted window is taken
+    function bit take(bit restart, bit kill_this_cycle);
+      if (kill_this_cycle)
+        return 0;
+      if (!pending)
+        return 1;
+      if (restart) begin
+        pending = 0;
+        return 1;
+      end
+      return 0;
     endfunction
   endclass
 

@@ -28,6 +28,9 @@ module bachata_ifu_tb;
   logic [5:0]   bp_taken_end0;
   logic [5:0]   bp_taken_end1;
   logic [5:0]   bp_target0;
+  logic         bp_restart;
+  wire          bp_kill_valid;
+  wire  [5:0]   bp_kill_seq;
   logic [33:0]  itlb_frame;
   wire          c0_pkt_valid;
   logic         c0_pkt_ready;
@@ -37,6 +40,7 @@ module bachata_ifu_tb;
   wire  [5:0]   c0_pkt_seq;
   wire          c0_kill_valid;
   wire  [5:0]   c0_kill_seq;
+  wire          c0_kill_all;
   logic         c0_resteer_valid;
   logic [5:0]   c0_resteer_seq;
   wire          c1_pkt_valid;
@@ -47,6 +51,7 @@ module bachata_ifu_tb;
   wire  [5:0]   c1_pkt_seq;
   wire          c1_kill_valid;
   wire  [5:0]   c1_kill_seq;
+  wire          c1_kill_all;
   logic         c1_resteer_valid;
   logic [5:0]   c1_resteer_seq;
   wire          l2_req_valid;
@@ -63,6 +68,7 @@ module bachata_ifu_tb;
   wire  [5:0]   ord_seq;
   wire          ord_kill_valid;
   wire  [5:0]   ord_kill_seq;
+  wire          ord_kill_all;
   logic         pclk;
   logic         presetn;
   logic         apb_psel;
@@ -88,6 +94,9 @@ module bachata_ifu_tb;
     .bp_taken_end0     (bp_taken_end0),
     .bp_taken_end1     (bp_taken_end1),
     .bp_target0        (bp_target0),
+    .bp_restart        (bp_restart),
+    .bp_kill_valid     (bp_kill_valid),
+    .bp_kill_seq       (bp_kill_seq),
     .itlb_frame        (itlb_frame),
     .c0_pkt_valid      (c0_pkt_valid),
     .c0_pkt_ready      (c0_pkt_ready),
@@ -97,6 +106,7 @@ module bachata_ifu_tb;
     .c0_pkt_seq        (c0_pkt_seq),
     .c0_kill_valid     (c0_kill_valid),
     .c0_kill_seq       (c0_kill_seq),
+    .c0_kill_all       (c0_kill_all),
     .c0_resteer_valid  (c0_resteer_valid),
     .c0_resteer_seq    (c0_resteer_seq),
     .c1_pkt_valid      (c1_pkt_valid),
@@ -107,6 +117,7 @@ module bachata_ifu_tb;
     .c1_pkt_seq        (c1_pkt_seq),
     .c1_kill_valid     (c1_kill_valid),
     .c1_kill_seq       (c1_kill_seq),
+    .c1_kill_all       (c1_kill_all),
     .c1_resteer_valid  (c1_resteer_valid),
     .c1_resteer_seq    (c1_resteer_seq),
     .l2_req_valid      (l2_req_valid),
@@ -123,6 +134,7 @@ module bachata_ifu_tb;
     .ord_seq           (ord_seq),
     .ord_kill_valid    (ord_kill_valid),
     .ord_kill_seq      (ord_kill_seq),
+    .ord_kill_all      (ord_kill_all),
     .pclk              (pclk),
     .presetn           (presetn),
     .apb_psel          (apb_psel),
@@ -147,6 +159,7 @@ module bachata_ifu_tb;
   wire  [5:0]   pkt_seq   [2];
   wire  [1:0]   kill_valid = {c1_kill_valid, c0_kill_valid};
   wire  [5:0]   kill_seq  [2];
+  wire  [1:0]   kill_all   = {c1_kill_all, c0_kill_all};
   logic [1:0]   pkt_ready;
   logic [1:0]   resteer_valid;
   logic [5:0]   resteer_seq [2];
@@ -212,7 +225,13 @@ module bachata_ifu_tb;
   typedef struct {
     longint position;
     longint accept_cycle;
+    int     uid;
   } done_record_t;
+
+  typedef struct {
+    longint position;
+    bit     all;
+  } kill_t;
 
   string      test_name;
   int         seed;
@@ -228,6 +247,7 @@ module bachata_ifu_tb;
 
   cache_model    cache;
   redirect_model redirects;
+  restart_model  restarts;
 
   block_t     blocks[int];
   int         next_uid;
@@ -255,6 +275,14 @@ module bachata_ifu_tb;
   int         stray_permille;
   bit         fill_hold;
   bit         reset_redirects;
+  bit         merge_clusters;
+  int         merge_queue;
+  bit         age_release;
+  int         react_min;
+  int         react_max;
+  int         junk_percent;
+  int         quick_percent;
+  int         spurious_restart_percent;
 
   // Reset pins and windows
   int         core_reset_request;
@@ -282,14 +310,24 @@ module bachata_ifu_tb;
 
   // Redirects and kills
   planned_redirect_t planned[$];
-  longint     kill_apply[longint];
-  longint     expected_kill[longint];
+  kill_t      kill_apply[longint];
+  kill_t      expected_kill[longint];
   bit         bp_ready_low[longint];
   int         kill_count;
   int         stale_ignored;
   longint     release_hold_until[2];
   int         redirects_met;
-  longint     large_back_end_cycle;
+  int         cluster_limit;
+  int         limit_override;
+
+  // Predictor restart
+  bit         restart_owed;
+  longint     react_cycle;
+  longint     quiet_until;
+  int         windows_discarded;
+  int         junk_discarded;
+  int         restarts_taken;
+  int         spurious_restarts;
 
   // Output stability
   bit         previous_packet_wait[2];
@@ -441,6 +479,10 @@ module bachata_ifu_tb;
     kill_applied_previous = 0;
     cache.reset();
     redirects.reset();
+    restarts.reset();
+    restart_owed        = 0;
+    react_cycle         = 0;
+    quiet_until         = -1;
     mode_shadow         = MODE_RESET;
     mode_changed_cycle  = cycle;
     snapshots_clear     = 1;
@@ -489,14 +531,22 @@ module bachata_ifu_tb;
     while (program_list.size() > 0 && blocks[program_list[0]].packet_done &&
            blocks[program_list[0]].order_done && blocks[program_list[0]].released) begin
       int uid = program_list.pop_front();
-      done_history.push_back('{blocks[uid].position, blocks[uid].accept_cycle});
+      done_history.push_back('{blocks[uid].position, blocks[uid].accept_cycle, uid});
       if (done_history.size() > 256)
         void'(done_history.pop_front());
     end
   endfunction
 
-  // Everything younger than the named block is gone, numbering restarts
-  function automatic void apply_kill(longint position);
+  // Everything younger than the named block is gone, numbering restarts.
+  // A back-end kill removes every block not yet allocated, and the back end
+  // names only allocated blocks, so the two rules must agree.
+  function automatic void apply_kill(kill_t kill);
+    longint position = kill.position;
+    if (kill.all)
+      foreach (program_list[index])
+        if (blocks[program_list[index]].position <= position)
+          fail($sformatf("bench: back end named position %0d with position %0d not allocated",
+                         position, blocks[program_list[index]].position));
     for (int c = 0; c < 2; c++) begin
       int kept[$];
       foreach (packet_expect[c][index])
@@ -526,14 +576,18 @@ module bachata_ifu_tb;
     next_position     = position + 1;
     youngest_position = position;
     kill_count++;
+    restarts.kill_applied();
     retire_done_blocks();
   endfunction
 
-  function automatic void cluster_drop(int c, longint position);
+  // Clusters act on the kill pins, which check_kills has compared with the
+  // model in this cycle
+  function automatic void cluster_drop(int c, kill_t kill);
     int kept[$];
-    foreach (held[c][index])
-      if (blocks[held[c][index]].position <= position)
-        kept.push_back(held[c][index]);
+    if (!kill.all)
+      foreach (held[c][index])
+        if (blocks[held[c][index]].position <= kill.position)
+          kept.push_back(held[c][index]);
     held[c] = kept;
   endfunction
 
@@ -660,19 +714,46 @@ module bachata_ifu_tb;
   // ==========================================================================
   // Predictor
   // ==========================================================================
+  // The predictor learns of each applied kill from bp_kill and reacts
+  // between react_min and react_max cycles later. Until then it may present
+  // old-path windows, which must be discarded. Before bp_kill it keeps
+  // presenting the queue head unmarked, unless the redirect made it pause,
+  // and a discarded head is presented again with bp_restart.
   function automatic void drive_predictor(bit accept_allowed);
-    bit drive = predictor_on && window_queue.size() > 0 && !chance(predictor_gap_percent);
-    if (drive) begin
-      window_t window = window_queue[0].window;
+    bit        kill_now = kill_apply.exists(cycle);
+    bit        head;
+    bit        junk;
+    bit        restart;
+    stimulus_t stimulus;
+
+    if (accept_allowed && bp_kill_valid) begin
+      restart_owed = 1;
+      react_cycle  = cycle + 1 + rand_range(react_min, react_max);
+      quiet_until  = -1;
+    end
+
+    head = predictor_on && window_queue.size() > 0 && !chance(predictor_gap_percent) &&
+           cycle >= react_cycle && cycle > quiet_until;
+    junk = predictor_on && !head && cycle < react_cycle && hot_lines.size() > 0 &&
+           chance(junk_percent);
+    restart = head && (restart_owed || chance(spurious_restart_percent));
+
+    if (head)
+      stimulus = window_queue[0];
+    else if (junk)
+      stimulus = plain(random_window(hot_lines[$urandom % hot_lines.size()]));
+    if (head || junk) begin
       bp_valid       = 1'b1;
-      bp_start_addr  = window.start;
-      bp_taken_valid = window.taken;
-      bp_taken_end0  = window.end0;
-      bp_taken_end1  = window.end1;
-      bp_target0     = window.target0;
-      itlb_frame     = window.frame;
+      bp_restart     = restart;
+      bp_start_addr  = stimulus.window.start;
+      bp_taken_valid = stimulus.window.taken;
+      bp_taken_end0  = stimulus.window.end0;
+      bp_taken_end1  = stimulus.window.end1;
+      bp_target0     = stimulus.window.target0;
+      itlb_frame     = stimulus.window.frame;
     end else begin
       bp_valid       = 1'b0;
+      bp_restart     = 1'($urandom);
       bp_start_addr  = {$urandom, $urandom};
       bp_taken_valid = 2'($urandom);
       itlb_frame     = {$urandom, 2'($urandom)};
@@ -684,12 +765,29 @@ module bachata_ifu_tb;
       bp_ready_low.delete(cycle);
     end
 
-    if (drive && bp_ready && accept_allowed) begin
+    if ((head || junk) && bp_ready && accept_allowed) begin
+      bit kept = restarts.take(restart, kill_now);
       if (trace)
-        $display("%0d window line %h start %0d taken %b from position %0d", cycle,
-                 window_line(window_queue[0].window), window_queue[0].window.start[5:0],
-                 window_queue[0].window.taken, next_position);
-      accept_window(window_queue.pop_front());
+        $display("%0d window line %h start %0d taken %b restart %0d %s from position %0d", cycle,
+                 window_line(stimulus.window), stimulus.window.start[5:0], stimulus.window.taken,
+                 restart, kept ? "taken" : "discarded", next_position);
+      if (kept) begin
+        if (junk)
+          fail("bench: an old-path window was taken");
+        if (restart && restart_owed)
+          restarts_taken++;
+        else if (restart)
+          spurious_restarts++;
+        if (restart)
+          restart_owed = 0;
+        accept_window(stimulus);
+        if (head)
+          void'(window_queue.pop_front());
+      end else if (junk) begin
+        junk_discarded++;
+      end else begin
+        windows_discarded++;
+      end
       last_progress_cycle = cycle;
     end
   endfunction
@@ -846,15 +944,12 @@ module bachata_ifu_tb;
         longint position = plan.uid >= 0 ? blocks[plan.uid].position : back_end_choice(plan.back_end_age);
         if (position >= 0)
           back_end_request = '{1, position};
-        if (position >= 0 && youngest_position - position > AGE_MARGIN)
-          large_back_end_cycle = cycle;
       end
     end
 
     // Random requests
     for (int c = 0; c < 2; c++)
-      if (!cluster_request[c].valid && chance_permille(resteer_permille[c]) &&
-          cycle > large_back_end_cycle + 3) begin
+      if (!cluster_request[c].valid && chance_permille(resteer_permille[c])) begin
         int uid = pick_held(c);
         if (uid >= 0)
           cluster_request[c] = '{1, blocks[uid].position};
@@ -863,8 +958,6 @@ module bachata_ifu_tb;
       longint position = back_end_choice(0);
       if (position >= 0)
         back_end_request = '{1, position};
-      if (position >= 0 && youngest_position - position > AGE_MARGIN)
-        large_back_end_cycle = cycle;
     end
 
     for (int c = 0; c < 2; c++)
@@ -889,22 +982,30 @@ module bachata_ifu_tb;
       $display("%0d requests: back end %0d/%0d, cluster 0 %0d/%0d, cluster 1 %0d/%0d", cycle,
                back_end_request.valid, back_end_request.position, cluster_request[0].valid,
                cluster_request[0].position, cluster_request[1].valid, cluster_request[1].position);
+    if ((back_end_request.valid || cluster_request[0].valid || cluster_request[1].valid) &&
+        !chance(quick_percent))
+      quiet_until = cycle + KILL_SHOWN;
+
     winner = redirects.resolve(cycle, back_end_request, cluster_request);
     if (winner >= 0) begin
+      kill_t kill = '{winner, redirects.winner_back_end};
       if (trace)
-        $display("%0d redirect wins at position %0d seq %0d", cycle, winner, seq_of(winner));
-      kill_apply[cycle + 1]    = winner;
-      expected_kill[cycle + 2] = winner;
-      bp_ready_low[cycle + 2]  = 1;
+        $display("%0d redirect wins at position %0d seq %0d, all %0d", cycle, winner,
+                 seq_of(winner), kill.all);
+      kill_apply[cycle + 1]             = kill;
+      expected_kill[cycle + KILL_SHOWN] = kill;
+      bp_ready_low[cycle + KILL_SHOWN]  = 1;
     end
   endfunction
 
   function automatic void check_kills(bit active, bit quiet);
     bit     expected = expected_kill.exists(cycle);
-    longint position = expected ? expected_kill[cycle] : 0;
+    kill_t  kill     = expected ? expected_kill[cycle] : '{0, 0};
+    bit     all      = expected && kill.all;
+    bit [5:0] seq    = seq_of(kill.position);
 
     if (quiet) begin
-      if (kill_valid != 2'b00 || ord_kill_valid)
+      if (kill_valid != 2'b00 || ord_kill_valid || bp_kill_valid)
         fail("kill output during reset or tag initialization");
       return;
     end
@@ -914,18 +1015,38 @@ module bachata_ifu_tb;
     for (int c = 0; c < 2; c++) begin
       if (kill_valid[c] != expected)
         fail($sformatf("cluster %0d kill valid %0d, expected %0d", c, kill_valid[c], expected));
-      else if (expected && kill_seq[c] != seq_of(position))
-        fail($sformatf("cluster %0d kill seq %0d, expected %0d", c, kill_seq[c], seq_of(position)));
+      else if (expected && (kill_seq[c] != seq || kill_all[c] != all))
+        fail($sformatf("cluster %0d kill seq %0d all %0d, expected seq %0d all %0d", c,
+                       kill_seq[c], kill_all[c], seq, all));
     end
     if (ord_kill_valid != expected)
       fail($sformatf("order kill valid %0d, expected %0d", ord_kill_valid, expected));
-    else if (expected && ord_kill_seq != seq_of(position))
-      fail($sformatf("order kill seq %0d, expected %0d", ord_kill_seq, seq_of(position)));
+    else if (expected && (ord_kill_seq != seq || ord_kill_all != all))
+      fail($sformatf("order kill seq %0d all %0d, expected seq %0d all %0d",
+                     ord_kill_seq, ord_kill_all, seq, all));
+    if (bp_kill_valid != expected)
+      fail($sformatf("bp_kill_valid %0d, expected %0d", bp_kill_valid, expected));
+    else if (expected && bp_kill_seq != seq)
+      fail($sformatf("bp_kill_seq %0d, expected %0d", bp_kill_seq, seq));
+  endfunction
+
+  // A cluster that merges like allocation takes a packet when its block is
+  // the next one allocation needs, or while its own queue has room.
+  function automatic int next_needed();
+    foreach (program_list[index])
+      if (!blocks[program_list[index]].released)
+        return blocks[program_list[index]].order_done ? program_list[index] : -1;
+    return -1;
   endfunction
 
   function automatic void drive_readiness();
-    for (int c = 0; c < 2; c++)
-      pkt_ready[c] = chance(ready_percent[c]) && held[c].size() < holding_limit(depth);
+    int needed = merge_clusters ? next_needed() : -1;
+    for (int c = 0; c < 2; c++) begin
+      pkt_ready[c] = chance(ready_percent[c]) && held[c].size() < cluster_limit;
+      if (merge_clusters)
+        pkt_ready[c] &= held[c].size() < merge_queue ||
+                        (pkt_valid[c] && packet_expect[c].size() > 0 && packet_expect[c][0] == needed);
+    end
     ord_ready    = chance(ord_ready_percent);
     l2_req_ready = chance(l2_ready_percent);
   endfunction
@@ -934,9 +1055,23 @@ module bachata_ifu_tb;
   // A cluster keeps the block it resteered at, and all after it, for a few
   // cycles, so that the back end never names a block a resteer has named.
   function automatic void retire_held();
+    if (merge_clusters) begin
+      for (int count = 0; count < 2 && chance(retire_percent); count++) begin
+        int uid = next_needed();
+        int c;
+        if (uid < 0)
+          break;
+        c = blocks[uid].cluster;
+        if (held[c].size() == 0 || held[c][0] != uid || cycle <= release_hold_until[c])
+          break;
+        blocks[held[c].pop_front()].released = 1;
+      end
+      return;
+    end
     for (int c = 0; c < 2; c++)
       while (held[c].size() > 0 && cycle > release_hold_until[c] &&
-             (blocks[held[c][0]].position + AGE_MARGIN < youngest_position || chance(retire_percent)))
+             ((age_release && blocks[held[c][0]].position + AGE_MARGIN < youngest_position) ||
+              chance(retire_percent)))
         blocks[held[c].pop_front()].released = 1;
   endfunction
 
@@ -1011,6 +1146,10 @@ module bachata_ifu_tb;
       cluster_drop(0, expected_kill[cycle]);
       cluster_drop(1, expected_kill[cycle]);
       expected_kill.delete(cycle);
+    end
+    if (quiet) begin
+      restart_owed = 0;
+      react_cycle  = 0;
     end
 
     if (active) begin
@@ -1108,7 +1247,9 @@ module bachata_ifu_tb;
       mode_write_pending = 1;
     apb_access(write, address, write_data, result);
     mode_write_pending = 0;
-    if (write && kind == REGISTER_CORE_WO && !(result.done && result.error))
+    // A write that a core reset overtook took effect before that reset
+    if (write && kind == REGISTER_CORE_WO && !(result.done && result.error) &&
+        !(core_edge_time[$] >= result.start_time - 60.0 && !core_edge_value[$]))
       snapshots_clear = 0;
     if (!result.done)
       return;
@@ -1381,6 +1522,23 @@ module bachata_ifu_tb;
     end
   endtask
 
+  // Puts the next block into the chosen pipeline with a one-block window
+  task automatic align_pipe(int pipe, bit [39:0] pad_line);
+    if (int'(next_position[0]) != pipe)
+      send(branch_window(pad_line, 6'd40, 2'b00, 6'd0, 6'd0, 6'd0));
+  endtask
+
+  function automatic window_t one_block(bit [39:0] line, bit half);
+    return branch_window(line, {half, 5'd8}, 2'b01, {half, 5'd31}, 6'd0, 6'd0);
+  endfunction
+
+  function automatic int uid_of_line(bit [39:0] line);
+    foreach (program_list[index])
+      if (blocks[program_list[index]].line == line)
+        return program_list[index];
+    return -1;
+  endfunction
+
   task automatic calm_knobs();
     predictor_on          = 1;
     predictor_gap_percent = 0;
@@ -1395,6 +1553,14 @@ module bachata_ifu_tb;
     beat_order            = 0;
     stray_permille        = 0;
     fill_hold             = 0;
+    merge_clusters        = 0;
+    merge_queue           = 2;
+    age_release           = 1;
+    react_min             = 0;
+    react_max             = 0;
+    junk_percent          = 0;
+    quick_percent         = 100;
+    spurious_restart_percent = 0;
   endtask
 
   task automatic busy_knobs();
@@ -1410,6 +1576,10 @@ module bachata_ifu_tb;
     fill_delay_max        = 30;
     beat_order            = 0;
     stray_permille        = 20;
+    react_min             = 0;
+    react_max             = 3;
+    junk_percent          = 50;
+    quick_percent         = 50;
   endtask
 
   // ==========================================================================
@@ -1433,6 +1603,7 @@ module bachata_ifu_tb;
     depth_known = 1;
     if ($value$plusargs("depth=%d", stated) && stated != depth)
       fail($sformatf("STATUS depth %0d, expected %0d", depth, stated));
+    cluster_limit = limit_override > 0 ? limit_override : holding_limit(depth);
   endtask
 
   task automatic preload(bit [39:0] lines[$]);
@@ -1545,6 +1716,15 @@ module bachata_ifu_tb;
   // DR-08  apb_reset    presetn alone, access in the first cycle after
   //        core_reset   rst_n alone with accesses running
   // DR-09  core_reset   miss beats returned after the reset, also in misses
+  // DR-12  backpressure clusters in allocation order, fill banks under a
+  //                     pipeline without room
+  // DR-13  redirects    predictor reaction delays, old-path and early
+  //                     windows, kills in successive cycles
+  // DR-14  redirects    back end more than 63 blocks behind the youngest
+  // DR-15  misses       victim hit swept across the tag stage
+  // DR-16  redirects    resteers one to three cycles after a kill
+  // DR-17  backpressure both clusters at the holding limit; the old limit
+  //                     must fail (bench_dr17_old_holding_limit)
   //
   // bench_snapshot_reset and bench_killed_block_miss hold two faults that
   // only the mutant check had found: snapshot registers that leave core
@@ -1786,12 +1966,77 @@ module bachata_ifu_tb;
                        pipe, delay - 1, delay));
   endtask
 
+  // The simulation build binds a report of the stage that B reached
+  bit       stage_probe_on;
+  bit [5:0] stage_probe_seq;
+
+  // Block A misses in pipeline 0 and takes the way in which block B, in
+  // pipeline 1, hits. Cluster 1 is stalled with its delivery path full, so
+  // B waits without room. The beat of B's half is written long before the
+  // other, and cluster 1 wakes between them. B must not deliver the new
+  // line's half. The offset is B's acceptance cycle less A's, and the sweep
+  // moves B's compare across the allocation cycle and the write after it.
+  task automatic tag_stage_case(int offset);
+    bit [7:0]  set = 8'(8'hC4 + offset);
+    bit [39:0] old_line;
+    bit [39:0] new_line = line_at(set, 32'h0010_0F00);
+    int        misses;
+    int        way;
+
+    // One block a window, so that only B can meet a tag write
+    for (int index = 0; index < 4; index++) begin
+      send(one_block(line_at(set, 32'h0010_0000 + 32'(index)), 1'b1));
+      wait_idle();
+    end
+    way      = cache.choose_victim(new_line, mode_shadow[MODE_PARITY_CHECK]);
+    old_line = cache.line_in(set, way);
+
+    align_pipe(0, hot_lines[0]);
+    wait_idle();
+    ready_percent[1] = 0;
+    for (int index = 0; index < depth + 1; index++)
+      send(sequential_window(hot_lines[index + 1]));
+    clk_wait(30);
+
+    fill_hold      = 1;
+    misses         = miss_count;
+    stage_probe_on = 1;
+    if (offset < 0) begin
+      send(one_block(hot_lines[0], 1'b1));
+      stage_probe_seq = seq_of(next_position + 1);
+      send(one_block(old_line, 1'b1));
+      clk_wait(1 - offset);
+      send(one_block(new_line, 1'b1));
+    end else begin
+      stage_probe_seq = seq_of(next_position + 1);
+      send(one_block(new_line, 1'b1));
+      clk_wait(offset);
+      send(one_block(old_line, 1'b1));
+    end
+    while (miss_count == misses) clk_wait(1);
+    fill_hold = 0;
+    withheld.delete();
+    beat_queue.push_back('{cycle + 4, new_line, 1'b1, half_data(new_line, 1'b1)});
+    beat_queue.push_back('{cycle + 34, new_line, 1'b0, half_data(new_line, 1'b0)});
+    clk_wait(10);
+    stage_probe_on   = 0;
+    ready_percent[1] = 100;
+    wait_idle();
+  endtask
+
   task automatic run_misses();
     bit [39:0] line;
     counters_t first_counts;
     counters_t last_counts;
 
     calm_knobs();
+    make_hot_lines(16);
+    for (int offset = -3; offset <= 6; offset++) begin
+      if (offset == 0)
+        continue;
+      $display("- tag-stage sweep: offset %0d from cycle %0d", offset, cycle);
+      tag_stage_case(offset);
+    end
     page_alias_case();
 
     // Lone misses in an idle unit leave the banks free for the beats
@@ -1961,6 +2206,97 @@ module bachata_ifu_tb;
     keep_streaming(20);
   endtask
 
+  // A back-end redirect names an allocated block more than 63 blocks behind
+  // the youngest, while both clusters hold blocks. Cluster c then resteers
+  // from one of its killed blocks, which must be ignored.
+  task automatic far_back_end_case(int c, int delay);
+    int     named = -1;
+    int     stale;
+    int     kills;
+    longint when;
+
+    retire_percent = 100;
+    keep_streaming(60);
+    retire_percent = 0;
+    keep_streaming(6);
+    foreach (done_history[index])
+      if (youngest_position - done_history[index].position >= 66)
+        named = done_history[index].uid;
+    stale = held_uid(c, 0);
+    if (named < 0 || stale < 0) begin
+      fail("bench: no allocated block far enough behind the youngest");
+      finish_fail();
+    end
+    $display("- far back end: youngest %0d, named %0d, cluster %0d resteers %0d cycles later",
+             youngest_position, blocks[named].position, c, delay);
+
+    kills = kill_count;
+    when  = cycle + 2;
+    plan(when, 2, named);
+    plan(when + delay, c, stale);
+    keep_streaming(20);
+    if (kill_count - kills != 1)
+      fail($sformatf("bench: far back-end case gave %0d kills, expected 1", kill_count - kills));
+    retire_percent = 100;
+    keep_streaming(20);
+  endtask
+
+  // Cluster 0 resteers at block s while both clusters hold younger and older
+  // blocks. In the three cycles after, a resteer from a block younger than s
+  // is ignored and one from an older block is applied. Kind 0 and 2 name a
+  // killed block of cluster 1 and cluster 0, kind 1 an older block of
+  // cluster 1. Kind 3 applies a second kill at an older block r a cycle
+  // later, then names a block between r and s, which only the second kill
+  // ignores.
+  task automatic stale_window_case(int kind, int delay);
+    int     named;
+    int     second;
+    int     other;
+    int     expected;
+    int     kills;
+    longint when;
+
+    retire_percent = 0;
+    for (int waited = 0; ; waited++) begin
+      if (waited > 2000) begin
+        fail("bench: no held blocks fit the stale window case");
+        finish_fail();
+      end
+      wait_held(0, 6);
+      wait_held(1, 3);
+      named  = held[0][3];
+      second = held_uid(1, held[1].size() - 1);
+      other  = kind == 0 ? held_uid(1, 0) : kind == 1 ? second : held_uid(0, 0);
+      if (kind == 3)
+        other = held[0][2];
+      if (blocks[second].position < blocks[held[0][2]].position &&
+          (kind == 1 || kind == 3 || blocks[other].position > blocks[named].position))
+        break;
+      keep_streaming(1);
+    end
+    if (trace)
+      $display("%0d stale window kind %0d: youngest %0d, s %0d, r %0d, named %0d", cycle, kind,
+               youngest_position, blocks[named].position, blocks[second].position,
+               blocks[other].position);
+
+    kills    = kill_count;
+    expected = kind == 1 || kind == 3 ? 2 : 1;
+    when     = cycle + 2;
+    plan(when, 0, named);
+    if (kind == 3) begin
+      plan(when + 1, 1, second);
+      plan(when + 1 + delay, 0, other);
+    end else begin
+      plan(when + delay, blocks[other].cluster, other);
+    end
+    keep_streaming(20);
+    if (kill_count - kills != expected)
+      fail($sformatf("bench: stale window kind %0d gave %0d kills, expected %0d", kind,
+                     kill_count - kills, expected));
+    retire_percent = 100;
+    keep_streaming(20);
+  endtask
+
   task automatic run_redirects();
     int uid;
 
@@ -2012,6 +2348,14 @@ module bachata_ifu_tb;
     end
     wait_idle();
 
+    for (int kind = 0; kind < 4; kind++)
+      for (int delay = 1; delay <= IGNORE_CYCLES; delay++)
+        stale_window_case(kind, delay);
+    for (int c = 0; c < 2; c++)
+      for (int delay = 1; delay <= IGNORE_CYCLES; delay++)
+        far_back_end_case(c, delay);
+    wait_idle();
+
     // During a miss and during a fill
     for (int round = 0; round < 4; round++) begin
       bit [39:0] line = cold_line();
@@ -2046,11 +2390,278 @@ module bachata_ifu_tb;
       wait_idle();
     end
 
+    restart_cases();
+
     busy_knobs();
     resteer_permille = '{25, 25};
     back_end_permille = 10;
     random_traffic(2500, 10);
     settle();
+    if (windows_discarded == 0 || junk_discarded == 0 || spurious_restarts == 0)
+      fail($sformatf("redirects discarded %0d new-path and %0d old-path windows, %0d stray restarts",
+                     windows_discarded, junk_discarded, spurious_restarts));
+  endtask
+
+  // ==========================================================================
+  // Run: redirects, predictor restart
+  // ==========================================================================
+  // Two kills in successive cycles: a resteer, then a resteer at an older
+  // block or a back-end redirect a cycle later
+  task automatic successive_kills_case(int round);
+    int     younger;
+    int     older;
+    int     kills;
+    longint when;
+
+    retire_percent = 0;
+    for (int waited = 0; ; waited++) begin
+      if (waited > 2000) begin
+        fail("bench: no held blocks fit the successive kills case");
+        finish_fail();
+      end
+      wait_held(0, 3);
+      wait_held(1, 3);
+      younger = held_uid(round % 2, 0);
+      older   = held_uid(1 - round % 2, 2);
+      if (blocks[older].position < blocks[younger].position)
+        break;
+      keep_streaming(1);
+    end
+    kills = kill_count;
+    when  = cycle + 2;
+    plan(when, round % 2, younger);
+    if (round < 4)
+      plan(when + 1, 1 - round % 2, older);
+    else
+      plan(when + 1, 2, -1, 0);
+    keep_streaming(20);
+    if (kill_count - kills != 2)
+      fail($sformatf("bench: successive kills case gave %0d kills, expected 2", kill_count - kills));
+    retire_percent = 100;
+    keep_streaming(10);
+  endtask
+
+  task automatic restart_cases();
+    int uid;
+    int restarts_before;
+
+    calm_knobs();
+    make_hot_lines(64);
+    retire_percent = 10;
+
+    // Each reaction delay, with old-path windows or none, and with the
+    // predictor pausing at the redirect or presenting its guess at once
+    for (int delay = 0; delay <= 3; delay++)
+      for (int style = 0; style < 4; style++) begin
+        int source = (delay + style) % 3;
+        react_min     = delay;
+        react_max     = delay;
+        junk_percent  = style % 2 == 1 ? 100 : 0;
+        quick_percent = style / 2 == 1 ? 100 : 0;
+        restarts_before = restarts_taken;
+        keep_streaming(30);
+        uid = source < 2 ? pick_held(source) : -1;
+        if (source < 2 && uid < 0)
+          source = 2;
+        plan(cycle + 2, source, uid);
+        keep_streaming(15);
+        if (restarts_taken != restarts_before + 1)
+          fail($sformatf("%0d restart windows taken after one kill with reaction delay %0d",
+                         restarts_taken - restarts_before, delay));
+      end
+
+    react_min     = 0;
+    react_max     = 3;
+    junk_percent  = 50;
+    quick_percent = 50;
+    for (int round = 0; round < 8; round++)
+      successive_kills_case(round);
+
+    // bp_restart on windows with no kill pending
+    spurious_restart_percent = 20;
+    keep_streaming(200);
+    spurious_restart_percent = 0;
+    window_queue.delete();
+    wait_idle();
+  endtask
+
+  // ==========================================================================
+  // Run: backpressure, clusters in allocation order
+  // ==========================================================================
+  // Clusters merge like allocation. A block misses in one pipeline, the
+  // other cluster backs up behind it, and the other pipeline's next blocks
+  // wait without room, hitting in the bank pair that the beat of the
+  // missing half must write. The beat must still be written.
+  task automatic fill_room_case(int pipe, int round);
+    bit [7:0]  miss_set  = 8'(8'hE0 + 2 * round);
+    bit [7:0]  hit_set   = 8'(8'hF0 + 2 * round);
+    bit [39:0] miss_line = line_at(miss_set, 32'h000F_0000 + 32'(round));
+    bit [39:0] hit_line  = line_at(hit_set, 32'h000F_0100 + 32'(round));
+    int        hit_way;
+    int        victim;
+    int        uid;
+    int        waited;
+
+    send(sequential_window(hit_line));
+    align_pipe(pipe, hot_lines[0]);
+    wait_idle();
+    hit_way = cache.find(hit_line, mode_shadow[MODE_PARITY_CHECK]);
+    victim  = cache.choose_victim(miss_line, mode_shadow[MODE_PARITY_CHECK]);
+    if (hit_way < 0 || hit_way / 2 != victim / 2)
+      fail($sformatf("bench: hit way %0d and victim way %0d use different banks", hit_way, victim));
+
+    fill_hold = 1;
+    send(one_block(miss_line, 1'b1));
+    for (int index = 0; index < 2 * depth + 12; index++) begin
+      send(one_block(hit_line, 1'b1));
+      send(one_block(hit_line, 1'b0));
+    end
+    clk_wait(40);
+    uid = uid_of_line(miss_line);
+    if (uid < 0 || blocks[uid].packet_done) begin
+      fail("bench: the missing block was not held up");
+      finish_fail();
+    end
+    $display("- merge: %0d blocks issued after the missing block, cluster %0d holds %0d",
+             youngest_ordered() - blocks[uid].position, 1 - pipe, held[1 - pipe].size());
+    fill_hold = 0;
+    release_withheld(2);
+
+    for (waited = 0; waited < 300 && !blocks[uid].packet_done; waited++)
+      clk_wait(1);
+    if (!blocks[uid].packet_done) begin
+      fail($sformatf("line %h never arrived with pipeline %0d waiting on the fill banks, the unit hangs",
+                     miss_line, 1 - pipe));
+      finish_fail();
+    end
+    wait_idle();
+  endtask
+
+  // Cluster 1 holds its ready low, pipeline 1 is full and its next block
+  // waits with a hit in the bank pair of a fill beat. The block after it
+  // misses in pipeline 0. Its line must arrive on cluster 0 while cluster 1
+  // stays stalled, and the beats must not wait for their banks.
+  task automatic stalled_fill_case(int round);
+    bit [7:0]  miss_set  = 8'(8'hE8 + 2 * round);
+    bit [7:0]  hit_set   = 8'(8'hF8 + 2 * round);
+    bit [39:0] miss_line = line_at(miss_set, 32'h000F_0200 + 32'(round));
+    bit [39:0] hit_line  = line_at(hit_set, 32'h000F_0300 + 32'(round));
+    counters_t first_counts;
+    counters_t last_counts;
+    int        hit_way;
+    int        victim;
+    int        uid;
+
+    send(sequential_window(hit_line));
+    align_pipe(0, hot_lines[0]);
+    wait_idle();
+    hit_way = cache.find(hit_line, mode_shadow[MODE_PARITY_CHECK]);
+    victim  = cache.choose_victim(miss_line, mode_shadow[MODE_PARITY_CHECK]);
+    if (hit_way < 0 || hit_way / 2 != victim / 2)
+      fail($sformatf("bench: hit way %0d and victim way %0d use different banks", hit_way, victim));
+
+    read_counters(first_counts);
+    ready_percent[1] = 0;
+    for (int index = 0; index < depth + 2; index++) begin
+      send(one_block(hot_lines[index + 1], 1'b1));
+      send(one_block(hit_line, 1'b1));
+    end
+    clk_wait(30);
+    send(one_block(miss_line, 1'b1));
+    clk_wait(2);
+    uid = uid_of_line(miss_line);
+    for (int waited = 0; waited < 200 && uid >= 0 && !blocks[uid].packet_done; waited++)
+      clk_wait(1);
+    if (uid < 0 || !blocks[uid].packet_done)
+      fail($sformatf("line %h did not arrive on cluster 0 while cluster 1 was stalled", miss_line));
+    read_counters(last_counts);
+    if (last_counts.fill_wait != first_counts.fill_wait)
+      fail($sformatf("fill beats waited %0d cycles behind a pipeline without room",
+                     last_counts.fill_wait - first_counts.fill_wait));
+    ready_percent[1] = 100;
+    wait_idle();
+  endtask
+
+  task automatic merge_cases();
+    calm_knobs();
+    make_hot_lines(32);
+    for (int round = 0; round < 2; round++)
+      stalled_fill_case(round);
+    merge_clusters = 1;
+    merge_queue    = 2;
+    for (int round = 0; round < 4; round++)
+      fill_room_case(round % 2, round);
+
+    busy_knobs();
+    merge_clusters = 1;
+    merge_queue    = 3;
+    random_traffic(2000, 25);
+    settle();
+  endtask
+
+  // ==========================================================================
+  // Run: backpressure, holding limit
+  // ==========================================================================
+  // Both clusters take packets up to the holding limit and allocation takes
+  // none, so the unit fills up. Cluster 0 then resteers from its oldest
+  // block, and every younger block must be killed. The resteer comes
+  // earlier if the youngest issued block gets 64 ahead of that block, which
+  // only a limit above the specified one allows. The youngest issued block
+  // is taken from the order stream, which never runs ahead of issue.
+  function automatic longint youngest_ordered();
+    longint youngest = -1;
+    foreach (program_list[index])
+      if (blocks[program_list[index]].order_done)
+        youngest = blocks[program_list[index]].position;
+    return youngest;
+  endfunction
+
+  task automatic holding_case();
+    longint last_youngest = -1;
+    longint still         = 0;
+    int     oldest;
+    int     kills;
+
+    retire_percent = 0;
+    age_release    = 0;
+    window_queue.delete();
+    wait_idle();
+    for (int waited = 0; ; waited++) begin
+      longint youngest;
+      keep_streaming(1);
+      youngest = youngest_ordered();
+      still    = youngest == last_youngest ? still + 1 : 0;
+      last_youngest = youngest;
+      if (held[0].size() > 0 && youngest - blocks[held[0][0]].position >= 64)
+        break;
+      if (held[0].size() >= cluster_limit && held[1].size() >= cluster_limit && still >= 30)
+        break;
+      if (waited > 3000) begin
+        fail("bench: the unit never filled up");
+        finish_fail();
+      end
+    end
+    oldest = held[0][0];
+    $display("- holding: clusters hold %0d and %0d blocks, limit %0d, youngest issued %0d ahead of the oldest",
+             held[0].size(), held[1].size(), cluster_limit,
+             youngest_ordered() - blocks[oldest].position);
+
+    kills = kill_count;
+    plan(cycle, 0, oldest);
+    keep_streaming(30);
+    if (kill_count - kills != 1)
+      fail($sformatf("bench: holding case gave %0d kills, expected 1", kill_count - kills));
+    retire_percent = 100;
+    age_release    = 1;
+    window_queue.delete();
+    wait_idle();
+  endtask
+
+  task automatic holding_cases();
+    calm_knobs();
+    make_hot_lines(64);
+    for (int round = 0; round < 3; round++)
+      holding_case();
   endtask
 
   // ==========================================================================
@@ -2121,6 +2732,9 @@ module bachata_ifu_tb;
     window_queue.delete();
     ord_ready_percent = 100;
     wait_idle();
+
+    merge_cases();
+    holding_cases();
 
     busy_knobs();
     ord_ready_percent = 40;
@@ -2528,7 +3142,16 @@ module bachata_ifu_tb;
     measure_last_cycle  = 0;
     core_reset_request  = 0;
     core_reset_left     = 0;
-    large_back_end_cycle = -10;
+    windows_discarded   = 0;
+    junk_discarded      = 0;
+    restarts_taken      = 0;
+    spurious_restarts   = 0;
+    restart_owed        = 0;
+    react_cycle         = 0;
+    quiet_until         = -1;
+    limit_override      = 0;
+    stage_probe_on      = 0;
+    stage_probe_seq     = 0;
     reset_redirects     = 0;
     apb_traffic_on      = 0;
     apb_traffic_running = 0;
@@ -2546,6 +3169,9 @@ module bachata_ifu_tb;
     kill_applied_previous = 0;
     cache     = new();
     redirects = new();
+    restarts  = new();
+    redirects.reset();
+    restarts.reset();
 
     rst_n             = 1'b0;
     presetn           = 1'b0;
@@ -2555,6 +3181,7 @@ module bachata_ifu_tb;
     bp_taken_end0     = '0;
     bp_taken_end1     = '0;
     bp_target0        = '0;
+    bp_restart        = 1'b0;
     itlb_frame        = '0;
     pkt_ready         = 2'b00;
     resteer_valid     = 2'b00;
@@ -2586,6 +3213,8 @@ module bachata_ifu_tb;
     ready_seen  = 0;
     depth_known = 0;
     depth = DEFAULT_DEPTH;
+    void'($value$plusargs("holding_limit=%d", limit_override));
+    cluster_limit = holding_limit(depth);
     void'($urandom(seed));
     $display("bench test=%s seed=%0d period_ns=%0.3f", test_name, seed, period_ns);
 
@@ -2609,6 +3238,8 @@ module bachata_ifu_tb;
              delivered_blocks, kill_count, miss_count, cycle);
     $display("bench saw %0d stale resteers ignored, %0d cycles with redirects meeting",
              stale_ignored, redirects_met);
+    $display("bench saw %0d restart windows, %0d new-path and %0d old-path windows discarded",
+             restarts_taken, windows_discarded, junk_discarded);
     $display("FIGURE latency_cycles %0d", figure_latency);
     if (error_count > 0)
       finish_fail();

@@ -84,25 +84,37 @@ bench-depths:
 # Faults the bench must catch
 # ============================================================================
 # Each tests/cases/bench_*.patch puts one design review fault into a copy of
-# the RTL. The target passes when the run named in the patch fails.
+# the RTL, or gives the bench a bad input on its Plusargs line. The target
+# passes when the run named in the patch fails. A patch without a diff runs
+# the default build, with its plusargs, instead of building a copy.
 BENCH_FAULTS ?= $(wildcard tests/cases/bench_*.patch)
 
 .PHONY: bench-faults
-bench-faults:
+bench-faults: $(BENCH_DIR)/default/Vbachata_ifu_tb
 	@passed=0; failed=0; \
 	for fault in $(BENCH_FAULTS); do \
 	  name=$$(basename $$fault .patch); dir=$(BENCH_DIR)/faults/$$name; \
 	  run=$$(sed -n 's/^Expected: run \([a-z_]*\) fails\.$$/\1/p' $$fault); \
-	  rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/; \
-	  if [ -z "$$run" ] || ! patch -s -p1 -d $$dir < $$fault; then \
-	    echo "$$name: patch does not apply"; failed=$$((failed + 1)); continue; \
+	  plusargs=$$(sed -n 's/^Plusargs: //p' $$fault); \
+	  rm -rf $$dir; mkdir -p $$dir; \
+	  if [ -z "$$run" ]; then \
+	    echo "$$name: no expected run"; failed=$$((failed + 1)); continue; \
 	  fi; \
-	  rtl=$$(echo $(BENCH_RTL) | tr ' ' '\n' | sed "s|^|$$dir/|" | tr '\n' ' '); \
-	  if ! verilator $(BENCH_FLAGS) -Mdir $$dir/obj $(BENCH_SOURCES) $$rtl $(BENCH_TOP) \
-	       > $$dir/build.log 2>&1; then \
-	    echo "$$name: build failed"; failed=$$((failed + 1)); continue; \
+	  if grep -q '^--- ' $$fault; then \
+	    cp -r rtl $$dir/; \
+	    if ! patch -s -p1 -d $$dir < $$fault; then \
+	      echo "$$name: patch does not apply"; failed=$$((failed + 1)); continue; \
+	    fi; \
+	    rtl=$$(echo $(BENCH_RTL) | tr ' ' '\n' | sed "s|^|$$dir/|" | tr '\n' ' '); \
+	    if ! verilator $(BENCH_FLAGS) -Mdir $$dir/obj $(BENCH_SOURCES) $$rtl $(BENCH_TOP) \
+	         > $$dir/build.log 2>&1; then \
+	      echo "$$name: build failed"; failed=$$((failed + 1)); continue; \
+	    fi; \
+	    binary=$$dir/obj/Vbachata_ifu_tb; \
+	  else \
+	    binary=$<; \
 	  fi; \
-	  timeout 120 $$dir/obj/Vbachata_ifu_tb +test=$$run +verilator+rand+reset+2 \
+	  timeout 120 $$binary +test=$$run $$plusargs +verilator+rand+reset+2 \
 	    +period_ns=$(BENCH_PERIOD) > $$dir/$$run.log 2>&1; \
 	  if [ "$$(grep -v '^- ' $$dir/$$run.log | tail -n 1)" = "BENCH PASS" ]; then \
 	    failed=$$((failed + 1)); echo "$$name: $$run passed, fault missed"; \

@@ -1,5 +1,5 @@
 // ============================================================================
-// macro_models.sv : behavioral RAM macros and clock gate cell
+// macro_models.sv : behavioral macros, clock gate and stage report
 // ============================================================================
 
 // ============================================================================
@@ -70,3 +70,37 @@ module ICGx1_ASAP7_75t_R (
 
   assign GCLK = CLK & enable_latch;
 endmodule
+
+// ============================================================================
+// Stage report of the tag-stage sweep
+// ============================================================================
+// Bound into the bench by the make build only, because the sign-off bench
+// must not look inside the design. It prints which stage of pipeline 1 held
+// the swept block in the allocation cycle and the tag write after it, and
+// decides no result.
+module stage_report;
+  longint allocation = -1;
+
+  always @(negedge bachata_ifu_tb.clk) begin
+    if (!bachata_ifu_tb.stage_probe_on) begin
+      allocation = -1;
+    end else begin
+      if (allocation < 0 && bachata_ifu_tb.dut.u_miss.allocate)
+        allocation = bachata_ifu_tb.cycle;
+      if (allocation >= 0 && bachata_ifu_tb.cycle - allocation <= 1) begin
+        string stage;
+        stage = "neither stage";
+        if (bachata_ifu_tb.dut.u_pipe1.t_valid &&
+            bachata_ifu_tb.dut.u_pipe1.t_seq == bachata_ifu_tb.stage_probe_seq)
+          stage = "the tag stage";
+        else if (bachata_ifu_tb.dut.u_pipe1.h_valid &&
+                 bachata_ifu_tb.dut.u_pipe1.h_seq == bachata_ifu_tb.stage_probe_seq)
+          stage = "the arbitrate register";
+        $display("- tag-stage sweep: seq %0d in %s, %0d cycles after allocation",
+                 bachata_ifu_tb.stage_probe_seq, stage, bachata_ifu_tb.cycle - allocation);
+      end
+    end
+  end
+endmodule
+
+bind bachata_ifu_tb stage_report u_stage_report ();
