@@ -203,24 +203,34 @@ only registered readiness and a stall raised in the arbitrate stage never
 reaches the issue pointer in the same cycle.
 
 The A0 arbiter gives a contested bank pair to the older block, and the younger
-block waits one cycle in its arbitrate register. Fill beats take banks that
-neither pipeline requests. One miss is outstanding at a time. At allocation
-the victim's tag is invalidated in both copies, and every block in either
-pipeline whose registered hit names the victim's set and way is marked stale
-and looks the tags up again before it reads data (DR-03). Holding the beats
-back instead could deadlock through the in-order merge in allocation. Each
-beat carries its line address and is dropped unless it matches the
-outstanding miss, and the miss stays busy until both beats arrive even when
-its block is killed (DR-09).
+block waits one cycle in its arbitrate register. A block whose delivery
+buffer has no room makes no request, so fill beats take every bank that no
+block with room requests, and a cluster held back by allocation's merge
+cannot hold off the fill that allocation waits for (DR-12). One miss is
+outstanding at a time. At allocation the victim's tag is invalidated in both
+copies one cycle later, and that write, like every tag write, sends every
+block that read the tags before it and has not been granted back to look them
+up again. This covers blocks in the tag stage as well as registered hits
+(DR-03, DR-15). Holding the beats back instead could deadlock through the
+in-order merge in allocation. Each beat carries its line address and is
+dropped unless it matches the outstanding miss, and the miss stays busy until
+both beats arrive even when its block is killed (DR-09).
 
 A redirect from either cluster or the back end passes a port register, is
 applied in the next cycle and is seen on the kill outputs one cycle later. A
-back-end redirect empties the whole unit and wins any tie. A cluster resteer
-removes the blocks younger than the one it names, with age counted back from
-the youngest issued block, which gives a window of 63 blocks (DR-06). The kill
-reaches both clusters and allocation before any block of the new path, whose
-numbers are reused (DR-07). The order stream carries one issue group of one or
-two blocks per transfer, so it keeps up with issue (DR-02).
+back-end redirect empties the whole unit, wins any tie, and sets ``kill_all``
+on the kill outputs, because the block it names can lie any distance behind
+the youngest (DR-14). A cluster resteer removes the blocks younger than the
+one it names, with age counted back from the youngest issued block over 63
+numbers, which bounds the blocks that a cluster may hold at
+32 - (``DELIVERY_DEPTH`` + 5) (DR-06, DR-17). The kill reaches both clusters,
+allocation and the predictor before any block of the new path, whose numbers
+are reused (DR-07). Cluster resteers from killed blocks are ignored for three
+cycles after a kill (DR-16). The predictor learns from ``bp_kill_*`` which
+redirect was applied, and the unit discards windows until the predictor marks
+the first window of the new path with ``bp_restart`` (DR-13). The order stream
+carries one issue group of one or two blocks per transfer, so it keeps up with
+issue (DR-02).
 
 6 Clocks, resets, modes and scan
 ================================

@@ -7,9 +7,12 @@ Bachata-IFU design review
 ==============================
 
 The architecture of ``bachata_ifu`` was reviewed against the requirements before
-design work. Every fault was shown with a failing case, every one was fixed in
-the specification, and no fix relaxes a requirement. The faults are listed in
-the following table with the testbench run or flow run that covers each.
+design work (DR-01 to DR-11), and a second review of the plan after the first
+layout pass gave DR-12 to DR-17. Every fault was shown with a failing case,
+every one was fixed in the specification, and no fix relaxes a requirement.
+Where the specification and RTL already handled a case of the second review,
+the row says so and the case was added to the testbench. The faults are listed
+in the following table with the testbench run or flow run that covers each.
 
 .. list-table::
    :header-rows: 1
@@ -115,10 +118,81 @@ the following table with the testbench run or flow run that covers each.
        inputs are budgeted.
      - Clock-tree arrival report and hold at FF, runs r1 to r3
 
+   * - 12
+     - A block in pipeline 0 misses and allocation waits for it, so cluster 1
+       stops taking packets. If a pipeline 1 block without room, with a hit
+       in the bank pair of the fill beat, still requested its banks, the
+       beat could never be written and the unit would hang. Because issue
+       is in order, pipeline 1 then holds at most four younger blocks, which
+       always fit at depths 3 to 6, so the merge alone does not reach the
+       case. A cluster that holds its ready low for its own reasons does.
+     - High
+     - A block requests banks only while its pipeline has room, so it holds
+       off neither a fill beat nor the other pipeline. The specification and
+       the RTL already had this rule, and the case is now tested.
+     - Run ``backpressure`` (clusters that take packets only in allocation
+       order, and a stalled cluster 1 whose next block holds the fill's bank
+       pair without room)
+   * - 13
+     - Nothing marked the first window of the new path. An old-path window
+       sent by a slow predictor after a kill was numbered ``s + 1`` and
+       delivered, a fast predictor's first new-path window was erased by the
+       kill, and the predictor could not tell which resteers the unit had
+       ignored.
+     - High
+     - The kill also goes to the predictor on ``bp_kill_*``, and windows are
+       discarded from the kill until one arrives with ``bp_restart``.
+     - Every run checks ``bp_kill_*``, and run ``redirects`` covers
+       predictor reaction delays of 0 to 3 cycles, early and late windows
+       and kills in successive cycles
+   * - 14
+     - A back-end redirect at block 5 when fetch had reached block 75 sent
+       only ``kill_seq`` 5. Cluster 0, holding blocks 66 to 74, measured the
+       age from its youngest and kept 66 and 68, which lie on the wrong path.
+     - High
+     - A ``kill_all`` bit on each kill output is set for a back-end kill,
+       receivers then drop every block not yet allocated, and cluster
+       resteers in the three cycles after a back-end kill are ignored.
+     - Run ``redirects`` (back-end redirect more than 63 blocks behind the
+       youngest)
+   * - 15
+     - A block whose compare was in the tag stage when a miss chose its hit
+       way as the victim escaped marking, which covered only registered
+       hits, and could read the new line's first beat as the old line.
+     - High
+     - Every tag write, the invalidation included, sends every block that
+       read the tags before it and has not been granted back to the tags,
+       the tag stage included. The RTL already did so, and the case is now
+       tested.
+     - Run ``misses`` (the younger block's issue swept across the
+       allocation cycle)
+   * - 16
+     - After a kill renumbers from ``s``, a stale resteer for block 25 after
+       a kill at block 20 (youngest 30) gave an age of 59 and was applied.
+       A cluster that registers the kill and its resteer can also raise a
+       stale resteer one cycle after the two-cycle ignore window.
+     - High
+     - The ignore rule uses the youngest block from before the kill (the RTL
+       already did), the window covers three cycles, and the clusters'
+       latest response to a kill is specified.
+     - Run ``redirects`` (stale resteers one, two and three cycles after a
+       kill, and older resteers in that window)
+   * - 17
+     - The holding limit of 63 - 2 x (``DELIVERY_DEPTH`` + 6) counted
+       numbers as blocks, although a cluster holds every second number. At
+       depth 4 a cluster holding 26 blocks resteered at its oldest with the
+       youngest 70 numbers ahead, and blocks 51 to 64 survived the kill.
+     - High
+     - The limit is 32 - (``DELIVERY_DEPTH`` + 5) blocks a cluster, derived
+       in the interface specification, section 6.2.
+     - Run ``backpressure`` (both clusters at the limit, resteer at the
+       oldest block), and the old limit as an expected failure
+
 The results of the covering tests and runs are listed in the following
-table. The testbench results are from the whole sign-off of run r3 (bench
-at commit cabb95d), and ``make bench-faults`` applies each fault named in a
-row to a copy of the RTL and requires its run to fail.
+table. The testbench results are from sign-off's bench, coverage and
+mutants checks on the bench of commit 8d999c0, and ``make bench-faults``
+applies each fault named in a row to a copy of the RTL and requires its run
+to fail (16 of 16 caught).
 
 ====== ========================================================== ==========
 DR     Result                                                     State
@@ -143,4 +217,21 @@ DR     Result                                                     State
        is +9.7 ps (r3), but the SRAM leaves arrive 56 ps late on
        average at SS, and port registers lie up to 68 ps (r3)
        and 110.4 ps (r4) from the mean after extraction
+12     Run ``backpressure`` passes; the patch in which a block    Closed
+       without room requests its banks is caught (the line does
+       not reach cluster 0 while cluster 1 is stalled)
+13     Every run passes with a predictor that reacts 0 to 3       Closed
+       cycles after a kill; the patch that takes windows
+       without ``bp_restart`` after a kill is caught
+14     Run ``redirects`` passes with a back-end redirect 66       Closed
+       blocks behind the youngest; the patch without
+       ``kill_all`` is caught
+15     Run ``misses`` passes with the younger block's compare in  Closed
+       the tag stage in the allocation and the write cycle; the
+       patch that leaves the tag stage unmarked is caught
+16     Run ``redirects`` passes with stale resteers 1 to 3        Closed
+       cycles after a kill; the two-cycle window patch is caught
+17     Run ``backpressure`` passes with both clusters at 21       Closed
+       blocks (depth 6); the same run fails with the old limit
+       of 39
 ====== ========================================================== ==========

@@ -93,8 +93,8 @@ Byte ``i`` of a packet or fill beat is ``data[8i+7:8i]``.
 
 ``DELIVERY_DEPTH`` is the number of packet entries in each cluster's delivery
 buffer, not counting the packet output register. The accepted range is 3 to
-6 and the default is 4. Every value in the range sustains one packet a cycle
-per cluster.
+6 and the delivered block is built with 6. Every value in the range sustains
+one packet a cycle per cluster. The value is read from the STATUS register.
 
 3 Windows and blocks
 ====================
@@ -258,16 +258,15 @@ the windows after it are taken as usual. ``bp_ready`` is low in cycle
 pins in cycle ``t + 3``. ``bp_restart`` is ignored on a window accepted while
 no kill is pending, and a core reset ends the discarding.
 
-The predictor must set ``bp_restart`` on the first window that it presents
-after a cycle with ``bp_kill_valid`` high, and on no other window, and that
-window must start the new path after block ``bp_kill_seq``. A window held at
-the pins while ``bp_ready`` is low may be replaced after a kill. When two
-kills are shown in successive cycles, the window after the second carries
-``bp_restart`` and starts that kill's path, and since ``bp_ready`` is low in
-the cycle of each kill, no window is accepted between them. Old-path windows
-that the predictor still presents after a kill are discarded whatever their
-timing, and the first new-path window is never lost, because it is not
-accepted before the kill is shown.
+The predictor must set ``bp_restart`` on exactly one window after a kill,
+the first window of the new path after block ``bp_kill_seq``. Windows that it
+presents between the kill and that window are discarded, so it may take any
+number of cycles to react. When a second kill is shown before the restart
+window is accepted, the restart window must start the second kill's path
+instead, and since ``bp_ready`` is low in the cycle of each kill, a window at
+the pins can be replaced in that cycle. A window that starts a new path
+before the predictor has seen its kill is discarded with the old path and
+must be presented again with ``bp_restart``.
 
 6.5 Redirects that meet
 -----------------------
