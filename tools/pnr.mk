@@ -46,25 +46,26 @@ PNR_FINAL_HOOKS     := flow/final_done.tcl flow/stage_timing.tcl
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-# The flow takes the netlist as its own synthesis result. A changed netlist
-# or SDC drops the first database, so that every later stage is redone.
+# The flow takes the netlist as its own synthesis result. A netlist or SDC
+# whose content changed drops the first database, so that every later stage
+# is redone. Equal content keeps the copy and its date.
 $(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST)
 	@mkdir -p $(@D)
-	cp $< $@
-	rm -f $(PNR_RESULTS)/1_synth.odb
+	@cmp -s $< $@ || { echo "$< changed, the layout is redone"; cp $< $@; rm -f $(PNR_RESULTS)/1_synth.odb; }
 
 $(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC)
 	@mkdir -p $(@D)
-	cp $< $@
-	rm -f $(PNR_RESULTS)/1_synth.odb
+	@cmp -s $< $@ || { echo "$< changed, the layout is redone"; cp $< $@; rm -f $(PNR_RESULTS)/1_synth.odb; }
 
-# A changed hook drops the stage's own database
+# A stage keeps the checksum of its hooks beside its database, and a hook
+# whose content changed drops that database. Dates alone redo nothing.
 define pnr-stale
-	@for hook in $(2); do \
-	    if [ -e $(PNR_RESULTS)/$(1) ] && [ $$hook -nt $(PNR_RESULTS)/$(1) ]; then \
-	        echo "$$hook changed, $(1) is redone"; rm -f $(PNR_RESULTS)/$(1); \
-	    fi; \
-	done
+	@mkdir -p $(PNR_RESULTS); \
+	sum=$$(cat $(2) | md5sum | cut -d' ' -f1); stamp=$(PNR_RESULTS)/$(1).hooks; \
+	if [ -e $(PNR_RESULTS)/$(1) ] && [ "$$(cat $$stamp 2>/dev/null)" != "$$sum" ]; then \
+	    echo "a hook of $(1) changed, it is redone"; rm -f $(PNR_RESULTS)/$(1); \
+	fi; \
+	echo $$sum > $$stamp
 endef
 
 # ----------------------------------------------------------------------------
