@@ -136,11 +136,19 @@ export CLOCK_ROOT_CELL        = BUFx12f_ASAP7_75t_R
 export CLOCK_WIRE_LAYER       = M5
 export SMALL_CLOCK_CELL       = BUFx4_ASAP7_75t_R
 
-# SRAM clock pins get their own leaf, sized to meet the registers' mean
+# SRAM clock pins get their own leaf, sized to meet the registers' mean and
+# fed from one of the tree's nets nearest the pin. A feed's registers may
+# move by CLOCK_FEED_SHIFT ps at most, against a skew target of 30.
 export MACRO_CLOCK_PIN        = clk
+export CLOCK_MACRO_FEEDS      = 8
+export CLOCK_FEED_SHIFT       = 3
+export CLOCK_LEAF_SLEW        = 75
 
-# Spare flops hang on clk leaves beside working registers
+# Spare flops hang on the nearest clk leaf that clocks no port register,
+# within reach, else on a buffer pair of their own
 export SPARE_FLOPS_PER_LEAF   = 2
+export CLOCK_SPARE_REACH      = 25
+export CLOCK_SPARE_TAP_CELL   = BUFx12f_ASAP7_75t_R
 export MACRO_LEAF_CELLS       = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R \
                                 BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 

@@ -82,14 +82,40 @@ foreach inst [$block getInsts] {
 puts "Clock tree: [llength $leaves] ungated leaf drivers"
 
 # ----------------------------------------------------------------------------
-# Spare flops on the leaf of a nearby working register
+# Port registers
 # ----------------------------------------------------------------------------
-# The clk tree has few ungated leaves, and most lie far from the west and
-# south edges. Hung on the nearest of them, three spare flops pulled one
-# leaf's slew to 300 ps. A spare flop takes the nearest ungated leaf
-# within reach, else the nearest gated one, and a leaf takes at most
+# Ends of timed paths from the inputs and starts of paths to the outputs,
+# registers behind logic included. Paths under a delay limit (the resets)
+# and inputs held by case analysis add none.
+proc port_registers {} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_name $port] ni $::env(CLOCK_PORTS)} { lappend inputs $port }
+    }
+    set registers {}
+    foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+                     -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        if {[$end is_path_delay]} continue
+        set pin [get_property $end endpoint]
+        if {[$pin is_top_level_port]} continue
+        dict set registers [[sta::sta_to_db_inst [$pin instance]] getName] 1
+    }
+    foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+        if {[$pin is_top_level_port]} continue
+        dict set registers [[sta::sta_to_db_inst [$pin instance]] getName] 1
+    }
+    return $registers
+}
+
+# ----------------------------------------------------------------------------
+# Spare flops on the nearest leaf driver
+# ----------------------------------------------------------------------------
+# A spare flop takes the leaf driver nearest its clock pin, gated or not,
+# so that its own wire stays short. Chosen by the nearest working register
+# instead, spare flops ended up to 115 um from their driver at 74 ps of
+# slew. Leaves that clock a port register take none, because the added
+# load would move that register off the mean. A leaf takes at most
 # SPARE_FLOPS_PER_LEAF of them.
-set ungated_reach [expr {30 * $dbu}]
 
 # Port at the top of a clock net, through buffers, inverters and clock gates
 proc clock_root_of {net} {
@@ -110,89 +136,139 @@ proc clock_root_of {net} {
     return ""
 }
 
-set ungated_nets {}
-foreach leaf $leaves { dict set ungated_nets [[$leaf findITerm Y] getNet] 1 }
-set sinks {}
-set roots {}
+# Leaf drivers of clk registers, {x y net inst}
+set register_leaves {}
 foreach inst [$block getInsts] {
-    if {![is_register $inst] || [string match spare_* [$inst getName]]} continue
-    set pin [$inst findITerm CLK]
-    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
-    set net [$pin getNet]
-    if {![dict exists $roots $net]} { dict set roots $net [clock_root_of $net] }
-    if {[dict get $roots $net] ne $::env(CLOCK_PORT)} continue
-    lappend sinks [list {*}[centre_of [$inst getBBox]] $net [dict exists $ungated_nets $net]]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    set net    [$output getNet]
+    if {$net eq "NULL"} continue
+    set drives 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [is_register [$iterm getInst]]} { incr drives }
+    }
+    if {!$drives || [clock_root_of $net] ne $::env(CLOCK_PORT)} continue
+    lassign [$output getAvgXY] found x y
+    lappend register_leaves [list $x $y $net $inst]
 }
 
-set spares_on {}
-set hung {0 0}
+# The spare flops are clocked from the nearest leaf for a moment, so that
+# the timer also finds the scan chain ends among the port registers
+set spares {}
 foreach inst [$block getInsts] {
     if {![regexp {^spare_\d+_SDF} [$inst getName]]} continue
     lassign [centre_of [$inst getBBox]] x y
-    set distances [lmap sink $sinks { expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)} }]
-    set order [lsort -real -indices $distances]
-    set chosen ""
-    foreach pass {ungated any} {
-        foreach index $order {
-            lassign [lindex $sinks $index] sink_x sink_y net ungated
-            if {$pass eq "ungated" && (!$ungated || [lindex $distances $index] > $ungated_reach)} continue
-            if {![dict exists $spares_on $net] || [dict get $spares_on $net] < $::env(SPARE_FLOPS_PER_LEAF)} {
-                set chosen [list $net $ungated]
-                break
-            }
-        }
-        if {$chosen ne ""} break
-    }
-    if {$chosen eq ""} { utl::error FLW 932 "No register leaf has room for [$inst getName]." }
-    lassign $chosen net ungated
-    [$inst findITerm CLK] connect $net
-    dict incr spares_on $net
-    lset hung $ungated [expr {[lindex $hung $ungated] + 1}]
+    set distances [lmap leaf $register_leaves { expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)} }]
+    [$inst findITerm CLK] connect [lindex $register_leaves [lindex [lsort -real -indices $distances] 0] 2]
+    lappend spares $inst
 }
-puts "Clock tree: spare flops hung on [dict size $spares_on] register leaves, [lindex $hung 1] ungated and [lindex $hung 0] gated"
+estimate_parasitics -placement
+set port_registers [port_registers]
+puts "Clock tree: [dict size $port_registers] port registers"
+foreach inst $spares { [$inst findITerm CLK] disconnect }
+
+set spare_leaves {}
+set port_leaves  0
+foreach leaf $register_leaves {
+    set ports 0
+    foreach iterm [[lindex $leaf 2] getITerms] {
+        if {[dict exists $port_registers [[$iterm getInst] getName]]} { incr ports }
+    }
+    if {$ports} { incr port_leaves; continue }
+    lappend spare_leaves $leaf
+}
+puts "Clock tree: [llength $spare_leaves] leaf drivers free of port registers, $port_leaves left to them"
+
+# Spare groups out of CLOCK_SPARE_REACH of every such leaf, along the east
+# edge, get a pair of buffers: one beside the nearest leaf driver, on that
+# driver's input net, and one at the group that drives its flops. The long
+# wire between them then loads neither the tree nor a working register.
+set reach     [expr {$::env(CLOCK_SPARE_REACH) * $dbu}]
+set spares_on {}
+set far       {}
+set farthest  0
+set chain_ends {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_SDF} [$inst getName] -> group]} continue
+    set pin [$inst findITerm CLK]
+    lassign [centre_of [$inst getBBox]] x y
+    if {[dict exists $port_registers [$inst getName]]} {
+        lappend chain_ends [list $inst $x $y]
+        continue
+    }
+    set distances [lmap leaf $spare_leaves { expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)} }]
+    set order [lsort -real -indices $distances]
+    if {[lindex $distances [lindex $order 0]] > $reach} {
+        dict lappend far $group [list $inst [lindex $spare_leaves [lindex $order 0] 3]]
+        continue
+    }
+    set chosen ""
+    foreach index $order {
+        set net [lindex $spare_leaves $index 2]
+        if {[lindex $distances $index] > $reach} break
+        if {![dict exists $spares_on $net] || [dict get $spares_on $net] < $::env(SPARE_FLOPS_PER_LEAF)} {
+            set chosen $net
+            set farthest [expr {max($farthest, [lindex $distances $index])}]
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        dict lappend far $group [list $inst [lindex $spare_leaves [lindex $order 0] 3]]
+        continue
+    }
+    $pin connect $chosen
+    dict incr spares_on $chosen
+}
+
+# A spare flop that ends a scan chain is a port register. It joins the
+# nearest leaf driver, whatever that leaf clocks, so that it keeps the
+# mean. A leaf of its own, tapped from the tree as an SRAM's is, left such
+# a flop 160 um from its buffer along the east edge, at 250 ps of slew.
+foreach end $chain_ends {
+    lassign $end inst x y
+    set distances [lmap leaf $register_leaves { expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)} }]
+    set index [lindex [lsort -real -indices $distances] 0]
+    [$inst findITerm CLK] connect [lindex $register_leaves $index 2]
+    set farthest [expr {max($farthest, [lindex $distances $index])}]
+}
+puts "Clock tree: [llength $chain_ends] spare flops end scan chains and hang on the nearest leaf"
+puts [format "Clock tree: spare flops hung on %d leaves, at most %.1f um from their driver" \
+    [dict size $spares_on] [expr {$farthest / double($dbu)}]]
+
+set index 0
+dict for {group members} $far {
+    lassign [lindex $members 0] first leaf
+    set tap  [odb::dbInst_create $block [$db findMaster $::env(CLOCK_SPARE_TAP_CELL)] clk_spare_tap_$index]
+    set end  [odb::dbInst_create $block [$db findMaster $::env(SMALL_CLOCK_CELL)] clk_spare_leaf_$index]
+    set wire [odb::dbNet_create $block clk_spare_tap_net_$index]
+    set net  [odb::dbNet_create $block clk_spare_leaf_net_$index]
+    $wire setSigType CLOCK
+    $net setSigType CLOCK
+    [$tap findITerm A] connect [input_net $leaf]
+    [$tap findITerm Y] connect $wire
+    [$end findITerm A] connect $wire
+    [$end findITerm Y] connect $net
+    foreach member $members { [[lindex $member 0] findITerm CLK] connect $net }
+    $tap setLocation [[$leaf getBBox] xMin] [[$leaf getBBox] yMin]
+    $end setLocation [[$first getBBox] xMin] [[$first getBBox] yMin]
+    $tap setPlacementStatus PLACED
+    $end setPlacementStatus PLACED
+    incr index
+}
+puts "Clock tree: $index spare groups out of reach got a buffer pair"
 
 # ----------------------------------------------------------------------------
 # SRAM clock leaves
 # ----------------------------------------------------------------------------
-# Each SRAM clock pin gets a buffer of its own beside the nearest ungated
-# leaf driver, so that no register shares its leaf.
-set macro_leaves {}
-set index 0
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
-    if {[[$inst getMaster] getType] ne "BLOCK"} continue
-    set pin [$inst findITerm $::env(MACRO_CLOCK_PIN)]
-    if {[$pin getNet] ne "NULL"} continue
-    lassign [centre_of [$pin getBBox]] x y
-
-    set best ""
-    set nearest 1e12
-    foreach leaf $leaves {
-        lassign [centre_of [$leaf getBBox]] lx ly
-        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-        if {$distance < $nearest} { set nearest $distance; set best $leaf }
-    }
-    if {$best eq ""} { utl::error FLW 930 "No leaf driver of the register tree was found for [$inst getName]." }
-
-    # Feeds: the net into that leaf driver and the one a level above it
-    set feeds [list [input_net $best]]
-    set above [driver_of [lindex $feeds 0]]
-    if {$above ne "NULL" && [string match BUF* [[[$above getInst] getMaster] getName]]} {
-        lappend feeds [input_net [$above getInst]]
-    }
-
-    set buffer [odb::dbInst_create $block [$best getMaster] clk_macro_leaf_$index]
-    set net    [odb::dbNet_create $block clk_macro_leaf_net_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [lindex $feeds 0]
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    $buffer setLocation [[$best getBBox] xMin] [[$best getBBox] yMin]
-    $buffer setPlacementStatus PLACED
-    lappend macro_leaves [list $buffer $pin $feeds]
-    incr index
-}
-global_connect
-detailed_placement
+# Each SRAM clock pin gets a buffer of its own, so that no register shares
+# its leaf. The buffer taps one of the CLOCK_MACRO_FEEDS nets of the
+# ungated tree that pass nearest the pin, beside that net's nearest load,
+# and is sized to meet the registers' mean. The tree sizes each driver for
+# its own loads only: in run r4, 12 SRAM leaves on one net of a BUFx3
+# pulled its slew to 220 ps and clocked 50 port registers below it 110 ps
+# late. Every choice is therefore timed at a register side load of its
+# feed, and one that moves that load by more than CLOCK_FEED_SHIFT ps is
+# taken only where no other remains.
 estimate_parasitics -placement
 
 # Clock arrival at a pin, midway between early and late, at one corner
@@ -204,24 +280,93 @@ proc clock_arrival {pin corner} {
     expr {($early + $late) / 2.0}
 }
 
-# Feed and size whose arrival lies nearest the registers' mean at both corners
+# One load of the feed net that leads to registers, with its arrival now
+proc feed_witness {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [regexp {^clk_(macro|spare)_} [[$iterm getInst] getName]]} continue
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        return [list $pin [clock_arrival $pin slow]]
+    }
+    return ""
+}
+
 set corners {slow fast}
 set means {}
 foreach corner $corners { dict set means $corner [mean_clock_arrival $::env(CLOCK_PORT) $corner] }
+
+# SRAM clock pins, each with the name of its buffer, {pin name}
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    if {[[$inst findITerm $::env(MACRO_CLOCK_PIN)] getNet] ne "NULL"} continue
+    lappend macros $inst
+}
+set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
+set macros [lmap inst $macros { list [$inst findITerm $::env(MACRO_CLOCK_PIN)] clk_macro_leaf }]
+
+# Feeds: nets of the ungated tree, each with the load nearest the SRAM's
+# clock pin, {net load distance}
+set tree_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [clock_root_of $net] ne $::env(CLOCK_PORT)} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    if {[regexp {^clk_(macro|spare)_} [[$driver getInst] getName]]} continue
+    if {[clock_port_of [$driver getInst]] eq $::env(CLOCK_PORT)} { lappend tree_nets $net }
+}
+puts "Clock tree: [llength $tree_nets] ungated nets may feed SRAM leaves"
+set witnesses {}
+set options   {}
+foreach entry $macros {
+    lassign $entry pin
+    lassign [$pin getAvgXY] found x y
+    set feeds {}
+    foreach net $tree_nets {
+        set nearest ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] found lx ly
+            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list [$iterm getInst] $distance] }
+        }
+        if {$nearest ne ""} { lappend feeds [list $net {*}$nearest] }
+    }
+    set feeds [lrange [lsort -real -index 2 $feeds] 0 [expr {$::env(CLOCK_MACRO_FEEDS) - 1}]]
+    foreach feed $feeds {
+        set net [lindex $feed 0]
+        if {![dict exists $witnesses $net]} { dict set witnesses $net [feed_witness $net] }
+    }
+    dict set options $pin $feeds
+}
+if {![llength $tree_nets]} { utl::error FLW 930 "No net of the register tree was found for the SRAMs." }
+
 set report [open $::env(REPORTS_DIR)/4_macro_clocks.txt w]
-puts $report [format "%-48s %-20s %5s %10s %10s" "SRAM clock pin" "leaf cell" "level" "slow ps" "fast ps"]
-puts $report [format "%-48s %-20s %5s %10.1f %10.1f" "register mean" "" "" [dict get $means slow] [dict get $means fast]]
-foreach entry $macro_leaves {
-    lassign $entry buffer pin feeds
+puts $report [format "%-48s %-20s %-28s %8s %8s %8s" "SRAM clock pin" "leaf cell" "feed" "slow ps" "fast ps" "feed ps"]
+puts $report [format "%-48s %-20s %-28s %8.1f %8.1f" "register mean" "" "" [dict get $means slow] [dict get $means fast]]
+set index 0
+foreach entry $macros {
+    lassign $entry pin prefix
+    set name   "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    set buffer [odb::dbInst_create $block [$db findMaster [lindex $::env(MACRO_LEAF_CELLS) 0]] ${prefix}_$index]
+    set net    [odb::dbNet_create $block ${prefix}_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
     set input [$buffer findITerm A]
-    set name  [[$pin getInst] getName]/[[$pin getMTerm] getName]
-    set best  ""
-    foreach feed $feeds level {1 2} {
-        if {$feed eq ""} continue
-        $input disconnect
+
+    # Best by (feed moved beyond the limit, farthest corner from the mean)
+    set best ""
+    foreach option [dict get $options $pin] {
+        lassign $option feed load distance
+        if {[$input getNet] ne "NULL"} { $input disconnect }
         $input connect $feed
+        $buffer setLocation [[$load getBBox] xMin] [[$load getBBox] yMin]
+        $buffer setPlacementStatus PLACED
+        estimate_parasitics -placement
+        lassign [dict get $witnesses $feed] witness before
         foreach cell $::env(MACRO_LEAF_CELLS) {
             $buffer swapMaster [$db findMaster $cell]
+            set shift [expr {$witness eq "" ? 0.0 : [clock_arrival $witness slow] - $before}]
             set worst 0.0
             set arrivals {}
             foreach corner $corners {
@@ -229,17 +374,26 @@ foreach entry $macro_leaves {
                 lappend arrivals $arrival
                 set worst [expr {max($worst, abs($arrival - [dict get $means $corner]))}]
             }
-            if {$best eq "" || $worst < [lindex $best 0]} { set best [list $worst $feed $cell $level {*}$arrivals] }
+            set slew [get_property [get_pins $name] slew_max_rise]
+            set key [list [expr {$shift > $::env(CLOCK_FEED_SHIFT) || $slew > $::env(CLOCK_LEAF_SLEW)}] $worst]
+            if {$best eq "" || [lindex $key 0] < [lindex $best 0 0] ||
+                ([lindex $key 0] == [lindex $best 0 0] && $worst < [lindex $best 0 1])} {
+                set best [list $key $load $feed $cell $shift {*}$arrivals]
+            }
         }
     }
-    lassign $best worst feed cell level slow fast
+    lassign $best key load feed cell shift slow fast
     $input disconnect
     $input connect $feed
+    $buffer setLocation [[$load getBBox] xMin] [[$load getBBox] yMin]
     $buffer swapMaster [$db findMaster $cell]
-    puts $report [format "%-48s %-20s %5d %10.1f %10.1f" $name $cell $level $slow $fast]
+    estimate_parasitics -placement
+    puts $report [format "%-48s %-20s %-28s %8.1f %8.1f %8.1f" $name $cell [$feed getName] $slow $fast $shift]
+    incr index
 }
 close $report
-set_dont_touch [get_cells clk_macro_leaf_*]
+set_dont_touch [get_cells {clk_macro_leaf_* clk_spare_*}]
+global_connect
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -5,8 +5,9 @@
 # a script that damages the block before it is timed. Each corner is timed
 # in a session of its own, so that no corner's latency mixes with another's.
 
-set limit 30.0
-set corners {slow SS fast FF}
+set limit      30.0
+set slew_limit 60.0
+set corners    {slow SS typical TT fast FF}
 
 proc give_up {message} {
     puts "FAIL check          $message"
@@ -137,41 +138,31 @@ proc trace_clock {port} {
 # ----------------------------------------------------------------------------
 # Registers on port paths
 # ----------------------------------------------------------------------------
+# Every register that ends a timed path from an input or starts one to an
+# output, scan chain ends and registers behind logic included. Paths under
+# a delay limit (the resets) and inputs held by case analysis add none.
+# Traced through buffers only, the report missed 50 registers behind logic
+# that were clocked 110 ps late in run r4.
 if {[catch {
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
 }
-# Port registers stand beside their pins: traced through buffers and
-# inverters only, forward from inputs and back from outputs
-proc is_repeater {inst} { regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] }
-
-# Scan outputs shift at 100 MHz and carry no port budget, like scan inputs
+set inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} { lappend inputs $port }
+}
 set port_registers {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getName] in $clock_ports || [$bterm getNet] eq "NULL"} continue
-    if {[string match scan_out* [$bterm getName]]} continue
-    set queue [list [$bterm getNet]]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$bterm getIoType] eq "INPUT" && ![$iterm isInputSignal]} continue
-            if {[$bterm getIoType] ne "INPUT" && ![$iterm isOutputSignal]} continue
-            if {[kind $inst] eq "register"} {
-                # Data pins only, so that scan enable and scan inputs count for nothing
-                if {[$bterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] ne "D"} continue
-                dict set port_registers [$inst getName] 1
-            } elseif {[is_repeater $inst]} {
-                foreach other [$inst getITerms] {
-                    set forward [expr {[$bterm getIoType] eq "INPUT"}]
-                    if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
-                        lappend queue [$other getNet]
-                    }
-                }
-            }
-        }
-    }
+foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+                 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    if {[$end is_path_delay]} continue
+    set pin [get_property $end endpoint]
+    if {[$pin is_top_level_port]} continue
+    dict set port_registers [[sta::sta_to_db_inst [$pin instance]] getName] 1
+}
+foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+    if {[$pin is_top_level_port]} continue
+    dict set port_registers [[sta::sta_to_db_inst [$pin instance]] getName] 1
 }
 
 # ----------------------------------------------------------------------------
@@ -183,6 +174,11 @@ proc arrival {name} {
     set late  [get_property $pin arrival_max_rise]
     if {![string is double -strict $early] || ![string is double -strict $late]} { return "" }
     expr {($early + $late) / 2.0}
+}
+
+proc slew {name} {
+    set pin [get_pins $name]
+    expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
 }
 
 proc summary {values} {
@@ -208,10 +204,13 @@ foreach clock [all_clocks] {
 
     set groups {registers {} "port registers" {} macros {}}
     set unknown 0
+    set fastest {0.0 ""}
     foreach sink [dict get $tree sinks] {
         lassign $sink pin type inst
         set time [arrival $pin]
         if {$time eq ""} { incr unknown; continue }
+        set edge [slew $pin]
+        if {$edge > [lindex $fastest 0]} { set fastest [list $edge $pin] }
         if {$type eq "macro"} {
             dict lappend groups macros [list $pin $time]
             continue
@@ -221,8 +220,11 @@ foreach clock [all_clocks] {
     }
 
     set worst {}
+    # The mean takes the SRAM clock pins in
     set registers [lmap entry [dict get $groups registers] { lindex $entry 1 }]
-    lassign [summary $registers] count low mean high
+    set sinks     [concat $registers [lmap entry [dict get $groups macros] { lindex $entry 1 }]]
+    set count     [llength $registers]
+    lassign [summary $sinks] all low mean high
     foreach group {registers "port registers" macros} {
         set entries [dict get $groups $group]
         if {![llength $entries]} continue
@@ -245,6 +247,10 @@ foreach clock [all_clocks] {
     if {[dict exists $worst "port registers"]} {
         lassign [dict get $worst "port registers"] off pin
         result ports-$name [expr {abs($off) <= $limit}] [format "worst port register %+.1f ps from the mean (%s), limit %.0f" $off $pin $limit]
+    }
+    if {$corner eq "typical"} {
+        lassign $fastest edge pin
+        result slew-$name [expr {$edge <= $slew_limit}] [format "largest clock pin slew %.1f ps (%s), limit %.0f" $edge $pin $slew_limit]
     }
 }
 } message]} { give_up "the $corner session stopped: $message" }
