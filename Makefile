@@ -51,8 +51,9 @@ signoff: final-def
 	$(MAKE) --no-print-directory -k signoff-checks; checks=$$?; \
 	exit $$(( verdict | checks ))
 
+# The clock report reads the routed block here, with extracted wires
 signoff-checks:
-	$(MAKE) --no-print-directory -k checks clock-report check-routed
+	$(MAKE) --no-print-directory -k checks clock-report check-routed CLOCK_DEF=$(FINAL_DEF)
 
 clean:
 	rm -rf build/*

@@ -493,22 +493,24 @@ are in runs/, and the run table there gives each run's commit.
 ================================== =============== ===============================
 Figure                             Derived         Measured
 ================================== =============== ===============================
-Standard-cell area                 8,500 um2       4,071 um2 synthesized, 6,441 um2
-                                                   routed (r3)
-Placed cells without spares        50,000          27,800 placed (scaled), 41,000
-                                                   routed with hold buffers (r3)
+Standard-cell area                 8,500 um2       4,120 um2 synthesized, 6,461 um2
+                                                   routed (r6)
+Placed cells without spares        50,000          23,279 synthesized, 42,616
+                                                   routed with spares and hold
+                                                   buffers (r6)
 DELIVERY_DEPTH chosen              4               6 (section 8.2)
-Core outline                       386 x 193 um    362.88 x 181.98 um (r3)
-Arbitrate-stage slack at SS        320 ps          187.4 ps routed (r4;
-                                                   200.8 ps in r3)
-SLVT share                         at most 25%     0% (r3)
-Spare-cell area                    255 um2         205 um2, 3.29% of the routed
-                                                   cell area (r2)
+Core outline                       386 x 193 um    364.61 x 181.98 um (r6)
+Arbitrate-stage slack at SS        320 ps          179.3 ps routed (r6; 187.4 ps
+                                                   in r4)
+SLVT share                         at most 25%     0% (r6)
+Spare-cell area                    255 um2         208 um2, 3.32% of the routed
+                                                   cell area (r6)
 Throughput at depths 3 and 6       2.0 blocks      2.000 and 2.000 (bench-depths,
-                                                   commit cabb95d)
-Port-register arrival spread       within 30 ps    110.4 ps after extraction (r4;
-                                                   68.0 ps in r3), open
-Static IR drop                     3% per rail     0.61% (r4; 0.57% in r3)
+                                                   commit 8d999c0)
+Port-register arrival spread       within 30 ps    58.6 ps at SS after sign-off's
+                                                   extraction (r6; 110.4 ps in
+                                                   r4), open
+Static IR drop                     3% per rail     0.73% (r6)
 ================================== =============== ===============================
 
 9 B0 stepping

@@ -21,10 +21,10 @@ their cycle rules are given in the interface specification.
 (100 MHz, asynchronous to ``clk``) on the east edge. In scan shift both run at
 100 MHz. The block has its own clock tree with a root at its centre, and its
 port registers must arrive within 30 ps of their mean. This is not met yet:
-after extraction they spread up to 110.4 ps from the mean at the slow
-corner (run r4), and the item is open. The port budgets of section
-4 are counted from that mean arrival, so the chip times its paths to the
-block with the insertion delay given in the block's Liberty view.
+after extraction they spread up to 58.6 ps from the mean at the slow corner
+(run r6), and the item is open. The port budgets of section 4 are counted
+from that mean arrival, so the chip times its paths to the block with the
+insertion delay given in the block's Liberty view (``make views``).
 
 3 Resets
 ========
@@ -117,7 +117,7 @@ is left free for the core's predictor-to-back-end wiring, and no shape of the
 block lies on those tracks.
 
 The block must hold its static drop within 3% of the supply on each rail
-(0.61% at most in run r4), measured
+(0.73% at most in run r6), measured
 from its M9 pins, with 3 mW for each data bank and 1.5 mW for each tag macro.
 The chip's drop to those pins adds to it and must be budgeted at the chip
 level. The macro figures alone come to 60 mW an instance, or 3.84 W for the 64
@@ -126,18 +126,32 @@ instances (estimate, typical macro model).
 8 Hand-off views
 ================
 
-The Makefile builds the following views for each stepping, A0 and B0.
+``make views`` writes the following views of the routed A0 block to
+``build/views/``, and ``make views-check`` reads them back. The B0 views and
+the layer comparison will follow with the B0 stepping.
 
-=========== ====================================================
-View        Content
-=========== ====================================================
-GDS         Merged layout with the macros
-LEF         Outline, pins and obstructions
-Liberty     Timing at the slow and fast corners, ``func`` mode
-Netlist     Verilog netlist of the routed block
-SPEF        Extracted parasitics of the routed block
-SDC         Constraints of the ``func`` and ``shift`` modes
-=========== ====================================================
+=========================== ==========================================================
+View                        Content
+=========================== ==========================================================
+``bachata_ifu.gds``         Merged layout with the macros
+``bachata_ifu.lef``         Outline, pins, supply pins on M9; M1 to M6 closed over the
+                            block, M7 and above obstructed by shape, so the reserved
+                            M7 tracks stay free
+``bachata_ifu_ss.lib``      Timing model at the slow corner, ``func`` mode
+``bachata_ifu_ff.lib``      Timing model at the fast corner, ``func`` mode
+``bachata_ifu.v``           Verilog netlist of the routed block, without fill and taps
+``bachata_ifu_ss.spef``     Extracted parasitics (the kit has one RC model, so the SS
+``bachata_ifu_ff.spef``     and FF files carry the same values)
+``bachata_ifu.sdc``         Constraints of the ``func`` mode with propagated clocks
+``bachata_ifu_shift.sdc``   Constraints of the ``shift`` mode
+=========================== ==========================================================
 
-A layer comparison is delivered with them, which shows that B0 is identical to
-A0 below M1.
+Each timing model comes from a session with only its own corner's libraries
+loaded, because with both loaded the fast model takes the slow clock-to-output
+and hides hold misses at the chip. The models are written without the input
+driving cell, so that the chip's own driver is not counted twice. On run r6
+the clock-to-output of ``c0_pkt_valid`` at 10 fF is 612.9 ps at SS and
+331.1 ps at FF, and the setup and hold of ``bp_valid`` are 93.5 and 206.7 ps
+at SS. The handed-off SDC keeps ``-reference_pin`` on internal register clock
+pins, so it serves timing the block alone, not a chip that sees only the
+abstract.

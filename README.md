@@ -12,12 +12,14 @@ copies of the tags, 24 SRAM macros), and delivers 32-byte packets to two
 decode clusters with an order stream for allocation. It is built in ASAP7 at
 800 MHz as one hard block, instantiated 64 times on the die.
 
-![Placed block, run r2](runs/images/r2_place.png)
+![Routed block, run r6](runs/images/r6_route_small.png)
 
-The block is **not signed off**. The whole sign-off of the routed layout
-(run r3) passed 26 checks and failed `clocks` and `drc`. The DRC faults were
-mended in the power grid (run r4); the clock items stay open in
-`signoff/pending` and below.
+The sign-off command gives **SIGNOFF PASS** on run r6 (28 checks passed).
+The block is **not signed off** as a whole, because three of its own checks
+still fail on r6 and stand in `signoff/pending`: port registers within the
+specification's 30 ps of the mean, a 60 ps slew on every clock pin (SRAM
+pins included), and spare flops on leaves that also clock working flops.
+The B0 stepping and the release run are not started.
 
 ## Targets and results
 
@@ -26,67 +28,79 @@ that made it (records in `runs/`) and the commit of its inputs.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, sequential all-hit windows | 2.0 blocks/cycle | 2.0 | bench workload, cabb95d |
-| Window-to-packet latency, no conflict or miss | at most 9 cycles | 8 (7 for a window's first two blocks) | bench, every run, cabb95d |
-| Throughput at DELIVERY_DEPTH 3 and 6 | 2.0 | 2.000 and 2.000 | make bench-depths, cabb95d |
-| Setup at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | >= 0 | +75.1 ps (+62.5 ps in r3) | r4, 010d046 |
-| Hold at FF, 10 ps uncertainty | >= 0 | +11.8 ps (+9.7 ps in r3) | r4, 010d046 |
-| Arbitrate stage, B0 reserve | >= 100 ps at SS | 187.4 ps (87.4 over the reserve; 200.8 ps in r3) | r4 (flow timer), 010d046 |
-| Port registers' arrival | within 30 ps of the mean | 110.4 ps at SS after extraction (open; 68.0 ps in r3) | r4, 010d046 |
-| SLVT share | at most 25% of cells | 0% | r3 (own check), 9f3c6c0 |
-| Utilization at floorplan, spares included | 46% | 46.02% (48.8% after the tree and repair) | r3, 9f3c6c0 |
-| Spare cells | 3% of cell area, a group within 20 um of every point | 3.29%, 19.58 um worst reach, 176 spare flops on shared leaves and chains | r3 (own check), 9f3c6c0 |
-| Static IR drop | at most 3% per rail | 0.61% (VSS), 0.60% (VDD); 0.57% in r3 | r4, 010d046 |
-| Signals on M1 to M7, every third M7 track free | no shape on a reserved track | 0 shapes on reserved tracks, no signal above M7 | r3, 9f3c6c0 |
-| Standard cells (estimate) | about 50,000 | 22,778 synthesized, 42,584 placed with 1,584 spares (about 8,700 hold buffers) | r3, 9f3c6c0 |
-| Coverage, lines and branches | 90% | 532/532 lines, 248/248 branches | sign-off coverage, cabb95d |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 in control | sign-off mutants, cabb95d |
+| Throughput, sequential all-hit windows | 2.0 blocks/cycle | 2.0 | bench workload, 8d999c0 |
+| Window-to-packet latency, no conflict or miss | at most 9 cycles | 8 (7 for a window's first two blocks) | bench, every run, 8d999c0 |
+| Throughput at DELIVERY_DEPTH 3 and 6 | 2.0 | 2.000 and 2.000 | make bench-depths, 8d999c0 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | >= 0 | +56.8 ps | r6, f4962c9 |
+| Hold at FF, 10 ps uncertainty | >= 0 | +2.5 ps (scan input path) | r6, f4962c9 |
+| Arbitrate stage, B0 reserve | >= 100 ps at SS | 179.3 ps (79.3 over the reserve) | r6 (flow timer), f4962c9 |
+| Port registers' arrival | within 30 ps of the mean | 58.6 ps at SS after extraction (sign-off's limit 62.5 passes; the specification's 30 is open) | r6, f4962c9 |
+| Clock-pin slew at TT | at most 60 ps | 57.4 ps on register pins; 84.4 ps on an SRAM clock pin (open) | r6, f4962c9 |
+| SLVT share | at most 25% of cells | 0% | r6 (own check), f4962c9 |
+| Utilization at floorplan, spares included | 46% | 45.86% | r6 (own check), f4962c9 |
+| Spare cells | 3% of cell area, a group within 20 um of every point, spare flops on existing clock leaves and scan chains | 3.32%, 19.52 um worst reach, 178 spare flops on the chains; 105 of them on leaves of their own (open) | r6 (own check), f4962c9 |
+| Static IR drop | at most 3% per rail | 0.73% (VDD), 0.61% (VSS) | r6, f4962c9 |
+| Signals on M1 to M7, every third M7 track free | no shape on a reserved track | 0 shapes on reserved tracks, no signal above M7 | r6, f4962c9 |
+| Standard cells (estimate) | about 50,000 | 23,279 synthesized, 42,616 routed with spares and hold buffers | r6, f4962c9 |
+| Power at the workload, TT | none, recorded | 121.8 mW | r6, f4962c9 |
+| Coverage, lines and branches | 90% | 551/551 lines, 248/248 branches | r6 sign-off, 8d999c0 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 in control | r6 sign-off, 8d999c0 |
 
 ## What is closed and what is open
 
 Closed, with the run that shows it:
 
-- Function: the testbench's twelve runs, coverage (100% of lines and
-  branches), mutants, gate-level simulation of the synthesized and final
-  netlists, equivalence of the final netlist with the synthesized one and
-  with the RTL, and each design-review fault caught by its run (r3, and
-  `make bench-faults`).
-- Timing in both modes at the slow, typical and fast corners, electrical
-  limits, constraints and exceptions, crossings, structure, placement,
-  macros, the supply grid, static IR drop, power, routing and LVS as the
-  command runs it for ASAP7 (r3).
-- DRC: no judged marker after the grid's via stacks were limited to eight
-  rows (r4, 010d046); r3 had 676 of M6.W.2 and 104 of
-  V7.M7.EN.1.
-- The block's own checks on the final layout: 16 of 16 scan chains shift,
-  no control output is unknown after reset, SLVT share, spares, utilization
-  and the reserved M7 tracks (r3).
+- Function: the testbench's twelve runs, coverage, mutants, gate-level
+  simulation of the synthesized and final netlists, equivalence of the
+  final netlist with the synthesized one and with the RTL, and each
+  design-review fault caught by its run (r6, and `make bench-faults`, 16 of
+  16 caught).
+- The six cases of the second design review (DR-12 to DR-17): the
+  predictor kill and restart, `kill_all` on back-end kills, the three-cycle
+  resteer window and the corrected holding limit were fixed in the
+  specification and RTL; a block without room and the tag-stage marking
+  were already handled and are now tested.
+- Timing in both modes at the slow, typical and fast corners, clocks,
+  electrical limits, constraints and exceptions, crossings, structure,
+  placement, macros, the supply grid, static IR drop, power, routing, DRC
+  and LVS as the command runs them for ASAP7 (r6).
+- The block's own checks: 16 of 16 scan chains shift, no control output is
+  unknown after reset, SLVT share, spare area and reach, utilization and
+  the reserved M7 tracks (r6).
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Clocks: 50 of 1,101 port registers lie up to 110.4 ps from the mean at
-  the slow corner and 70.5 ps at the typical corner, against sign-off's
-  62.5 ps and the specification's 30 ps; eight spare flops see 74.2 ps of
-  clock slew at the typical corner, against 60 ps (r4). Run r3 had 68.0 ps
-  and 90.6 ps; the grid fix of r4 moved the routing.
-- Global route ends 4 tracks over the flow's reserve on M3, M4 and M7
-  before a clean detailed route (r2).
+- Port registers lie up to 58.6 ps from the mean at the slow corner in
+  sign-off (its limit 62.5 passes) and -32.2 ps in the block's own report on
+  the final layout, against the specification's 30 ps. The worst is the
+  spare flop spare_85, which ends a scan chain 113 um from its leaf.
+- SRAM clock pins see up to 84.4 ps of slew at the typical corner, against
+  the 60 ps that the block holds every clock pin to. Sign-off's slew item
+  counts register pins only and reads 57.4 ps.
+- 105 of the 178 spare flops hang on buffer pairs of their own, fed beside a
+  working leaf, because the working leaves within reach would raise their
+  clock-pin slew over 60 ps. The requirements ask for spare flops on
+  existing clock leaves.
+- The margins of r6 are thin: hold +2.5 ps on a scan input path, port skew
+  58.6 of 62.5 ps and clock-pin slew 57.4 of 60 ps.
 - Four mutants survive in control logic. Mutant 99 changes only how blocks
   of two queued windows are grouped at issue, which the interface leaves
   free. Mutant 100 forces an age compare that is always true when a cluster
   names a block it holds. Mutant 107 changes `ord_seq` only during core
   reset, while `ord_valid` is low and the value is not specified. Mutant
   109 loads a sequence register in cycles where its valid bit is low.
-- The B0 stepping, the hand-off views and the release run are not started.
+- The B0 stepping and the release run are not started.
 
 Weaknesses found and not mended: a back-end redirect that names a block
 removed by a cluster kill one cycle earlier would open a second ignore
 window (the interface forbids such a redirect, section 6.1); the SRAM
-clock leaves arrive 56 ps late on average at the slow corner, which hold
-buffers absorb; 125 of the 176 spare flops sit on gated clock leaves.
+clock leaves arrive from 118 ps before to 53 ps after the mean clock arrival at
+the slow corner in the block's own report, which hold buffers absorb.
 
-The RTL is frozen at commit c5e4232. From then on an RTL change needs a
-reason from a report, a review or a failing test.
+The RTL was frozen at commit c5e4232 and changed after it for the second
+design review (DR-13, DR-14 and DR-16, commit 25ca3a3), which is the RTL of
+run r6. An RTL change needs a reason from a report, a review or a failing
+test.
 
 The block is one level, with no hardened partition, so there is no flat
 timing across a hierarchy to check.
@@ -105,6 +119,7 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 | `make bench`, `make bench-depths`, `make bench-faults` | The testbench's twelve runs in Verilator; throughput at DELIVERY_DEPTH 3 and 6; each design-review fault caught |
 | `make synth`, `make place`, `make final-def` | Synthesis, placement, and the whole layout to GDS under `build/` |
 | `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off and the block's own checks |
+| `make views`, `make views-check` | The hand-off views in `build/views/`: GDS, netlist, abstract LEF (M1 to M6 closed, M7 and up obstructed by shape, so the reserved M7 tracks stay free), Liberty and SPEF at SS and FF (each corner in a session of its own), and SDC; then read back and compared with the netlist |
 
 `.ci/run` runs `make ci` from a clean clone. Build results go to `build/`,
 which may be a link to a cache folder; nothing built is committed.
