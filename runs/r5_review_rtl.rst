@@ -2,9 +2,9 @@
 .. r5_review_rtl.rst : layout of the RTL with the review's fixes
 .. ===========================================================================
 
-=================================================
+===================================================
 Run r5: the review's RTL through the unchanged flow
-=================================================
+===================================================
 
 1 Run
 =====

@@ -2,9 +2,9 @@
 .. r6_clock_leaves.rst : clock leaves reworked, whole sign-off passes
 .. ===========================================================================
 
-==================================================
+===================================================
 Run r6: clean port-register leaves, sign-off passes
-==================================================
+===================================================
 
 1 Cause
 =======

@@ -83,6 +83,12 @@ Open, each in `signoff/pending` with its figure and cause:
   existing clock leaves.
 - The margins of r6 are thin: hold +2.5 ps on a scan input path, port skew
   58.6 of 62.5 ps and clock-pin slew 57.4 of 60 ps.
+- Run r7 (not taken) put every spare flop on a working leaf, kept spare
+  flops off the chain ends and sized the SRAM leaves for slew. Port skew
+  fell to 17.0 ps, hold rose to +15.5 ps, and the SRAM pin slew and the
+  spare check passed, but one to nine spare flops along the east edge,
+  100 to 137 um from a suitable leaf, went over 60 ps of clock slew
+  (60.44 ps at best), so sign-off's clocks check failed.
 - Four mutants survive in control logic. Mutant 99 changes only how blocks
   of two queued windows are grouped at issue, which the interface leaves
   free. Mutant 100 forces an age compare that is always true when a cluster
