@@ -252,11 +252,13 @@ redirect with no kill naming its block two cycles later was ignored
 (section 6.5) and must not move the predictor.
 
 From the cycle in which a kill is applied (``t + 1``), every window is
-discarded until a window with ``bp_restart`` set is accepted. That window and
-the windows after it are taken as usual. ``bp_ready`` is low in cycle
-``t + 2``, so the first window that can be accepted after a kill is at the
-pins in cycle ``t + 3``. ``bp_restart`` is ignored on a window accepted while
-no kill is pending, and a core reset ends the discarding.
+discarded until a window with ``bp_restart`` set is accepted in a later
+cycle. That window and the windows after it are taken as usual. A window at
+the pins in cycle ``t + 1`` is discarded even with ``bp_restart`` set, and
+``bp_ready`` is low in cycle ``t + 2``, so the first window that can be
+accepted after a kill is at the pins in cycle ``t + 3``. ``bp_restart`` is
+ignored on a window accepted while no kill is pending, and a core reset ends
+the discarding.
 
 The predictor must set ``bp_restart`` on exactly one window after a kill,
 the first window of the new path after block ``bp_kill_seq``. Windows that it
