@@ -50,6 +50,10 @@ same tree hooks, so the spread moved with the placement rather than being
 fixed by it. The spare flops' clock slew still failed, and ``ir`` and
 ``goals`` could not pass without the power run.
 
+The picture is ``images/r5_route.png``, drawn by ``flow/route_picture.tcl``
+from r5's final DEF and reduced to 800 pixels wide by ImageMagick's
+``convert``.
+
 3 Not checked
 =============
 

@@ -60,6 +60,11 @@ Own clock report, ports at SS, ps   -32.2      +35.5      +35.5
 The cap of r7b sent 23 far spare flops to the nearest leaf with room and no
 estimate, which raised more pins over the limit than it cured.
 
+The pictures are ``images/r7a_route.png`` and ``images/r7b_route.png``,
+drawn by ``flow/route_picture.tcl`` from each final DEF and reduced to 800
+pixels wide by ImageMagick's ``convert``. The hooks of r7 were not
+committed, since neither layout was taken.
+
 3 Decision
 ==========
 

@@ -68,7 +68,8 @@ Closed, with the run that shows it:
   unknown after reset, SLVT share, spare area and reach, utilization and
   the reserved M7 tracks (r6).
 
-Open, each in `signoff/pending` with its figure and cause:
+Open on run r6 (RTL 25ca3a3, hooks f4962c9), each in `signoff/pending` with
+its figure and cause:
 
 - Port registers lie up to 58.6 ps from the mean at the slow corner in
   sign-off (its limit 62.5 passes) and -32.2 ps in the block's own report on
@@ -83,12 +84,13 @@ Open, each in `signoff/pending` with its figure and cause:
   existing clock leaves.
 - The margins of r6 are thin: hold +2.5 ps on a scan input path, port skew
   58.6 of 62.5 ps and clock-pin slew 57.4 of 60 ps.
-- Run r7 (not taken) put every spare flop on a working leaf, kept spare
-  flops off the chain ends and sized the SRAM leaves for slew. Port skew
-  fell to 17.0 ps, hold rose to +15.5 ps, and the SRAM pin slew and the
-  spare check passed, but one to nine spare flops along the east edge,
-  100 to 137 um from a suitable leaf, went over 60 ps of clock slew
-  (60.44 ps at best), so sign-off's clocks check failed.
+- Run r7 (on r6's netlist, hooks not committed, not taken) put every spare
+  flop on a working leaf, kept spare flops off the chain ends and sized the
+  SRAM leaves for slew. Port skew fell to 17.0 ps, hold rose to +15.5 ps,
+  and the SRAM pin slew and the spare check passed, but one to nine spare
+  flops along the east edge, 100 to 137 um from a suitable leaf, went over
+  60 ps of clock slew (60.44 ps at best), so sign-off's clocks check
+  failed.
 - Four mutants survive in control logic. Mutant 99 changes only how blocks
   of two queued windows are grouped at issue, which the interface leaves
   free. Mutant 100 forces an age compare that is always true when a cluster
@@ -101,7 +103,7 @@ Weaknesses found and not mended: a back-end redirect that names a block
 removed by a cluster kill one cycle earlier would open a second ignore
 window (the interface forbids such a redirect, section 6.1); the SRAM
 clock leaves arrive from 118 ps before to 53 ps after the mean clock arrival at
-the slow corner in the block's own report, which hold buffers absorb.
+the slow corner in the block's own report on r6, which hold buffers absorb.
 
 The RTL was frozen at commit c5e4232 and changed after it for the second
 design review (DR-13, DR-14 and DR-16, commit 25ca3a3), which is the RTL of
