@@ -2,8 +2,9 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned size: twice the estimate of 50,000 cells
-cells = 100000
+# Planned size: twice the 23,279 cells synthesized at the RTL freeze, since
+# no delivery depth from 3 to 6 came near the 50,000-cell estimate
+cells = 47000
 
 [limits]
 ir_drop_pct = 3
@@ -106,3 +107,9 @@ min    = 2.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 9
+
+# Outline at the RTL freeze: 46% starting utilization with spares gives a
+# 368.93 x 186.30 um die; the next width step of the grid would exceed this
+[[goal]]
+figure = "die_area_um2"
+max    = 68800
