@@ -81,8 +81,13 @@ foreach net [$block getNets] {
 }
 source $platform/setRC.tcl
 if {$routed} {
+    # The timer sees extracted wires only once they are read back as SPEF.
+    # Without that, the report had timed the routed block on pin loads.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef [file join [file dirname $::env(CLOCK_REPORT_DEF)] clock_report_$corner.spef]
+    write_spef $spef
+    read_spef $spef
     set wires "extracted"
 } else {
     set_wire_rc -clock -layer M5
