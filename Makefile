@@ -14,6 +14,7 @@ include tools/pnr.mk
 include scripts/checks.mk
 include tb/bench.mk
 include scripts/views.mk
+include scripts/hold.mk
 
 # ----------------------------------------------------------------------------
 # Function: lock, design, testbench, coverage (from the RTL freeze on) and mutants
