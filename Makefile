@@ -15,6 +15,7 @@ include scripts/checks.mk
 include tb/bench.mk
 include scripts/views.mk
 include scripts/hold.mk
+include scripts/layers.mk
 
 # ----------------------------------------------------------------------------
 # Function: lock, design, testbench, coverage (from the RTL freeze on) and mutants
