@@ -13,6 +13,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include scripts/checks.mk
 include tb/bench.mk
+include eco/b0.mk
 include scripts/views.mk
 include scripts/hold.mk
 include scripts/layers.mk

@@ -516,26 +516,163 @@ Static IR drop                     3% per rail     0.73% (r6)
 9 B0 stepping
 =============
 
+9.1 Rules
+---------
+
 The B0 stepping changes two arbiter rules. On a bank conflict, the pipeline
 whose delivery buffer holds fewer packets is granted, and the older block wins
 only a tie. A fill beat that has waited four cycles behind fetch reads takes
-its banks ahead of both pipelines. Both steppings are delivered.
+its banks ahead of both pipelines. Both steppings are delivered. The rules as
+seen at the ports, with their cycles and bounds, are given in the interface
+specification, section 7.4.
+
+The arbiter terms of the two rules are listed in the following table. The
+occupancy counts are the registered packet counts of the delivery buffers
+(entries and packet output register), which A0 already brings to the
+arbiter for the room credit.
+
+======================= ================================================================
+Term                    Definition
+======================= ================================================================
+``occupancy_less``      Register, ``occupancy0`` < ``occupancy1`` in the cycle before
+``occupancy_equal``     Register, ``occupancy0`` = ``occupancy1`` in the cycle before
+``first0``              ``occupancy_less``, or ``occupancy_equal`` and ``older0``;
+                        pipeline 0 wins a conflict
+``fill_wait_count``     3 bits, incremented in each cycle with ``fill_wait`` (the
+                        buffered beat requests and is not granted), else cleared;
+                        cleared by the core reset
+``fill_first``          ``fill_wait_count`` bit 2, that is a count of 4; clears the
+                        requests of both pipelines
+======================= ================================================================
+
+The comparison is registered so that it reaches the grant through one gate,
+which is why the rule uses the occupancies of the cycle before. The conflict
+counters count the pipeline that ``first0`` does not name. Both pipelines
+make no request while ``fill_first`` is set, so no conflict arises and the
+beat finds its pair free. The count cannot pass 4, because a beat with a
+count of 4 is always granted.
+
+The bounds that follow from the rules are compared with A0 in the following
+table. They are derived in the interface specification, section 7.4.
+
+=============================================== ================ ================
+Bound                                           A0               B0
+=============================================== ================ ================
+Wait of a beat behind reads, beat alone         None             4 cycles
+Wait of an overtaken upper half, from request   None             9 cycles
+``FILL_WAIT`` rise between two beat writes      None             4
+Conflicts lost by a block while it waits        4                8
+Cycles lost by a block to fill beats            0                2
+Latest grant of a block, in requesting cycles   5th              11th
+=============================================== ================ ================
+
+9.2 Implementation
+------------------
 
 Both changes are made with spare cells and metal alone on the routed A0
 database. No cell is placed, moved, resized or swapped in threshold voltage,
 and only spare cells are connected, so nothing below M1 changes. A0 prepares
 for them in three ways. The occupancy counts are registers next to the
-arbiter, so the first change needs only a comparator of two counts and a
-change of the grant select. The spare flops already sit on clock leaves and
-scan chains, so the wait counter of the second change needs no new clock or
-scan connection. The spare grid is doubled around the arbiter, and the stage
-keeps the reserve of section 8.3.
+arbiter, so the first change needs only a comparator of two counts, two
+spare flops for its result and a change of the grant select. The spare flops
+already sit on clock leaves and scan chains, so these flops and the wait
+counter of the second change need no new clock or scan connection. The spare
+grid is doubled around the arbiter, and the stage keeps the reserve of
+section 8.3.
 
 Each change is a script on the routed A0 database, with the RTL change kept as
 a patch that the build applies to a copy of the frozen RTL. The result is
 proved equivalent to the B0 RTL and signed off at the A0 targets by its own
 configuration, ``signoff/bachata_ifu_b0.toml``. A layer comparison shows that
 B0 is identical to A0 below M1.
+
+9.3 Sources and testbench
+-------------------------
+
+The A0 RTL, reference model and testbench stay unchanged. ``make
+b0-sources`` copies them to ``build/b0/src`` and applies four patches in
+order: the RTL of the conflict rule, the RTL of the fill rule, and the
+model and testbench of each rule. A patch that does not apply exactly stops
+the build. The B0 design description points its RTL, model and bench at
+that copy.
+
+The B0 testbench keeps the twelve A0 runs and adds the run
+``arbitration``. Sign-off takes at most twelve runs, so its B0 list leaves
+out the second seed of ``random``, which ``make b0-bench`` still runs. No A0
+expectation changed. Every A0 conflict case meets two idle buffers, where the
+older block still wins, and the A0 cases that check ``FILL_WAIT`` expect 0
+for beats whose banks no block with room requests. The directed cases of
+``arbitration`` are listed in the following table. Each observes only the
+ports and the APB counters.
+
+================================== ==================================================
+Case                               Check
+================================== ==================================================
+Occupancy, 16 cases                The clusters hold 0 to 5 packets in each order
+                                   and in ties, then one window sends two blocks of
+                                   one line half. The winner's packet is valid in
+                                   cycle 7, the loser's in cycle 8 where its cluster
+                                   is ready, and only the loser's ``CONFLICT_Pn``
+                                   rises
+Beats behind a stream, 2 cases     Whole lines stream on both pairs of the fill, and
+                                   each beat raises ``FILL_WAIT`` by exactly 4. Both
+                                   clusters miss the packet of cycle t + 9 for a beat
+                                   at the pins in cycle t and no other, and the line
+                                   hits afterwards
+Upper half overtaken               The lower half arrives two cycles after the upper
+                                   half. The clusters miss the packets of cycles
+                                   t + 9 and t + 14, and ``FILL_WAIT`` rises by 8
+Both rules, 2 cases                Two blocks of one half a window meet in every
+                                   cycle and a beat waits behind them. No pipeline is
+                                   granted in the fill's cycle, and in every other
+                                   cycle the pipeline named by the occupancy rule is
+                                   granted, taking the occupancies from the packet
+                                   valids of always-ready clusters in the cycle
+                                   before
+================================== ==================================================
+
+The beats of the stream cases belong to a miss whose block a back-end
+redirect killed after it allocated, because a waiting block stops issue and
+with it any stream. The run prints ``fill_wait_max_cycles``, the largest
+``FILL_WAIT`` rise of a single beat, and ``fill_loss_max_cycles``, the
+longest run of packet cycles that a cluster misses in the checked streams.
+The B0 configuration holds them to at most 4 and 1.
+
+The make targets of the stepping are listed in the following table.
+
+====================== =========================================================
+Target                 Action
+====================== =========================================================
+``b0-sources``         Patched copy in ``build/b0/src``
+``b0-bench``           The twelve A0 runs and ``arbitration`` on the B0 RTL, as
+                       ``make bench`` runs them
+``b0-bench-bad``       The B0 testbench on the A0 RTL; passes only when a
+                       directed B0 run fails
+====================== =========================================================
+
+9.4 Results
+-----------
+
+The results on the B0 sources are listed in the following table. Sign-off
+ran the lock, design, bench, coverage and mutants checks of the B0
+configuration. Its goals, equivalence, timing and layout checks were not run
+here, because they judge the B0 netlist and layout.
+
+================================== ================================================
+Check                              Result
+================================== ================================================
+``make b0-bench``                  13 of 13 runs pass; 2.000 blocks a cycle,
+                                   latency 8 cycles at most
+``make b0-bench-bad``              Run ``arbitration`` fails on the A0 arbiter
+                                   (a block that wins on occupancy arrives in
+                                   cycle 8, not 7)
+Sign-off bench                     16 of 16 items pass, 3.1 s of simulation in all
+Sign-off coverage                  100% of lines and 100% of branches
+Sign-off mutants                   29 of 30 caught over all modules, 16 of 20 in
+                                   control logic
+``fill_wait_max_cycles``           4 (goal at most 4)
+``fill_loss_max_cycles``           1 (goal at most 1)
+================================== ================================================
 
 10 RTL freeze
 =============

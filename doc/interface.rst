@@ -333,7 +333,9 @@ bank, so it is not granted, causes no conflict and holds no fill beat off. A
 fill beat takes its two banks in any cycle in which no block with room
 requests them. A cluster that holds its ready low therefore cannot hold a
 fill off, even when allocation waits for the missing block before it drains
-that cluster.
+that cluster. These are the rules of the A0 stepping. The B0 stepping
+changes the choice on a conflict and gives a waiting fill beat priority
+(section 7.4).
 
 7.3 Misses and fills
 --------------------
@@ -386,6 +388,91 @@ every allocation. A way
 whose tag fails parity while ``parity_check`` is set does not hit. When the
 block misses, the lowest such way is the victim, ahead of any invalid way. Both halves must arrive; their order is free. The L2 sends each
 half of a requested line once.
+
+7.4 B0 arbitration
+------------------
+
+The B0 stepping keeps the rules of sections 7.2 and 7.3 except those in the
+following table.
+
+======================= ========================== ==========================================
+Case                    A0                         B0
+======================= ========================== ==========================================
+Bank conflict           The older block is         The pipeline whose occupancy was lower in
+                        granted                    the cycle before is granted, and on equal
+                                                   occupancy the one with the older block
+Beat after four waits   Waits until no block with  Is written in the next cycle, in which
+                        room requests its banks    neither pipeline is granted
+======================= ========================== ==========================================
+
+**Occupancy.** The occupancy of a pipeline is the number of its packets in
+the delivery buffer and the packet output register. A conflict in cycle x is
+decided by the occupancies of cycle x - 1, which count a packet that was
+valid at the port or waiting in the buffer in that cycle, whether or not the
+cluster took it then, and a packet that a kill removed in that cycle.
+Packets in the data stage and the data register are not counted, unlike the
+room rule of section 7.2. A cluster that is ready in every cycle thus has an
+occupancy of 1 in a cycle in which its ``cN_pkt_valid`` is high and 0
+otherwise. On a conflict, pipeline 0 is granted when its occupancy was lower
+than that of pipeline 1, or equal with the older block. Otherwise pipeline 1
+is granted. The losing block waits one cycle in its arbitrate register,
+requests again in the next cycle, and its pipeline's ``CONFLICT_Pn`` counts
+the cycle.
+
+**Fill wait.** A buffered fill beat requests its two banks in every cycle
+from the second cycle after it was at the pins until it is written. A cycle
+of waiting is a cycle in which it requests and a block with room requests
+one of its banks, so that it is not written. ``FILL_WAIT`` counts these
+cycles. The unit counts consecutive cycles of waiting. The count is cleared
+by a cycle in which the buffered fill is written or makes no request, and by
+the core reset. In the cycle after the fourth cycle of waiting, neither
+pipeline makes a request, whatever banks its block reads. Neither is
+granted, no conflict arises and neither ``CONFLICT_Pn`` counts, and the beat
+is written. Both blocks request again in the next cycle.
+
+A beat at the pins in cycle t whose banks are requested in every cycle waits
+in cycles t + 2 to t + 5 and is written in cycle t + 6. No block is granted
+in t + 6, so a pipeline that had a request then is granted in t + 7 at the
+earliest, and its cluster misses the packet of cycle t + 9.
+
+**Both halves.** The count belongs to the fill buffer, not to a beat. When
+both halves are buffered the lower half is requested first, so a lower half
+that arrives while the upper half waits takes over the count and is written
+in the fifth cycle of that count. The upper half then waits at most four
+cycles of its own. For an upper half at the pins in cycle t and a lower half
+in cycle t + 2, both behind requests in every cycle, the lower half is
+written in t + 6 and the upper half in t + 11.
+
+**Room, kills, resets and tag writes.** A block without room requests no
+bank (section 7.2), so it never makes a beat wait and never wins or loses a
+conflict (DR-12). Kills do not touch the fill buffer or the count, and the
+beats of a miss whose block was killed are written by the same rules. An APB
+reset changes neither rule. A beat is never written before its first
+request, so no beat is written before the second cycle after the victim's
+invalidation (section 7.3), and the tag write after the second beat still
+sends every block that read the tags before it and was not granted back to
+them, including a block held back in the beat's cycle.
+
+**Forward progress.** The priority writes the beat in the fifth cycle of
+its count whatever the pipelines request. A beat alone in the fill buffer is
+therefore written after at most four cycles of waiting, in cycle t + 6 at the
+latest for a beat at the pins in cycle t, and an upper half that the lower
+half overtakes is written at most nine cycles after its first request.
+``FILL_WAIT`` rises by at most four between two beat writes. After a priority
+write the count starts again at 0, so a block loses at most one cycle in five
+to fill beats.
+
+A block that loses a conflict is passed by a block of the other pipeline,
+which is then granted. While block ``x`` waits in its arbitrate register,
+the other pipeline can be granted only blocks from ``x - 7`` to ``x + 7``,
+at most eight. It holds at most four issued blocks that are not granted, and
+issue is in order, so block ``x + 8`` cannot issue while ``x + 2``, ``x + 4``
+and ``x + 6`` fill the tag stage and the issue buffer behind ``x``. A block
+with room therefore loses at most eight conflicts and two cycles to beats,
+and is granted at the latest in the eleventh cycle in which it requests,
+against the fifth in A0. A tag write that sends it back to the tags starts
+this bound again, as in A0. Cycles without room depend on the cluster and are
+not counted.
 
 8 Resets
 ========

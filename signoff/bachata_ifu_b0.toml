@@ -1,0 +1,76 @@
+# ============================================================================
+# bachata_ifu_b0.toml : sign-off configuration of the B0 stepping
+# ============================================================================
+include = "signoff/bachata_ifu.limits.toml"
+design  = "eco/design_b0.json"
+
+[vars]
+results = "build/b0/flow/results"
+layout  = "$results/final.def"
+
+[files]
+synth = "build/b0/synth/bachata_ifu.v"
+def   = "$layout"
+gds   = "$results/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x34"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into the two-flop chain of its own domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_rst_sync_core.stage2", "u_rst_sync_apb.stage2"]
+reason = "each domain's synchronized reset is synchronized again into the other domain, for the handshake flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request", "u_apb.acknowledge"]
+reason = "toggle handshake between the APB slave and the core-domain registers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.held_write", "u_apb.held_data", "u_apb.held_register"]
+reason = "APB command held in pclk until the request toggle has passed u_apb.u_sync_request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.core_read_data"]
+reason = "read data held in clk until the acknowledge toggle has passed u_apb.u_sync_acknowledge"
+
+[[allow]]
+what   = "unread_input"
+names  = ["bp_start_addr", "apb_paddr", "apb_pwdata"]
+reason = "bp_start_addr[47:12] is the virtual page, replaced by itlb_frame; apb_paddr[1:0] is ignored; only MODE bits 3:0 are written"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added after synthesis"
+
+# Fill priority, from the arbitration run: the longest wait counted in
+# FILL_WAIT before a beat is written, and the packet cycles that one beat
+# takes from a cluster
+[[goal]]
+figure = "bench_fill_wait_max_cycles"
+max    = 4
+
+[[goal]]
+figure = "bench_fill_loss_max_cycles"
+max    = 1
