@@ -477,13 +477,42 @@ Spare cells take 3% of the cell area, about 255 um2. A group must lie within
 pitch / 1.41 from a node, so the pitch is at most 28 um, and 24 um is used to
 leave room for legalization. In the bank row the groups sit in the pin
 channels. The outer edge of a bank lies 16.7 um from its channel, so groups in
-a channel are at most 22 um apart vertically. A group holds one scan flop on
-an existing clock leaf and scan chain, and NAND2, NOR2, AOI22, OAI22, XOR2,
-INV and BUF cells with tied inputs, about three of each, or about 2 um2. A
-24 um grid over the die gives about 128 groups, which meets the 3%. The grid
-is doubled around the arbiter for B0.
+a channel are at most 22 um apart vertically. A group holds one NAND2, NOR2,
+AOI22, OAI22, XOR2, INV and BUF cell with tied inputs and a tie cell, about
+1 um2, so the area target takes about 200 groups, more than the grid's. The
+grid is doubled around the arbiter for B0.
 
-8.6 Measured figures
+A spare flop serves an ECO only near logic that can change, and it must hang
+on a clock leaf that already clocks working flops. A group therefore carries
+a scan flop only where a working clk register off the port paths lies within
+20 um of it after global placement, since leaves of port registers are kept
+for the port-register spread. Along the east edge, which holds mostly port
+registers, the nearest such leaf lay 100 to 137 um away (run r7), and a
+spare flop there broke the 60 ps clock slew. The flop hangs on the leaf
+whose nearest register is nearest it, one free of port registers where such
+a leaf has a register within 15 um, and joins a scan chain away from the
+chain's ends. The area target is met with the flops that remain.
+
+8.6 Hold margin
+---------------
+
+The block is handed off with at least 10 ps of hold slack at FF, after
+sign-off's extraction. A top that times the block flat reads hold 4 to 6 ps
+worse than the block alone, and the rest of the 10 ps covers the views'
+extraction. The flow's last hold repair runs on the routed block with its
+own extraction, whose hold lay above sign-off's by 2.3 ps (r3), 3.0 ps (r4)
+and 4.3 ps (r6) at the same endpoints. That repair therefore keeps
+
+  10 + 4.3, rounded up to 15 ps
+
+of margin. The repairs before it time estimated wires and keep 5 ps, since
+the routed repair takes up what routing changes. The SRAM inputs keep 10 ps
+more hold uncertainty than the constraints' 10 ps during every repair,
+because their timing views are typical only. Other classes of endpoint take
+no extra margin: a scan hop between flops of one leaf needs none, and the
+scan chains are ordered leaf by leaf once the tree stands.
+
+8.7 Measured figures
 --------------------
 
 The figures above are derived from estimates. Their measured values are

@@ -70,6 +70,14 @@ export MACRO_PLACE_HALO      = $(MACRO_HALO) $(MACRO_HALO)
 export MACRO_EDGE_SPACE      = 8.64
 export BANK_TAG_GAP          = 4.32
 export BANK_CHANNEL_MIN      = 6.0
+
+# Soft keep-outs in the bank channels' mouths, below the bank row. Kept
+# also out of the channels' lowest 6 um, the cells left one track of
+# overflow instead of four (runs r16 and r18), but those layouts put port
+# registers 66 to 73 ps from the mean, so the foot stays open.
+export BANK_CHANNEL_MOUTH    = 3.0
+export BANK_CHANNEL_FOOT     = 0
+export BANK_PAIR_GAP         = $(MACRO_HALO)
 export TAG_CHANNEL           = 6.48
 export SOUTH_BAND_MIN        = 30.0
 
@@ -107,6 +115,13 @@ export SKIP_REPORT_METRICS   = 1
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_spares.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_done.tcl
 export PORT_BUFFER_CELL      = BUFx3_ASAP7_75t_L
+
+# Slew and load repairs keep 10% below Liberty's limits, so that a hold
+# buffer added on a long net after routing keeps within them. The fill
+# data nets to the banks were left at 99% of the 320 ps limit, and a hold
+# buffer at the far end of one broke it (runs r11 and r14).
+export SLEW_MARGIN           = 10
+export CAP_MARGIN            = 10
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_done.tcl
 
 # Scan chains 0 to 14 on clk, 15 on pclk
@@ -125,6 +140,10 @@ export SPARE_LOGIC           = NAND2x1 NOR2x1 AOI22x1 OAI22x1 XOR2x1 INVx1 BUFx2
 export SPARE_FLOP            = SDFHx1
 export SPARE_DENSE_PATTERN   = u_arbiter
 
+# A group carries a flop only within this reach of a working clk register
+# off the port paths, so that the flop finds a working leaf nearby
+export SPARE_FLOP_REACH      = 20
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -138,19 +157,29 @@ export SMALL_CLOCK_CELL       = BUFx4_ASAP7_75t_R
 
 # SRAM clock pins get their own leaf, sized to meet the registers' mean and
 # fed from one of the tree's nets nearest the pin. A feed's registers may
-# move by CLOCK_FEED_SHIFT ps at most, against a skew target of 30.
+# move by CLOCK_FEED_SHIFT ps at most, against a skew target of 30. Slew
+# is estimated at the slow corner, above the typical one that is judged.
 export MACRO_CLOCK_PIN        = clk
 export CLOCK_MACRO_FEEDS      = 8
 export CLOCK_FEED_SHIFT       = 3
-export CLOCK_LEAF_SLEW        = 75
+export CLOCK_LEAF_SLEW        = 60
+export CLOCK_MACRO_OFF        = 50
 
-# Spare flops hang on the nearest clk leaf that clocks no port register,
-# within reach, else on a buffer pair of their own
-export SPARE_FLOPS_PER_LEAF   = 2
-export CLOCK_SPARE_REACH      = 25
-export CLOCK_SPARE_TAP_CELL   = BUFx12f_ASAP7_75t_R
 export MACRO_LEAF_CELLS       = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R \
                                 BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+
+# Spare flops hang on the clk leaf with a register nearest them, one free
+# of port registers where it has a register within SPARE_LEAF_REACH. A
+# leaf that took some is upsized while its estimated slew exceeds
+# SPARE_LEAF_SLEW.
+export SPARE_FLOPS_PER_LEAF   = 2
+export SPARE_LEAF_REACH       = 15
+export SPARE_LEAF_SLEW        = 60
+export SPARE_LEAF_CELLS       = $(MACRO_LEAF_CELLS) BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+
+# Leaves of port registers are resized when their registers' mean lies
+# more than this from the mean of all clock pins, in ps at the slow corner
+export CLOCK_PORT_LEAF_OFF    = 15
 
 # ----------------------------------------------------------------------------
 # Repair after the tree
@@ -160,10 +189,16 @@ export MACRO_LEAF_CELLS       = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_
 export SKIP_CTS_REPAIR_TIMING = 1
 export REPAIR_SDC_FILE        = $(SDC_FILE)
 
-# Times in ps. The SRAM inputs need 50 ps of hold at both corners, and the
-# margin covers the difference to extracted wires. A margin of 15 left
-# 3.8 ps at the fast corner after extraction.
-export HOLD_SLACK_MARGIN      = 25
+# Times in ps. The block is handed off with 10 ps of hold at the fast
+# corner after sign-off's extraction, and the flow's extracted hold lay up
+# to 4.3 ps above sign-off's in runs r2 to r6, so the last repair, on the
+# routed and extracted block, keeps 15. The repairs before it, on estimated
+# wires, keep only 5: routed, 3,308 endpoints that they had left at 15
+# fell below it (run r10). The SRAM inputs, whose views are typical only,
+# keep 10 ps more than the constraints' 10 ps of hold uncertainty.
+export HOLD_SLACK_MARGIN      = 5
+export ROUTED_HOLD_MARGIN     = 15
+export HOLD_SRAM_UNCERTAINTY  = 20
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 

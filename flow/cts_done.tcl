@@ -81,39 +81,12 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: [llength $leaves] ungated leaf drivers"
 
-# ----------------------------------------------------------------------------
-# Port registers
-# ----------------------------------------------------------------------------
-# Ends of timed paths from the inputs and starts of paths to the outputs,
-# registers behind logic included. Paths under a delay limit (the resets)
-# and inputs held by case analysis add none.
-proc port_registers {} {
-    set inputs {}
-    foreach port [all_inputs] {
-        if {[get_name $port] ni $::env(CLOCK_PORTS)} { lappend inputs $port }
-    }
-    set registers {}
-    foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
-                     -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        if {[$end is_path_delay]} continue
-        set pin [get_property $end endpoint]
-        if {[$pin is_top_level_port]} continue
-        dict set registers [[sta::sta_to_db_inst [$pin instance]] getName] 1
-    }
-    foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
-        if {[$pin is_top_level_port]} continue
-        dict set registers [[sta::sta_to_db_inst [$pin instance]] getName] 1
-    }
-    return $registers
-}
+source [file join [file dirname [info script]] port_registers.tcl]
 
 # ----------------------------------------------------------------------------
 # Spare flops on the nearest leaf driver
 # ----------------------------------------------------------------------------
-# A spare flop takes the leaf driver nearest its clock pin, gated or not,
-# so that its own wire stays short. Chosen by the nearest working register
-# instead, spare flops ended up to 115 um from their driver at 74 ps of
-# slew. Leaves that clock a port register take none, because the added
+# Leaves that clock a port register take no spare flop, because the added
 # load would move that register off the mean. A leaf takes at most
 # SPARE_FLOPS_PER_LEAF of them.
 
@@ -179,83 +152,94 @@ foreach leaf $register_leaves {
 }
 puts "Clock tree: [llength $spare_leaves] leaf drivers free of port registers, $port_leaves left to them"
 
-# Spare groups out of CLOCK_SPARE_REACH of every such leaf, along the east
-# edge, get a pair of buffers: one beside the nearest leaf driver, on that
-# driver's input net, and one at the group that drives its flops. The long
-# wire between them then loads neither the tree nor a working register.
-set reach     [expr {$::env(CLOCK_SPARE_REACH) * $dbu}]
-set spares_on {}
-set far       {}
-set farthest  0
+# Each spare flop takes the leaf whose nearest register is nearest it, among
+# leaves with room, and one free of port registers where such a leaf has a
+# register within SPARE_LEAF_REACH. The floorplan gave flops only to groups
+# near working registers off the port paths, so every spare flop has a
+# working leaf close by. A far leaf free of port registers, chosen before
+# any other, left spare flops up to 118 um from their driver.
+set reach [expr {$::env(SPARE_LEAF_REACH) * $dbu}]
+set sinks_of {}
+foreach leaf $register_leaves {
+    set points {}
+    foreach iterm [[lindex $leaf 2] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend points [centre_of [[$iterm getInst] getBBox]]
+    }
+    dict set sinks_of [lindex $leaf 2] $points
+}
+set free_nets [lmap leaf $spare_leaves { lindex $leaf 2 }]
+
+set spares_on  {}
+set farthest   {0 ""}
 set chain_ends {}
+set on_port_leaves 0
 foreach inst [$block getInsts] {
     if {![regexp {^spare_(\d+)_SDF} [$inst getName] -> group]} continue
-    set pin [$inst findITerm CLK]
     lassign [centre_of [$inst getBBox]] x y
     if {[dict exists $port_registers [$inst getName]]} {
         lappend chain_ends [list $inst $x $y]
         continue
     }
-    set distances [lmap leaf $spare_leaves { expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)} }]
-    set order [lsort -real -indices $distances]
-    if {[lindex $distances [lindex $order 0]] > $reach} {
-        dict lappend far $group [list $inst [lindex $spare_leaves [lindex $order 0] 3]]
-        continue
-    }
-    set chosen ""
-    foreach index $order {
-        set net [lindex $spare_leaves $index 2]
-        if {[lindex $distances $index] > $reach} break
-        if {![dict exists $spares_on $net] || [dict get $spares_on $net] < $::env(SPARE_FLOPS_PER_LEAF)} {
-            set chosen $net
-            set farthest [expr {max($farthest, [lindex $distances $index])}]
-            break
+    set candidates {}
+    foreach leaf $register_leaves {
+        set net [lindex $leaf 2]
+        if {[dict exists $spares_on $net] && [dict get $spares_on $net] >= $::env(SPARE_FLOPS_PER_LEAF)} continue
+        set nearest 1e18
+        foreach point [dict get $sinks_of $net] {
+            set nearest [expr {min($nearest, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
         }
+        set free [expr {$net in $free_nets}]
+        lappend candidates [list [expr {$free && $nearest <= $reach ? 0 : 1}] $nearest $net]
     }
-    if {$chosen eq ""} {
-        dict lappend far $group [list $inst [lindex $spare_leaves [lindex $order 0] 3]]
-        continue
+    if {![llength $candidates]} { utl::error FLW 932 "No clock leaf has room for spare flop [$inst getName]." }
+    set candidates [lsort -index 1 -real $candidates]
+    set best [lindex $candidates 0]
+    foreach candidate $candidates {
+        if {[lindex $candidate 0] == 0} { set best $candidate; break }
     }
-    $pin connect $chosen
-    dict incr spares_on $chosen
+    lassign $best class distance net
+    [$inst findITerm CLK] connect $net
+    dict incr spares_on $net
+    if {$net ni $free_nets} { incr on_port_leaves }
+    if {$distance > [lindex $farthest 0]} { set farthest [list $distance [$inst getName]] }
 }
 
-# A spare flop that ends a scan chain is a port register. It joins the
-# nearest leaf driver, whatever that leaf clocks, so that it keeps the
-# mean. A leaf of its own, tapped from the tree as an SRAM's is, left such
-# a flop 160 um from its buffer along the east edge, at 250 ps of slew.
-foreach end $chain_ends {
-    lassign $end inst x y
-    set distances [lmap leaf $register_leaves { expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)} }]
-    set index [lindex [lsort -real -indices $distances] 0]
-    [$inst findITerm CLK] connect [lindex $register_leaves $index 2]
-    set farthest [expr {max($farthest, [lindex $distances $index])}]
+# A spare flop that ends a scan chain is a port register. The chains are
+# stitched so that none does, and one that still does is an error.
+if {[llength $chain_ends]} {
+    utl::error FLW 933 "[llength $chain_ends] spare flops are port registers, such as [[lindex $chain_ends 0 0] getName]."
 }
-puts "Clock tree: [llength $chain_ends] spare flops end scan chains and hang on the nearest leaf"
-puts [format "Clock tree: spare flops hung on %d leaves, at most %.1f um from their driver" \
-    [dict size $spares_on] [expr {$farthest / double($dbu)}]]
+puts [format "Clock tree: spare flops hung on %d leaves, %d of them on leaves of port registers, at most %.1f um from a working register of their leaf (%s)" \
+    [dict size $spares_on] $on_port_leaves [expr {[lindex $farthest 0] / double($dbu)}] [lindex $farthest 1]]
 
-set index 0
-dict for {group members} $far {
-    lassign [lindex $members 0] first leaf
-    set tap  [odb::dbInst_create $block [$db findMaster $::env(CLOCK_SPARE_TAP_CELL)] clk_spare_tap_$index]
-    set end  [odb::dbInst_create $block [$db findMaster $::env(SMALL_CLOCK_CELL)] clk_spare_leaf_$index]
-    set wire [odb::dbNet_create $block clk_spare_tap_net_$index]
-    set net  [odb::dbNet_create $block clk_spare_leaf_net_$index]
-    $wire setSigType CLOCK
-    $net setSigType CLOCK
-    [$tap findITerm A] connect [input_net $leaf]
-    [$tap findITerm Y] connect $wire
-    [$end findITerm A] connect $wire
-    [$end findITerm Y] connect $net
-    foreach member $members { [[lindex $member 0] findITerm CLK] connect $net }
-    $tap setLocation [[$leaf getBBox] xMin] [[$leaf getBBox] yMin]
-    $end setLocation [[$first getBBox] xMin] [[$first getBBox] yMin]
-    $tap setPlacementStatus PLACED
-    $end setPlacementStatus PLACED
-    incr index
+# A leaf that took spare flops is upsized until its pins' slew, estimated
+# at the slow corner, is within SPARE_LEAF_SLEW ps
+estimate_parasitics -placement
+set upsized 0
+set worst_slew {0.0 ""}
+dict for {net count} $spares_on {
+    set driver [[driver_of $net] getInst]
+    set sizes  $::env(SPARE_LEAF_CELLS)
+    set start  [lsearch -exact $sizes [[$driver getMaster] getName]]
+    set slew   0.0
+    foreach cell [lrange $sizes [expr {max($start, 0)}] end] {
+        if {$cell ne [[$driver getMaster] getName]} {
+            $driver swapMaster [$db findMaster $cell]
+            incr upsized
+        }
+        set slew 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+        }
+        if {$slew <= $::env(SPARE_LEAF_SLEW)} break
+    }
+    if {$slew > [lindex $worst_slew 0]} { set worst_slew [list $slew [$driver getName]] }
 }
-puts "Clock tree: $index spare groups out of reach got a buffer pair"
+puts [format "Clock tree: %d resizes on spare flop leaves, worst estimated slew %.1f ps at the slow corner (%s)" \
+    $upsized {*}$worst_slew]
 
 # ----------------------------------------------------------------------------
 # SRAM clock leaves
@@ -268,14 +252,26 @@ puts "Clock tree: $index spare groups out of reach got a buffer pair"
 # pulled its slew to 220 ps and clocked 50 port registers below it 110 ps
 # late. Every choice is therefore timed at a register side load of its
 # feed, and one that moves that load by more than CLOCK_FEED_SHIFT ps is
-# taken only where no other remains.
+# taken only where no other remains. Slew comes first: run r6 sized a leaf
+# for the mean alone and gave an SRAM clock pin 84.4 ps of slew.
 estimate_parasitics -placement
 
+# Keys compared element by element, the first difference deciding
+proc better {key other} {
+    foreach a $key b $other {
+        if {$a < $b} { return 1 }
+        if {$a > $b} { return 0 }
+    }
+    return 0
+}
+
 # Clock arrival at a pin, midway between early and late, at one corner
+# Nothing where the pin has no timed rising clk arrival
 proc clock_arrival {pin corner} {
     with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        utl::error FLW 931 "No rising clk arrival at $pin."
+    if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]
+        || ![string is double -strict $early] || ![string is double -strict $late]} {
+        return ""
     }
     expr {($early + $late) / 2.0}
 }
@@ -285,7 +281,8 @@ proc feed_witness {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal] || [regexp {^clk_(macro|spare)_} [[$iterm getInst] getName]]} continue
         set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        return [list $pin [clock_arrival $pin slow]]
+        set arrival [clock_arrival $pin slow]
+        if {$arrival ne ""} { return [list $pin $arrival] }
     }
     return ""
 }
@@ -326,6 +323,7 @@ foreach entry $macros {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             lassign [$iterm getAvgXY] found lx ly
+            if {!$found} continue
             set distance [expr {abs($lx - $x) + abs($ly - $y)}]
             if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list [$iterm getInst] $distance] }
         }
@@ -341,8 +339,8 @@ foreach entry $macros {
 if {![llength $tree_nets]} { utl::error FLW 930 "No net of the register tree was found for the SRAMs." }
 
 set report [open $::env(REPORTS_DIR)/4_macro_clocks.txt w]
-puts $report [format "%-48s %-20s %-28s %8s %8s %8s" "SRAM clock pin" "leaf cell" "feed" "slow ps" "fast ps" "feed ps"]
-puts $report [format "%-48s %-20s %-28s %8.1f %8.1f" "register mean" "" "" [dict get $means slow] [dict get $means fast]]
+puts $report [format "%-48s %-20s %-28s %-5s %8s %8s %8s %8s" "SRAM clock pin" "leaf cell" "feed" "at" "slow ps" "fast ps" "feed ps" "slew ps"]
+puts $report [format "%-48s %-20s %-28s %-5s %8.1f %8.1f" "register mean" "" "" "" [dict get $means slow] [dict get $means fast]]
 set index 0
 foreach entry $macros {
     lassign $entry pin prefix
@@ -354,53 +352,126 @@ foreach entry $macros {
     $pin connect $net
     set input [$buffer findITerm A]
 
-    # Best by (feed moved beyond the limit, farthest corner from the mean)
+    # Beside the feed's nearest load, or beside the SRAM's pin, which keeps
+    # the leaf's own wire short. The pin lies on the edge that faces the
+    # channel, and the buffer just outside the halo.
+    set macro [[$pin getInst] getBBox]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set outside [expr {round(($::env(MACRO_HALO) + 0.5) * $dbu)}]
+    if {$pin_x - [$macro xMin] < [$macro xMax] - $pin_x} {
+        set beside_pin [list [expr {[$macro xMin] - $outside - [[$buffer getMaster] getWidth]}] $pin_y]
+    } else {
+        set beside_pin [list [expr {[$macro xMax] + $outside}] $pin_y]
+    }
+
+    # Best by (slew over the limit, arrival beyond CLOCK_MACRO_OFF of the
+    # mean, feed moved beyond the limit, farthest corner from the mean). In
+    # run r13 two banks took the root's net, 213 ps before the mean.
     set best ""
+    set trials {}
     foreach option [dict get $options $pin] {
         lassign $option feed load distance
+        lappend trials [list $feed $load [list [[$load getBBox] xMin] [[$load getBBox] yMin]] load]
+        lappend trials [list $feed $load $beside_pin pin]
+    }
+    foreach trial $trials {
+        lassign $trial feed load spot spot_kind
         if {[$input getNet] ne "NULL"} { $input disconnect }
         $input connect $feed
-        $buffer setLocation [[$load getBBox] xMin] [[$load getBBox] yMin]
+        $buffer setLocation {*}$spot
         $buffer setPlacementStatus PLACED
         estimate_parasitics -placement
         lassign [dict get $witnesses $feed] witness before
         foreach cell $::env(MACRO_LEAF_CELLS) {
             $buffer swapMaster [$db findMaster $cell]
-            set shift [expr {$witness eq "" ? 0.0 : [clock_arrival $witness slow] - $before}]
+            set now   [expr {$witness eq "" ? "" : [clock_arrival $witness slow]}]
+            set shift [expr {$now eq "" ? 0.0 : $now - $before}]
             set worst 0.0
             set arrivals {}
             foreach corner $corners {
                 set arrival [clock_arrival $name $corner]
+                if {$arrival eq ""} { set arrival 1e6 }
                 lappend arrivals $arrival
                 set worst [expr {max($worst, abs($arrival - [dict get $means $corner]))}]
             }
             set slew [get_property [get_pins $name] slew_max_rise]
-            set key [list [expr {$shift > $::env(CLOCK_FEED_SHIFT) || $slew > $::env(CLOCK_LEAF_SLEW)}] $worst]
-            if {$best eq "" || [lindex $key 0] < [lindex $best 0 0] ||
-                ([lindex $key 0] == [lindex $best 0 0] && $worst < [lindex $best 0 1])} {
-                set best [list $key $load $feed $cell $shift {*}$arrivals]
+            set key [list [expr {$slew > $::env(CLOCK_LEAF_SLEW)}] [expr {$worst > $::env(CLOCK_MACRO_OFF)}] \
+                         [expr {$shift > $::env(CLOCK_FEED_SHIFT)}] $worst]
+            if {$best eq "" || [better $key [lindex $best 0]]} {
+                set best [list $key $spot $spot_kind $feed $cell $shift $slew {*}$arrivals]
             }
         }
     }
-    lassign $best key load feed cell shift slow fast
+    lassign $best key spot spot_kind feed cell shift slew slow fast
     $input disconnect
     $input connect $feed
-    $buffer setLocation [[$load getBBox] xMin] [[$load getBBox] yMin]
+    $buffer setLocation {*}$spot
     $buffer swapMaster [$db findMaster $cell]
     estimate_parasitics -placement
-    puts $report [format "%-48s %-20s %-28s %8.1f %8.1f %8.1f" $name $cell [$feed getName] $slow $fast $shift]
+    puts $report [format "%-48s %-20s %-28s %-5s %8.1f %8.1f %8.1f %8.1f" $name $cell [$feed getName] $spot_kind \
+        $slow $fast $shift $slew]
     incr index
 }
 close $report
-set_dont_touch [get_cells {clk_macro_leaf_* clk_spare_*}]
+
+# ----------------------------------------------------------------------------
+# Leaves of port registers
+# ----------------------------------------------------------------------------
+proc mean_of {values} {
+    set values [lsearch -all -inline -not -exact $values ""]
+    if {![llength $values]} { return 0.0 }
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# A leaf whose port registers arrive more than CLOCK_PORT_LEAF_OFF ps from
+# the mean at the slow corner takes the size that brings them nearest it
+estimate_parasitics -placement
+set mean    [dict get $means slow]
+set resized 0
+set worst   {0.0 ""}
+foreach leaf $register_leaves {
+    set net  [lindex $leaf 2]
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[dict exists $port_registers [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend pins "[[$iterm getInst] getName]/CLK"
+        }
+    }
+    if {![llength $pins]} continue
+    set driver [lindex $leaf 3]
+    set off    [expr {[mean_of [lmap pin $pins { clock_arrival $pin slow }]] - $mean}]
+    if {abs($off) > $::env(CLOCK_PORT_LEAF_OFF)} {
+        set best  [list [expr {abs($off)}] [[$driver getMaster] getName]]
+        set cells $::env(SPARE_LEAF_CELLS)
+        if {[dict exists $spares_on $net]} {
+            # Sized up for its spare flops' slew, the leaf keeps that size or more
+            set cells [lrange $cells [lsearch -exact $cells [[$driver getMaster] getName]] end]
+        }
+        foreach cell $cells {
+            $driver swapMaster [$db findMaster $cell]
+            set trial [expr {[mean_of [lmap pin $pins { clock_arrival $pin slow }]] - $mean}]
+            if {abs($trial) < [lindex $best 0]} { set best [list [expr {abs($trial)}] $cell] }
+        }
+        $driver swapMaster [$db findMaster [lindex $best 1]]
+        set off [lindex $best 0]
+        incr resized
+    }
+    if {abs($off) > [lindex $worst 0]} { set worst [list [expr {abs($off)}] [$driver getName]] }
+}
+puts [format "Clock tree: %d port register leaves resized, worst leaf mean %.1f ps from the mean at the slow corner (%s)" \
+    $resized {*}$worst]
+set_dont_touch [get_cells {clk_macro_leaf_*}]
 global_connect
 detailed_placement
+
+source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # ----------------------------------------------------------------------------
 # Timing repair against the built tree
 # ----------------------------------------------------------------------------
 # Hold buffers may be the kit's delay cells, which the platform's *xp*
 # pattern bars. Thousands of SRAM and port inputs need about 50 ps each.
+source [file join [file dirname [info script]] hold_margins.tcl]
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 estimate_parasitics -placement
 repair_timing_helper

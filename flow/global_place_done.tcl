@@ -79,4 +79,6 @@ foreach bterm [$block getBTerms] {
 }
 puts "Port buffers: $kept kept, [llength $added] added[expr {[llength $added] ? " at [join $added {, }]" : ""}]"
 
+source [file join [file dirname [info script]] spare_flops.tcl]
+
 write_def $::env(RESULTS_DIR)/3_3_place_gp.def

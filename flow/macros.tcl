@@ -58,7 +58,10 @@ proc put {inst x y orient} {
 set bank_master [[dict get $banks 0] getMaster]
 set bank_width  [um [$bank_master getWidth]]
 set bank_height [um [$bank_master getHeight]]
-set pair_gap    [expr {2 * $halo}]
+# Back to back, two banks share one halo: they have no pins on those
+# edges, and the width saved goes to the pin channels (run r12 overflowed
+# inside the middle channels by one track at four edges)
+set pair_gap    $::env(BANK_PAIR_GAP)
 
 # The bank row sits just under the tags, leaving the rest to the south band
 set tag_master  [[dict get $tags 0,0] getMaster]
@@ -76,13 +79,31 @@ if {$channel < $::env(BANK_CHANNEL_MIN)} {
     utl::error FLW 905 [format "Bank channels of %.2f um are narrower than %.2f um." $channel $::env(BANK_CHANNEL_MIN)]
 }
 
+# Every bank's data leaves its channel southward. Cells kept out of the
+# channel's mouth, and of its lowest part where BANK_CHANNEL_FOOT is set,
+# leave their tracks to those wires: from run r6 on the global route
+# overflowed only there, by one track at a few edges of the middle
+# channels.
+set mouth  [expr {$::env(BANK_CHANNEL_MOUTH) * $dbu}]
+set inside [expr {$::env(BANK_CHANNEL_FOOT) * $dbu}]
+set gaps   {}
 for {set pair 0} {$pair < 8} {incr pair} {
     set x [expr {$core_left + $edge + $pair * (2 * $bank_width + $channel + $pair_gap)}]
     if {$pair >= 4} { set x [expr {$x + $root_gap - $pair_gap}] }
     set x [on_grid $x $core_left $site]
     put [dict get $banks [expr {2 * $pair}]] $x $bank_y MY
+    set channel_x [expr {$x + $bank_width}]
     set x [on_grid [expr {$x + $bank_width + $channel}] $core_left $site]
     put [dict get $banks [expr {2 * $pair + 1}]] $x $bank_y R0
+    lappend gaps [list $channel_x $x]
+}
+set y [expr {round($bank_y * $dbu)}]
+foreach gap $gaps {
+    lassign $gap x0 x1
+    if {$mouth <= 0} break
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {$y - round($mouth)}] \
+                      [expr {round($x1 * $dbu)}] [expr {$y + round($inside)}]]
+    $blockage setSoft
 }
 
 # ----------------------------------------------------------------------------

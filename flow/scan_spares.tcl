@@ -251,7 +251,6 @@ set width [expr {max($lower_width, $full_width - $lower_width)}]
 
 set group_area [expr {$base_area + $logic_area}]
 set target     [expr {$cell_area * $::env(SPARE_AREA_PCT) / 100.0 * $::env(SPARE_AREA_GROWTH)}]
-set needed     [expr {int(ceil($target / $group_area))}]
 
 # Points on a 1 um raster over the die, edges included, with the distance
 # of each to the nearest group outline
@@ -306,10 +305,45 @@ while {$added < 300} {
 set reach_die [expr {[lindex [farthest] 1] / $dbu}]
 foreach point $beyond { set reach_die [expr {max($reach_die, [lindex $point 0] / $dbu)}] }
 
+# ----------------------------------------------------------------------------
+# Which groups carry a flop
+# ----------------------------------------------------------------------------
+# A spare flop must hang on a clock leaf that already clocks working flops,
+# and it serves an ECO only near logic that can change. A group carries one
+# only where a clk register off the port paths lies within
+# SPARE_FLOP_REACH, since the leaves of port registers take no spare flop.
+# Along the east edge the nearest such leaf lay 100 to 137 um away (run r7).
+source [file join [file dirname [info script]] port_registers.tcl]
+set port_regs [port_registers]
+set working {}
+foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst] || [dict exists $port_regs [$inst getName]]} continue
+    if {[clock_source [$inst findITerm CLK]] ne "clk"} continue
+    lappend working [centre $inst]
+}
+set flop_reach [expr {$::env(SPARE_FLOP_REACH) * $dbu}]
+proc carries_flop {spot} {
+    upvar working working flop_reach flop_reach width width
+    lassign $spot row upper x0
+    set x [expr {$x0 + $width / 2.0}]
+    set y [[$row getBBox] yMax]
+    foreach point $working {
+        if {abs([lindex $point 0] - $x) > $flop_reach || abs([lindex $point 1] - $y) > $flop_reach} continue
+        if {hypot([lindex $point 0] - $x, [lindex $point 1] - $y) <= $flop_reach} { return 1 }
+    }
+    return 0
+}
+set flop_area [area_of [list $flop] $dbu]
+set spot_area 0.0
+foreach spot $spots {
+    set spot_area [expr {$spot_area + $group_area - $flop_area + [carries_flop $spot] * $flop_area}]
+}
+
 set topped 0
-while {[llength $spots] < $needed} {
+while {$spot_area < $target} {
     lassign [farthest] index distance x y
     take_spot $x $y
+    set spot_area [expr {$spot_area + $group_area - $flop_area + [carries_flop [lindex $spots end]] * $flop_area}]
     incr topped
 }
 
@@ -321,13 +355,21 @@ set clock_net [port_net $block clk]
 set group 0
 set placed_area 0.0
 set spare_flops {}
+set flopless 0
 foreach spot $spots {
     lassign $spot row upper x0
     set tie_net [odb::dbNet_create $block spare_${group}_tie]
+    set with_flop [carries_flop $spot]
+    if {!$with_flop} { incr flopless }
     set index 0
     foreach half [list $lower_cells $upper_cells] half_row [list $row $upper] {
         set x $x0
         foreach master $half {
+            if {$master eq $flop && !$with_flop} {
+                set x [expr {$x + [$master getWidth]}]
+                incr index
+                continue
+            }
             set name [format "spare_%d_%s_%d" $group [lindex [split [$master getName] _] 0] $index]
             set inst [odb::dbInst_create $block $master $name]
             $inst setOrient [$half_row getOrient]
@@ -360,6 +402,8 @@ puts [format "Spares: %d groups, %d on a %dx%d grid of %.2f x %.2f um, doubled o
 puts [format "Spares: %.1f um2, %.2f%% of %.1f um2 of cells now, sized for %.2f times that after repair" \
     $placed_area $spare_pct $cell_area $::env(SPARE_AREA_GROWTH)]
 puts [format "Spares: every point of the die lies within %.2f um of a group" $reach_die]
+puts [format "Spares: %d groups carry a flop, %d lie beyond %.0f um of a working clk register off the port paths" \
+    [expr {$groups - $flopless}] $flopless $::env(SPARE_FLOP_REACH)]
 foreach point [lrange [lsort -real -decreasing -index 0 $beyond] 0 4] {
     lassign $point distance x y
     puts [format "Spares: (%.1f, %.1f) lies %.2f um from the nearest group" [expr {$x / $dbu}] [expr {$y / $dbu}] [expr {$distance / $dbu}]]
@@ -437,11 +481,18 @@ dict for {clock range} $chain_clocks {
         set to    [expr {($band + 1) * $total / $chains - 1}]
         set order [serpentine [lrange $members $from $to]]
 
-        # No chain may end on a synchronizer's first stage
+        # No chain may end on a synchronizer's first stage. Neither end is a
+        # spare flop, which would then be a port register far from its leaf.
         set keep [expr {[llength $order] - 1}]
-        while {$keep >= 0 && [dict exists $first_stages [[lindex $order $keep] getName]]} { incr keep -1 }
+        while {$keep >= 0 && ([dict exists $first_stages [[lindex $order $keep] getName]]
+                              || [string match spare_* [[lindex $order $keep] getName]])} { incr keep -1 }
         if {$keep >= 0} {
             set order [concat [lreplace $order $keep $keep] [list [lindex $order $keep]]]
+        }
+        set lead 0
+        while {$lead < [llength $order] - 1 && [string match spare_* [[lindex $order $lead] getName]]} { incr lead }
+        if {$lead > 0} {
+            set order [concat [list [lindex $order $lead]] [lreplace $order $lead $lead]]
         }
 
         set previous [port_net $block "scan_in\[$chain\]"]
