@@ -4,7 +4,7 @@
 export FLOW_HOME ?= /opt/orfs/flow
 
 PNR_EXE      ?= $(shell command -v laypnr)
-PNR_THREADS  ?= 4
+PNR_THREADS  ?= 8
 PNR_NETLIST  ?= build/synth/bachata_ifu.v
 PNR_SDC      ?= constraints/func.sdc
 PNR_WORK     ?= build/flow
@@ -32,11 +32,13 @@ PNR_FLOORPLAN_HOOKS := $(PNR_CONFIG) flow/outline.tcl flow/tracks.tcl flow/scan_
 PNR_MACRO_HOOKS     := flow/macros.tcl
 PNR_PDN_HOOKS       := flow/pdn.tcl flow/floorplan_done.tcl
 PNR_PIN_HOOKS       := flow/pins.tcl
-PNR_GLOBAL_HOOKS    := flow/scan_spares.tcl flow/global_place_done.tcl
+PNR_GLOBAL_HOOKS    := flow/scan_spares.tcl flow/port_registers.tcl flow/global_place_done.tcl flow/spare_flops.tcl
 PNR_DETAIL_HOOKS    := flow/place_done.tcl
-PNR_CTS_HOOKS       := flow/cts.tcl flow/cts_done.tcl flow/stage_timing.tcl
-PNR_GRT_HOOKS       := flow/global_route_start.tcl flow/global_route_done.tcl flow/stage_timing.tcl
-PNR_DRT_HOOKS       := flow/detail_route_done.tcl
+PNR_CTS_HOOKS       := flow/cts.tcl flow/cts_done.tcl flow/port_registers.tcl flow/scan_restitch.tcl \
+                       flow/hold_margins.tcl flow/stage_timing.tcl
+PNR_GRT_HOOKS       := flow/global_route_start.tcl flow/global_route_done.tcl flow/hold_margins.tcl \
+                       flow/stage_timing.tcl
+PNR_DRT_HOOKS       := flow/detail_route_done.tcl flow/hold_margins.tcl
 PNR_FILL_HOOKS      := flow/fill_done.tcl
 PNR_FINAL_HOOKS     := flow/final_done.tcl flow/stage_timing.tcl
 
