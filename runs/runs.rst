@@ -24,10 +24,24 @@ r5    RTL 25ca3a3, flow c4bb3e1 sign-off part +55.8 0     +9.9  ..       0     .
 r6    RTL 25ca3a3, flow f4962c9 sign-off pass +56.8 0     +2.5  2        0     42,616 32,278
 r7a   as r6, spare leaves       clocks fail   +69.5 0     +15.5 ..       ..    ..     ..
 r7b   as r7a, 3 spares a leaf   clocks fail   +71.7 0     +15.3 ..       ..    ..     ..
+r8    spares near registers     clocks pass   +68.5 0     +2.0  5        0     42,001 ..
+r11   leaf scan order, routed   electrical    +77.6 0     +16.4 5        0     40,971 ..
+      hold repair                fail
+r13   SRAM leaf beside its pin  clocks pass   +57.6 0     +15.8 5        0     43,848 ..
+r14   SRAM arrival bound, wider electrical    +85.6 0     +17.0 4        0     39,408 ..
+      channels                   fail
+r16   channel foot keep-out     clocks fail   +70.4 0     +16.5 1        0     42,254 ..
+r18   r16, slew repair routed   clocks fail   ..    ..    ..    1        0     42,022 ..
+r21   r14, 10% slew margin      sign-off part +71.6 0     +17.0 5        0     40,438 ..
 ===== ========================= ============= ===== ===== ===== ======== ===== ====== ========
 
-The WNS and hold of r1 to r4, r6 and r7 are sign-off's figures on parasitics
-that it extracted itself, and those of r5 the flow's. The DRC column gives the router's violations for r1 and r2,
+The WNS and hold of r1 to r4, r6 to r8, r11, r13, r14, r16 and r21 are
+sign-off's figures on parasitics that it extracted itself (for r8 to r21
+from its clocks, slack and electrical checks alone), and those of r5 the
+flow's. Runs r9, r10, r12, r15, r17, r19 and r20 were judged on the flow's
+own report and are described in the records r21_spare_flops, r21_clock_leaves,
+r21_hold and r21_congestion. Cells of r8 to r21 are the routed DEF's
+instances without taps and fill. The DRC column gives the router's violations for r1 and r2,
 where the sign-off deck was not run, and the deck's judged markers for r3,
 whose router count was 0. p1 is timed with ideal clocks. Figures that involve the
 SRAM macros rest on their typical-only timing views and are estimates.
