@@ -276,7 +276,7 @@ result ports [expr {[llength $misplaced] == 0}] \
 # Scan chains: scan_in to scan_out through flops of one clock
 # ----------------------------------------------------------------------------
 proc is_buffer {inst} { regexp {^(BUF|HB)} [[$inst getMaster] getName] }
-proc is_inverter {inst} { regexp {^INV} [[$inst getMaster] getName] }
+proc is_inverter {inst} { regexp {^(INV|CKINV)} [[$inst getMaster] getName] }
 
 # Loads of a net through buffers and inverters
 proc loads {net} {
