@@ -1,11 +1,12 @@
 # ============================================================================
 # Makefile : build, check and sign-off targets of bachata_ifu
 # ============================================================================
-SHELL   := /bin/bash
-CONFIG  := signoff/bachata_ifu.toml
-THREADS := 4
+SHELL     := /bin/bash
+CONFIG    := signoff/bachata_ifu.toml
+CONFIG_B0 := signoff/bachata_ifu_b0.toml
+THREADS   := 4
 
-.PHONY: all bench-signoff early placed-layout equiv-layout ci ci-bad signoff signoff-checks clean
+.PHONY: all bench-signoff bench-signoff-b0 early placed-layout equiv-layout ci ci-bad signoff signoff-checks clean
 
 all: final-def
 
@@ -24,6 +25,10 @@ include scripts/layers.mk
 bench-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-bench
 
+# B0: lock, design and testbench on the patched copy of the sources
+bench-signoff-b0: b0-sources
+	signoff run $(CONFIG_B0) --only lock,design,bench -j $(THREADS) --out build/signoff-bench-b0
+
 # ----------------------------------------------------------------------------
 # Placed block: constraints and taps, macros and supplies
 # ----------------------------------------------------------------------------
@@ -40,7 +45,7 @@ equiv-layout: place
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: bench-signoff synth equiv place equiv-layout check-floorplan early placed-layout ci-bad
+ci: bench-signoff bench-signoff-b0 synth equiv place equiv-layout check-floorplan early placed-layout ci-bad
 
 # Each own check must fail on its bad input
 ci-bad: equiv-bad check-floorplan-bad

@@ -553,12 +553,16 @@ whose delivery buffer holds fewer packets is granted, and the older block wins
 only a tie. A fill beat that has waited four cycles behind fetch reads takes
 its banks ahead of both pipelines. Both steppings are delivered. The rules as
 seen at the ports, with their cycles and bounds, are given in the interface
-specification, section 7.4.
+specification, section 7.4. B0 compares the packet counts of the cycle before
+the conflict, a deviation from the wording of the first rule whose reason and
+effect are given there.
 
 The arbiter terms of the two rules are listed in the following table. The
-occupancy counts are the registered packet counts of the delivery buffers
-(entries and packet output register), which A0 already brings to the
-arbiter for the room credit.
+counts compared are the occupancy registers of the two delivery buffers
+(entries and packet output register), which reach the arbiter as inputs of
+their own (``occupancy0``, ``occupancy1``). In A0 the arbiter already takes
+them for the room credit, which adds the data stage and the data register.
+The conflict rule compares the occupancy registers alone.
 
 ======================= ================================================================
 Term                    Definition
@@ -567,33 +571,41 @@ Term                    Definition
 ``occupancy_equal``     Register, ``occupancy0`` = ``occupancy1`` in the cycle before
 ``first0``              ``occupancy_less``, or ``occupancy_equal`` and ``older0``;
                         pipeline 0 wins a conflict
+``fill_both``           Miss unit output, both halves buffered and not written
 ``fill_wait_count``     3 bits, incremented in each cycle with ``fill_wait`` (the
-                        buffered beat requests and is not granted), else cleared;
-                        cleared by the core reset
+                        requested beat is not granted), kept in a cycle with
+                        ``fill_grant`` and ``fill_both``, else cleared; cleared by
+                        the core reset
 ``fill_first``          ``fill_wait_count`` bit 2, that is a count of 4; clears the
                         requests of both pipelines
 ======================= ================================================================
 
-The comparison is registered so that it reaches the grant through one gate,
-which is why the rule uses the occupancies of the cycle before. The conflict
-counters count the pipeline that ``first0`` does not name. Both pipelines
-make no request while ``fill_first`` is set, so no conflict arises and the
-beat finds its pair free. The count cannot pass 4, because a beat with a
-count of 4 is always granted.
+The conflict counters count the pipeline that ``first0`` does not name. Both
+pipelines make no request while ``fill_first`` is set, so no conflict arises
+and the beat finds its pair free. The count cannot pass 4, because a beat
+requested with a count of 4 is always granted. A write with ``fill_both``
+keeps the count, so an upper half that the lower half overtook is written in
+the next cycle when the count was 4, and otherwise continues the count.
 
 The bounds that follow from the rules are compared with A0 in the following
-table. They are derived in the interface specification, section 7.4.
+table. They are derived in the interface specification, section 7.4. A span
+is a run of cycles in which a block with room requests, ending in its grant.
 
 =============================================== ================ ================
 Bound                                           A0               B0
 =============================================== ================ ================
-Wait of a beat behind reads, beat alone         None             4 cycles
-Wait of an overtaken upper half, from request   None             9 cycles
 ``FILL_WAIT`` rise between two beat writes      None             4
-Conflicts lost by a block while it waits        4                8
-Cycles lost by a block to fill beats            0                2
+Latest write of a beat alone, from its request  None             5th cycle
+Latest write of an overtaken upper half         None             6th cycle
+Conflicts lost by a block in a span             4                8
+Priority cycles in a span                       0                2
 Latest grant of a block, in requesting cycles   5th              11th
 =============================================== ================ ================
+
+A cluster that is ready in every cycle, behind a pipeline that requests the
+fill's banks in every cycle without conflicts, loses one packet cycle to a
+line's first beat and three to its second, whose tag write sends the blocks
+in the tag stage back to the tags.
 
 9.2 Implementation
 ------------------
@@ -605,7 +617,9 @@ for them in three ways. The occupancy counts are registers next to the
 arbiter, so the first change needs only a comparator of two counts, two
 spare flops for its result and a change of the grant select. The spare flops
 already sit on clock leaves and scan chains, so these flops and the wait
-counter of the second change need no new clock or scan connection. The spare
+counter of the second change need no new clock or scan connection. The
+second change also takes ``fill_both`` from the miss unit, the AND of its two
+pending bits, which adds one gate and one wire to the arbiter. The spare
 grid is doubled around the arbiter, and the stage keeps the reserve of
 section 8.3.
 
@@ -630,8 +644,12 @@ The B0 testbench keeps the twelve A0 runs and adds the run
 out the second seed of ``random``, which ``make b0-bench`` still runs. No A0
 expectation changed. Every A0 conflict case meets two idle buffers, where the
 older block still wins, and the A0 cases that check ``FILL_WAIT`` expect 0
-for beats whose banks no block with room requests. The directed cases of
-``arbitration`` are listed in the following table. Each observes only the
+for beats whose banks no block with room requests.
+
+In the cases of ``arbitration`` a cluster holds n packets when n packets
+wait in its pipeline's delivery buffer and packet output register while its
+ready is low, so that its occupancy is n. A window is accepted in cycle 0.
+The directed cases are listed in the following table. Each observes only the
 ports and the APB counters.
 
 ================================== ==================================================
@@ -639,33 +657,48 @@ Case                               Check
 ================================== ==================================================
 Occupancy, 16 cases                The clusters hold 0 to 5 packets in each order
                                    and in ties, then one window sends two blocks of
-                                   one line half. The winner's packet is valid in
-                                   cycle 7, the loser's in cycle 8 where its cluster
-                                   is ready, and only the loser's ``CONFLICT_Pn``
-                                   rises
+                                   one line half. Only the loser's ``CONFLICT_Pn``
+                                   rises. A block whose cluster holds no packets is
+                                   valid in cycle 7 if it wins and 8 if it loses. A
+                                   cluster that holds packets stays stalled, so its
+                                   block's packet time is not checked
+Killed blocks meeting, 8 cases     As above, with a back-end redirect at the pins in
+                                   cycle 3, applied in the cycle in which the two
+                                   killed blocks meet. The loser by the occupancy
+                                   rule counts one conflict. With the redirect in
+                                   cycle 2 the blocks die in the tag stage and
+                                   neither counter rises
 Beats behind a stream, 2 cases     Whole lines stream on both pairs of the fill, and
-                                   each beat raises ``FILL_WAIT`` by exactly 4. Both
-                                   clusters miss the packet of cycle t + 9 for a beat
-                                   at the pins in cycle t and no other, and the line
-                                   hits afterwards
-Upper half overtaken               The lower half arrives two cycles after the upper
-                                   half. The clusters miss the packets of cycles
-                                   t + 9 and t + 14, and ``FILL_WAIT`` rises by 8
+                                   each beat raises ``FILL_WAIT`` by exactly 4. For
+                                   a beat at the pins in cycle t, both clusters miss
+                                   the packet of cycle t + 9, and for the line's
+                                   second beat also those of t + 11 and t + 12, and
+                                   no other. The line hits afterwards
+Upper half overtaken, 4 cases      The lower half arrives 1 to 4 cycles after the
+                                   upper half. ``FILL_WAIT`` rises by 4 in all, and
+                                   both clusters miss the packets of cycles t + 9
+                                   and t + 10, so the halves are written in
+                                   successive cycles, and those of t + 12 and t + 13
 Both rules, 2 cases                Two blocks of one half a window meet in every
-                                   cycle and a beat waits behind them. No pipeline is
+                                   cycle, the upper half is written at once and the
+                                   lower half waits behind them. No pipeline is
                                    granted in the fill's cycle, and in every other
-                                   cycle the pipeline named by the occupancy rule is
-                                   granted, taking the occupancies from the packet
-                                   valids of always-ready clusters in the cycle
-                                   before
+                                   cycle up to the tag write's the pipeline named
+                                   by the occupancy rule is granted, taking the
+                                   occupancies from the packet valids of
+                                   always-ready clusters in the cycle before
 ================================== ==================================================
 
 The beats of the stream cases belong to a miss whose block a back-end
 redirect killed after it allocated, because a waiting block stops issue and
-with it any stream. The run prints ``fill_wait_max_cycles``, the largest
-``FILL_WAIT`` rise of a single beat, and ``fill_loss_max_cycles``, the
-longest run of packet cycles that a cluster misses in the checked streams.
-The B0 configuration holds them to at most 4 and 1.
+with it any stream. The run prints three figures, which the B0 configuration
+holds to the bounds of section 9.1. ``fill_wait_max_cycles`` is the largest
+rise of ``FILL_WAIT`` over a case, measured between beat writes, since each
+case has one beat, or two that the count joins. ``fill_loss_first_beat_cycles``
+and ``fill_loss_second_beat_cycles`` are the most packet cycles that one
+cluster misses in the stream cases, from the start of the stream up to the
+second beat, and from the second beat, at the pins in cycle t, to cycle
+t + 19. Their goals are at most 4, 1 and 3.
 
 The make targets of the stepping are listed in the following table.
 
@@ -695,13 +728,19 @@ Check                              Result
 ``make b0-bench-bad``              Run ``arbitration`` fails on the A0 arbiter
                                    (a block that wins on occupancy arrives in
                                    cycle 8, not 7)
-Sign-off bench                     16 of 16 items pass, 3.1 s of simulation in all
+Sign-off bench                     16 of 16 items pass
 Sign-off coverage                  100% of lines and 100% of branches
 Sign-off mutants                   29 of 30 caught over all modules, 16 of 20 in
                                    control logic
 ``fill_wait_max_cycles``           4 (goal at most 4)
-``fill_loss_max_cycles``           1 (goal at most 1)
+``fill_loss_first_beat_cycles``    1 (goal at most 1)
+``fill_loss_second_beat_cycles``   3 (goal at most 3)
 ================================== ================================================
+
+The wait count of an earlier B0 version cleared after every beat write, and
+the bench of section 9.3 fails on it in the cases with an overtaken upper
+half (``FILL_WAIT`` rose by 8, and the upper half was written four cycles
+after the lower half).
 
 10 RTL freeze
 =============

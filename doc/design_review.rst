@@ -237,3 +237,89 @@ DR     Result                                                     State
        blocks (depth 6); the same run fails with the old limit
        of 39
 ====== ========================================================== ==========
+
+The B0 specification was reviewed in the same way, by reviewers given only
+the requirements and that specification. Its faults are listed in the
+following table with the testbench case that covers each. The cases belong
+to the run ``arbitration`` of the B0 testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - DR
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B0-01
+     - When the priority write is a line's second beat, the new tag follows
+       in the next cycle and sends blocks back to the tags, so the clusters
+       lose three packet cycles, not the one that the specification and the
+       goal of at most 1 gave.
+     - Medium
+     - The cycle of the tag write and the meaning of a grant in its cycle
+       are specified, with the loss for a first beat (1 packet cycle) and a
+       second beat (3). Each is a figure with its own goal.
+     - Cases with beats behind a stream, which check every packet cycle up
+       to 10 cycles after the second beat's gap
+   * - B0-02
+     - An upper half that the lower half overtook restarted the wait count
+       after the lower half's write and could wait 8 cycles behind fetch
+       reads.
+     - Medium
+     - A write that leaves the other half buffered keeps the count, so the
+       upper half is written in the cycle after the lower half (RTL
+       change).
+     - Cases with the lower half 1 to 4 cycles after the upper half
+       (``FILL_WAIT`` rises by 4, writes in successive cycles)
+   * - B0-03
+     - The A0 rule said a fill beat takes its banks whenever they are free,
+       while B0 requested the lower half first.
+     - Medium
+     - The A0 order is specified: one beat is requested at a time, the lower
+       half while it is buffered. The RTL is unchanged.
+     - Cases with the lower half 1 to 4 cycles after the upper half
+   * - B0-04
+     - The compared counts were described as those of the room credit,
+       which also counts the data stage and data register.
+     - Medium
+     - The rule names the delivery buffer's occupancy register, an arbiter
+       input of its own.
+     - Occupancy cases (16)
+   * - B0-05
+     - The rule compares the counts of the cycle before the conflict, while
+       the requirement names the packets held at the conflict.
+     - Medium
+     - None in the RTL. The comparison must reach the grant through one
+       spare gate, and a comparison in the arbitrate cycle missed the stage
+       by 672 ps. The deviation, its reason and its effect are stated.
+     - Both-rules cases, which take the counts of the cycle before
+   * - B0-06
+     - A block killed in the kill's own cycle still requests its banks, and
+       under B0 it can win a conflict against a surviving older block. The
+       specification said nothing of such requests.
+     - Medium
+     - Specified: the request is arbitrated and counted like any other, and
+       killed blocks make no request from the next cycle.
+     - Killed-blocks cases (8), with a back-end kill in the cycle of the
+       conflict and a cycle before it
+   * - B0-07
+     - The forward-progress argument of one priority cycle in five did not
+       give the stated 11-cycle bound for a block.
+     - Low
+     - Rewritten: a span of requests that ends in a grant meets at most two
+       priority cycles, because the tag write after a line's second beat
+       sends a block that is not granted back to the tags.
+     - Derivation only. The cases above check the cycles of each priority
+       write
+   * - B0-08
+     - The text gave a stalled winner's packet in cycle 7, did not define
+       how many packets a cluster holds, did not say where the longest fill
+       wait is measured, and said a kill empties every buffer while the fill
+       buffer keeps its beats.
+     - Low
+     - The text states which packet times are checked, defines the packets
+       held, measures the fill wait between beat writes, and says that a
+       kill does not empty the fill buffer.
+     - Occupancy cases (16)

@@ -215,7 +215,9 @@ The effects of each source are given in the following table.
 ================= ===========================================================
 Source            Effect when applied in cycle t + 1
 ================= ===========================================================
-Back end          Empties every stage, buffer, output register and queue
+Back end          Empties every fetch stage, delivery buffer, output register
+                  and queue; the miss register and the fill buffer are kept
+                  (section 7.3)
 Cluster resteer   Removes every block younger than ``s`` and keeps ``s`` and
                   older blocks; empties the FTQ and the window port register
 ================= ===========================================================
@@ -329,13 +331,16 @@ and the younger waits one cycle. A pipeline has room while fewer than
 ``DELIVERY_DEPTH`` + 1 of its packets are in the data stage, the data
 register, the delivery buffer and the packet output register together, as
 counted in the cycle before. A block in a pipeline without room requests no
-bank, so it is not granted, causes no conflict and holds no fill beat off. A
-fill beat takes its two banks in any cycle in which no block with room
-requests them. A cluster that holds its ready low therefore cannot hold a
-fill off, even when allocation waits for the missing block before it drains
-that cluster. These are the rules of the A0 stepping. The B0 stepping
-changes the choice on a conflict and gives a waiting fill beat priority
-(section 7.4).
+bank, so it is not granted, causes no conflict and holds no fill beat off.
+
+The fill buffer requests one beat at a time. While the lower half is
+buffered and not written, the lower half is requested, otherwise the upper
+half, and the other buffered half makes no request. The requested beat
+takes its two banks in any cycle in which no block with room requests one of
+them. A cluster that holds its ready low therefore cannot hold a fill off,
+even when allocation waits for the missing block before it drains that
+cluster. These are the rules of the A0 stepping. The B0 stepping changes the
+choice on a conflict and gives a waiting fill beat priority (section 7.4).
 
 7.3 Misses and fills
 --------------------
@@ -354,20 +359,25 @@ Block misses, miss register busy                It waits, and looks up again aft
                                                 fill's tag write
 Block misses on the line being filled           As above; no second request is sent
 Fill beat, paddr equal to the outstanding miss  Buffered, written to its two banks of
-                                                the victim way when they are free
+                                                the victim way by the rules of
+                                                section 7.2, from the second cycle
+                                                after it was at the pins
 Fill beat, no miss or another paddr             Dropped
 Fill beat during core reset or tag init         Dropped
-Second beat written                             New tag written in both copies in one
-                                                cycle with no tag read; the waiting
+Second beat written in cycle w                  New tag written in both copies in
+                                                cycle w + 1, in which neither
+                                                pipeline reads its tags; the waiting
                                                 block proceeds with the victim way
 Tag write against a tag read, same cycle        The write goes first, the read a cycle
                                                 later
 Any tag write (invalidation, new tag, init)     Every block that read the tags before
-                                                it and has not been granted looks them
-                                                up again, except the block that owns
-                                                the miss. This includes a block whose
-                                                compare is in the tag stage in the
-                                                write's cycle or the cycle before
+                                                it and is not granted by the end of
+                                                the write's cycle looks them up again,
+                                                except the block that owns the miss.
+                                                A block granted in the write's cycle
+                                                proceeds. A block whose compare is in
+                                                the tag stage in the write's cycle or
+                                                the cycle before is included
 Block holding a hit on the victim's set and way Looks the tags up again by the rule
                                                 above unless granted by the cycle of
                                                 the invalidation write, which follows
@@ -401,78 +411,144 @@ Case                    A0                         B0
 Bank conflict           The older block is         The pipeline whose occupancy was lower in
                         granted                    the cycle before is granted, and on equal
                                                    occupancy the one with the older block
-Beat after four waits   Waits until no block with  Is written in the next cycle, in which
-                        room requests its banks    neither pipeline is granted
+Fill beat that waits    Waits until no block with  Consecutive cycles of waiting are counted,
+                        room requests its banks    and after the fourth the beat is written
+                                                   in the next cycle, in which neither
+                                                   pipeline is granted
 ======================= ========================== ==========================================
 
-**Occupancy.** The occupancy of a pipeline is the number of its packets in
-the delivery buffer and the packet output register. A conflict in cycle x is
-decided by the occupancies of cycle x - 1, which count a packet that was
-valid at the port or waiting in the buffer in that cycle, whether or not the
-cluster took it then, and a packet that a kill removed in that cycle.
-Packets in the data stage and the data register are not counted, unlike the
-room rule of section 7.2. A cluster that is ready in every cycle thus has an
-occupancy of 1 in a cycle in which its ``cN_pkt_valid`` is high and 0
+**Occupancy.** The occupancy of a pipeline is the delivery buffer's
+occupancy register, the number of packets in the buffer's entries plus one
+while the packet output register holds a packet. It reaches the arbiter as
+an input of its own. The room count of section 7.2 adds the packets in the
+data stage and the data register, and these are not part of the occupancy.
+A conflict in cycle x is decided by the occupancies held in cycle x - 1.
+These count a packet that was valid at the port or waiting in the buffer in
+that cycle, whether or not the cluster took it then, and a packet that a
+kill removed in that cycle. A cluster that is ready in every cycle thus has
+an occupancy of 1 in a cycle in which its ``cN_pkt_valid`` is high and 0
 otherwise. On a conflict, pipeline 0 is granted when its occupancy was lower
 than that of pipeline 1, or equal with the older block. Otherwise pipeline 1
 is granted. The losing block waits one cycle in its arbitrate register,
 requests again in the next cycle, and its pipeline's ``CONFLICT_Pn`` counts
 the cycle.
 
-**Fill wait.** A buffered fill beat requests its two banks in every cycle
-from the second cycle after it was at the pins until it is written. A cycle
-of waiting is a cycle in which it requests and a block with room requests
-one of its banks, so that it is not written. ``FILL_WAIT`` counts these
-cycles. The unit counts consecutive cycles of waiting. The count is cleared
-by a cycle in which the buffered fill is written or makes no request, and by
-the core reset. In the cycle after the fourth cycle of waiting, neither
+The requirement names the packets that the buffers hold at the conflict.
+B0 deviates from it and compares the counts of the cycle before, because the
+comparison must reach the grant through one spare gate. A first B0 version
+that compared the counts in the arbitrate cycle, and masked only the
+overlapping pair, missed the arbitrate stage by 672 ps on spare cells. The
+effect is that the pipeline that held fewer packets one cycle earlier is
+granted. Outside a kill each count changes by at most one packet a cycle, so
+the outcome can differ from a comparison in cycle x only where the two
+occupancies of cycle x - 1 were at most two apart. A kill applied in cycle
+x - 1 can remove any number of packets.
+
+**Fill wait.** A buffered fill beat is requested by the order of section
+7.2, from the second cycle after it was at the pins until it is written. A
+cycle of waiting is a cycle in which a beat is requested and a block with
+room requests one of its banks, so that the beat is not written.
+``FILL_WAIT`` counts these cycles. The unit also counts them in a wait count
+that rises by one in each cycle of waiting. A cycle in which a beat is
+written keeps the count when the other half is still buffered and not
+written, and clears it otherwise. A cycle with no fill request and the core
+reset also clear it. In the cycle after the fourth cycle of waiting, neither
 pipeline makes a request, whatever banks its block reads. Neither is
-granted, no conflict arises and neither ``CONFLICT_Pn`` counts, and the beat
-is written. Both blocks request again in the next cycle.
+granted, no conflict arises, neither ``CONFLICT_Pn`` counts, and the
+requested beat is written. The blocks held back request again in the next
+cycle.
 
-A beat at the pins in cycle t whose banks are requested in every cycle waits
-in cycles t + 2 to t + 5 and is written in cycle t + 6. No block is granted
-in t + 6, so a pipeline that had a request then is granted in t + 7 at the
-earliest, and its cluster misses the packet of cycle t + 9.
+A beat at the pins in cycle t, alone in the fill buffer, whose banks are
+requested in every cycle waits in cycles t + 2 to t + 5 and is written in
+cycle t + 6. No block is granted in t + 6, so a pipeline that had a request
+then is granted in t + 7 at the earliest, and a cluster that is ready in
+every cycle misses the packet of cycle t + 9.
 
-**Both halves.** The count belongs to the fill buffer, not to a beat. When
-both halves are buffered the lower half is requested first, so a lower half
-that arrives while the upper half waits takes over the count and is written
-in the fifth cycle of that count. The upper half then waits at most four
-cycles of its own. For an upper half at the pins in cycle t and a lower half
-in cycle t + 2, both behind requests in every cycle, the lower half is
-written in t + 6 and the upper half in t + 11.
+**Both halves.** The count belongs to the fill buffer, not to a beat. A
+lower half that arrives while the upper half waits is requested instead and
+continues the upper half's count. When the lower half is written, the upper
+half is still buffered, so the count is kept. If the lower half was written
+by the priority, the count is still four and the upper half is written by
+the priority in the next cycle. Otherwise the upper half continues the
+count. An upper half at the pins in cycle t and a lower half in any cycle
+from t + 1 to t + 4, both behind requests in every cycle, are written in
+cycles t + 6 and t + 7, and ``FILL_WAIT`` rises by 4 in all.
 
-**Room, kills, resets and tag writes.** A block without room requests no
-bank (section 7.2), so it never makes a beat wait and never wins or loses a
-conflict (DR-12). Kills do not touch the fill buffer or the count, and the
-beats of a miss whose block was killed are written by the same rules. An APB
-reset changes neither rule. A beat is never written before its first
-request, so no beat is written before the second cycle after the victim's
-invalidation (section 7.3), and the tag write after the second beat still
-sends every block that read the tags before it and was not granted back to
-them, including a block held back in the beat's cycle.
+**Second beat.** The beat that completes the line is written in cycle w,
+the new tag in cycle w + 1 (section 7.3). The blocks held back by a priority
+write in cycle w request again in w + 1, and a block granted in w + 1
+proceeds, because a grant in the write's own cycle counts as granted. A
+block that is not granted in w + 1, and every block in the tag stage in
+w + 1, looks the tags up again. No tag is read in w + 1, so the earliest
+read is in w + 2, and such a block requests its banks again in w + 4 at the
+earliest. A
+pipeline that requests in every cycle without conflicts is thus granted in
+w + 1 and from w + 4 on, and its cluster, ready in every cycle, misses the
+packets of cycles w + 3, w + 5 and w + 6. The packet cycles that such a
+cluster loses are given in the following table.
 
-**Forward progress.** The priority writes the beat in the fifth cycle of
-its count whatever the pipelines request. A beat alone in the fill buffer is
-therefore written after at most four cycles of waiting, in cycle t + 6 at the
-latest for a beat at the pins in cycle t, and an upper half that the lower
-half overtakes is written at most nine cycles after its first request.
-``FILL_WAIT`` rises by at most four between two beat writes. After a priority
-write the count starts again at 0, so a block loses at most one cycle in five
-to fill beats.
+=============================================== ========================
+Priority write                                  Packet cycles lost
+=============================================== ========================
+A line's first beat, in cycle w                 1 (w + 3)
+A line's second beat, in cycle w                3 (w + 3, w + 5, w + 6)
+Lower half in w - 1, overtaken upper half in w  4 (w + 2, w + 3, w + 5,
+                                                w + 6)
+=============================================== ========================
+
+Blocks that conflict lose more, since those sent back meet again when they
+request in w + 4.
+
+**Kills.** A kill applied in cycle k removes a block from its arbitrate
+register at the end of cycle k, but its request was registered in cycle
+k - 1, so the block still requests its banks in cycle k. That request is
+arbitrated like any other. It can win or lose a conflict, which the loser's
+``CONFLICT_Pn`` counts, and it can make a fill beat wait, which counts in
+``FILL_WAIT`` and in the wait count. A grant to a killed block gives no
+packet. From cycle k + 1 on the killed blocks make no request. In A0 a
+killed block never won a conflict against a surviving one, because a
+cluster resteer kills only blocks younger than every surviving block. In B0
+a killed block whose pipeline held fewer packets wins, and the surviving
+older block of the other pipeline waits one cycle. A kill empties the fetch
+stages and the delivery buffers (section 6.3) but not the miss register or
+the fill buffer, whose miss completes (section 6.5). The wait count is
+therefore kept across a kill, and the beats of a miss whose block was
+killed are written by the same rules.
+
+**Room and resets.** A block without room requests no bank (section 7.2),
+so it never makes a beat wait and never wins or loses a conflict (DR-12).
+The core reset clears the wait count, and the occupancy registers are 0
+during the reset, so the comparison of the first cycle after it finds equal
+occupancies. An APB reset changes neither rule. A beat is never written
+before its first request, so no beat is written before the second cycle
+after the victim's invalidation (section 7.3).
+
+**Forward progress.** The priority writes the requested beat in the fifth
+cycle of its count whatever the pipelines request. ``FILL_WAIT`` therefore
+rises by at most 4 between two beat writes, and by at most 4 from a beat's
+arrival at an empty fill buffer to its write. A beat alone in the fill
+buffer is written at the latest in the fifth cycle of its requests, cycle
+t + 6 for a beat at the pins in cycle t. An upper half that the lower half
+overtakes is written in the cycle after the lower half, at the latest in the
+sixth cycle after its own first request, with at most four cycles of
+waiting counted for the two halves together.
 
 A block that loses a conflict is passed by a block of the other pipeline,
 which is then granted. While block ``x`` waits in its arbitrate register,
 the other pipeline can be granted only blocks from ``x - 7`` to ``x + 7``,
 at most eight. It holds at most four issued blocks that are not granted, and
 issue is in order, so block ``x + 8`` cannot issue while ``x + 2``, ``x + 4``
-and ``x + 6`` fill the tag stage and the issue buffer behind ``x``. A block
-with room therefore loses at most eight conflicts and two cycles to beats,
-and is granted at the latest in the eleventh cycle in which it requests,
-against the fifth in A0. A tag write that sends it back to the tags starts
-this bound again, as in A0. Cycles without room depend on the cluster and are
-not counted.
+and ``x + 6`` fill the tag stage and the issue buffer behind ``x``. A
+priority cycle writes a beat, and one miss is outstanding at a time. The
+invalidation that starts the next miss and the new tag that ends each line
+send every block that is not granted by then back to the tags. A span of
+requests that ends in a grant therefore meets the beats of at most one line,
+two priority cycles, and the second only when the block is granted in the
+cycle of the tag write that follows it. A block with room thus loses at most
+eight conflicts and two priority cycles, and is granted at the latest in the
+eleventh cycle in which it requests, against the fifth in A0. A tag write
+that sends it back to the tags starts this bound again, as in A0. Cycles
+without room depend on the cluster and are not counted.
 
 8 Resets
 ========

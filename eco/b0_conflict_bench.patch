@@ -26,7 +26,7 @@ B0 conflict rule: the pipeline whose delivery buffer held fewer packets wins, in
    class cache_model;
 --- a/tb/bachata_ifu_tb.sv
 +++ b/tb/bachata_ifu_tb.sv
-@@ -1827,6 +1827,96 @@
+@@ -1827,6 +1827,158 @@
    endtask
  
    // ==========================================================================
@@ -112,10 +112,72 @@ B0 conflict rule: the pipeline whose delivery buffer held fewer packets wins, in
 +    end
 +  endtask
 +
++  // A back-end redirect kills both blocks of a meeting window. Killed in the
++  // cycle in which they meet at the banks, they still request and conflict,
++  // and the loser's counter rises. Killed a cycle earlier, in the tag stage,
++  // they never request.
++  task automatic killed_meet_case(int older_pipe, int older_count, int younger_count, int offset,
++                                  bit [39:0] line);
++    counters_t first_counts;
++    counters_t last_counts;
++    stimulus_t stimulus;
++    int        count[2];
++    int        winner;
++    int        uid;
++    int        rise;
++
++    align_pipe(older_pipe, hot_lines[0]);
++    wait_idle();
++    read_counters(first_counts);
++
++    count[older_pipe]     = older_count;
++    count[1 - older_pipe] = younger_count;
++    hold_packets(count);
++    winner = conflict_winner(count[0], count[1], older_pipe);
++
++    uid      = next_uid;
++    stimulus = plain(branch_window(line, 6'd2, 2'b11, 6'd12, 6'd14, 6'd30));
++    stimulus.latency = '{0, 0, 0, 0};
++    window_queue.push_back(stimulus);
++    while (!blocks.exists(uid))
++      clk_wait(1);
++    plan(blocks[uid].accept_cycle + offset, 2, -1);
++    clk_wait(30);
++    ready_percent = '{100, 100};
++    wait_idle();
++
++    read_counters(last_counts);
++    for (int c = 0; c < 2; c++) begin
++      rise = int'(last_counts.conflict[c] - first_counts.conflict[c]);
++      if (rise != (offset == KILL_AT_MEETING && c != winner ? 1 : 0))
++        fail($sformatf("kill %0d cycles after the window, buffers holding %0d and %0d, older block in pipeline %0d: CONFLICT_P%0d rose by %0d",
++                       offset, count[0], count[1], older_pipe, c, rise));
++    end
++  endtask
++
++  // The redirect at the pins three cycles after the window is accepted is
++  // applied in the cycle in which the window's blocks meet
++  localparam int KILL_AT_MEETING = 3;
++
++  task automatic killed_meet_cases();
++    int cases[4][3] = '{'{0, 2, 0}, '{1, 0, 1}, '{1, 3, 1}, '{0, 1, 1}};
++    int limit = depth - 1;
++
++    foreach (cases[index])
++      for (int offset = KILL_AT_MEETING - 1; offset <= KILL_AT_MEETING; offset++) begin
++        int older_count   = cases[index][1] < limit ? cases[index][1] : limit;
++        int younger_count = cases[index][2] < limit ? cases[index][2] : limit;
++        $display("- killed meeting: older block in pipeline %0d, buffers of the older and younger hold %0d and %0d, kill %0d cycles after the window",
++                 cases[index][0], older_count, younger_count, offset);
++        killed_meet_case(cases[index][0], older_count, younger_count, offset, hot_lines[8 + index]);
++      end
++  endtask
++
 +  task automatic run_arbitration();
 +    calm_knobs();
 +    make_hot_lines(32);
 +    occupancy_cases();
++    killed_meet_cases();
 +    settle();
 +  endtask
 +
@@ -123,7 +185,7 @@ B0 conflict rule: the pipeline whose delivery buffer held fewer packets wins, in
    // Run: misses
    // ==========================================================================
    // Fills a set, then visits five lines of it so that only the model's
-@@ -3231,6 +3321,7 @@
+@@ -3231,6 +3383,7 @@
        "parity":       run_parity();
        "seq_wrap":     run_seq_wrap();
        "random":       run_random();

@@ -19,8 +19,8 @@ B0 fill rule: a fill beat that has waited four cycles takes its banks ahead of b
    // ==========================================================================
 --- a/tb/bachata_ifu_tb.sv
 +++ b/tb/bachata_ifu_tb.sv
-@@ -1909,10 +1909,268 @@
-     end
+@@ -1970,11 +1970,307 @@
+       end
    endtask
  
 +  // ==========================================================================
@@ -35,7 +35,8 @@ B0 fill rule: a fill beat that has waited four cycles takes its banks ahead of b
 +  bit        stream_lower;
 +  int        stream_first_uid;
 +  int        fill_wait_max;
-+  int        fill_loss_max;
++  int        fill_loss_first;
++  int        fill_loss_second;
 +
 +  task automatic make_pair_lines();
 +    pair_lines.delete();
@@ -130,14 +131,13 @@ B0 fill rule: a fill beat that has waited four cycles takes its banks ahead of b
 +    rise = int'(last_value - first_value);
 +    if (rise != expected)
 +      fail($sformatf("%s: FILL_WAIT rose by %0d, expected %0d", name, rise, expected));
-+    if (delay.size() == 1 && rise > fill_wait_max)
++    if (rise > fill_wait_max)
 +      fill_wait_max = rise;
 +  endtask
 +
 +  // Every cycle from one to the other shows a packet on both clusters,
 +  // except the cycles in the gap list, which show none
 +  function automatic void check_gaps(longint from, longint upto, bit gaps[longint], string name);
-+    int run[2] = '{0, 0};
 +    for (longint x = from; x <= upto; x++) begin
 +      bit [1:0] expected = gaps.exists(x) ? 2'b00 : 2'b11;
 +      if (!valid_log.exists(x)) begin
@@ -146,12 +146,21 @@ B0 fill rule: a fill beat that has waited four cycles takes its banks ahead of b
 +      end
 +      if (valid_log[x] != expected)
 +        fail($sformatf("%s: packet valids %b in cycle %0d, expected %b", name, valid_log[x], x, expected));
-+      for (int c = 0; c < 2; c++) begin
-+        run[c] = valid_log[x][c] ? 0 : run[c] + 1;
-+        if (run[c] > fill_loss_max)
-+          fill_loss_max = run[c];
-+      end
 +    end
++  endfunction
++
++  function automatic int max_of(int a, int b);
++    return a > b ? a : b;
++  endfunction
++
++  // Largest number of packet cycles that one cluster misses in the span
++  function automatic int missed_cycles(longint from, longint upto);
++    int missed[2] = '{0, 0};
++    for (longint x = from; x <= upto; x++)
++      for (int c = 0; c < 2; c++)
++        if (valid_log.exists(x) && !valid_log[x][c])
++          missed[c]++;
++    return max_of(missed[0], missed[1]);
 +  endfunction
 +
 +  // Packet cycle that both clusters lose to a beat at the pins in the
@@ -160,15 +169,26 @@ B0 fill rule: a fill beat that has waited four cycles takes its banks ahead of b
 +    return when + FILL_REQUEST_DELAY + FILL_WAIT_LIMIT + GRANT_TO_PACKET;
 +  endfunction
 +
++  // The tag write follows the line's last beat by a cycle and takes the tag
++  // port of both pipelines. Blocks held back by the beat are granted in the
++  // write's cycle. The blocks behind them read the tags before the write, so
++  // they look up again and are granted three cycles later, and both clusters
++  // miss the second and third packet cycles after the beat's own gap.
++  function automatic void add_tag_write_gaps(ref bit gaps[longint], input longint beat_gap);
++    gaps[beat_gap + 2] = 1;
++    gaps[beat_gap + 3] = 1;
++  endfunction
++
 +  // Both beats wait behind a stream of whole lines, far apart and in the
 +  // given order. Each waits four cycles, and in the next one neither
 +  // pipeline is granted, so both clusters miss one packet cycle. The second
-+  // beat ends the line, and its tag write sends the stream's blocks back to
-+  // the tags, so the check stops at its gap.
++  // beat ends the line, and its tag write costs two more.
 +  task automatic starved_beats_case(bit [39:0] line, bit first_half);
 +    bit     gaps[longint];
 +    longint from;
 +    longint when;
++    longint second;
++    longint upto;
 +    int     misses;
 +
 +    orphan_miss(line);
@@ -178,8 +198,16 @@ B0 fill rule: a fill beat that has waited four cycles takes its banks ahead of b
 +      bit half = beat == 0 ? first_half : !first_half;
 +      timed_beats(line, half, '{2}, FILL_WAIT_LIMIT, $sformatf("beat of half %0d behind a stream", half), when);
 +      gaps[gap_of(when + 2)] = 1;
++      if (beat == 0)
++        second = cycle;
 +    end
-+    check_gaps(from, gap_of(when + 2), gaps, "beats behind a stream");
++    add_tag_write_gaps(gaps, gap_of(when + 2));
++    upto = gap_of(when + 2) + 10;
++    while (cycle <= upto)
++      clk_wait(1);
++    check_gaps(from, upto, gaps, "beats behind a stream");
++    fill_loss_first  = max_of(fill_loss_first, missed_cycles(from, second - 1));
++    fill_loss_second = max_of(fill_loss_second, missed_cycles(second, upto));
 +    stop_stream();
 +
 +    misses = miss_count;
@@ -189,22 +217,29 @@ B0 fill rule: a fill beat that has waited four cycles takes its banks ahead of b
 +      fail($sformatf("line %h missed after its fill", line));
 +  endtask
 +
-+  // The upper-half beat waits two cycles, then the lower half arrives and is
-+  // requested instead, with the count that the upper half started. It is
-+  // written in the fifth cycle of that count, and the upper half then waits
-+  // four cycles of its own.
-+  task automatic overtaken_beat_case(bit [39:0] line);
++  // The upper-half beat waits, then the lower half arrives the given cycles
++  // later and is requested instead, with the count that the upper half
++  // started. The lower half is written in the fifth cycle of that count, and
++  // the count is kept, so the upper half is written in the next cycle. A
++  // lower half four cycles late is requested first in that fifth cycle.
++  // FILL_WAIT rises by four in all, and both clusters miss the packets of
++  // both writes and of the tag write.
++  task automatic overtaken_beat_case(bit [39:0] line, int delay);
 +    bit     gaps[longint];
 +    longint from;
 +    longint when;
++    longint upto;
 +
 +    orphan_miss(line);
 +    start_stream(0);
 +    from = cycle;
-+    timed_beats(line, 1'b1, '{2, 4}, 2 * FILL_WAIT_LIMIT, "lower half after the upper half", when);
-+    gaps[gap_of(when + 2)] = 1;
-+    gaps[gap_of(when + 2) + FILL_WAIT_LIMIT + 1] = 1;
-+    check_gaps(from, gap_of(when + 2) + FILL_WAIT_LIMIT + 1, gaps, "lower half after the upper half");
++    timed_beats(line, 1'b1, '{2, 2 + delay}, FILL_WAIT_LIMIT,
++                $sformatf("lower half %0d cycles after the upper half", delay), when);
++    gaps[gap_of(when + 2)]     = 1;
++    gaps[gap_of(when + 2) + 1] = 1;
++    add_tag_write_gaps(gaps, gap_of(when + 2) + 1);
++    upto = gap_of(when + 2) + 12;
++    check_gaps(from, upto, gaps, $sformatf("lower half %0d cycles after the upper half", delay));
 +    stop_stream();
 +  endtask
 +
@@ -271,20 +306,24 @@ B0 fill rule: a fill beat that has waited four cycles takes its banks ahead of b
 +    make_pair_lines();
 +    for (int index = 0; index < 2; index++)
 +      starved_beats_case(line_at(8'(8'h60 + 2 * index), 32'h0013_0000 + 32'(index)), 1'(index));
-+    overtaken_beat_case(line_at(8'h64, 32'h0013_0002));
++    for (int delay = 1; delay <= FILL_WAIT_LIMIT; delay++)
++      overtaken_beat_case(line_at(8'(8'h62 + 2 * delay), 32'h0013_0001 + 32'(delay)), delay);
 +    for (int index = 0; index < 2; index++)
-+      fill_conflict_case(line_at(8'(8'h66 + 2 * index), 32'h0013_0003 + 32'(index)));
++      fill_conflict_case(line_at(8'(8'h6c + 2 * index), 32'h0013_0006 + 32'(index)));
 +  endtask
 +
    task automatic run_arbitration();
      calm_knobs();
      make_hot_lines(32);
      occupancy_cases();
-+    fill_wait_max = 0;
-+    fill_loss_max = 0;
+     killed_meet_cases();
++    fill_wait_max    = 0;
++    fill_loss_first  = 0;
++    fill_loss_second = 0;
 +    fill_cases();
 +    $display("FIGURE fill_wait_max_cycles %0d", fill_wait_max);
-+    $display("FIGURE fill_loss_max_cycles %0d", fill_loss_max);
++    $display("FIGURE fill_loss_first_beat_cycles %0d", fill_loss_first);
++    $display("FIGURE fill_loss_second_beat_cycles %0d", fill_loss_second);
      settle();
    endtask
  

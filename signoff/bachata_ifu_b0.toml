@@ -64,13 +64,17 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added after synthesis"
 
-# Fill priority, from the arbitration run: the longest wait counted in
-# FILL_WAIT before a beat is written, and the packet cycles that one beat
-# takes from a cluster
+# Fill priority, from the arbitration run: the largest FILL_WAIT rise
+# between two beat writes, and the packet cycles that a ready cluster loses
+# to a line's first and to its second beat written ahead of a stream
 [[goal]]
 figure = "bench_fill_wait_max_cycles"
 max    = 4
 
 [[goal]]
-figure = "bench_fill_loss_max_cycles"
+figure = "bench_fill_loss_first_beat_cycles"
 max    = 1
+
+[[goal]]
+figure = "bench_fill_loss_second_beat_cycles"
+max    = 3
