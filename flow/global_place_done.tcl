@@ -70,6 +70,12 @@ foreach bterm [$block getBTerms] {
         $bterm connect $outer
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $outer
+
+        # A net inside that kept the port's name would join the port in a
+        # Verilog netlist, as a loop through the buffer (run r21, scan_out[0])
+        if {[$net getName] eq [$bterm getName]} {
+            $net rename [regsub {^([^\[]+)} [$bterm getName] {\1_core}]
+        }
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
