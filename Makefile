@@ -6,12 +6,14 @@ CONFIG    := signoff/bachata_ifu.toml
 CONFIG_B0 := signoff/bachata_ifu_b0.toml
 THREADS   := 4
 
-.PHONY: all bench-signoff bench-signoff-b0 early placed-layout equiv-layout ci ci-bad signoff signoff-checks clean
+.PHONY: all bench-signoff bench-signoff-b0 early placed-layout equiv-layout ci ci-bad signoff signoff-checks \
+        signoff-checks-b0 clean
 
 all: final-def
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/eco.mk
 include scripts/checks.mk
 include tb/bench.mk
 include eco/b0.mk
@@ -51,17 +53,34 @@ ci: bench-signoff bench-signoff-b0 synth equiv place equiv-layout check-floorpla
 ci-bad: equiv-bad check-floorplan-bad
 
 # ----------------------------------------------------------------------------
-# Whole sign-off, from a clean checkout to GDS
+# Whole sign-off of both steppings, from a clean checkout to GDS
 # ----------------------------------------------------------------------------
-# The command's verdict and the block's own checks both decide the exit code
+# A0 is built and signed off, then the B0 ECO stages run on A0's routed block
+# and B0 is signed off. Each verdict and each stepping's own checks decide
+# the exit code; every step runs whatever an earlier one gave.
+B0_RESULTS   := build/b0/flow/results
+B0_FINAL_DEF := $(B0_RESULTS)/final.def
+
 signoff: final-def
-	signoff run $(CONFIG) -j 8; verdict=$$?; \
-	$(MAKE) --no-print-directory -k signoff-checks; checks=$$?; \
-	exit $$(( verdict | checks ))
+	signoff run $(CONFIG) -j 8; a0=$$?; \
+	$(MAKE) --no-print-directory -k signoff-checks; a0_checks=$$?; \
+	$(MAKE) --no-print-directory b0-sources b0-synth b0-eco; eco=$$?; \
+	signoff run $(CONFIG_B0) -j 8; b0=$$?; \
+	$(MAKE) --no-print-directory -k signoff-checks-b0; b0_checks=$$?; \
+	echo "A0 sign-off $$a0, A0 checks $$a0_checks, B0 ECO $$eco, B0 sign-off $$b0, B0 checks $$b0_checks"; \
+	exit $$(( a0 | a0_checks | eco | b0 | b0_checks ))
 
 # The clock report reads the routed block here, with extracted wires
 signoff-checks:
 	$(MAKE) --no-print-directory -k checks clock-report check-routed CLOCK_DEF=$(FINAL_DEF)
+
+# The same checks on B0, and the layer comparison of the two GDS
+signoff-checks-b0:
+	@mkdir -p build/checks-b0
+	$(MAKE) --no-print-directory -k checks clock-report check-routed layer-compare \
+	    CHECKS_OUT=build/checks-b0 CHECKS_STAGE=final CHECKS_DEF=$(B0_FINAL_DEF) \
+	    CHECKS_NETLIST=$(B0_RESULTS)/final.v CLOCK_DEF=$(B0_FINAL_DEF) FINAL_DEF=$(B0_FINAL_DEF) \
+	    PNR_LOGS=build/checks-b0
 
 clean:
 	rm -rf build/*

@@ -24,9 +24,14 @@ VIEWS_FILES     := $(VIEWS_BASE).gds $(VIEWS_BASE).v $(VIEWS_BASE).lef \
                    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BASE)_$(corner).lib $(VIEWS_BASE)_$(corner).spef) \
                    $(VIEWS_BASE).sdc $(VIEWS_BASE)_shift.sdc
 
-.PHONY: views views-check views-check-bad
+.PHONY: views views-check views-check-bad views-b0
 
 views: $(VIEWS_FILES)
+
+# The same views of B0, from the ECO stages' routed block
+views-b0:
+	$(MAKE) --no-print-directory views views-check VIEWS_OUT=build/views-b0 \
+	    VIEWS_DEF=build/b0/flow/results/final.def VIEWS_GDS=build/b0/flow/results/final.gds
 
 # ----------------------------------------------------------------------------
 # Kit files, as the flow's own settings name them

@@ -78,3 +78,10 @@ max    = 1
 [[goal]]
 figure = "bench_fill_loss_second_beat_cycles"
 max    = 3
+
+# B0 is a metal-only change on the routed A0 block: only spare cells are
+# connected, and nothing is added, removed, moved or resized
+[frozen]
+start  = "build/flow/results/final.def"
+keep   = ["ports", "base_layers", "placement", "pins", "outline", "clock_tree"]
+reason = "metal-only respin of A0: spare cells are connected by metal alone"
