@@ -522,24 +522,26 @@ are in runs/, and the run table there gives each run's commit.
 ================================== =============== ===============================
 Figure                             Derived         Measured
 ================================== =============== ===============================
-Standard-cell area                 8,500 um2       4,120 um2 synthesized, 6,461 um2
-                                                   routed (r6)
-Placed cells without spares        50,000          23,279 synthesized, 42,616
+Standard-cell area                 8,500 um2       4,120 um2 synthesized, 6,202 um2
+                                                   routed (r23)
+Placed cells without spares        50,000          23,255 synthesized, 40,438
                                                    routed with spares and hold
-                                                   buffers (r6)
+                                                   buffers (r23)
 DELIVERY_DEPTH chosen              4               6 (section 8.2)
-Core outline                       386 x 193 um    364.61 x 181.98 um (r6)
-Arbitrate-stage slack at SS        320 ps          179.3 ps routed (r6; 187.4 ps
-                                                   in r4)
-SLVT share                         at most 25%     0% (r6)
-Spare-cell area                    255 um2         208 um2, 3.32% of the routed
-                                                   cell area (r6)
+Core outline                       386 x 193 um    364.61 x 181.98 um (r23)
+Arbitrate-stage slack at SS        320 ps          233.0 ps routed in A0, 170.7 ps
+                                                   in B0 (r23, flow's timer)
+SLVT share                         at most 25%     0% (r23)
+Spare-cell area                    255 um2         203 um2, 3.39% of the routed
+                                                   cell area (r23)
 Throughput at depths 3 and 6       2.0 blocks      2.000 and 2.000 (bench-depths,
                                                    commit 8d999c0)
-Port-register arrival spread       within 30 ps    58.6 ps at SS after sign-off's
-                                                   extraction (r6; 110.4 ps in
-                                                   r4), open
-Static IR drop                     3% per rail     0.73% (r6)
+Port-register arrival spread       within 30 ps    22.8 ps at SS after sign-off's
+                                                   extraction (r23; 58.6 ps in
+                                                   r6)
+Hold at FF, hand-off               10 ps           17.0 ps after sign-off's
+                                                   extraction (r23)
+Static IR drop                     3% per rail     0.67% (r23)
 ================================== =============== ===============================
 
 9 B0 stepping

@@ -211,14 +211,14 @@ DR     Result                                                     State
 09     Run ``core_reset`` passes; the no-address-check patch is   Closed
        caught
 10     Arbitrate stage +272.9 ps at placement (p1), +200.8 ps     Closed
-       after routing (r3), +187.4 ps in r4 and +179.3 ps in r6,
-       79.3 ps over the B0 reserve
-11     Each SRAM clock pin has a leaf of its own, no port         Open
-       register shares a leaf with one, and hold at FF is +2.5 ps
-       (r6). Port registers lie up to 58.6 ps from the mean after
-       extraction (r6; 110.4 ps in r4), the SRAM leaves arrive
-       from 118 ps before to 53 ps after the mean at SS, and SRAM
-       clock pins see up to 84.4 ps of slew at TT
+       after routing (r3), +179.3 ps in r6 and +233.0 ps in
+       r23; B0 leaves it at +170.7 ps (r23)
+11     Each SRAM clock pin has a leaf of its own, no port         Closed
+       register shares a leaf with one, port registers lie
+       within 22.8 ps of the mean at SS after extraction and
+       every clock pin, SRAM pins included, within 37.8 ps of
+       slew at TT; hold at FF is +17.0 ps (r23; r6: 58.6 ps,
+       84.4 ps and +2.5 ps)
 12     Run ``backpressure`` passes; the patch in which a block    Closed
        without room requests its banks is caught (the line does
        not reach cluster 0 while cluster 1 is stalled)

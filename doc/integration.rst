@@ -20,11 +20,11 @@ their cycle rules are given in the interface specification.
 ``clk`` (800 MHz) enters at the middle of the north edge and ``pclk``
 (100 MHz, asynchronous to ``clk``) on the east edge. In scan shift both run at
 100 MHz. The block has its own clock tree with a root at its centre, and its
-port registers must arrive within 30 ps of their mean. This is not met yet:
-after extraction they spread up to 58.6 ps from the mean at the slow corner
-(run r6), and the item is open. The port budgets of section 4 are counted
-from that mean arrival, so the chip times its paths to the block with the
-insertion delay given in the block's Liberty view (``make views``).
+port registers arrive within 30 ps of their mean (22.8 ps at the slow corner
+after sign-off's extraction, run r22). The port budgets of section 4 are
+counted from that mean arrival, so the chip times its paths to the block
+with the insertion delay given in the block's Liberty view (``make
+views``). Both steppings have the same clock tree.
 
 3 Resets
 ========
@@ -117,7 +117,7 @@ is left free for the core's predictor-to-back-end wiring, and no shape of the
 block lies on those tracks.
 
 The block must hold its static drop within 3% of the supply on each rail
-(0.73% at most in run r6), measured
+(0.67% at most in run r23, in both steppings), measured
 from its M9 pins, with 3 mW for each data bank and 1.5 mW for each tag macro.
 The chip's drop to those pins adds to it and must be budgeted at the chip
 level. The macro figures alone come to 60 mW an instance, or 3.84 W for the 64
@@ -127,8 +127,11 @@ instances (estimate, typical macro model).
 ================
 
 ``make views`` writes the following views of the routed A0 block to
-``build/views/``, and ``make views-check`` reads them back. The B0 views and
-the layer comparison will follow with the B0 stepping.
+``build/views/``, and ``make views-check`` reads them back. ``make views-b0``
+writes and reads back the same views of B0 in ``build/views-b0/``. The
+block is handed off with at least 10 ps of hold slack at FF after sign-off's
+extraction (specification, section 8.6), which leaves room for the 4 to 6 ps
+that a top timed flat can read below the block alone.
 
 =========================== ==========================================================
 View                        Content
@@ -149,9 +152,31 @@ View                        Content
 Each timing model comes from a session with only its own corner's libraries
 loaded, because with both loaded the fast model takes the slow clock-to-output
 and hides hold misses at the chip. The models are written without the input
-driving cell, so that the chip's own driver is not counted twice. On run r6
-the clock-to-output of ``c0_pkt_valid`` at 10 fF is 612.9 ps at SS and
-331.1 ps at FF, and the setup and hold of ``bp_valid`` are 93.5 and 206.7 ps
+driving cell, so that the chip's own driver is not counted twice. On A0 of run
+r23 the clock-to-output of ``c0_pkt_valid`` at 10 fF is 639.4 ps at SS and
+334.8 ps at FF, and the setup and hold of ``bp_valid`` are 68.7 and 143.3 ps
 at SS. The handed-off SDC keeps ``-reference_pin`` on internal register clock
 pins, so it serves timing the block alone, not a chip that sees only the
 abstract.
+
+9 Steppings
+===========
+
+B0 differs from A0 in two arbiter rules and in metal only. A bank conflict
+goes to the pipeline whose delivery buffer held fewer packets in the cycle
+before, and a fill beat that has lost four cycles in a row takes its banks
+in the next cycle, in which neither pipeline is granted (interface
+specification, section 7.4). The ports, their timing budgets, the registers
+and the reset behaviour are the same. A cluster may see one packet cycle
+less behind a starved fill beat, three behind a line's second beat.
+
+B0 is made by ECO stages on the routed A0 block that connect placed spare
+cells with metal (``runs/b0_eco.rst``). ``make layer-compare`` compares
+the two GDS layer by layer and fails on any difference on a layer below
+M1. The outline, pins, abstract, supply pins and clock tree of B0 equal
+A0's, so a chip built around A0 takes B0 without a change of floorplan.
+
+Figures that involve the SRAM macros rest on their typical-only timing
+views and are estimates in both steppings: the setup and hold of paths to
+and from the banks and tags, the arbitrate stage's reserve, and the macro
+power of section 7.

@@ -2,9 +2,9 @@
 .. r21_clock_leaves.rst : port-register spread and SRAM clock slew
 .. ===========================================================================
 
-================================================
+==================================================
 Runs r8 to r21: port registers and SRAM clock pins
-================================================
+==================================================
 
 1 Failing lines
 ===============

@@ -2,9 +2,9 @@
 .. r21_spare_flops.rst : spare flops on working clock leaves
 .. ===========================================================================
 
-===========================================
+=============================================
 Runs r8 to r21: spare flops on working leaves
-===========================================
+=============================================
 
 1 Failing lines
 ===============

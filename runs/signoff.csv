@@ -1,16 +1,34 @@
 name,figure,value
 bachata_ifu,bench_blocks_per_cycle,2
 bachata_ifu,bench_latency_cycles,8
-bachata_ifu,cell_area_um2,6460.66
+bachata_ifu,cell_area_um2,6202.03
 bachata_ifu,core_area_um2,66351.4
 bachata_ifu,die_area_um2,68731.3
 bachata_ifu,excepted_endpoints,808
 bachata_ifu,exceptions,20
-bachata_ifu,hold_slack_ns,0.002546
+bachata_ifu,hold_slack_ns,0.017004
 bachata_ifu,max_delays_ns,1.25
 bachata_ifu,period_ns,1.25
-bachata_ifu,power_mw,121.771
-bachata_ifu,setup_slack_ns,0.056835
+bachata_ifu,power_mw,121.568
+bachata_ifu,setup_slack_ns,0.071588
 bachata_ifu,synth_cells,23255
-bachata_ifu,timed_endpoints,41364
-bachata_ifu,wire_length_um,689591
+bachata_ifu,timed_endpoints,41194
+bachata_ifu,wire_length_um,707353
+bachata_ifu_b0,bench_blocks_per_cycle,2
+bachata_ifu_b0,bench_fill_loss_first_beat_cycles,1
+bachata_ifu_b0,bench_fill_loss_second_beat_cycles,3
+bachata_ifu_b0,bench_fill_wait_max_cycles,4
+bachata_ifu_b0,bench_latency_cycles,8
+bachata_ifu_b0,cell_area_um2,6202.03
+bachata_ifu_b0,core_area_um2,66351.4
+bachata_ifu_b0,die_area_um2,68731.3
+bachata_ifu_b0,excepted_endpoints,808
+bachata_ifu_b0,exceptions,20
+bachata_ifu_b0,hold_slack_ns,0.017004
+bachata_ifu_b0,max_delays_ns,1.25
+bachata_ifu_b0,period_ns,1.25
+bachata_ifu_b0,power_mw,121.459
+bachata_ifu_b0,setup_slack_ns,0.071636
+bachata_ifu_b0,synth_cells,23135
+bachata_ifu_b0,timed_endpoints,41204
+bachata_ifu_b0,wire_length_um,708402

@@ -11,9 +11,10 @@ LAYERS_THREADS ?= 4
 LAYERS_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 LAYERS_KIT     ?= $(FLOW_HOME)/platforms/asap7/KLayout
 
-# Layers that the DEF reader numbered itself, as L/D=NAME (soft placement
-# blockages land on 31/0, for example, as 31/0=PLACEMENT_BLK)
-LAYERS_EXTRA   ?=
+# Layers that the DEF reader numbered itself, as L/D=NAME. The soft
+# keep-outs in the bank channels' mouths stay in the final DEF, and the
+# reader draws them on 31/0; they are held identical with the rest.
+LAYERS_EXTRA   ?= 31/0=PLACEMENT_BLK
 
 LAYERS_COMPARE = $(LAYERS_PYTHON) scripts/layer_compare.py --top $(LAYERS_TOP) --threads $(LAYERS_THREADS) \
     $(foreach layer,$(LAYERS_EXTRA),--extra $(layer))

@@ -12,103 +12,112 @@ copies of the tags, 24 SRAM macros), and delivers 32-byte packets to two
 decode clusters with an order stream for allocation. It is built in ASAP7 at
 800 MHz as one hard block, instantiated 64 times on the die.
 
-![Routed block, run r6](runs/images/r6_route_small.png)
+![Routed A0 block, run r21 (the layout of r23)](runs/images/r21_route_small.png)
 
-The sign-off command gives **SIGNOFF PASS** on run r6 (28 checks passed).
-The block is **not signed off** as a whole, because three of its own checks
-still fail on r6 and stand in `signoff/pending`: port registers within the
-specification's 30 ps of the mean, a 60 ps slew on every clock pin (SRAM
-pins included), and spare flops on leaves that also clock working flops.
-The B0 stepping and the release run are not started.
+The block is delivered in two steppings. A0 is the frozen design; B0
+changes two bank-arbiter rules by metal-only ECO stages on A0's routed
+block. One `make signoff` from a clean checkout (run r23, commit b211d03)
+built A0 to GDS, signed it off, ran the ECO stages and signed off B0:
+
+- **A0**: every check of the sign-off command passed but the record check,
+  whose figures still held run r6's; run once more with `--record` on the
+  same build, it gave **SIGNOFF PASS** (28 checks). Every own check passed.
+- **B0**: the same, with 29 checks (the frozen table included); with `--record`
+  it gave **SIGNOFF PASS** (29 checks).
+  Every own check passed, and the layer comparison found no difference
+  below M1.
+- One item stays open (`signoff/pending`): the global router ends five
+  tracks over its derated capacity at the bank channels before detailed
+  routing, which finishes with no violation. Release 1.0 was therefore not
+  run with `--release`, and no tag was set.
 
 ## Targets and results
 
 The targets are the specification's. Each measured figure names the run
-that made it (records in `runs/`) and the commit of its inputs.
+that made it (records in `runs/`). Run r23 is the whole sign-off run of
+commit b211d03; its A0 layout equals those of runs r21 and r22.
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Throughput, sequential all-hit windows | 2.0 blocks/cycle | 2.0 | bench workload, 8d999c0 |
-| Window-to-packet latency, no conflict or miss | at most 9 cycles | 8 (7 for a window's first two blocks) | bench, every run, 8d999c0 |
-| Throughput at DELIVERY_DEPTH 3 and 6 | 2.0 | 2.000 and 2.000 | make bench-depths, 8d999c0 |
-| Setup at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | >= 0 | +56.8 ps | r6, f4962c9 |
-| Hold at FF, 10 ps uncertainty | >= 0 | +2.5 ps (scan input path) | r6, f4962c9 |
-| Arbitrate stage, B0 reserve | >= 100 ps at SS | 179.3 ps (79.3 over the reserve) | r6 (flow timer), f4962c9 |
-| Port registers' arrival | within 30 ps of the mean | 58.6 ps at SS after extraction (sign-off's limit 62.5 passes; the specification's 30 is open) | r6, f4962c9 |
-| Clock-pin slew at TT | at most 60 ps | 57.4 ps on register pins; 84.4 ps on an SRAM clock pin (open) | r6, f4962c9 |
-| SLVT share | at most 25% of cells | 0% | r6 (own check), f4962c9 |
-| Utilization at floorplan, spares included | 46% | 45.86% | r6 (own check), f4962c9 |
-| Spare cells | 3% of cell area, a group within 20 um of every point, spare flops on existing clock leaves and scan chains | 3.32%, 19.52 um worst reach, 178 spare flops on the chains; 105 of them on leaves of their own (open) | r6 (own check), f4962c9 |
-| Static IR drop | at most 3% per rail | 0.73% (VDD), 0.61% (VSS) | r6, f4962c9 |
-| Signals on M1 to M7, every third M7 track free | no shape on a reserved track | 0 shapes on reserved tracks, no signal above M7 | r6, f4962c9 |
-| Standard cells (estimate) | about 50,000 | 23,279 synthesized, 42,616 routed with spares and hold buffers | r6, f4962c9 |
-| Power at the workload, TT | none, recorded | 121.8 mW | r6, f4962c9 |
-| Coverage, lines and branches | 90% | 551/551 lines, 248/248 branches | r6 sign-off, 8d999c0 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 in control | r6 sign-off, 8d999c0 |
+| Target | Limit | A0 | B0 | Run |
+|---|---|---|---|---|
+| Throughput, sequential all-hit windows | 2.0 blocks/cycle | 2.0 | 2.0 | r23 bench |
+| Window-to-packet latency, no conflict or miss | at most 9 cycles | 8 | 8 | r23 bench |
+| Throughput at DELIVERY_DEPTH 3 and 6 | 2.0 | 2.000 and 2.000 | .. | make bench-depths, 8d999c0 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | >= 0 | +71.6 ps | +71.6 ps | r23 |
+| Hold at FF, 10 ps uncertainty | >= 10 ps hand-off (section 8.6) | +17.0 ps | +17.0 ps | r23 |
+| Arbitrate stage, B0 reserve | >= 100 ps at SS | 233.0 ps (flow's timer) | 170.7 ps (flow's timer) | r23 |
+| Port registers' arrival | within 30 ps of the mean | 22.8 ps at SS, 17.7 at TT | 22.9 ps at SS | r23 |
+| Clock-pin slew at TT, SRAM pins included | at most 60 ps | 37.8 ps | 37.8 ps | r23 |
+| Fill beat's longest wait behind fetch reads | 4 cycles (B0) | .. | 4 | r23 B0 bench |
+| SLVT share | at most 25% of cells | 0% | 0% | r23 (own check) |
+| Utilization at floorplan, spares included | 46% | 45.86% | same placement | r23 (own check) |
+| Spare cells | 3% of cell area, a group within 20 um of every point, spare flops on existing clock leaves and scan chains | 3.39%, 18.81 um worst reach, 93 spare flops, all on leaves that clock working flops and on the chains | 38 spare cells connected (5 flops, 33 gates); nothing placed, moved or resized | r23 (own check) |
+| Static IR drop | at most 3% per rail | 0.67% (VDD), 0.62% (VSS) | 0.67% (VDD), 0.63% (VSS) | r23 |
+| Signals on M1 to M7, every third M7 track free | no shape on a reserved track | 0 shapes on reserved tracks | 0 shapes on reserved tracks | r23 |
+| B0 identical to A0 below M1 | no difference | .. | no layer below M1 changed (M1 too is unchanged; M2 to M7 changed); 0 of 193,740 cell placements differ | r23 (make layer-compare) |
+| Standard cells (estimate) | about 50,000 | 23,255 synthesized, 40,438 placed with spares and hold buffers | 23,135 synthesized (B0 RTL), 40,438 placed (A0's) | r23 |
+| Power at the workload, TT | none, recorded | 121.6 mW | 121.5 mW | r23 |
+| Coverage, lines and branches | 90% | 551/551, 248/248 | 561/561, 252/252 | r23 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | 29 of 30, 16 of 20 | r23 |
 
 ## What is closed and what is open
 
-Closed, with the run that shows it:
+Closed on run r23, in both steppings unless stated:
 
-- Function: the testbench's twelve runs, coverage, mutants, gate-level
-  simulation of the synthesized and final netlists, equivalence of the
-  final netlist with the synthesized one and with the RTL, and each
-  design-review fault caught by its run (r6, and `make bench-faults`, 16 of
-  16 caught).
-- The six cases of the second design review (DR-12 to DR-17): the
-  predictor kill and restart, `kill_all` on back-end kills, the three-cycle
-  resteer window and the corrected holding limit were fixed in the
-  specification and RTL; a block without room and the tag-stage marking
-  were already handled and are now tested.
-- Timing in both modes at the slow, typical and fast corners, clocks,
+- Function: the testbench (twelve runs, and B0's run arbitration),
+  coverage, mutants, gate-level simulation of the synthesized and final
+  netlists, and equivalence of the final netlist with the synthesized one
+  and with the RTL.
+- Timing in both modes at SS, TT and FF with extracted parasitics, clocks,
   electrical limits, constraints and exceptions, crossings, structure,
-  placement, macros, the supply grid, static IR drop, power, routing, DRC
-  and LVS as the command runs them for ASAP7 (r6).
+  placement, macros, supply grid, static IR drop, power, routing, DRC and
+  LVS as the command runs them for ASAP7.
 - The block's own checks: 16 of 16 scan chains shift, no control output is
-  unknown after reset, SLVT share, spare area and reach, utilization and
-  the reserved M7 tracks (r6).
+  unknown after reset, SLVT share, spare area, reach and spare flops on
+  working leaves, utilization, the reserved M7 tracks, and the clock report
+  (port registers within 30 ps, every clock pin within 60 ps of slew).
+- Closure of A0 (records runs/r21_spare_flops, r21_clock_leaves, r21_hold):
+  spare flops on working leaves, port registers within 30 ps, SRAM clock
+  slew, and hold handed off with 17.0 ps (r6: 2.5 ps) and 20% fewer hold
+  buffers.
+- B0 (records runs/b0_eco, design review B0-01 to B0-08): the rules are
+  specified and reviewed, tested from a patched copy of the sources, and
+  built by two ECO stages on spare cells.
 
-Open on run r6 (RTL 25ca3a3, hooks f4962c9), each in `signoff/pending` with
-its figure and cause:
+Open, each in `signoff/pending` or listed here with its figure and cause:
 
-- Port registers lie up to 58.6 ps from the mean at the slow corner in
-  sign-off (its limit 62.5 passes) and -32.2 ps in the block's own report on
-  the final layout, against the specification's 30 ps. The worst is the
-  spare flop spare_85, which ends a scan chain 113 um from its leaf.
-- SRAM clock pins see up to 84.4 ps of slew at the typical corner, against
-  the 60 ps that the block holds every clock pin to. Sign-off's slew item
-  counts register pins only and reads 57.4 ps.
-- 105 of the 178 spare flops hang on buffer pairs of their own, fed beside a
-  working leaf, because the working leaves within reach would raise their
-  clock-pin slew over 60 ps. The requirements ask for spare flops on
-  existing clock leaves.
-- The margins of r6 are thin: hold +2.5 ps on a scan input path, port skew
-  58.6 of 62.5 ps and clock-pin slew 57.4 of 60 ps.
-- Run r7 (on r6's netlist, hooks not committed, not taken) put every spare
-  flop on a working leaf, kept spare flops off the chain ends and sized the
-  SRAM leaves for slew. Port skew fell to 17.0 ps, hold rose to +15.5 ps,
-  and the SRAM pin slew and the spare check passed, but one to nine spare
-  flops along the east edge, 100 to 137 um from a suitable leaf, went over
-  60 ps of clock slew (60.44 ps at best), so sign-off's clocks check
-  failed.
-- Four mutants survive in control logic. Mutant 99 changes only how blocks
-  of two queued windows are grouped at issue, which the interface leaves
-  free. Mutant 100 forces an age compare that is always true when a cluster
-  names a block it holds. Mutant 107 changes `ord_seq` only during core
-  reset, while `ord_valid` is low and the value is not specified. Mutant
-  109 loads a sequence register in cycles where its valid bit is low.
-- The B0 stepping and the release run are not started.
-
-Weaknesses found and not mended: a back-end redirect that names a block
-removed by a cluster kill one cycle earlier would open a second ignore
-window (the interface forbids such a redirect, section 6.1); the SRAM
-clock leaves arrive from 118 ps before to 53 ps after the mean clock arrival at
-the slow corner in the block's own report on r6, which hold buffers absorb.
+- Global-route overflow before detailed routing: 5 tracks on 5 edges at the
+  lower ends of the middle bank channels (runs/r21_congestion). Four
+  floorplan and keep-out changes moved the hot spot without removing it;
+  the best, one track, broke the port-register spread.
+- The project's own equivalence job of the routed B0 netlist against the B0
+  RTL ends undecided (exit 2); sign-off's equiv and rtl checks prove B0.
+- The final DEF and GDS of both steppings keep the eight soft keep-outs of
+  the bank channels' mouths, which the DEF reader draws on layer 31/0. The
+  hook that was to drop them runs after the fill stage has written its
+  database. The layer comparison names the layer and holds it identical.
+- The flow hangs spare flops on gated leaves too (66 of 91 in run r11); the
+  ECO stages take only flops on ungated leaves.
+- The B0 occupancy rule compares the counts of the cycle before the
+  conflict, a deviation from the requirement's wording kept for spare-cell
+  timing (design review B0-05); the killed-against-surviving case of B0-06
+  is tested only with a back-end kill.
+- Four mutants survive in control logic in A0 (99, 100, 107, 109): 99
+  changes only how blocks of two queued windows are grouped at issue, which
+  the interface leaves free; 100 forces an age compare that is always true
+  when a cluster names a block it holds; 107 changes `ord_seq` only during
+  core reset, while `ord_valid` is low; 109 loads a sequence register in
+  cycles where its valid bit is low. B0's draw (29 of 30, 16 of 20 in
+  control) leaves five survivors, all in logic that B0 does not change.
+- Weakness found and not mended: a back-end redirect that names a block
+  removed by a cluster kill one cycle earlier would open a second ignore
+  window (the interface forbids such a redirect, section 6.1).
+- The SRAM figures (setup and hold at the banks and tags, the arbitrate
+  stage, macro power) rest on typical-only timing views and are estimates.
 
 The RTL was frozen at commit c5e4232 and changed after it for the second
-design review (DR-13, DR-14 and DR-16, commit 25ca3a3), which is the RTL of
-run r6. An RTL change needs a reason from a report, a review or a failing
-test.
+design review (commit 25ca3a3). B0's changes are patches in `eco/`, applied
+to a copy by `make b0-sources`; the A0 sources stay as they are, so that the
+build recreates the A0 database on which the ECO stages run.
 
 The block is one level, with no hardened partition, so there is no flat
 timing across a hierarchy to check.
@@ -126,8 +135,10 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 | `make ci` | The test command: lock, design, testbench, coverage and mutants; synthesis and equivalence with the RTL; floorplan and placement; the floorplan and scan check; early sign-off and macro and supply checks on the placed block; the own checks' bad inputs |
 | `make bench`, `make bench-depths`, `make bench-faults` | The testbench's twelve runs in Verilator; throughput at DELIVERY_DEPTH 3 and 6; each design-review fault caught |
 | `make synth`, `make place`, `make final-def` | Synthesis, placement, and the whole layout to GDS under `build/` |
-| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off and the block's own checks |
-| `make views`, `make views-check` | The hand-off views in `build/views/`: GDS, netlist, abstract LEF (M1 to M6 closed, M7 and up obstructed by shape, so the reserved M7 tracks stay free), Liberty and SPEF at SS and FF (each corner in a session of its own), and SDC; then read back and compared with the netlist |
+| `make signoff` | Both steppings from a clean checkout: A0 to GDS, its sign-off and own checks, then B0's ECO stages, its sign-off, its own checks and the layer comparison |
+| `make b0-sources`, `make b0-bench`, `make b0-eco` | B0's patched sources, its testbench runs, and its ECO stages on the routed A0 block |
+| `make layer-compare`, `make hold-classes` | The layer comparison of the A0 and B0 GDS; hold buffers by the class of endpoint they serve |
+| `make views`, `make views-check`, `make views-b0` | The hand-off views in `build/views/`: GDS, netlist, abstract LEF (M1 to M6 closed, M7 and up obstructed by shape, so the reserved M7 tracks stay free), Liberty and SPEF at SS and FF (each corner in a session of its own), and SDC; then read back and compared with the netlist |
 
 `.ci/run` runs `make ci` from a clean clone. Build results go to `build/`,
 which may be a link to a cache folder; nothing built is committed.
