@@ -95,12 +95,22 @@ The table it wrote, shortened to the changed layers and a few others:
    PLACEMENT_BLK     31/0    8          8          0           0.0000   same
    SDT drawing       88/0    2717730    2717730    0           0.0000   same
 
-3 Not run
+3 Release
 =========
 
-``signoff run --release`` was not run, because the global-route overflow
-stays open (``signoff/pending``). The hand-off views of both steppings
-were built from this run's layouts afterwards (section 4).
+``signoff run --release`` then ran on the same build for each configuration.
+The global-route overflow, the only row of ``signoff/pending``, is one of
+the block's own items, which the release bars do not judge.
+
+.. code-block:: text
+
+   --release  SIGNOFF PASS bachata_ifu: 29 passed; not applicable: frozen,
+                           antenna, rebuilt, levels, faults
+              SIGNOFF PASS bachata_ifu_b0: 30 passed; not applicable:
+                           antenna, rebuilt, levels, faults
+
+The hand-off views of both steppings were built from this run's layouts
+afterwards (section 4).
 
 4 Views
 =======

@@ -25,11 +25,17 @@ built A0 to GDS, signed it off, ran the ECO stages and signed off B0:
 - **B0**: the same, with 29 checks (the frozen table included); with `--record`
   it gave **SIGNOFF PASS** (29 checks).
   Every own check passed, and the layer comparison found no difference
-  below M1.
+  below M1 once it named layer 31/0, where the GDS keeps the channels'
+  keep-outs (runs/r23_whole_signoff.rst).
+- **Release 1.0**: `signoff run --release` on the same build gave
+  **SIGNOFF PASS** for `bachata_ifu` (29 checks, record included) and for
+  `bachata_ifu_b0` (30 checks). The release is this commit, tagged v1.0 where
+  the repository takes tags.
 - One item stays open (`signoff/pending`): the global router ends five
   tracks over its derated capacity at the bank channels before detailed
-  routing, which finishes with no violation. Release 1.0 was therefore not
-  run with `--release`, and no tag was set.
+  routing, which finishes with no violation. `make signoff` itself gave
+  SIGNOFF FAIL on the record check only, because `runs/signoff.csv` then
+  held run r6's figures; it now holds r23's.
 
 ## Targets and results
 
