@@ -46,7 +46,7 @@ net, 213 ps before the mean, hence the arrival bound of r14. Leaves of port
 registers more than 15 ps off the mean are resized after the tree.
 
 A resize of those leaves on the routed, extracted block was tried in r16
-and r17. Its mean, taken from the constraints' helper, had been measured
+and r17. Its mean, taken from the constraints' mean_clock_arrival, had been measured
 before the tree was propagated and ran 169 ps early; with the mean
 corrected, the resized leaves moved and were routed again, and the spread
 grew to 72.9 ps (r18). It was dropped.
