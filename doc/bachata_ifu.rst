@@ -497,9 +497,10 @@ chain's ends. The area target is met with the flops that remain.
 ---------------
 
 The block is handed off with at least 10 ps of hold slack at FF, after
-sign-off's extraction. A top that times the block flat reads hold 4 to 6 ps
-worse than the block alone, and the rest of the 10 ps covers the views'
-extraction. The flow's last hold repair runs on the routed block with its
+sign-off's extraction. The 10 ps are an allowance, not a measured figure,
+for a top that times the block flat and can read hold some picoseconds
+worse than the block alone, and for the views' extraction; no top was
+timed here. The flow's last hold repair runs on the routed block with its
 own extraction, whose hold lay above sign-off's by 2.3 ps (r3), 3.0 ps (r4)
 and 4.3 ps (r6) at the same endpoints. That repair therefore keeps
 

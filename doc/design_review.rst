@@ -293,7 +293,8 @@ to the run ``arbitration`` of the B0 testbench.
      - Medium
      - None in the RTL. The comparison must reach the grant through one
        spare gate, and a comparison in the arbitrate cycle missed the stage
-       by 672 ps. The deviation, its reason and its effect are stated.
+       by 672 ps (ECO on run r6's block, record b0_eco). The deviation,
+       its reason and its effect are stated.
      - Both-rules cases, which take the counts of the cycle before
    * - B0-06
      - A block killed in the kill's own cycle still requests its banks, and

@@ -130,8 +130,9 @@ instances (estimate, typical macro model).
 ``build/views/``, and ``make views-check`` reads them back. ``make views-b0``
 writes and reads back the same views of B0 in ``build/views-b0/``. The
 block is handed off with at least 10 ps of hold slack at FF after sign-off's
-extraction (specification, section 8.6), which leaves room for the 4 to 6 ps
-that a top timed flat can read below the block alone.
+extraction (specification, section 8.6), an allowance for the few
+picoseconds that a top timed flat can read below the block alone, which
+were not measured here.
 
 =========================== ==========================================================
 View                        Content

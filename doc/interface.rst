@@ -437,7 +437,8 @@ The requirement names the packets that the buffers hold at the conflict.
 B0 deviates from it and compares the counts of the cycle before, because the
 comparison must reach the grant through one spare gate. A first B0 version
 that compared the counts in the arbitrate cycle, and masked only the
-overlapping pair, missed the arbitrate stage by 672 ps on spare cells. The
+overlapping pair, missed the arbitrate stage by 672 ps on spare cells (run
+r6's block, record b0_eco in runs/). The
 effect is that the pipeline that held fewer packets one cycle earlier is
 granted. Outside a kill each count changes by at most one packet a cycle, so
 the outcome can differ from a comparison in cycle x only where the two

@@ -30,8 +30,10 @@ connections.
 The first B0 RTL compared the delivery buffers' occupancies in the
 arbitrate cycle and masked only a pipeline whose bank pair overlapped the
 starved fill's. On spare cells, 10 to 50 um apart at one cell of each type
-per group, the overlap test took 7 or 8 levels of x1 cells and the flow's
-report on the ECO layout read:
+per group, the overlap test took 7 or 8 levels of x1 cells. On the routed
+block of run r6 (rebuilt from commit 68c10ae), with the stage scripts of
+that first attempt, which the present ones replaced, the flow's report on
+the ECO layout read:
 
 .. code-block:: text
 

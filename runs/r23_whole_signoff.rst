@@ -99,8 +99,9 @@ The table it wrote, shortened to the changed layers and a few others:
 =========
 
 ``signoff run --release`` then ran on the same build for each configuration.
-The global-route overflow, the only row of ``signoff/pending``, is one of
-the block's own items, which the release bars do not judge.
+The two rows of ``signoff/pending`` (the global-route overflow and the B0
+netlist's own equivalence job) are the project's own items, which the
+release bars do not judge.
 
 .. code-block:: text
 

@@ -31,9 +31,10 @@ built A0 to GDS, signed it off, ran the ECO stages and signed off B0:
   **SIGNOFF PASS** for `bachata_ifu` (29 checks, record included) and for
   `bachata_ifu_b0` (30 checks). The release is this commit, tagged v1.0 where
   the repository takes tags.
-- One item stays open (`signoff/pending`): the global router ends five
-  tracks over its derated capacity at the bank channels before detailed
-  routing, which finishes with no violation. `make signoff` itself gave
+- Two items stay open (`signoff/pending`): the B0 netlist's own
+  equivalence job ends undecided (sign-off's equivalence checks prove B0),
+  and the global router ends five tracks over its derated capacity at the
+  bank channels before detailed routing, which finishes with no violation. `make signoff` itself gave
   SIGNOFF FAIL on the record check only, because `runs/signoff.csv` then
   held run r6's figures; it now holds r23's.
 
