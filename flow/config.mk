@@ -226,4 +226,5 @@ export OR_SEED                = 1
 # Finishing
 # ----------------------------------------------------------------------------
 export POST_FILLCELL_TCL      = $(FLOW_SCRIPTS)/fill_done.tcl
+export PRE_FINAL_REPORT_TCL   = $(FLOW_SCRIPTS)/final_start.tcl
 export POST_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final_done.tcl

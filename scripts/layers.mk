@@ -11,10 +11,9 @@ LAYERS_THREADS ?= 4
 LAYERS_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 LAYERS_KIT     ?= $(FLOW_HOME)/platforms/asap7/KLayout
 
-# Layers that the DEF reader numbered itself, as L/D=NAME. The soft
-# keep-outs in the bank channels' mouths stay in the final DEF, and the
-# reader draws them on 31/0; they are held identical with the rest.
-LAYERS_EXTRA   ?= 31/0=PLACEMENT_BLK
+# Layers outside the kit's layer map, as L/D=NAME, which the comparison
+# otherwise fails. The final GDS holds none.
+LAYERS_EXTRA   ?=
 
 LAYERS_COMPARE = $(LAYERS_PYTHON) scripts/layer_compare.py --top $(LAYERS_TOP) --threads $(LAYERS_THREADS) \
     $(foreach layer,$(LAYERS_EXTRA),--extra $(layer))
