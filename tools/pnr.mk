@@ -40,7 +40,7 @@ PNR_GRT_HOOKS       := flow/global_route_start.tcl flow/global_route_done.tcl fl
                        flow/stage_timing.tcl
 PNR_DRT_HOOKS       := flow/detail_route_done.tcl flow/hold_margins.tcl
 PNR_FILL_HOOKS      := flow/fill_done.tcl
-PNR_FINAL_HOOKS     := flow/final_done.tcl flow/stage_timing.tcl
+PNR_FINAL_HOOKS     := flow/final_start.tcl flow/final_done.tcl flow/stage_timing.tcl
 
 .PHONY: floorplan place place-picture check-floorplan check-floorplan-bad pnr-clean
 .PHONY: cts route final final-def route-picture clock-report clock-report-bad check-routed check-routed-bad
