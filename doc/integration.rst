@@ -146,8 +146,9 @@ View                        Content
 ``bachata_ifu.v``           Verilog netlist of the routed block, without fill and taps
 ``bachata_ifu_ss.spef``     Extracted parasitics (the kit has one RC model, so the SS
 ``bachata_ifu_ff.spef``     and FF files carry the same values)
-``bachata_ifu.sdc``         Constraints of the ``func`` mode with propagated clocks
-``bachata_ifu_shift.sdc``   Constraints of the ``shift`` mode
+``bachata_ifu.sdc``         Constraints of the ``func`` mode, written by the timer
+                            with propagated clocks
+``bachata_ifu_shift.sdc``   Constraints of the ``shift`` mode, written the same way
 =========================== ==========================================================
 
 Each timing model comes from a session with only its own corner's libraries
@@ -156,9 +157,25 @@ and hides hold misses at the chip. The models are written without the input
 driving cell, so that the chip's own driver is not counted twice. On A0 of run
 r23 the clock-to-output of ``c0_pkt_valid`` at 10 fF is 639.4 ps at SS and
 334.8 ps at FF, and the setup and hold of ``bp_valid`` are 68.7 and 143.3 ps
-at SS. The handed-off SDC keeps ``-reference_pin`` on internal register clock
-pins, so it serves timing the block alone, not a chip that sees only the
-abstract.
+at SS.
+
+Both SDC views are written by the timer in a session of the routed block
+that holds the libraries and SPEF of both corners and has read the mode's
+constraints after the clock tree. Each port budget there refers to the
+register nearest the mean clock arrival at both corners, and the view holds
+it as a plain delay with ``-reference_pin``. On the A0 release layout that
+register of ``clk`` lies within 0.5 ps of the mean at SS and at FF in the
+``func`` mode. The views source no file, define no procedure and name no
+path of the build machine, so any SDC reader with the netlist can read them.
+Like the constraints, they keep the BUFx2 driving cell on each input.
+Because the reference pins are internal register clock pins, the SDC views
+serve timing the block alone, not a chip that sees only the abstract.
+
+``make views-check`` reads each SDC view alone on the netlist view and
+compares it with what the mode's constraints give on the routed block. It
+compares the input or output delay of every port, minimum and maximum, with
+its clock and reference pin, and the period of each clock. It fails an SDC
+view that contains a ``source`` or ``proc`` command or an absolute path.
 
 9 Steppings
 ===========

@@ -61,10 +61,6 @@ $(VIEWS_BASE).gds: $(VIEWS_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_BASE)_shift.sdc: $(VIEWS_SHIFT_SDC)
-	@mkdir -p $(@D)
-	cp $< $@
-
 # ----------------------------------------------------------------------------
 # Parasitics and timing model, one session for each corner
 # ----------------------------------------------------------------------------
@@ -79,9 +75,9 @@ $(VIEWS_BASE)_%.lib $(VIEWS_BASE)_%.spef: $(VIEWS_DEF) $(VIEWS_FUNC_SDC) $(VIEWS
 	    || { tail -n 20 $(VIEWS_LOGS)/$*.log; rm -f $(VIEWS_BASE)_$*.lib $(VIEWS_BASE)_$*.spef; exit 1; }
 
 # ----------------------------------------------------------------------------
-# Netlist, abstract and constraints after the clock tree
+# Netlist and abstract
 # ----------------------------------------------------------------------------
-VIEWS_BLOCK_FILES := $(VIEWS_BASE).v $(VIEWS_BASE).lef $(VIEWS_BASE).sdc
+VIEWS_BLOCK_FILES := $(VIEWS_BASE).v $(VIEWS_BASE).lef
 
 # The abstract closes M1 to M6 over the whole block and obstructs only the
 # block's own shapes from M7 up, which leaves the core's reserved M7 tracks
@@ -89,18 +85,40 @@ VIEWS_BLOCK_FILES := $(VIEWS_BASE).v $(VIEWS_BASE).lef $(VIEWS_BASE).sdc
 VIEWS_LEF_BLOAT         ?= -bloat_factor 0
 VIEWS_LEF_CLOSED_LAYERS ?= M1 M2 M3 M4 M5 M6
 
-$(VIEWS_BLOCK_FILES) &: $(VIEWS_DEF) $(VIEWS_FUNC_SDC) $(VIEWS_SCRIPT) $(VIEWS_CONFIG) \
-                        $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BASE)_$(corner).spef)
+$(VIEWS_BLOCK_FILES) &: $(VIEWS_DEF) $(VIEWS_SCRIPT) $(VIEWS_CONFIG)
 	@mkdir -p $(@D) $(VIEWS_LOGS)
-	@echo "views: netlist, abstract and constraints, log in $(VIEWS_LOGS)/block.log"
-	@$(VIEWS_KIT) VIEWS_SESSION=block VIEWS_DEF=$(VIEWS_DEF) VIEWS_SDC=$(VIEWS_FUNC_SDC) \
-	    VIEWS_CORNERS="$(VIEWS_CORNERS)" \
-	    $(foreach corner,$(VIEWS_CORNERS),VIEWS_LIBERTY_$(corner)="$(VIEWS_LIBERTY_$(corner))" \
-	        VIEWS_SPEF_$(corner)=$(VIEWS_BASE)_$(corner).spef) \
+	@echo "views: netlist and abstract, log in $(VIEWS_LOGS)/block.log"
+	@$(VIEWS_KIT) VIEWS_SESSION=block VIEWS_DEF=$(VIEWS_DEF) \
 	    VIEWS_NETLIST=$(VIEWS_BASE).v VIEWS_LEF=$(VIEWS_BASE).lef VIEWS_LEF_BLOAT="$(VIEWS_LEF_BLOAT)" \
-	    VIEWS_LEF_CLOSED_LAYERS="$(VIEWS_LEF_CLOSED_LAYERS)" VIEWS_SDC_OUT=$(VIEWS_BASE).sdc \
+	    VIEWS_LEF_CLOSED_LAYERS="$(VIEWS_LEF_CLOSED_LAYERS)" \
 	    $(VIEWS_OPENROAD) $(VIEWS_SCRIPT) > $(VIEWS_LOGS)/block.log 2>&1 \
 	    || { tail -n 20 $(VIEWS_LOGS)/block.log; rm -f $(VIEWS_BLOCK_FILES); exit 1; }
+
+# ----------------------------------------------------------------------------
+# Constraints of each mode after the clock tree
+# ----------------------------------------------------------------------------
+# Both modes are read at both corners, with their SPEF, and written back
+# without a source line or a procedure of sign-off's
+VIEWS_CORNER_FILES = $(foreach corner,$(VIEWS_CORNERS),VIEWS_LIBERTY_$(corner)="$(VIEWS_LIBERTY_$(corner))" \
+    VIEWS_SPEF_$(corner)=$(VIEWS_BASE)_$(corner).spef)
+
+# Mode and its constraints
+define views-mode-session
+@mkdir -p $(@D) $(VIEWS_LOGS)
+@echo "views: $(1) constraints, log in $(VIEWS_LOGS)/$(1).log"
+@$(VIEWS_KIT) VIEWS_SESSION=$(1) VIEWS_DEF=$(VIEWS_DEF) VIEWS_SDC=$(2) \
+    VIEWS_CORNERS="$(VIEWS_CORNERS)" $(VIEWS_CORNER_FILES) \
+    VIEWS_SDC_OUT=$@ $(VIEWS_OPENROAD) $(VIEWS_SCRIPT) > $(VIEWS_LOGS)/$(1).log 2>&1 \
+    || { tail -n 20 $(VIEWS_LOGS)/$(1).log; rm -f $@; exit 1; }
+endef
+
+VIEWS_SPEFS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BASE)_$(corner).spef)
+
+$(VIEWS_BASE).sdc: $(VIEWS_DEF) $(VIEWS_FUNC_SDC) $(VIEWS_SCRIPT) $(VIEWS_CONFIG) $(VIEWS_SPEFS)
+	$(call views-mode-session,func,$(VIEWS_FUNC_SDC))
+
+$(VIEWS_BASE)_shift.sdc: $(VIEWS_DEF) $(VIEWS_SHIFT_SDC) $(VIEWS_SCRIPT) $(VIEWS_CONFIG) $(VIEWS_SPEFS)
+	$(call views-mode-session,shift,$(VIEWS_SHIFT_SDC))
 
 # ----------------------------------------------------------------------------
 # Own check of the views, and its bad input
@@ -109,34 +127,40 @@ VIEWS_BAD       := $(VIEWS_LOGS)/bad
 VIEWS_BAD_LEF   := tests/cases/views_lef_pin_removed.sed
 VIEWS_BAD_SPEF  := tests/cases/views_spef_net_removed.awk
 VIEWS_BAD_LIB   := tests/cases/views_lib_arc_removed.sed
+VIEWS_BAD_SDC   := tests/cases/views_sdc_scan_out_moved.sed
 
 # Figures are reported at the constraints' output load (set_load, fF)
 VIEWS_CHECK_ENV = $(VIEWS_KIT) VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_LIBERTY="$(VIEWS_LIBERTY_ss)" \
     VIEWS_CONFIG=$(VIEWS_CONFIG) VIEWS_SUPPLIES="VDD VSS" VIEWS_CLOCKS="clk pclk" \
     VIEWS_OBSTRUCTION_LAYERS="M1 M2 M3 M4 M5 M6 M7" \
-    VIEWS_REPORT_LOAD=10 VIEWS_REPORT_ARCS="c0_pkt_valid clk cell_rise bp_valid clk rise_constraint"
+    VIEWS_REPORT_LOAD=10 VIEWS_REPORT_ARCS="c0_pkt_valid clk cell_rise bp_valid clk rise_constraint" \
+    VIEWS_DEF=$(VIEWS_DEF) VIEWS_FUNC_SDC=$(VIEWS_FUNC_SDC) VIEWS_SHIFT_SDC=$(VIEWS_SHIFT_SDC) $(VIEWS_CORNER_FILES)
 
 views-check: $(VIEWS_CHECKER)
 	@mkdir -p $(VIEWS_LOGS)
-	@$(VIEWS_CHECK_ENV) VIEWS_BASE=$(VIEWS_BASE) $(VIEWS_OPENROAD) $(VIEWS_CHECKER) > $(VIEWS_LOGS)/check.log 2>&1; \
+	@$(VIEWS_CHECK_ENV) VIEWS_BASE=$(VIEWS_BASE) VIEWS_CHECK_WORK=$(VIEWS_LOGS)/check \
+	    $(VIEWS_OPENROAD) $(VIEWS_CHECKER) > $(VIEWS_LOGS)/check.log 2>&1; \
 	    status=$$?; grep -aE '^(PASS|FAIL|FIGURE) ' $(VIEWS_LOGS)/check.log > $(VIEWS_LOGS)/check.txt; \
 	    cat $(VIEWS_LOGS)/check.txt; \
 	    if [ $$status -gt 1 ]; then tail -n 5 $(VIEWS_LOGS)/check.log; fi; \
 	    exit $$status
 
 # The views again, with c0_pkt_valid cut from the abstract, the slow SPEF
-# and the fast model, must fail on each of the three
-VIEWS_BAD_ITEMS := lef-pins spef-ss lib-arcs-ff
+# and the fast model, and with the shift constraints sourcing a file and
+# moving the scan_out[3] budget, must fail on each of the five
+VIEWS_BAD_ITEMS := lef-pins spef-ss lib-arcs-ff sdc-shift sdc-self-shift
 
-views-check-bad: $(VIEWS_CHECKER) $(VIEWS_BAD_LEF) $(VIEWS_BAD_SPEF) $(VIEWS_BAD_LIB)
+views-check-bad: $(VIEWS_CHECKER) $(VIEWS_BAD_LEF) $(VIEWS_BAD_SPEF) $(VIEWS_BAD_LIB) $(VIEWS_BAD_SDC)
 	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD) $(VIEWS_LOGS)
 	@for file in $(VIEWS_FILES); do ln -s $(abspath $$file) $(VIEWS_BAD)/; done
-	@rm $(VIEWS_BAD)/$(VIEWS_DESIGN).lef $(VIEWS_BAD)/$(VIEWS_DESIGN)_ss.spef $(VIEWS_BAD)/$(VIEWS_DESIGN)_ff.lib
+	@rm $(VIEWS_BAD)/$(VIEWS_DESIGN).lef $(VIEWS_BAD)/$(VIEWS_DESIGN)_ss.spef $(VIEWS_BAD)/$(VIEWS_DESIGN)_ff.lib \
+	    $(VIEWS_BAD)/$(VIEWS_DESIGN)_shift.sdc
 	@sed -f $(VIEWS_BAD_LEF) $(VIEWS_BASE).lef > $(VIEWS_BAD)/$(VIEWS_DESIGN).lef
 	@awk -f $(VIEWS_BAD_SPEF) $(VIEWS_BASE)_ss.spef > $(VIEWS_BAD)/$(VIEWS_DESIGN)_ss.spef
 	@sed -f $(VIEWS_BAD_LIB) $(VIEWS_BASE)_ff.lib > $(VIEWS_BAD)/$(VIEWS_DESIGN)_ff.lib
-	@$(VIEWS_CHECK_ENV) VIEWS_BASE=$(VIEWS_BAD)/$(VIEWS_DESIGN) $(VIEWS_OPENROAD) $(VIEWS_CHECKER) \
-	    > $(VIEWS_LOGS)/check_bad.log 2>&1; \
+	@sed -f $(VIEWS_BAD_SDC) $(VIEWS_BASE)_shift.sdc > $(VIEWS_BAD)/$(VIEWS_DESIGN)_shift.sdc
+	@$(VIEWS_CHECK_ENV) VIEWS_BASE=$(VIEWS_BAD)/$(VIEWS_DESIGN) VIEWS_CHECK_WORK=$(VIEWS_LOGS)/check_bad \
+	    $(VIEWS_OPENROAD) $(VIEWS_CHECKER) > $(VIEWS_LOGS)/check_bad.log 2>&1; \
 	    status=$$?; grep -aE '^(PASS|FAIL) ' $(VIEWS_LOGS)/check_bad.log; \
 	    if [ $$status -ne 1 ]; then echo "views-check exited $$status on the bad views, not 1"; exit 1; fi; \
 	    for item in $(VIEWS_BAD_ITEMS); do \

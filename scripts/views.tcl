@@ -32,6 +32,31 @@ if {[catch {read_def [need VIEWS_DEF]} message]} { give_up "[need VIEWS_DEF]: $m
 set ::clock_tree_built 1
 
 # ----------------------------------------------------------------------------
+# Mode session: constraints after the clock tree
+# ----------------------------------------------------------------------------
+# Both corners are loaded, unlike in the corner sessions, because the port
+# budgets refer to the register nearest the mean arrival at every loaded
+# corner. At the slow corner alone, the one taken for clk on A0 arrives 8 ps
+# before the fast corner's mean. No delay of either corner is written.
+# The set_driving_cell lines stay in both modes, and only the timing models
+# drop them. Timed alone with these files, the block's inputs then see the
+# same drivers as at sign-off.
+if {$session in {func shift}} {
+    set corners [need VIEWS_CORNERS]
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_libraries [need VIEWS_LIBERTY_$corner] $corner
+    }
+    foreach corner $corners {
+        read_spef -corner $corner [need VIEWS_SPEF_$corner]
+    }
+    read_sdc [need VIEWS_SDC]
+    set_propagated_clock [all_clocks]
+    write_sdc -no_timestamp -digits 3 [need VIEWS_SDC_OUT]
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
 # Corner session: extraction and timing model
 # ----------------------------------------------------------------------------
 # Each corner runs in a session of its own with only its libraries. With
@@ -91,18 +116,3 @@ foreach name [need VIEWS_LEF_CLOSED_LAYERS] {
     odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
 }
 write_abstract_lef {*}[need VIEWS_LEF_BLOAT] [need VIEWS_LEF]
-
-# ----------------------------------------------------------------------------
-# Block session: constraints after the clock tree
-# ----------------------------------------------------------------------------
-set corners [need VIEWS_CORNERS]
-define_corners {*}$corners
-foreach corner $corners {
-    read_libraries [need VIEWS_LIBERTY_$corner] $corner
-}
-foreach corner $corners {
-    read_spef -corner $corner [need VIEWS_SPEF_$corner]
-}
-read_sdc [need VIEWS_SDC]
-set_propagated_clock [all_clocks]
-write_sdc -no_timestamp -digits 3 [need VIEWS_SDC_OUT]

@@ -4,6 +4,7 @@
 # Exits 1 when an item fails and 2 when the check cannot run.
 
 set failures 0
+set checker  [file normalize [info script]]
 
 proc give_up {message} {
     puts "FAIL check          $message"
@@ -42,6 +43,37 @@ set corners  [need VIEWS_CORNERS]
 set base     [need VIEWS_BASE]
 set netlist  $base.v
 set lef      $base.lef
+
+# ----------------------------------------------------------------------------
+# One SDC in a timing context of its own
+# ----------------------------------------------------------------------------
+# OpenSTA can't drop the port delays of one SDC before the next is read, so
+# each SDC is read by the checker again in a process of its own and written
+# back with write_sdc. The constraints are read as the views are written, on
+# the routed block at every corner with sign-off's procedures. A view is
+# read on the handed-off netlist alone.
+if {[info exists ::env(VIEWS_CHECK_SDC)]} {
+    read_lef [need VIEWS_TECH_LEF]
+    foreach file [need VIEWS_CELL_LEFS] { read_lef $file }
+    if {[need VIEWS_CHECK_BLOCK] eq "routed"} {
+        if {[catch {read_def [need VIEWS_DEF]} message]} { give_up "[need VIEWS_DEF]: $message" }
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach file [need VIEWS_LIBERTY_$corner] { read_liberty -corner $corner $file }
+        }
+        foreach corner $corners {
+            set spef [need VIEWS_SPEF_$corner]
+            if {[catch {read_spef -corner $corner $spef} message]} { give_up "$spef: $message" }
+        }
+        set ::clock_tree_built 1
+    } else {
+        foreach file [need VIEWS_LIBERTY] { read_liberty $file }
+        if {[catch {read_verilog $netlist; link_design $design} message]} { give_up "$netlist: $message" }
+    }
+    if {[catch {read_sdc $::env(VIEWS_CHECK_SDC)} message]} { give_up "$::env(VIEWS_CHECK_SDC): $message" }
+    write_sdc -no_timestamp -digits 3 [need VIEWS_CHECK_OUT]
+    exit 0
+}
 
 # ----------------------------------------------------------------------------
 # Files
@@ -281,6 +313,201 @@ foreach corner $corners {
         }
         result arc-$corner [expr {$found}] "$related -> $pin has [expr {$found ? "a" : "no"}] $kind table"
     }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints: self-contained views
+# ----------------------------------------------------------------------------
+# A chip reads the views on another machine, so no command may source a
+# file, define a procedure or name an absolute path
+set modes [dict create func [list $base.sdc [need VIEWS_FUNC_SDC]] shift [list ${base}_shift.sdc [need VIEWS_SHIFT_SDC]]]
+dict for {mode files} $modes {
+    set view [lindex $files 0]
+    set stream [open $view]
+    set number 0
+    set foreign {}
+    while {[gets $stream line] >= 0} {
+        incr number
+        if {[regexp {^\s*#} $line]} continue
+        if {[regexp {(^|[\s;\[\{])(source|proc)\s} $line]
+            || [regexp {(^|[\s;\[\{"])(/|~/)\w} $line]} {
+            lappend foreign "line $number: [string range [string trim $line] 0 60]"
+        }
+    }
+    close $stream
+    result sdc-self-$mode [expr {![llength $foreign]}] \
+        [expr {[llength $foreign] ? "on [llength $foreign] of $number lines, [join [lrange $foreign 0 2] "; "]" \
+            : "[file tail $view], $number lines without source, proc or absolute path"}]
+}
+
+# ----------------------------------------------------------------------------
+# Constraints: port budgets and clocks against the constraints
+# ----------------------------------------------------------------------------
+set work [need VIEWS_CHECK_WORK]
+file mkdir $work
+
+proc read_apart {sdc block name} {
+    set ::env(VIEWS_CHECK_SDC)   $sdc
+    set ::env(VIEWS_CHECK_BLOCK) $block
+    set ::env(VIEWS_CHECK_OUT)   $::work/$name.sdc
+    file delete $::work/$name.sdc
+    set channel [open |[list openroad -no_init -no_splash -exit $::checker >& $::work/$name.log] w]
+    unset ::env(VIEWS_CHECK_SDC) ::env(VIEWS_CHECK_BLOCK) ::env(VIEWS_CHECK_OUT)
+    return $channel
+}
+
+proc finished {channel name} {
+    expr {![catch {close $channel}] && [file exists $::work/$name.sdc]}
+}
+
+proc last_error {name} {
+    set log [open $::work/$name.log]
+    set lines [lsearch -all -inline -regexp [split [read $log] \n] {ERROR|Error|FAIL}]
+    close $log
+    return [string range [lindex $lines end] 0 120]
+}
+
+# Port delays {direction port edge side} -> {clock clock_edge reference value}
+# and clocks name -> {period waveform}, from write_sdc's own lines
+proc record_delay {direction args} {
+    set value [lindex $args 0]
+    set clock ""
+    set clock_edge rise
+    set reference ""
+    set edges {}
+    set sides {}
+    for {set at 1} {$at < [llength $args] - 1} {incr at} {
+        set word [lindex $args $at]
+        switch -- $word {
+            -clock          { set clock [lindex $args [incr at]] }
+            -reference_pin  { set reference [lindex $args [incr at]] }
+            -clock_fall     { set clock_edge fall }
+            -rise - -fall   { lappend edges [string range $word 1 end] }
+            -min - -max     { lappend sides [string range $word 1 end] }
+            -add_delay      {}
+            default         { lappend ::unparsed "set_${direction}_delay $word" }
+        }
+    }
+    if {![llength $edges]} { set edges {rise fall} }
+    if {![llength $sides]} { set sides {min max} }
+    foreach port [lindex $args end] {
+        foreach edge $edges {
+            foreach side $sides {
+                dict lappend ::delays [list $direction $port $edge $side] [list $clock $clock_edge $reference $value]
+            }
+        }
+    }
+}
+
+proc record_clock {args} {
+    set name ""
+    set period ""
+    set waveform ""
+    for {set at 0} {$at < [llength $args] - 1} {incr at} {
+        switch -- [lindex $args $at] {
+            -name     { set name [lindex $args [incr at]] }
+            -period   { set period [lindex $args [incr at]] }
+            -waveform { set waveform [lindex $args [incr at]] }
+            -add      {}
+            default   { lappend ::unparsed "create_clock [lindex $args $at]" }
+        }
+    }
+    dict set ::clocks $name [list $period $waveform]
+}
+
+proc constraints_of {file} {
+    set ::delays {}
+    set ::clocks {}
+    set ::unparsed {}
+    set reader [interp create -safe]
+    $reader eval {proc unknown {args} {}}
+    foreach command {get_clocks get_ports get_pins} { $reader alias $command lindex }
+    $reader alias set_input_delay  record_delay input
+    $reader alias set_output_delay record_delay output
+    $reader alias create_clock     record_clock
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    if {[catch {$reader eval $text} message]} { lappend ::unparsed $message }
+    interp delete $reader
+    dict for {key entries} $::delays { dict set ::delays $key [lsort $entries] }
+    return [list $::delays $::clocks $::unparsed]
+}
+
+proc described {entries} {
+    if {![llength $entries]} { return none }
+    join [lmap entry $entries {
+        lassign $entry clock clock_edge reference value
+        set text "$value ps on $clock"
+        if {$clock_edge eq "fall"} { append text " fall" }
+        expr {$reference eq "" ? $text : "$text from $reference"}
+    }] " and "
+}
+
+proc same_entries {first second} {
+    if {[llength $first] != [llength $second]} { return 0 }
+    foreach one $first other $second {
+        if {[lrange $one 0 2] ne [lrange $other 0 2]} { return 0 }
+        if {![string is double -strict [lindex $one 3]] || ![string is double -strict [lindex $other 3]]} { return 0 }
+        if {abs([lindex $one 3] - [lindex $other 3]) > 0.0005} { return 0 }
+    }
+    return 1
+}
+
+dict for {mode files} $modes {
+    lassign $files view constraints
+    set readers [dict create \
+        $mode-view        [read_apart $view netlist $mode-view] \
+        $mode-constraints [read_apart [file normalize $constraints] routed $mode-constraints]]
+    set read {}
+    dict for {name channel} $readers { dict set read $name [finished $channel $name] }
+    if {![dict get $read $mode-constraints]} {
+        give_up "$constraints on the routed block: [last_error $mode-constraints] (log $work/$mode-constraints.log)"
+    }
+    if {![dict get $read $mode-view]} {
+        result sdc-$mode 0 "[file tail $view] not read alone: [last_error $mode-view]"
+        continue
+    }
+
+    lassign [constraints_of $work/$mode-constraints.sdc] wanted wanted_clocks wanted_unparsed
+    lassign [constraints_of $work/$mode-view.sdc] found found_clocks found_unparsed
+    if {[llength $wanted_unparsed] || [llength $found_unparsed]} {
+        give_up "unparsed in the written constraints: [lrange [concat $wanted_unparsed $found_unparsed] 0 3]"
+    }
+    if {![dict size $wanted]} { give_up "$constraints gives no port delay" }
+
+    set differ {}
+    foreach key [lsort -unique [concat [dict keys $wanted] [dict keys $found]]] {
+        set expected [expr {[dict exists $wanted $key] ? [dict get $wanted $key] : {}}]
+        set actual   [expr {[dict exists $found $key] ? [dict get $found $key] : {}}]
+        if {![same_entries $expected $actual]} {
+            lappend differ "[join $key] [described $actual] for [described $expected]"
+        }
+    }
+    foreach name [lsort -unique [concat [dict keys $wanted_clocks] [dict keys $found_clocks]]] {
+        set expected [expr {[dict exists $wanted_clocks $name] ? [dict get $wanted_clocks $name] : "none"}]
+        set actual   [expr {[dict exists $found_clocks $name] ? [dict get $found_clocks $name] : "none"}]
+        if {$expected ne $actual} { lappend differ "clock $name $actual for $expected" }
+    }
+
+    set ports [lsort -unique [lmap key [dict keys $wanted] { lindex $key 1 }]]
+    result sdc-$mode [expr {![llength $differ]}] [expr {[llength $differ] \
+        ? "[llength $differ] differ from [file tail $constraints], [join [lrange $differ 0 1] "; "]" \
+        : "[dict size $wanted] port delays on [llength $ports] ports and [dict size $wanted_clocks] clocks as [file tail $constraints]"}]
+
+    set references {}
+    dict for {key entries} $wanted {
+        foreach entry $entries {
+            lassign $entry clock clock_edge reference
+            dict set references $clock [expr {$reference eq "" ? "the clock port" : $reference}] 1
+        }
+    }
+    set words [lmap name [lsort [dict keys $wanted_clocks]] {
+        set text "$name [lindex [dict get $wanted_clocks $name] 0] ps"
+        if {[dict exists $references $name]} { append text " from [join [dict keys [dict get $references $name]] " and "]" }
+        set text
+    }]
+    figure sdc-$mode "[join $words ", "]"
 }
 
 exit [expr {$failures ? 1 : 0}]
