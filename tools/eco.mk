@@ -171,7 +171,7 @@ ECO_SPARES    = $(ECO_RESULTS)/stage1/spares.txt $(ECO_RESULTS)/stage2/spares.tx
 ECO_NETLIST   := $(ECO_WORK)/results/final.v
 B0_EQUIV_OUT  := $(B0_DIR)/eqcheck
 
-.PHONY: b0-compare b0-compare-bad b0-equiv b0-equiv-synth
+.PHONY: b0-compare b0-compare-bad b0-equiv b0-equiv-synth b0-equiv-bad
 
 # Random simulation against the B0 netlist, by register name
 b0-compare: $(SYNTH_LIBS)
@@ -198,13 +198,27 @@ b0-equiv-synth: $(B0_SYNTH_NET)
 	    --hints $(B0_SYNTH_OUT)/stages --libs "$(SYNTH_LIBS)" --sources "$(B0_RTL_FILES)" \
 	    --threads $(THREADS)
 
-# Formal proof of the routed B0 netlist against the B0 RTL, with B0's
-# synthesis stages as hints. A0's stages start from the A0 RTL, and B0's end
-# in a netlist of another synthesis than the routed one, so neither ladder
-# reaches it: the search has ended undecided (exit 2) with both.
-b0-equiv: $(B0_SYNTH_NET) $(SYNTH_LIBS)
-	@mkdir -p $(B0_DIR)
-	python3 eco/equiv_netlist.py --netlist $(ECO_NETLIST) --spares $(ECO_SPARES) --out $(B0_DIR)/equiv_netlist.v
-	tools/eqcheck/run.sh --work $(B0_EQUIV_OUT) --netlist $(B0_DIR)/equiv_netlist.v \
-	    --scan --hints $(B0_SYNTH_OUT)/stages --libs "$(SYNTH_LIBS)" --sources "$(B0_RTL_FILES)" \
-	    --threads $(THREADS)
+# Formal proof of the routed B0 netlist against the B0 RTL, in two jobs: the
+# B0 synthesized netlist against the RTL (b0-equiv-synth), then the routed
+# netlist against the B0 synthesized netlist, with the spare flops under the
+# names of its registers. A single job of the RTL against the routed netlist
+# ends undecided (exit 2), because the B0 stages lead to the B0 netlist and
+# not to the routed one, which A0's synthesis and the ECO made.
+B0_EQUIV_NET  := $(B0_DIR)/equiv_netlist.v
+
+b0-equiv: b0-equiv-synth $(SYNTH_LIBS)
+	python3 eco/equiv_netlist.py --netlist $(ECO_NETLIST) --b0-netlist $(B0_SYNTH_NET) \
+	    --spares $(ECO_SPARES) --out $(B0_EQUIV_NET)
+	tools/eqcheck/run.sh --work $(B0_EQUIV_OUT) --golden $(B0_SYNTH_NET) --netlist $(B0_EQUIV_NET) \
+	    --scan --libs "$(SYNTH_LIBS)" --threads $(THREADS)
+
+# The second job must refuse the ECO netlist with its first input buffer
+# turned into an inverter
+B0_EQUIV_BAD  := $(B0_DIR)/equiv_bad_netlist.v
+
+b0-equiv-bad: $(B0_SYNTH_NET) $(SYNTH_LIBS)
+	python3 eco/equiv_netlist.py --netlist $(ECO_NETLIST) --b0-netlist $(B0_SYNTH_NET) \
+	    --spares $(ECO_SPARES) --out $(B0_EQUIV_BAD)
+	tools/eqcheck/run.sh --work $(B0_DIR)/eqcheck_bad --golden $(B0_SYNTH_NET) --netlist $(B0_EQUIV_BAD) \
+	    --scan --libs "$(SYNTH_LIBS)" --threads $(THREADS) \
+	    --mutate tests/cases/b0_input_buffer_inverted.sed --expect-fail

@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh : eqcheck job of bachata_ifu, RTL against a netlist
+# run.sh : eqcheck job of bachata_ifu against the RTL or a netlist
 # ============================================================================
 set -euo pipefail
 
 work=""
+golden=""
 netlist=""
 hints=""
 libs=""
@@ -18,6 +19,7 @@ budget=5400
 while [ $# -gt 0 ]; do
     case "$1" in
         --work)        work=$2;    shift 2 ;;
+        --golden)      golden=$2;  shift 2 ;;
         --netlist)     netlist=$2; shift 2 ;;
         --hints)       hints=$2;   shift 2 ;;
         --libs)        libs=$2;    shift 2 ;;
@@ -31,10 +33,12 @@ while [ $# -gt 0 ]; do
     esac
 done
 
-for needed in "$work" "$netlist" "$libs" "$sources"; do
-    [ -n "$needed" ] || { echo "run.sh: --work, --netlist, --libs and --sources are needed" >&2; exit 2; }
+for needed in "$work" "$netlist" "$libs"; do
+    [ -n "$needed" ] || { echo "run.sh: --work, --netlist and --libs are needed" >&2; exit 2; }
 done
+[ -n "$golden$sources" ] || { echo "run.sh: --sources or --golden is needed" >&2; exit 2; }
 [ -f "$netlist" ] || { echo "run.sh: no netlist $netlist" >&2; exit 2; }
+[ -z "$golden" ] || [ -f "$golden" ] || { echo "run.sh: no golden netlist $golden" >&2; exit 2; }
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -57,15 +61,24 @@ if [ -n "$mutate" ]; then
     cmp -s "$netlist" "$real_work/in/netlist.v" && { echo "run.sh: $mutate changed nothing" >&2; exit 2; }
 fi
 
+# Golden netlist
+if [ -n "$golden" ]; then
+    cp "$golden" "$real_work/in/golden.v"
+fi
+
 # Scan outputs are not in the RTL's function: take them off both sides.
 remove_port=()
 if [ "$scan" = 1 ]; then
     remove_port=(--remove-port scan_out)
+    copies=("$real_work/in/netlist.v")
+    if [ -n "$golden" ]; then
+        copies+=("$real_work/in/golden.v")
+    fi
     perl -0pi -e 's{(module\s+bachata_ifu\s*\()(.*?)(\);)}{
                       my ($head, $ports, $tail) = ($1, $2, $3);
                       $ports =~ s/\s*,\s*scan_out\b|\bscan_out\s*,\s*|\bscan_out\b//;
                       "$head$ports$tail"}se;
-                  s{^(\s*)output(\s[^;]*\bscan_out\s*;)}{$1wire$2}m' "$real_work/in/netlist.v"
+                  s{^(\s*)output(\s[^;]*\bscan_out\s*;)}{$1wire$2}m' "${copies[@]}"
 fi
 
 # Spare cells have tied inputs, and a spare flop feeds only the next scan
@@ -81,13 +94,16 @@ if [ "$scan" = 1 ]; then
     fi
 fi
 
-lib_words=()
-for lib in $libs; do
-    lib_words+=(--lib "$lib")
-done
-gatesyn ref --top bachata_ifu "${lib_words[@]}" "${remove_port[@]}" \
-    --findings "$real_work/in/ref.findings" -o "$real_work/in/ref.v" $sources \
-    > "$real_work/ref.log" 2>&1 || { tail -20 "$real_work/ref.log"; exit 2; }
+# RTL reference
+if [ -z "$golden" ]; then
+    lib_words=()
+    for lib in $libs; do
+        lib_words+=(--lib "$lib")
+    done
+    gatesyn ref --top bachata_ifu "${lib_words[@]}" "${remove_port[@]}" \
+        --findings "$real_work/in/ref.findings" -o "$real_work/in/ref.v" $sources \
+        > "$real_work/ref.log" 2>&1 || { tail -20 "$real_work/ref.log"; exit 2; }
+fi
 
 hint_line=""
 if [ -n "$hints" ]; then
@@ -102,14 +118,21 @@ fi
 # not judged here; the crossing check of sign-off covers them.
 {
     echo "input_paths:"
-    echo "  - ['in/ref.v', 'in/ref.v.boxes']"
-    echo "  - ['in/netlist.v', 'in/ref.v.boxes']"
+    if [ -n "$golden" ]; then
+        echo "  - ['in/golden.v']"
+        echo "  - ['in/netlist.v']"
+    else
+        echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+        echo "  - ['in/netlist.v', 'in/ref.v.boxes']"
+    fi
     echo "verilog_design1_top: 'bachata_ifu'"
     echo "verilog_design2_top: 'bachata_ifu'"
     echo "liberty_files: $liberty"
     echo "mode: replace"
-    echo "golden_x: free"
-    echo "coarse_cells: true"
+    if [ -z "$golden" ]; then
+        echo "golden_x: free"
+        echo "coarse_cells: true"
+    fi
     echo "clock: ['clk', 'pclk']"
     echo "control_rule: off"
     if [ "$scan" = 1 ]; then
