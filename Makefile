@@ -74,10 +74,11 @@ signoff: final-def
 signoff-checks:
 	$(MAKE) --no-print-directory -k checks clock-report check-routed CLOCK_DEF=$(FINAL_DEF)
 
-# The same checks on B0, and the layer comparison of the two GDS
+# The same checks on B0, the layer comparison of the two GDS, and the own
+# equivalence proof of the routed B0 netlist with its bad input
 signoff-checks-b0:
 	@mkdir -p build/checks-b0
-	$(MAKE) --no-print-directory -k checks clock-report check-routed layer-compare \
+	$(MAKE) --no-print-directory -k checks clock-report check-routed layer-compare b0-equiv b0-equiv-bad \
 	    CHECKS_OUT=build/checks-b0 CHECKS_STAGE=final CHECKS_DEF=$(B0_FINAL_DEF) \
 	    CHECKS_NETLIST=$(B0_RESULTS)/final.v CLOCK_DEF=$(B0_FINAL_DEF) FINAL_DEF=$(B0_FINAL_DEF) \
 	    PNR_LOGS=build/checks-b0
