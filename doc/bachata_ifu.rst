@@ -556,9 +556,7 @@ whose delivery buffer holds fewer packets is granted, and the older block wins
 only a tie. A fill beat that has waited four cycles behind fetch reads takes
 its banks ahead of both pipelines. Both steppings are delivered. The rules as
 seen at the ports, with their cycles and bounds, are given in the interface
-specification, section 7.4. B0 compares the packet counts of the cycle before
-the conflict, a deviation from the wording of the first rule whose reason and
-effect are given there.
+specification, section 7.4.
 
 The arbiter terms of the two rules are listed in the following table. The
 counts compared are the occupancy registers of the two delivery buffers
@@ -570,15 +568,15 @@ The conflict rule compares the occupancy registers alone.
 ======================= ================================================================
 Term                    Definition
 ======================= ================================================================
-``occupancy_less``      Register, ``occupancy0`` < ``occupancy1`` in the cycle before
-``occupancy_equal``     Register, ``occupancy0`` = ``occupancy1`` in the cycle before
-``first0``              ``occupancy_less``, or ``occupancy_equal`` and ``older0``;
+``first0``              ``occupancy0`` < ``occupancy1``, or ``occupancy0`` =
+                        ``occupancy1`` and ``older0``, in the arbitrate cycle;
                         pipeline 0 wins a conflict
 ``fill_both``           Miss unit output, both halves buffered and not written
 ``fill_wait_count``     3 bits, incremented in each cycle with ``fill_wait`` (the
                         requested beat is not granted), kept in a cycle with
-                        ``fill_grant`` and ``fill_both``, else cleared; cleared by
-                        the core reset
+                        ``fill_grant`` and ``fill_both``, else cleared; cleared
+                        synchronously in each cycle of the core reset, since
+                        spare flops have no reset pin
 ``fill_first``          ``fill_wait_count`` bit 2, that is a count of 4; clears the
                         requests of both pipelines
 ======================= ================================================================
@@ -592,14 +590,15 @@ the next cycle when the count was 4, and otherwise continues the count.
 
 The bounds that follow from the rules are compared with A0 in the following
 table. They are derived in the interface specification, section 7.4. A span
-is a run of cycles in which a block with room requests, ending in its grant.
+is a run of cycles in which a block with room requests, ending in its grant,
+and t is the cycle in which a beat is at the pins.
 
 =============================================== ================ ================
 Bound                                           A0               B0
 =============================================== ================ ================
 ``FILL_WAIT`` rise between two beat writes      None             4
-Latest write of a beat alone, from its request  None             5th cycle
-Latest write of an overtaken upper half         None             6th cycle
+Latest write of a beat alone, from its request  None             5th cycle, t + 6
+Latest write of an overtaken upper half         None             t + 7
 Conflicts lost by a block in a span             4                8
 Priority cycles in a span                       0                2
 Latest grant of a block, in requesting cycles   5th              11th
@@ -617,14 +616,22 @@ Both changes are made with spare cells and metal alone on the routed A0
 database. No cell is placed, moved, resized or swapped in threshold voltage,
 and only spare cells are connected, so nothing below M1 changes. A0 prepares
 for them in three ways. The occupancy counts are registers next to the
-arbiter, so the first change needs only a comparator of two counts, two
-spare flops for its result and a change of the grant select. The spare flops
-already sit on clock leaves and scan chains, so these flops and the wait
-counter of the second change need no new clock or scan connection. The
-second change also takes ``fill_both`` from the miss unit, the AND of its two
-pending bits, which adds one gate and one wire to the arbiter. The spare
-grid is doubled around the arbiter, and the stage keeps the reserve of
-section 8.3.
+arbiter, so the first change needs only a comparator of two counts and a
+change of the grant select. The comparator runs beside the age comparison,
+from register outputs, and meets it in the winner gate. The spare flops
+already sit on clock leaves and scan chains, so the wait counter of the
+second change needs no new clock or scan connection. The second change also
+takes ``fill_both`` from the miss unit, the AND of its two pending bits,
+which adds one gate and one wire to the arbiter. The spare grid is doubled
+around the arbiter, and the stage keeps the reserve of section 8.3.
+
+The comparator takes four levels of x1 spare cells. Its first levels sit by
+the occupancy registers, its last level half way to the loads of the age
+net, and the winner gate by those loads. The loads whose fan-out reaches the
+event counters have a winner gate of their own beside the comparator, since
+the counters' carry chains leave them the least time. The run record "B0:
+metal-only ECO stages on the routed A0 block", section 2, gives the
+attempts and their figures.
 
 Each change is a script on the routed A0 database, with the RTL change kept as
 a patch that the build applies to a copy of the frozen RTL. The result is
@@ -665,12 +672,31 @@ Occupancy, 16 cases                The clusters hold 0 to 5 packets in each orde
                                    valid in cycle 7 if it wins and 8 if it loses. A
                                    cluster that holds packets stays stalled, so its
                                    block's packet time is not checked
-Killed blocks meeting, 8 cases     As above, with a back-end redirect at the pins in
-                                   cycle 3, applied in the cycle in which the two
-                                   killed blocks meet. The loser by the occupancy
-                                   rule counts one conflict. With the redirect in
-                                   cycle 2 the blocks die in the tag stage and
-                                   neither counter rises
+Moving counts, 8 cases             The counts are one apart in the conflict's cycle
+                                   and moved in opposite directions in the cycle
+                                   before, one buffer delivering while the other
+                                   takes a packet, from 0 or 2 packets and with the
+                                   older block on either side. The pipeline that
+                                   holds fewer packets in the conflict's cycle is
+                                   granted
+Stall before the meeting, 4 cases  The older block's cluster alone stalls in the
+                                   cycle before the conflict, with 0 or 2 packets
+                                   fed
+Killed blocks meeting, 16 cases    As the occupancy cases, with a back-end redirect
+                                   (8 cases) or a cluster resteer at a held block
+                                   (8 cases) at the pins in cycle 3, applied in the
+                                   cycle in which the two killed blocks meet. The
+                                   loser by the occupancy rule counts one conflict.
+                                   With the redirect in cycle 2 the blocks die in
+                                   the tag stage and neither counter rises
+Killed against surviving, 4 cases  A cluster resteer kills the younger block, whose
+                                   pipeline holds fewer packets, in the cycle of
+                                   the conflict or the cycle before; it wins
+                                   against the surviving older block, which is
+                                   granted in the next cycle
+Longest span, 4 cases              A block loses eight conflicts in a row (9
+                                   requesting cycles), and with both priority writes
+                                   of a line in its span (11 requesting cycles)
 Beats behind a stream, 2 cases     Whole lines stream on both pairs of the fill, and
                                    each beat raises ``FILL_WAIT`` by exactly 4. For
                                    a beat at the pins in cycle t, both clusters miss
@@ -689,8 +715,20 @@ Both rules, 2 cases                Two blocks of one half a window meet in every
                                    cycle up to the tag write's the pipeline named
                                    by the occupancy rule is granted, taking the
                                    occupancies from the packet valids of
-                                   always-ready clusters in the cycle before
+                                   always-ready clusters in the conflict's cycle
 ================================== ==================================================
+
+In the builds of the make targets, an arbiter monitor bound to the bench
+asserts in every B0 run that no block requests its banks in more than 11
+cycles before its grant, and prints the longest span
+(``request_cycles_max``) and the packet cycles that the priority cycles
+took from pipelines that did not read the beat's banks, per starved beat
+(``fill_priority_loss_per_beat``). Sign-off's bench builds leave the monitor
+out, since it reads the arbiter's internal signals, so these two figures
+decide no sign-off result. No kill in the cycle before a conflict can make
+the two conflict rules differ: a kill removes only blocks younger than the
+one it names, so a buffer loses packets only when its own pipeline's block
+is killed too, and that block makes no request in the conflict's cycle.
 
 The beats of the stream cases belong to a miss whose block a back-end
 redirect killed after it allocated, because a waiting block stops issue and
@@ -711,8 +749,12 @@ Target                 Action
 ``b0-sources``         Patched copy in ``build/b0/src``
 ``b0-bench``           The twelve A0 runs and ``arbitration`` on the B0 RTL, as
                        ``make bench`` runs them
-``b0-bench-bad``       The B0 testbench on the A0 RTL; passes only when a
-                       directed B0 run fails
+``b0-bench-bad``       The B0 testbench on the A0 RTL and on the release 1.0
+                       B0 RTL, whose conflict rule took the counts of the cycle
+                       before; passes only when a directed B0 run fails on each
+``b0-bound-bad``       Run ``arbitration`` with the bound on requesting cycles
+                       one below its longest span, which must be 11; passes only
+                       when the monitor fails the run
 ====================== =========================================================
 
 9.4 Results

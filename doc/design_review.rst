@@ -241,7 +241,10 @@ DR     Result                                                     State
 The B0 specification was reviewed in the same way, by reviewers given only
 the requirements and that specification. Its faults are listed in the
 following table with the testbench case that covers each. The cases belong
-to the run ``arbitration`` of the B0 testbench.
+to the run ``arbitration`` of the B0 testbench. Rows B0-09 to B0-16 come from
+a second review, of the conflict rule as changed in release 1.1 (the
+occupancies held in the conflict's cycle) and the sections it touches, by a
+reviewer who had no part in the change.
 
 .. list-table::
    :header-rows: 1
@@ -291,11 +294,14 @@ to the run ``arbitration`` of the B0 testbench.
      - The rule compares the counts of the cycle before the conflict, while
        the requirement names the packets held at the conflict.
      - Medium
-     - None in the RTL. The comparison must reach the grant through one
-       spare gate, and a comparison in the arbitrate cycle missed the stage
-       by 672 ps (ECO on run r6's block, record b0_eco). The deviation,
-       its reason and its effect are stated.
-     - Both-rules cases, which take the counts of the cycle before
+     - Closed in release 1.1: the arbiter compares the two occupancy
+       registers in the arbitrate cycle, so the packets held in the
+       conflict's cycle decide it (RTL change). On spare cells the
+       comparator runs beside the age comparison and meets it in the
+       winner gate. Three attempts are recorded in record b0_eco; the third
+       meets timing on run r24's block.
+     - Cases in which the two rules differ, which fail on release 1.0's B0
+       arbiter
    * - B0-06
      - A block killed in the kill's own cycle still requests its banks, and
        under B0 it can win a conflict against a surviving older block. The
@@ -303,8 +309,9 @@ to the run ``arbitration`` of the B0 testbench.
      - Medium
      - Specified: the request is arbitrated and counted like any other, and
        killed blocks make no request from the next cycle.
-     - Killed-blocks cases (8), with a back-end kill in the cycle of the
-       conflict and a cycle before it
+     - Killed-blocks cases (16), with a back-end kill or a cluster resteer
+       in the cycle of the conflict and a cycle before it, and the
+       killed-against-surviving cases (4) with a cluster resteer
    * - B0-07
      - The forward-progress argument of one priority cycle in five did not
        give the stated 11-cycle bound for a block.
@@ -324,3 +331,71 @@ to the run ``arbitration`` of the B0 testbench.
        held, measures the fill wait between beat writes, and says that a
        kill does not empty the fill buffer.
      - Occupancy cases (16)
+   * - B0-09
+     - The wait count belongs to the fill buffer, so with an upper half at
+       the pins in cycle t and the lower half in t + 4 the lower half takes
+       the priority cycle t + 6 and the upper half, which had waited its
+       four cycles, is written in t + 7. With the lower half in t and the
+       upper half in t + 1, the upper half is written by the priority after
+       two cycles of its own waiting.
+     - Medium
+     - Specified, not changed: the priority belongs to the fill buffer. Both
+       halves are written ahead of both pipelines, which are held in both
+       cycles, and ``FILL_WAIT`` rises by 4 in all. The table row and the
+       both-halves paragraph of the interface specification, section 7.4,
+       say so with both cases.
+     - Upper-half-overtaken cases (lower half 1 to 4 cycles after the upper
+       half)
+   * - B0-10
+     - The cycle from which a beat counts as buffered was not given, so a
+       lower half at the pins in t + 5 behind an upper half at t could be
+       read to share the count or to start its own.
+     - Medium
+     - Specified: a beat at the pins in t is buffered from t + 2. The lower
+       half of t + 5 is buffered after the upper half's priority write in
+       t + 6, which clears the count.
+     - None at t + 5 (listed as open in the specification, section 9.4)
+   * - B0-11
+     - The text said that a kill empties the delivery buffers, which read
+       literally drops the packets of surviving blocks and changes every
+       later occupancy comparison.
+     - Medium
+     - Specified: a kill removes the killed blocks and their packets, each
+       occupancy register drops by exactly those at the end of the kill's
+       cycle, and packets of surviving blocks stay counted.
+     - Kill cases of the A0 bench, and the killed-blocks cases
+   * - B0-12
+     - The derivation of the eight-conflict and 11-cycle bounds argued only
+       the upper limit, and did not cover refetched blocks after a cluster
+       resteer in the span.
+     - Low
+     - The lower limit and the request in every cycle of the span are
+       stated. For refetched blocks the bound is not derived, and the B0
+       bench asserts it on every run.
+     - Bound assertion of the B0 bench and its constructed worst case
+   * - B0-13
+     - Several cycle references could be read two ways (the sixth cycle of an
+       overtaken upper half, the losing block's next request, the write's
+       own cycle).
+     - Low
+     - Absolute cycles are given: t + 7, x + 1 and w + 1.
+     - Upper-half-overtaken cases, occupancy cases, beats behind a stream
+   * - B0-14
+     - The occupancy's range and the output register's bypass were not
+       stated, which the comparator and the occupancy cases need.
+     - Low
+     - Specified: 0 to ``DELIVERY_DEPTH`` + 1 in 3 bits, and a packet goes
+       straight to an empty or emptying output register.
+     - Occupancy cases (0 to 5 packets)
+   * - B0-15
+     - How the core reset clears the wait count, whose flops are spares
+       without a reset pin, was not stated.
+     - Low
+     - Specified: cleared synchronously in each cycle of the core reset.
+     - Reset cases of the A0 bench on the B0 RTL, and sign-off's gatesim
+       from all ones
+   * - B0-16
+     - Two citations named a review row and a run record by short names.
+     - Low
+     - Cited by document title and section.
+     - None (text)

@@ -408,56 +408,63 @@ following table.
 ======================= ========================== ==========================================
 Case                    A0                         B0
 ======================= ========================== ==========================================
-Bank conflict           The older block is         The pipeline whose occupancy was lower in
-                        granted                    the cycle before is granted, and on equal
-                                                   occupancy the one with the older block
-Fill beat that waits    Waits until no block with  Consecutive cycles of waiting are counted,
-                        room requests its banks    and after the fourth the beat is written
-                                                   in the next cycle, in which neither
-                                                   pipeline is granted
+Bank conflict           The older block is         The pipeline whose occupancy is lower in
+                        granted                    the conflict's cycle is granted, and on
+                                                   equal occupancy the one with the older
+                                                   block
+Fill beat that waits    Waits until no block with  The fill buffer's consecutive cycles of
+                        room requests its banks    waiting are counted, and after the fourth
+                                                   the requested beat is written in the next
+                                                   cycle, in which neither pipeline is
+                                                   granted; the other half, if buffered,
+                                                   follows in the cycle after
 ======================= ========================== ==========================================
 
 **Occupancy.** The occupancy of a pipeline is the delivery buffer's
 occupancy register, the number of packets in the buffer's entries plus one
-while the packet output register holds a packet. It reaches the arbiter as
+while the packet output register holds a packet. The output register is not
+one of the ``DELIVERY_DEPTH`` entries, so the occupancy runs from 0 to
+``DELIVERY_DEPTH`` + 1 (5 at the default depth of 4), and the comparison
+takes the register's full 3 bits. A packet that arrives while the output
+register is empty, or is taken in that cycle, with no entry waiting goes
+straight to the output register (section 7.2). It reaches the arbiter as
 an input of its own. The room count of section 7.2 adds the packets in the
 data stage and the data register, and these are not part of the occupancy.
-A conflict in cycle x is decided by the occupancies held in cycle x - 1.
-These count a packet that was valid at the port or waiting in the buffer in
-that cycle, whether or not the cluster took it then, and a packet that a
-kill removed in that cycle. A cluster that is ready in every cycle thus has
-an occupancy of 1 in a cycle in which its ``cN_pkt_valid`` is high and 0
-otherwise. On a conflict, pipeline 0 is granted when its occupancy was lower
-than that of pipeline 1, or equal with the older block. Otherwise pipeline 1
-is granted. The losing block waits one cycle in its arbitrate register,
-requests again in the next cycle, and its pipeline's ``CONFLICT_Pn`` counts
-the cycle.
+A conflict in cycle x is decided by the occupancies held in cycle x, the
+values of the two occupancy registers in that cycle. These count a packet
+that is valid at the port or waiting in the buffer in cycle x, whether or
+not the cluster takes it in that cycle, and a packet that a kill applied in
+cycle x removes at its end. A packet delivered or removed in cycle x - 1 is
+not counted, and one written into the buffer in cycle x - 1 is. A cluster
+that is ready in every cycle thus has an occupancy of 1 in a cycle in which
+its ``cN_pkt_valid`` is high and 0 otherwise. On a conflict, pipeline 0 is
+granted when its occupancy is lower than that of pipeline 1, or equal with
+the older block. Otherwise pipeline 1 is granted. A block that loses in cycle
+x stays in its arbitrate register, requests again in cycle x + 1, and its
+pipeline's ``CONFLICT_Pn`` counts cycle x.
 
-The requirement names the packets that the buffers hold at the conflict.
-B0 deviates from it and compares the counts of the cycle before, because the
-comparison must reach the grant through one spare gate. A first B0 version
-that compared the counts in the arbitrate cycle, and masked only the
-overlapping pair, missed the arbitrate stage by 672 ps on spare cells (run
-r6's block, record b0_eco in runs/). The
-effect is that the pipeline that held fewer packets one cycle earlier is
-granted. Outside a kill each count changes by at most one packet a cycle, so
-the outcome can differ from a comparison in cycle x only where the two
-occupancies of cycle x - 1 were at most two apart. A kill applied in cycle
-x - 1 can remove any number of packets.
-
-**Fill wait.** A buffered fill beat is requested by the order of section
-7.2, from the second cycle after it was at the pins until it is written. A
-cycle of waiting is a cycle in which a beat is requested and a block with
+**Fill wait.** A fill beat at the pins in cycle t is buffered from cycle
+t + 2 until it is written, and a buffered beat is requested by the order of
+section 7.2. A cycle of waiting is a cycle in which a beat is requested and a block with
 room requests one of its banks, so that the beat is not written.
 ``FILL_WAIT`` counts these cycles. The unit also counts them in a wait count
 that rises by one in each cycle of waiting. A cycle in which a beat is
 written keeps the count when the other half is still buffered and not
-written, and clears it otherwise. A cycle with no fill request and the core
-reset also clear it. In the cycle after the fourth cycle of waiting, neither
+written, and clears it otherwise. A cycle with no fill request also clears
+it, and so does every cycle of the core reset, synchronously, since the
+count's flops have no reset pin. In the cycle after the fourth cycle of
+waiting, neither
 pipeline makes a request, whatever banks its block reads. Neither is
 granted, no conflict arises, neither ``CONFLICT_Pn`` counts, and the
 requested beat is written. The blocks held back request again in the next
 cycle.
+
+The priority cycle holds both pipelines, also one whose block reads none of
+the beat's banks. The requirement asks only that the beat take its banks
+ahead of both pipelines. Holding both keeps the priority to one gate on each
+pipeline's room credit and away from the grant's bank comparison, which a
+first B0 version could not close on spare cells. Its cost on the workload
+of the testbench's random runs is given in the specification, section 9.4.
 
 A beat at the pins in cycle t, alone in the fill buffer, whose banks are
 requested in every cycle waits in cycles t + 2 to t + 5 and is written in
@@ -465,20 +472,32 @@ cycle t + 6. No block is granted in t + 6, so a pipeline that had a request
 then is granted in t + 7 at the earliest, and a cluster that is ready in
 every cycle misses the packet of cycle t + 9.
 
-**Both halves.** The count belongs to the fill buffer, not to a beat. A
-lower half that arrives while the upper half waits is requested instead and
-continues the upper half's count. When the lower half is written, the upper
-half is still buffered, so the count is kept. If the lower half was written
-by the priority, the count is still four and the upper half is written by
-the priority in the next cycle. Otherwise the upper half continues the
-count. An upper half at the pins in cycle t and a lower half in any cycle
-from t + 1 to t + 4, both behind requests in every cycle, are written in
-cycles t + 6 and t + 7, and ``FILL_WAIT`` rises by 4 in all.
+**Both halves.** The count belongs to the fill buffer, not to a beat, and
+so does the priority. A lower half that is buffered while the upper half
+waits is requested instead and continues the upper half's count. When the
+lower half is written, the upper half is still buffered, so the count is
+kept. If the lower half was written by the priority, the count is still
+four and the upper half is written by the priority in the next cycle.
+Otherwise the upper half continues the count. An upper half at the pins in
+cycle t and a lower half in any cycle from t + 1 to t + 4, both behind
+requests in every cycle, are written in cycles t + 6 and t + 7, and
+``FILL_WAIT`` rises by 4 in all. With the lower half at the pins in t + 4,
+the upper half has waited its four cycles when the lower half takes the
+priority cycle t + 6, and it follows in t + 7, while both pipelines are still
+held. A lower half at the pins in t + 5 is buffered from t + 7, after the
+upper half's priority write in t + 6, which clears the count, so the lower
+half starts a count of its own. Because the count is shared, a half can be
+written by the priority after fewer than four cycles of its own waiting: a
+lower half at the pins in t and an upper half in t + 1 wait in t + 2 and
+t + 3, the lower half is written in t + 4 with the count kept at 2, and the
+upper half waits in t + 5 and t + 6 and is written by the priority in
+t + 7.
 
 **Second beat.** The beat that completes the line is written in cycle w,
 the new tag in cycle w + 1 (section 7.3). The blocks held back by a priority
 write in cycle w request again in w + 1, and a block granted in w + 1
-proceeds, because a grant in the write's own cycle counts as granted. A
+proceeds, because a grant in the tag write's own cycle, w + 1, counts as
+granted. A
 block that is not granted in w + 1, and every block in the tag stage in
 w + 1, looks the tags up again. No tag is read in w + 1, so the earliest
 read is in w + 2, and such a block requests its banks again in w + 4 at the
@@ -509,15 +528,19 @@ arbitrated like any other. It can win or lose a conflict, which the loser's
 packet. From cycle k + 1 on the killed blocks make no request. In A0 a
 killed block never won a conflict against a surviving one, because a
 cluster resteer kills only blocks younger than every surviving block. In B0
-a killed block whose pipeline held fewer packets wins, and the surviving
-older block of the other pipeline waits one cycle. A kill empties the fetch
-stages and the delivery buffers (section 6.3) but not the miss register or
-the fill buffer, whose miss completes (section 6.5). The wait count is
+a killed block whose pipeline holds fewer packets wins, and the surviving
+older block of the other pipeline waits one cycle. A kill removes the killed
+blocks and their packets from the fetch stages and the delivery buffers
+(section 6.3), so each occupancy register drops by exactly the killed
+packets at the end of cycle k, and packets of surviving blocks stay
+counted. It removes nothing from the miss register or the fill buffer,
+whose miss completes (section 6.5). The wait count is
 therefore kept across a kill, and the beats of a miss whose block was
 killed are written by the same rules.
 
 **Room and resets.** A block without room requests no bank (section 7.2),
-so it never makes a beat wait and never wins or loses a conflict (DR-12).
+so it never makes a beat wait and never wins or loses a conflict (design
+review, row DR-12).
 The core reset clears the wait count, and the occupancy registers are 0
 during the reset, so the comparison of the first cycle after it finds equal
 occupancies. An APB reset changes neither rule. A beat is never written
@@ -530,16 +553,26 @@ rises by at most 4 between two beat writes, and by at most 4 from a beat's
 arrival at an empty fill buffer to its write. A beat alone in the fill
 buffer is written at the latest in the fifth cycle of its requests, cycle
 t + 6 for a beat at the pins in cycle t. An upper half that the lower half
-overtakes is written in the cycle after the lower half, at the latest in the
-sixth cycle after its own first request, with at most four cycles of
+overtakes is written in the cycle after the lower half, at the latest in
+cycle t + 7 for an upper half at the pins in cycle t, the sixth cycle
+counted from its own first request in t + 2, with at most four cycles of
 waiting counted for the two halves together.
 
 A block that loses a conflict is passed by a block of the other pipeline,
 which is then granted. While block ``x`` waits in its arbitrate register,
 the other pipeline can be granted only blocks from ``x - 7`` to ``x + 7``,
-at most eight. It holds at most four issued blocks that are not granted, and
-issue is in order, so block ``x + 8`` cannot issue while ``x + 2``, ``x + 4``
-and ``x + 6`` fill the tag stage and the issue buffer behind ``x``. A
+at most eight. Each pipeline holds at most four issued blocks that are not
+granted, and issue is in order. Block ``x + 8`` of the other pipeline
+cannot issue while ``x + 2``, ``x + 4`` and ``x + 6`` fill the tag stage and
+the issue buffer behind ``x``, and by the same limit applied to the other
+pipeline, a block older than ``x - 7`` was granted before ``x`` issued. The
+room count of ``x``'s pipeline cannot rise while ``x`` waits, because no
+later block of that pipeline is granted, so ``x`` requests in every cycle
+of the span. A cluster resteer in the span removes blocks of the other
+pipeline and numbering restarts after the resteering block, so refetched
+blocks with numbers up to ``x + 7`` can meet ``x`` again. The count above
+does not cover them, and for that case the bound is not derived. The B0
+testbench asserts it on every run (specification, section 9.3). A
 priority cycle writes a beat, and one miss is outstanding at a time. The
 invalidation that starts the next miss and the new tag that ends each line
 send every block that is not granted by then back to the tags. A span of

@@ -1,31 +1,25 @@
 --- a/rtl/ifu_bank_arbiter.sv
 +++ b/rtl/ifu_bank_arbiter.sv
-@@ -89,8 +89,22 @@
+@@ -89,8 +89,16 @@
  
    assign conflict = want0 & want1 & (|(request_pair0 & request_pair1));
  
 -  assign grant0 = want0 & ~(conflict & ~older0);
 -  assign grant1 = want1 & ~(conflict & older0);
-+  // The pipeline whose delivery buffer held fewer packets in the cycle before
-+  // wins a conflict. The comparison is registered, so that it reaches the
-+  // grant through one gate.
-+  logic occupancy_less;
-+  logic occupancy_equal;
++  // The pipeline whose delivery buffer holds fewer packets in this cycle
++  // wins a conflict, the older block on a tie. The comparison of the two
++  // occupancy registers runs beside the age comparison and meets it in the
++  // last gate.
 +  logic first0;
 +
-+  always_ff @(posedge clk) begin
-+    occupancy_less  <= occupancy0 < occupancy1;
-+    occupancy_equal <= occupancy0 == occupancy1;
-+  end
-+
-+  assign first0 = occupancy_less | (occupancy_equal & older0);
++  assign first0 = (occupancy0 < occupancy1) | ((occupancy0 == occupancy1) & older0);
 +
 +  assign grant0 = want0 & ~(conflict & ~first0);
 +  assign grant1 = want1 & ~(conflict & first0);
  
    assign owner0 = request_pair0 & {8{grant0}};
    assign owner1 = request_pair1 & {8{grant1}};
-@@ -107,8 +121,8 @@
+@@ -107,8 +115,8 @@
    // ---------------------------------------------------------------------------
    // Events
    // ---------------------------------------------------------------------------

@@ -2,9 +2,9 @@ B0 fill rule: a fill beat that has waited four cycles takes its banks ahead of b
 
 --- a/model/ifu_ref_model.sv
 +++ b/model/ifu_ref_model.sv
-@@ -199,6 +199,14 @@
-     return older_pipe;
-   endfunction
+@@ -203,6 +203,14 @@
+   // cycle, after eight lost conflicts and two fill priority cycles
+   localparam int REQUEST_CYCLE_LIMIT = 11;
  
 +  // A buffered fill beat that has lost its banks for this many cycles in a
 +  // row takes them in the next cycle, ahead of both pipelines. A beat at the
@@ -19,8 +19,17 @@ B0 fill rule: a fill beat that has waited four cycles takes its banks ahead of b
    // ==========================================================================
 --- a/tb/bachata_ifu_tb.sv
 +++ b/tb/bachata_ifu_tb.sv
-@@ -1970,11 +1970,307 @@
-       end
+@@ -1832,6 +1832,8 @@
+   // Filled in by the arbiter monitor, which only the make build binds
+   bit arbiter_monitor_on;
+   int request_cycles_max;
++  int fill_priority_writes;
++  int fill_priority_lost;
+ 
+   // Leaves the given numbers of packets waiting in the two delivery buffers.
+   // The cluster that gets more stalls first while the other drains, then both
+@@ -2271,6 +2273,335 @@
+     check_rise(first_counts, last_counts, expected, $sformatf("longest span in pipeline %0d", starved));
    endtask
  
 +  // ==========================================================================
@@ -248,9 +257,9 @@ B0 fill rule: a fill beat that has waited four cycles takes its banks ahead of b
 +  // beat finds its pair free and waits no cycle. The lower-half beat waits
 +  // four, and in its fifth cycle neither pipeline is granted. Every other
 +  // cycle grants exactly the pipeline that the occupancy rule names, from
-+  // the counts of the cycle before. A cluster that is always ready has a
-+  // packet in its buffer exactly while its packet is valid, and its packets
-+  // are valid three cycles after their grants.
++  // the counts of that cycle. A cluster that is always ready has a packet in
++  // its buffer exactly while its packet is valid, and its packets are valid
++  // three cycles after their grants.
 +  task automatic fill_conflict_case(bit [39:0] line);
 +    longint grant_of[2][$];
 +    longint position_of[2][$];
@@ -290,16 +299,56 @@ B0 fill rule: a fill beat that has waited four cycles takes its banks ahead of b
 +        return;
 +      end
 +      older  = position_of[0][head[0]] < position_of[1][head[1]] ? 0 : 1;
-+      winner = conflict_winner(int'(valid_log[x - 1][0]), int'(valid_log[x - 1][1]), older);
++      winner = conflict_winner(int'(valid_log[x][0]), int'(valid_log[x][1]), older);
 +      if (x != fill_cycle && winner != older)
 +        younger_wins++;
 +      if (x == fill_cycle && granted != 2'b00)
 +        fail($sformatf("conflict stream: pipelines %b granted in the fill's cycle %0d", granted, x));
 +      else if (x != fill_cycle && granted != 2'b01 << winner)
-+        fail($sformatf("conflict stream: pipelines %b granted in cycle %0d, expected %0d (packets %b before, older %0d)",
-+                       granted, x, winner, valid_log[x - 1], older));
++        fail($sformatf("conflict stream: pipelines %b granted in cycle %0d, expected %0d (packets %b, older %0d)",
++                       granted, x, winner, valid_log[x], older));
 +    end
 +    $display("- conflict stream: %0d cycles checked, %0d won by the younger block", fill_cycle + 2 - from, younger_wins);
++  endtask
++
++  // The longest span with both priority writes. The span's blocks read the
++  // banks of the line's lower half. That half, at the pins in t + 2, waits
++  // from t + 4 to t + 7 and is written by the priority in t + 8, and the
++  // upper half, buffered behind it, follows in t + 9. Block x, which lost
++  // eight conflicts up to t + 7, loses both cycles and is granted in t + 10,
++  // the cycle of the tag write.
++  task automatic starved_span_case(int starved, bit [39:0] line, bit [39:0] fill_line);
++    counters_t first_counts;
++    counters_t last_counts;
++    bit [31:0] first_wait;
++    bit [31:0] last_wait;
++    int        expected[2];
++    int        misses;
++    longint    start;
++
++    orphan_miss(fill_line);
++    read_counters(first_counts);
++    read_fill_wait(first_wait);
++    span_start(starved, line, start);
++    send_beat(fill_line, 1'b0, start + 2);
++    send_beat(fill_line, 1'b1, start + 3);
++    span_finish(starved, start);
++    read_fill_wait(last_wait);
++    read_counters(last_counts);
++
++    expected[starved]     = 8;
++    expected[1 - starved] = 0;
++    check_rise(first_counts, last_counts, expected,
++               $sformatf("longest span in pipeline %0d with both priority writes", starved));
++    if (int'(last_wait - first_wait) != FILL_WAIT_LIMIT)
++      fail($sformatf("longest span in pipeline %0d: FILL_WAIT rose by %0d, expected %0d", starved,
++                     int'(last_wait - first_wait), FILL_WAIT_LIMIT));
++
++    misses = miss_count;
++    send(sequential_window(fill_line));
++    wait_idle();
++    if (miss_count != misses)
++      fail($sformatf("line %h missed after its fill", fill_line));
 +  endtask
 +
 +  task automatic fill_cases();
@@ -315,15 +364,88 @@ B0 fill rule: a fill beat that has waited four cycles takes its banks ahead of b
    task automatic run_arbitration();
      calm_knobs();
      make_hot_lines(32);
-     occupancy_cases();
-     killed_meet_cases();
+@@ -2283,6 +2614,17 @@
+       $display("- longest span: starved pipeline %0d", starved);
+       longest_span_case(starved, hot_lines[30 + starved]);
+     end
 +    fill_wait_max    = 0;
 +    fill_loss_first  = 0;
 +    fill_loss_second = 0;
 +    fill_cases();
++    for (int starved = 0; starved < 2; starved++) begin
++      $display("- longest span with both priority writes: starved pipeline %0d", starved);
++      starved_span_case(starved, pair_lines[starved], line_at(8'(8'h70 + 2 * starved), 32'h0013_0010 + 32'(starved)));
++    end
 +    $display("FIGURE fill_wait_max_cycles %0d", fill_wait_max);
 +    $display("FIGURE fill_loss_first_beat_cycles %0d", fill_loss_first);
 +    $display("FIGURE fill_loss_second_beat_cycles %0d", fill_loss_second);
      settle();
    endtask
  
+@@ -3702,8 +4044,13 @@
+     $display("bench saw %0d restart windows, %0d new-path and %0d old-path windows discarded",
+              restarts_taken, windows_discarded, junk_discarded);
+     $display("FIGURE latency_cycles %0d", figure_latency);
+-    if (arbiter_monitor_on)
++    if (arbiter_monitor_on) begin
+       $display("FIGURE request_cycles_max %0d", request_cycles_max);
++      $display("FIGURE fill_priority_writes %0d", fill_priority_writes);
++      $display("FIGURE fill_priority_lost_packets %0d", fill_priority_lost);
++      $display("FIGURE fill_priority_loss_per_beat %0.2f",
++               fill_priority_writes > 0 ? real'(fill_priority_lost) / fill_priority_writes : 0.0);
++    end
+     if (error_count > 0)
+       finish_fail();
+     $display("BENCH PASS");
+--- a/tb/arbiter_monitor.sv
++++ b/tb/arbiter_monitor.sv
+@@ -1,5 +1,5 @@
+ // ============================================================================
+-// arbiter_monitor.sv : B0 bank arbiter request spans
++// arbiter_monitor.sv : B0 bank arbiter request spans and fill priority
+ // ============================================================================
+ // Bound into the bench by the make build only, because the sign-off bench
+ // must not look inside the design. A span is a run of cycles in which the
+@@ -20,6 +20,8 @@
+     flagged = '{0, 0};
+     bachata_ifu_tb.arbiter_monitor_on = 1;
+     bachata_ifu_tb.request_cycles_max = 0;
++    bachata_ifu_tb.fill_priority_writes = 0;
++    bachata_ifu_tb.fill_priority_lost   = 0;
+   end
+ 
+   always @(negedge bachata_ifu_tb.clk) begin
+@@ -55,6 +57,33 @@
+       end
+     end
+   end
++
++  // A priority cycle writes a starved beat and holds off both pipelines. A
++  // pipeline that would have been granted without it, for a block that reads
++  // none of the beat's banks, loses a packet cycle to it.
++  always @(negedge bachata_ifu_tb.clk) begin
++    bit       want[2];
++    bit [7:0] pair[2];
++    bit       conflict;
++    bit       first0;
++    bit       grant[2];
++
++    if (bachata_ifu_tb.dut.u_arbiter.reset_n && bachata_ifu_tb.dut.u_arbiter.fill_first &&
++        bachata_ifu_tb.dut.u_arbiter.fill_request) begin
++      want[0]  = bachata_ifu_tb.dut.u_arbiter.request_valid0 & bachata_ifu_tb.dut.u_arbiter.credit0;
++      want[1]  = bachata_ifu_tb.dut.u_arbiter.request_valid1 & bachata_ifu_tb.dut.u_arbiter.credit1;
++      pair[0]  = bachata_ifu_tb.dut.u_arbiter.request_pair0;
++      pair[1]  = bachata_ifu_tb.dut.u_arbiter.request_pair1;
++      first0   = bachata_ifu_tb.dut.u_arbiter.first0;
++      conflict = want[0] & want[1] & (|(pair[0] & pair[1]));
++      grant[0] = want[0] & ~(conflict & ~first0);
++      grant[1] = want[1] & ~(conflict & first0);
++      bachata_ifu_tb.fill_priority_writes++;
++      for (int p = 0; p < 2; p++)
++        if (grant[p] && !(|(pair[p] & bachata_ifu_tb.dut.u_arbiter.fill_pair)))
++          bachata_ifu_tb.fill_priority_lost++;
++    end
++  end
+ endmodule
+ 
+ bind bachata_ifu_tb arbiter_monitor u_arbiter_monitor ();

@@ -52,8 +52,6 @@ class Arbiter:
         victim = self.word('u_miss.victim', 2)
         line_set = self.word('u_miss.line_set', 8)
         count = self.word('u_arbiter.fill_wait_count', 3)
-        less = self.bit('u_arbiter.occupancy_less')
-        equal = self.bit('u_arbiter.occupancy_equal')
         reset_n = self.bit('u_rst_sync_core.stage2')
 
         signals = {}
@@ -67,14 +65,12 @@ class Arbiter:
         older0 = NOT(difference[5])
         signals['older0'] = older0
 
-        # Registered occupancy comparison, from the top bit down
-        less_next = 0
-        equal_next = mask
+        # Occupancy comparison in the arbitrate cycle, from the top bit down
+        less = 0
+        equal = mask
         for a, b in reversed(list(zip(occupancy0, occupancy1))):
-            less_next |= equal_next & NOT(a) & b
-            equal_next &= NOT(a ^ b)
-        signals['less_next'] = less_next
-        signals['equal_next'] = equal_next
+            less |= equal & NOT(a) & b
+            equal &= NOT(a ^ b)
         signals['first0'] = less | (equal & older0)
 
         # Fill beat
@@ -292,6 +288,7 @@ def main():
     moves = {}
     overrides = {}
     kept = {}
+    event_loads = []
     for name, net, polarity, value in substitutes:
         new_net = f'<{name}:{net}>'
         function = (lambda x: (lambda v: x))(value ^ (mask if polarity else 0))
@@ -303,9 +300,14 @@ def main():
                 moves[load] = new_net
                 overrides[new_net] = function
                 kept.setdefault((name, net, polarity), []).append(load)
+                if name == 'age' and any(point.startswith('u_apb.') for point in effect):
+                    event_loads.append(load)
+                    verdict = 'moved, towards the event counters'
             else:
                 verdict = 'kept'
             example = f', such as {sorted(outside)[0]}' if outside else ''
+            units = sorted({point.split('.')[0].split('/')[0] for point in effect})
+            example += f', in {" ".join(units)}'
             report.append(f'{name} load {load[0]}/{load[1]}: {verdict}, changes {len(effect)} points, '
                           f'{len(outside)} of them equal in B0{example}')
         if (name, net, polarity) not in kept:
@@ -345,8 +347,6 @@ def main():
             expected[f'u_arbiter.fill_wait_count[{k}]'] = signals['reset_n'] & (
                 (fill_wait & (count[k] ^ carry)) | (keep & count[k]))
             carry &= count[k]
-        expected['u_arbiter.occupancy_less'] = signals['less_next']
-        expected['u_arbiter.occupancy_equal'] = signals['equal_next']
         b0_registers = {register_key(point.rsplit('/', 1)[0]): point.rsplit('/', 1)[0]
                         for point in b0.compare if point.endswith('/D')}
         for register, value in expected.items():
@@ -357,7 +357,7 @@ def main():
             register_points += 1
             if b0_values[b0.compare[point]] != value:
                 differ.append(point)
-    new_registers = ('fill_wait_count', 'occupancy_less', 'occupancy_equal')
+    new_registers = ('fill_wait_count',)
     only_b0 = [point for point in b0.compare
                if point not in simulator.compare and not any(name in point for name in new_registers)]
     report.append(f'substitution check: {len(common)} points compared with B0 plus {register_points} new registers, '
@@ -406,6 +406,7 @@ def main():
                        if which == name]
             out.write(f'set match({name}) {tcl_list(entries)}\n')
             out.write(f'set complement({name}) {{{" ".join(complements[name])}}}\n')
+        out.write(f'set match(age_event_loads) {load_list(event_loads)}\n')
         for index in range(2):
             for bit in range(3):
                 _, net, polarity = register_output(simulator, f'u_deliver{index}.occupancy[{bit}]')

@@ -149,6 +149,26 @@ proc near_reserved {inst reserved} {
     return 0
 }
 
+# Anchors arrive as {cell ports}: the cell sits at the mean of the block
+# points of those ports, or midway between two such means for {cell ports
+# ports}
+proc anchor_points {fixed anchors} {
+    set points {}
+    foreach entry $anchors {
+        set means {}
+        foreach ports [lrange $entry 1 end] {
+            set block_points {}
+            foreach port $ports {
+                if {![dict exists $fixed $port]} { utl::error ECO 6 "Anchor port $port has no block point." }
+                lappend block_points {*}[dict get $fixed $port]
+            }
+            lappend means [mean $block_points]
+        }
+        lappend points [list [lindex $entry 0] [mean $means]]
+    }
+    return $points
+}
+
 proc iterm_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -172,7 +192,7 @@ proc patch_pins {master pins} {
 # each towards the block pins of its timed nets only (nets that touch no
 # other kind of patch cell), so that a register output or a counter never
 # pulls them off the line between driver and loads.
-proc patch_place {patch_cells fixed late reserved} {
+proc patch_place {patch_cells fixed late reserved anchors} {
     set nets_of {}
     set cells_on {}
     set masters {}
@@ -209,10 +229,27 @@ proc patch_place {patch_cells fixed late reserved} {
         }
     }
 
-    # Order: timed cells outwards from the late ports, the flops that feed
-    # them, then the rest outwards from what is already ordered
+    # Anchored cells: a list of {cell point}, in the order in which they
+    # take their spares, cells named by the end of their patch names
     set order {}
     set seen {}
+    set anchored {}
+    foreach entry $anchors {
+        lassign $entry suffix point
+        set found 0
+        foreach name [dict keys $masters] {
+            if {[string match *$suffix $name] && ![dict exists $anchored $name]} {
+                dict set anchored $name $point
+                dict set seen $name 1
+                lappend order $name
+                set found 1
+            }
+        }
+        if {!$found} { utl::error ECO 5 "No patch cell ends in $suffix." }
+    }
+
+    # Then timed cells outwards from the late ports, the flops that feed
+    # them, and the rest outwards from what is already ordered
     set frontier $late
     while {[llength $frontier] > 0} {
         set next {}
@@ -231,6 +268,7 @@ proc patch_place {patch_cells fixed late reserved} {
         dict set seen $name 1
         lappend order $name
     }
+
     set frontier {}
     foreach name $order { lappend frontier {*}[dict get $nets_of $name] }
     while {[llength $frontier] > 0} {
@@ -252,13 +290,14 @@ proc patch_place {patch_cells fixed late reserved} {
 
     set all_points [concat {*}[dict values $fixed]]
     foreach name [dict keys $masters] { dict set position $name [mean $all_points] }
+    dict for {name point} $anchored { dict set position $name $point }
 
     set spares [free_spares]
     set placed {}
     foreach name $order {
         for {set round 0} {$round < 20} {incr round} {
             foreach other [dict keys $masters] {
-                if {[dict exists $placed $other]} continue
+                if {[dict exists $placed $other] || [dict exists $anchored $other]} continue
                 # A flop that feeds timed cells sits by them
                 set feeds {}
                 if {[string match SDF* [dict get $masters $other]]} {
@@ -310,7 +349,7 @@ proc patch_place {patch_cells fixed late reserved} {
 # late:      ports on the timed paths
 # registers: patch flop -> {B0 register name, 1 where it holds the complement}
 # reserved:  points whose nearby spares only timed gates may take
-proc patch_apply {stage patch_cells inputs outputs late registers reserved record} {
+proc patch_apply {stage patch_cells inputs outputs late registers reserved record {anchors {}}} {
     # Points of the block on each patch net
     set fixed {}
     dict for {port net} $inputs {
@@ -325,7 +364,7 @@ proc patch_apply {stage patch_cells inputs outputs late registers reserved recor
     dict for {port loads} $outputs {
         foreach iterm $loads { dict lappend fixed $port [centre [$iterm getInst]] }
     }
-    set placed [patch_place $patch_cells $fixed $late $reserved]
+    set placed [patch_place $patch_cells $fixed $late $reserved [anchor_points $fixed $anchors]]
 
     # Nets: ports keep the block's nets, flop outputs keep the scan nets,
     # other inner nets and the outputs are new
