@@ -27,8 +27,8 @@ bachata_ifu_b0,exceptions,20
 bachata_ifu_b0,hold_slack_ns,0.017004
 bachata_ifu_b0,max_delays_ns,1.25
 bachata_ifu_b0,period_ns,1.25
-bachata_ifu_b0,power_mw,121.459
-bachata_ifu_b0,setup_slack_ns,0.071636
-bachata_ifu_b0,synth_cells,23135
-bachata_ifu_b0,timed_endpoints,41204
-bachata_ifu_b0,wire_length_um,708402
+bachata_ifu_b0,power_mw,121.577
+bachata_ifu_b0,setup_slack_ns,0.053219
+bachata_ifu_b0,synth_cells,23075
+bachata_ifu_b0,timed_endpoints,41200
+bachata_ifu_b0,wire_length_um,708219
