@@ -760,27 +760,43 @@ Target                 Action
 9.4 Results
 -----------
 
-The results on the B0 sources are listed in the following table. Sign-off
-ran the lock, design, bench, coverage and mutants checks of the B0
-configuration. Its goals, equivalence, timing and layout checks were not run
-here, because they judge the B0 netlist and layout.
+The results on the B0 sources of release 1.1 are listed in the following
+table. The make targets ran on commit cb77642, and the sign-off figures are
+those of the B0 configuration on the same sources (commit 71a3daa records
+them). The layout's results are in the README and the run records.
 
-================================== ================================================
-Check                              Result
-================================== ================================================
-``make b0-bench``                  13 of 13 runs pass; 2.000 blocks a cycle,
-                                   latency 8 cycles at most
-``make b0-bench-bad``              Run ``arbitration`` fails on the A0 arbiter
-                                   (a block that wins on occupancy arrives in
-                                   cycle 8, not 7)
-Sign-off bench                     16 of 16 items pass
-Sign-off coverage                  100% of lines and 100% of branches
-Sign-off mutants                   29 of 30 caught over all modules, 16 of 20 in
-                                   control logic
-``fill_wait_max_cycles``           4 (goal at most 4)
-``fill_loss_first_beat_cycles``    1 (goal at most 1)
-``fill_loss_second_beat_cycles``   3 (goal at most 3)
-================================== ================================================
+=================================== ===============================================
+Check                               Result
+=================================== ===============================================
+``make b0-bench``                   13 of 13 runs pass; 2.000 blocks a cycle,
+                                    latency 8 cycles at most
+``make b0-bench-bad``               Run ``arbitration`` fails on the A0 arbiter (a
+                                    block that wins on occupancy arrives in cycle
+                                    8, not 7) and on release 1.0's B0 arbiter (one
+                                    that wins only by the conflict's own counts
+                                    arrives in cycle 7, not 8)
+``make b0-bound-bad``               The longest span of ``arbitration`` is 11
+                                    requesting cycles, and a bound of 10 fails it
+Sign-off bench                      16 of 16 items pass
+Sign-off coverage                   558 of 558 lines and 252 of 252 branches
+Sign-off mutants                    29 of 30 caught over all modules, 16 of 20 in
+                                    control logic
+``fill_wait_max_cycles``            4 (goal at most 4)
+``fill_loss_first_beat_cycles``     1 (goal at most 1)
+``fill_loss_second_beat_cycles``    3 (goal at most 3)
+``request_cycles_max``              11 in ``arbitration`` (bound 11), 5 in the
+                                    other twelve runs
+``fill_priority_loss_per_beat``     2.00 in the random runs (one starved beat,
+                                    2 packet cycles), 0.78 in ``arbitration``
+                                    (18 priority writes, 14 packet cycles)
+=================================== ===============================================
+
+The cost of holding a pipeline that does not read the beat's banks in the
+priority cycle (interface specification, section 7.4) rests on one starved
+beat in the twelve default runs, which is a thin sample. No case of the bench puts a lower half at the pins five cycles after an upper
+half that waits (design review B0-10), and the 11-cycle bound is not derived
+for blocks refetched after a cluster resteer in the span (B0-12); the
+monitor asserts it on every run.
 
 The wait count of an earlier B0 version cleared after every beat write, and
 the bench of section 9.3 fails on it in the cases with an overtaken upper
