@@ -181,17 +181,22 @@ view that contains a ``source`` or ``proc`` command or an absolute path.
 ===========
 
 B0 differs from A0 in two arbiter rules and in metal only. A bank conflict
-goes to the pipeline whose delivery buffer held fewer packets in the cycle
-before, and a fill beat that has lost four cycles in a row takes its banks
-in the next cycle, in which neither pipeline is granted (interface
-specification, section 7.4). The ports, their timing budgets, the registers
+goes to the pipeline whose delivery buffer holds fewer packets in the
+conflict's cycle, the older block winning a tie, and a fill beat that has
+lost four cycles in a row takes its banks in the next cycle, in which
+neither pipeline is granted (interface specification, section 7.4). Release
+1.0's B0 compared the counts of the cycle before; release 1.1's compares
+those of the conflict's own cycle, which the requirement names. The ports, their timing budgets, the registers
 and the reset behaviour are the same. A cluster may see one packet cycle
 less behind a starved fill beat, three behind a line's second beat.
 
 B0 is made by ECO stages on the routed A0 block that connect placed spare
-cells with metal (``runs/b0_eco.rst``). ``make layer-compare`` compares
-the two GDS layer by layer and fails on any difference on a layer below
-M1. The outline, pins, abstract, supply pins and clock tree of B0 equal
+cells with metal (run record "B0: metal-only ECO stages on the routed A0
+block"). ``make layer-compare`` compares the two GDS layer by layer and
+fails on any difference on a layer below M1, and on any layer outside the
+kit's layer map. The final GDS of both steppings holds the kit's layers
+alone: the soft placement keep-outs of the bank channels' mouths are
+deleted before the final block is written. The outline, pins, abstract, supply pins and clock tree of B0 equal
 A0's, so a chip built around A0 takes B0 without a change of floorplan.
 
 Figures that involve the SRAM macros rest on their typical-only timing
