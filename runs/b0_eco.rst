@@ -124,16 +124,18 @@ leaves and 67 behind a clock gate.
 4 Results
 =========
 
-On the A0 block of the whole run r23 (record r23_whole_signoff) the two
-stages took 38 spare cells: 5 scan flops (the registered occupancy
-comparison and the 3-bit wait count), 10 INV, 8 NAND2, 5 NOR2, 4 OAI22,
-3 AOI22 and 3 XOR2, all in the doubled grid above the bank row's centre.
-Sign-off's frozen check found 0 cells added, removed, resized or moved and
-69 nets rerouted; setup stays at A0's +71.6 ps (the same path), hold at
-+17.0 ps, and the flow's timer gives the arbitrate stage 170.7 ps (A0
-233.0 ps), 70.7 ps over the reserve. The stages took about 70 s. The ECO
-netlist matched the B0 synthesis on 11,996 points over 1,024 random
-patterns, and sign-off's equiv and rtl checks proved it against the B0 RTL.
+On the A0 block of the whole run r24 (record r24_whole_signoff) the two
+stages took 39 spare cells: 3 scan flops (the 3-bit wait count), 8 INV,
+7 NAND2, 7 NOR2, 6 XOR2, 4 OAI22, 3 AOI22 and 1 BUFx2, all in the doubled
+grid above the bank row's centre. Sign-off's frozen check found 0 cells
+added, removed, resized or moved and 66 nets rerouted. Setup is +53.2 ps at
+sign-off (A0 +71.6 ps), on the path from ``u_pipe0.h_seq[1]`` through the
+age comparison and the event counters' winner to ``u_apb.counter[0][31]``,
+and hold +17.0 ps. The flow's timer gives the arbitrate stage 108.7 ps (A0
+233.0 ps), 8.7 ps over the reserve that A0 kept for B0. The stages took
+about a minute. The ECO netlist matched the B0 synthesis on 11,994 points
+over 1,024 random patterns, and sign-off's equiv and rtl checks and the
+own proof (section 5) proved it against the B0 RTL.
 
 5 Equivalence
 =============

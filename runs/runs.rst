@@ -36,6 +36,8 @@ r21   r14, 10% slew margin      sign-off part +71.6 0     +17.0 5        0     4
 r22   r21, port net renamed     sign-off part +71.6 0     +17.0 5        0     40,438 ..
 r23   whole run, b211d03, A0    sign-off      +71.6 0     +17.0 5        0     40,438 31,674
 r23   the same, B0 by ECO       sign-off      +71.6 0     +17.0 ..       0     40,438 31,674
+r24   whole run, 71a3daa, A0    sign-off      +71.6 0     +17.0 5        0     40,438 31,674
+r24   the same, B0 by ECO       sign-off      +53.2 0     +17.0 ..       0     40,438 31,674
 ===== ========================= ============= ===== ===== ===== ======== ===== ====== ========
 
 The WNS and hold of r1 to r4, r6 to r8, r11, r13, r14, r16 and r21 are
@@ -43,10 +45,12 @@ sign-off's figures on parasitics that it extracted itself (for r8 to r21
 from its clocks, slack and electrical checks alone), and those of r5 the
 flow's. Runs r9, r10, r12, r15, r17, r19 and r20 were judged on the flow's
 own report and are described in the records r21_spare_flops, r21_clock_leaves,
-r21_hold and r21_congestion. Cells of r8 to r23 are the routed DEF's
+r21_hold and r21_congestion. Cells of r8 to r24 are the routed DEF's
 instances without taps and fill. r22 was judged by sign-off's structure,
 equiv, rtl, clocks, slack and electrical checks, and r23 is the whole run of
-both steppings (record r23_whole_signoff); B0 starts detailed routing only
+both steppings (record r23_whole_signoff), r24 that of release 1.1 (record
+r24_whole_signoff), whose A0 layout equals r23's without the placement
+keep-outs; B0 starts detailed routing only
 for its own nets, so it has no overflow figure of its own. The DRC column gives the router's violations for r1 and r2,
 where the sign-off deck was not run, and the deck's judged markers for r3,
 whose router count was 0. p1 is timed with ideal clocks. Figures that involve the
