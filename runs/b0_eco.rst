@@ -83,7 +83,12 @@ event counters at -14.6 ps: the comparison reached the winner 44 ps after
 the age complement, and the winner drove all four moved loads, 20 um away.
 The counters' carry chains, which take the conflict events at their start,
 had 29.5 ps behind the age. The placements that followed are listed below,
-each judged on the flow's timer after stage 1.
+each judged on the flow's timer after stage 1 on run r23's A0 block, whose
+layout r24 repeats up to the keep-outs. They were stage scripts of the
+working tree; only the last is kept in eco/, and attempt 2's patch and
+stage script were not kept either. The sign-off figures of attempts 2 and
+3 come from sign-off's corners, parasitics and slack checks on those B0
+layouts, and attempt 3's equal those of the whole run r24.
 
 ============================================================ ============= ==========
 Placement of the comparator and winner                       Worst setup   Arbitrate
