@@ -163,8 +163,8 @@ Both SDC views are written by the timer in a session of the routed block
 that holds the libraries and SPEF of both corners and has read the mode's
 constraints after the clock tree. Each port budget there refers to the
 register nearest the mean clock arrival at both corners, and the view holds
-it as a plain delay with ``-reference_pin``. On the A0 release layout that
-register of ``clk`` lies within 0.5 ps of the mean at SS and at FF in the
+it as a plain delay with ``-reference_pin``. On A0 of runs r23 and r24 (one
+layout) that register of ``clk`` lies within 0.5 ps of the mean at SS and at FF in the
 ``func`` mode. The views source no file, define no procedure and name no
 path of the build machine, so any SDC reader with the netlist can read them.
 Like the constraints, they keep the BUFx2 driving cell on each input.

@@ -75,6 +75,13 @@ where 85 ps were left:
    spare_39_AOI22x1_4/Y      +65.4  1597.6
    spare_40_SDFHx1_1/D              1600.1   required 1488.7   slack -111.4
 
+Sign-off's slack check on that layout (corners, parasitics and slack only):
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.081829 ns (at least 0), c0_pkt_ready to
+        spare_40_SDFHx1_1/D; 2 of 19925 endpoints miss, by 0.1617 ns in all
+
 Attempt 3 compares the two occupancy registers in the arbitrate cycle, the
 rule as the RTL states it, with the comparator beside the age comparison
 (four levels of spare cells from the registers' QN) and meeting it in the
@@ -113,7 +120,14 @@ older) equals (lt | eq) & (lt | older), an OAI22, so the event counters'
 winner sits in the comparator's last group and the grant winner, which has
 over 100 ps to spare, takes the comparison through a spare buffer. On the
 whole B0 (both stages) the flow's timer reads +39.7 ps at
-u_apb.counter[0][31] and +108.7 ps on the arbitrate stage.
+u_apb.counter[0][31] and +108.7 ps on the arbitrate stage. Sign-off on
+the whole run r24 (record r24_whole_signoff) gives:
+
+.. code-block:: text
+
+   slack 0.053219 ns (at least 0), u_pipe0.h_seq[1]$_DFFE_PP_/QN to
+         u_apb.counter[0][31]$_DFFE_PP_/D
+   figures: setup_slack_ns=0.053219 hold_slack_ns=0.017004
 
 3 Spare flops on gated leaves
 =============================

@@ -48,15 +48,16 @@ What changed since release 1.0 (commit 25ff0a3), and why:
   conflict (design review B0-05). B0 now compares the occupancies held in
   the conflict's own cycle. The comparator runs on spare cells beside the
   age comparison; of three attempts (record `runs/b0_eco.rst`, section 2),
-  the third meets timing: +53.2 ps of setup at sign-off and +108.7 ps on the
-  arbitrate stage by the flow's timer. The B0 bench gained the cases in
+  the third meets timing on run r24: +53.2 ps of setup at sign-off and
+  +108.7 ps on the arbitrate stage by the flow's timer. The B0 bench gained the cases in
   which the two rules differ (they fail on release 1.0's B0), cluster-kill
   cases, the longest spans, and an assertion of the 11-cycle bound. A second
   independent review gave eight faults (B0-09 to B0-16), each answered in
   the specifications.
 - **A GDS of the kit's layers alone.** The soft placement keep-outs of the
   bank channels' mouths are deleted before the final block is written; the
-  routed A0 database, netlist and SPEF are byte-identical to release 1.0's,
+  routed A0 database, netlist and SPEF of run r24 are byte-identical to
+  those of release 1.0's run r23,
   and the final DEF differs only by its BLOCKAGES section. The layer
   comparison needs no exception.
 - **Self-contained SDC views.** Both SDC views, functional and shift, are
@@ -136,7 +137,7 @@ Open, each in `signoff/pending` or listed here with its figure and cause:
   but not derived for blocks refetched after a cluster resteer (B0-12); the
   bound and the priority's cost are measured by a monitor that only the
   make builds include, and the cost rests on one starved beat in the
-  default runs (2.00 packet cycles).
+  default runs (2.00 packet cycles, make b0-bench on commit cb77642).
 - Four mutants survive in control logic in A0 (99, 100, 107, 109): 99
   changes only how blocks of two queued windows are grouped at issue, which
   the interface leaves free; 100 forces an age compare that is always true
