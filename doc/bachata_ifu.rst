@@ -803,8 +803,79 @@ the bench of section 9.3 fails on it in the cases with an overtaken upper
 half (``FILL_WAIT`` rose by 8, and the upper half was written four cycles
 after the lower half).
 
-10 RTL freeze
-=============
+10 C0 stepping
+==============
+
+10.1 Rules
+----------
+
+The C0 stepping is B0 with a register, ``ARBITRATION`` at offset 0x01C,
+whose bit 0 (``occupancy_rule``) and bit 1 (``fill_priority``) turn each B0
+rule on or off. Both reset to 1, and with both set C0 is B0. A clear bit
+returns its case to A0. This is the disable path that a changed arbitration
+rule needs in the field. The bits as seen at the ports and registers,
+with the cycle in which a change takes effect, are given in the interface
+specification, sections 7.5 and 9.2.
+
+The arbiter terms of section 9.1 change as listed in the following table.
+
+======================= ================================================================
+Term                    Definition in C0
+======================= ================================================================
+``occupancy_rule``      ``ARBITRATION`` bit 0, set in each cycle of the core reset
+``fill_priority``       ``ARBITRATION`` bit 1, set in each cycle of the core reset
+``first0``              With ``occupancy_rule``, as in B0; without it, ``older0``
+``fill_wait_count``     As in B0, and also cleared at the end of each cycle in which
+                        ``fill_priority`` is 0
+``fill_first``          As in B0, bit 2 of the count
+======================= ================================================================
+
+``fill_first`` is not gated by the bit. A count of 4 registered in the cycle
+in which the write is serviced still takes the next cycle, and the count is
+0 from the cycle after that. Gating ``fill_first`` would add a gate to both
+room credits, which carry the arbitrate stage, and would remove nothing that
+the clear does not remove one cycle later. A0 and B0 keep offset 0x01C
+unmapped, and their RTL, patches and layouts are unchanged by C0.
+
+10.2 Implementation
+-------------------
+
+C0 is made with spare cells and metal alone on the routed B0 database, by
+the same rules as B0: nothing below M1 changes, no cell is placed, moved,
+resized or swapped in threshold voltage, and only spare cells that B0 left
+unused are connected. It takes four changes.
+
+- Decode. The APB side's decode of offset 0x01C moves from unmapped to a
+  read-write core register, with combinational spares near the APB slave.
+  No spare flop hangs on a ``pclk`` leaf, and none is needed, because the
+  held register index, write flag and the four bits of held write data
+  already carry the access to the core domain.
+- Bits. Two spare flops on ungated ``clk`` leaves hold the bits. Each takes
+  the held write data when the serviced access writes index 7, and 1 in
+  each cycle of the core reset, and holds otherwise. The flops keep their
+  scan connections.
+- Read data. Bits 1:0 of the read data register take the bits when the
+  serviced access reads index 7, by one gate ahead of each register's data
+  input.
+- Rules. ``occupancy_rule`` joins the winner gates and adds no gate to the
+  age path. The grant winner takes the bit on the input that B0 gave a
+  second copy of the comparison, and an OAI22 beside the comparator's
+  equality gate gives "equal, or rule off" to both winners. The event
+  counters get a new AOI22 winner of the same form beside the comparator.
+  B0's event winner and its equality gate then drive nothing, and their
+  inputs return to their groups' tie cells. ``fill_priority`` joins the
+  core reset at the wait count's clear, in one gate.
+
+The stage runs after B0's stages on B0's routed database and picks each
+spare by its distance to the points it connects, the winner gates first.
+The result is proved equivalent to the C0 RTL and signed off at the A0
+targets by its own configuration, ``signoff/bachata_ifu_c0.toml``, whose
+frozen check is taken against A0's final layout. Two layer comparisons
+show C0 identical to A0 below M1 and list the metal layers and nets in
+which C0 differs from B0.
+
+11 RTL freeze
+==============
 
 The RTL freeze of A0 took effect at commit c5e4232, as the README also
 states. At the freeze, 46% utilization gives a core of 362.88 x 181.98 um

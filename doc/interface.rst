@@ -340,7 +340,8 @@ takes its two banks in any cycle in which no block with room requests one of
 them. A cluster that holds its ready low therefore cannot hold a fill off,
 even when allocation waits for the missing block before it drains that
 cluster. These are the rules of the A0 stepping. The B0 stepping changes the
-choice on a conflict and gives a waiting fill beat priority (section 7.4).
+choice on a conflict and gives a waiting fill beat priority (section 7.4),
+and the C0 stepping makes each change switchable (section 7.5).
 
 7.3 Misses and fills
 --------------------
@@ -584,6 +585,69 @@ eleventh cycle in which it requests, against the fifth in A0. A tag write
 that sends it back to the tags starts this bound again, as in A0. Cycles
 without room depend on the cluster and are not counted.
 
+7.5 C0 arbitration bits
+-----------------------
+
+The C0 stepping is B0 with one more register, ``ARBITRATION`` (section
+9.2), whose two bits turn each B0 rule on or off. The core reset sets both,
+and with both set C0 arbitrates exactly as B0. A bit that is clear returns
+its case to A0, as listed in the following table.
+
+=================== ============================== ===================================
+Bit                 Set (reset value)              Clear
+=================== ============================== ===================================
+0 occupancy_rule    A conflict goes to the lower   A conflict goes to the older block
+                    occupancy, on a tie to the     (section 7.2)
+                    older block (section 7.4)
+1 fill_priority     After four cycles of waiting   The wait count is held at 0, and a
+                    the beat takes its banks in    beat is written only in a cycle in
+                    the next cycle, with both      which no block with room requests
+                    pipelines held (section 7.4)   its banks (section 7.2)
+=================== ============================== ===================================
+
+**Change of a bit.** A write to ``ARBITRATION`` is serviced in one ``clk``
+cycle, cycle s, in which the core side takes the request (section 9.1). The
+bits hold their new values from cycle s + 1, and every rule of cycle s uses
+the old values.
+
+- A conflict in cycle s + 1 or later is decided by the new
+  ``occupancy_rule``, and the loser's ``CONFLICT_Pn`` counts it. A block that
+  lost a conflict in cycle s requests again in s + 1 and is judged by the new
+  rule there.
+- While ``fill_priority`` reads 0, the wait count is cleared at the end of
+  every cycle, as during the core reset. A count of 4 registered at the end of
+  cycle s still gives cycle s + 1 to the requested beat, with both pipelines
+  held. From s + 2 on no pipeline is held for a beat.
+- When ``fill_priority`` is set in cycle s, the count is 0 in cycle s + 1 and
+  counts cycles of waiting from s + 1. Cycles that a beat waited while the
+  bit was clear are not counted. A beat requested in every cycle from s + 1
+  on is written by the priority in cycle s + 5 at the latest, and the rules
+  for both halves of section 7.4 hold from s + 1.
+- ``FILL_WAIT`` counts the cycles of waiting of section 7.4 whatever the bits
+  are. The bits change which cycles wait, not what is counted.
+
+A change never drops, repeats or reorders a block or a beat; it changes only
+the cycle in which they are granted. With ``fill_priority`` clear a beat has
+no bound on its wait, as in A0. With any value of the bits, a block with room
+is granted at the latest in the eleventh cycle in which it requests, since
+the count of section 7.4 holds for either conflict rule and a cleared
+``fill_priority`` only removes priority cycles.
+
+**Resets.** The bits read 1 in the first cycle after the core reset. The
+spare flops that hold them have no reset pin, so they are set in every
+cycle of the core reset. An APB reset alone leaves them unchanged, and
+arbitration goes on under them. Until the first core reset after power-up
+their values are undefined, as are those of every register without a reset.
+
+**A0 behaviour.** Software restores A0 arbitration by writing 0x0 to
+``ARBITRATION``. A value of 0x1 keeps only the occupancy rule and 0x2 only
+the fill priority. The write completes when the acknowledgement returns, by
+which time the core has serviced it, so the new rules hold for every cycle
+after the write's completion.
+
+The A0 and B0 steppings have no ``ARBITRATION`` register. An access to
+offset 0x01C there completes at once with ``apb_pslverr``.
+
 8 Resets
 ========
 
@@ -598,8 +662,9 @@ initialized to invalid, one set a cycle, for 256 cycles. During reset, tag
 initialization and one cycle after it ``bp_ready`` is low, no packet, kill, order entry or miss
 request is valid, redirects are ignored and fill beats are dropped. A core
 reset alone clears the mode bits and counters, empties all fetch state and
-restarts numbering at 0. The APB side keeps running: an access to a core
-register during core reset completes at once with ``apb_pslverr``.
+restarts numbering at 0. In C0 it sets both ``ARBITRATION`` bits
+(section 7.5). The APB side keeps running: an access to a core register
+during core reset completes at once with ``apb_pslverr``.
 
 8.2 APB reset
 -------------
@@ -608,7 +673,10 @@ register during core reset completes at once with ``apb_pslverr``.
 reset ``apb_pready`` is low and no access is taken. An APB reset alone
 leaves fetch running, the mode bits unchanged and the counters counting. An
 access pending across either reset is ended by it: an APB reset drops it, a
-core reset completes it with ``apb_pslverr``.
+core reset completes it with ``apb_pslverr``. The request of a dropped write
+can reach the core domain ahead of the APB reset, so such a write to MODE or
+``ARBITRATION`` may or may not take effect, and software reads the register
+back.
 
 9 Registers
 ===========
@@ -647,9 +715,12 @@ Offset  Name            Access Domain  Contents
 0x014   PARITY_ERRORS   R      clk     Snapshot: tag lookups that found at least
                                        one parity error, per pipeline
 0x018   STATUS          R      pclk    Bit 0 core in reset; bits 7:4 DELIVERY_DEPTH
+0x01C   ARBITRATION     RW     clk     C0 only. Bit 0 occupancy_rule, bit 1
+                                       fill_priority (section 7.5); reset value 0x3
 ======= =============== ====== ======= =============================================
 
-Reads of SNAPSHOT return 0. The counters are 32 bits, count while
+Reads of SNAPSHOT return 0. A write to ``ARBITRATION`` takes bits 1:0 of
+``apb_pwdata`` and ignores the others, and a read returns 0 in bits 31:2. In A0 and B0 offset 0x01C is unmapped. The counters are 32 bits, count while
 ``count_enable`` is set, wrap at 2^32 and are cleared only by the core reset.
 The snapshot registers are also cleared by the core reset, so they read 0
 until the first SNAPSHOT write.
