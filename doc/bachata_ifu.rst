@@ -843,7 +843,8 @@ unmapped, and their RTL, patches and layouts are unchanged by C0.
 C0 is made with spare cells and metal alone on the routed B0 database, by
 the same rules as B0: nothing below M1 changes, no cell is placed, moved,
 resized or swapped in threshold voltage, and only spare cells that B0 left
-unused are connected. It takes four changes.
+unused are connected. Two of B0's own cells change their connections. It
+takes four changes.
 
 - Decode. The APB side's decode of offset 0x01C moves from unmapped to a
   read-write core register, with combinational spares near the APB slave.
@@ -855,19 +856,36 @@ unused are connected. It takes four changes.
   each cycle of the core reset, and holds otherwise. The flops keep their
   scan connections.
 - Read data. Bits 1:0 of the read data register take the bits when the
-  serviced access reads index 7, by one gate ahead of each register's data
-  input.
-- Rules. ``occupancy_rule`` joins the winner gates and adds no gate to the
-  age path. The grant winner takes the bit on the input that B0 gave a
-  second copy of the comparison, and an OAI22 beside the comparator's
-  equality gate gives "equal, or rule off" to both winners. The event
-  counters get a new AOI22 winner of the same form beside the comparator.
-  B0's event winner and its equality gate then drive nothing, and their
-  inputs return to their groups' tie cells. ``fill_priority`` joins the
-  core reset at the wait count's clear, in one gate.
+  serviced access is to index 7, by one gate ahead of each register's data
+  input. B0's read select gives 0 in all 32 bits for index 7, and its write
+  decode compares all three index bits, so no other register is written or
+  read at index 7. The proof of the C0 layout against the C0 RTL covers both.
+  The held data reach the bit flops under the 1,250 ps bound of every path
+  from ``pclk`` to ``clk`` (section 6.3), as they reach MODE.
+- Rules. ``occupancy_rule`` is folded into B0's winner gates and adds no
+  gate to the age path. B0's event winner, the OAI22 beside the comparator,
+  is reconnected as OAI22(``differ0``, ``differ12``, rule, rule), which is
+  "equal, or rule off" and replaces B0's equality NOR2 for both winners. The
+  grant winner takes the bit on the input that B0 gave a second copy of the
+  comparison. The event counters take a new AOI22 winner of the grant
+  winner's form, midway between the comparator and their loads. B0's
+  equality NOR2 then drives nothing, and its inputs return to its group's
+  tie cell. A spare buffer by the grant winner drives the bit to the three
+  winner gates, because the spare flop's QN is too weak for the wire.
+  ``fill_priority`` joins the core reset at the wait count's clear, in two
+  gates.
+
+The winner gates need an AOI22 and an OAI22 within a few microns of the
+comparator, and B0 left none there: the nearest free ones sit 13 to 26 um
+away. Taking them for the equality gate put 48 um of wire on the equality
+path, which reached the event counters 11 to 43 ps late by the flow's timer
+(record "C0: metal-only ECO stage on the routed B0 block"). Reconnecting
+B0's own event winner keeps that path as short as in B0, and the new event
+winner is the only new gate on the comparison paths.
 
 The stage runs after B0's stages on B0's routed database and picks each
-spare by its distance to the points it connects, the winner gates first.
+spare by its distance to the points it connects, the winner gates first,
+then the register's flop for bit 0 by the winners' buffer.
 The result is proved equivalent to the C0 RTL and signed off at the A0
 targets by its own configuration, ``signoff/bachata_ifu_c0.toml``, whose
 frozen check is taken against A0's final layout. Two layer comparisons

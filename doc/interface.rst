@@ -599,10 +599,13 @@ Bit                 Set (reset value)              Clear
 0 occupancy_rule    A conflict goes to the lower   A conflict goes to the older block
                     occupancy, on a tie to the     (section 7.2)
                     older block (section 7.4)
-1 fill_priority     After four cycles of waiting   The wait count is held at 0, and a
-                    the beat takes its banks in    beat is written only in a cycle in
-                    the next cycle, with both      which no block with room requests
-                    pipelines held (section 7.4)   its banks (section 7.2)
+1 fill_priority     After four cycles of waiting   The wait count is cleared at the
+                    the beat takes its banks in    end of each cycle in which the bit
+                    the next cycle, with both      reads 0. From the second cycle
+                    pipelines held (section 7.4)   after the write's service a beat
+                                                   is written only in a cycle in which
+                                                   no block with room requests its
+                                                   banks (section 7.2)
 =================== ============================== ===================================
 
 **Change of a bit.** A write to ``ARBITRATION`` is serviced in one ``clk``
@@ -618,20 +621,26 @@ the old values.
   every cycle, as during the core reset. A count of 4 registered at the end of
   cycle s still gives cycle s + 1 to the requested beat, with both pipelines
   held. From s + 2 on no pipeline is held for a beat.
+- With both halves buffered, the half written in cycle s + 1 by a count of
+  4 keeps no priority for the other half, which follows the rule of section
+  7.2 from s + 2.
 - When ``fill_priority`` is set in cycle s, the count is 0 in cycle s + 1 and
   counts cycles of waiting from s + 1. Cycles that a beat waited while the
-  bit was clear are not counted. A beat requested in every cycle from s + 1
-  on is written by the priority in cycle s + 5 at the latest, and the rules
-  for both halves of section 7.4 hold from s + 1.
+  bit was clear are not counted. While the bit stays set, a beat requested
+  in every cycle from s + 1 on is written by the priority in cycle s + 5 at
+  the latest, and a buffered other half in s + 6, by the rules for both
+  halves of section 7.4, which hold from s + 1.
 - ``FILL_WAIT`` counts the cycles of waiting of section 7.4 whatever the bits
   are. The bits change which cycles wait, not what is counted.
 
 A change never drops, repeats or reorders a block or a beat; it changes only
 the cycle in which they are granted. With ``fill_priority`` clear a beat has
-no bound on its wait, as in A0. With any value of the bits, a block with room
-is granted at the latest in the eleventh cycle in which it requests, since
-the count of section 7.4 holds for either conflict rule and a cleared
-``fill_priority`` only removes priority cycles.
+no bound on its wait, as in A0. With any value of the bits, and across any
+change of them, a block with room is granted at the latest in the eleventh
+cycle in which it requests. The count of section 7.4 limits the blocks of the
+other pipeline that can be granted while a block waits, whichever rule
+decided each conflict, and a cleared ``fill_priority`` only removes priority
+cycles.
 
 **Resets.** The bits read 1 in the first cycle after the core reset. The
 spare flops that hold them have no reset pin, so they are set in every
@@ -641,12 +650,23 @@ their values are undefined, as are those of every register without a reset.
 
 **A0 behaviour.** Software restores A0 arbitration by writing 0x0 to
 ``ARBITRATION``. A value of 0x1 keeps only the occupancy rule and 0x2 only
-the fill priority. The write completes when the acknowledgement returns, by
-which time the core has serviced it, so the new rules hold for every cycle
-after the write's completion.
+the fill priority. The write completes when the acknowledgement returns, at
+least two ``pclk`` periods after the end of cycle s, so the new rules hold
+for every cycle after the write's completion as long as the ``clk`` period is
+at most twice the ``pclk`` period. At the nominal clocks it is an eighth.
 
-The A0 and B0 steppings have no ``ARBITRATION`` register. An access to
-offset 0x01C there completes at once with ``apb_pslverr``.
+Every core reset sets the bits again. To keep A0 arbitration across a core
+reset, software waits until STATUS bit 0 reads 0 and then writes
+``ARBITRATION``. The tags are initialized for 256 ``clk`` cycles after the
+reset (section 8.1), 32 ``pclk`` cycles at the nominal clocks, and no window
+is accepted before that. A write whose setup phase comes within 25 ``pclk``
+cycles of STATUS bit 0 falling is therefore serviced before the first window
+is fetched.
+
+The A0 and B0 steppings have no ``ARBITRATION`` register, and the block has
+no stepping register. An access to offset 0x01C there completes at once with
+``apb_pslverr``, so a read of 0x01C that completes without ``apb_pslverr``
+while STATUS bit 0 reads 0 identifies C0.
 
 8 Resets
 ========
@@ -662,9 +682,13 @@ initialized to invalid, one set a cycle, for 256 cycles. During reset, tag
 initialization and one cycle after it ``bp_ready`` is low, no packet, kill, order entry or miss
 request is valid, redirects are ignored and fill beats are dropped. A core
 reset alone clears the mode bits and counters, empties all fetch state and
-restarts numbering at 0. In C0 it sets both ``ARBITRATION`` bits
-(section 7.5). The APB side keeps running: an access to a core register
-during core reset completes at once with ``apb_pslverr``.
+restarts numbering at 0. It returns MODE to 0x6, and in C0 ``ARBITRATION``
+to 0x3 (section 7.5). ``rst_n`` must stay low for at least five ``pclk``
+cycles, so that the APB side sees the reset. The APB side keeps running: an
+access to a core register during core reset completes at once with
+``apb_pslverr``. The core reset clears the acknowledgement toggle of the
+register handshake, and the APB side clears its request toggle while it sees
+the reset, so no access that was pending is serviced after the reset.
 
 8.2 APB reset
 -------------
@@ -673,10 +697,15 @@ during core reset completes at once with ``apb_pslverr``.
 reset ``apb_pready`` is low and no access is taken. An APB reset alone
 leaves fetch running, the mode bits unchanged and the counters counting. An
 access pending across either reset is ended by it: an APB reset drops it, a
-core reset completes it with ``apb_pslverr``. The request of a dropped write
-can reach the core domain ahead of the APB reset, so such a write to MODE or
-``ARBITRATION`` may or may not take effect, and software reads the register
-back.
+core reset completes it with ``apb_pslverr``. The APB reset clears the
+request toggle and leaves the held register index, write flag and data as
+they are. The request of a dropped write can reach the core domain ahead of
+the APB reset, so the write may or may not take effect, and software reads
+the register back. It can only write its own register with its own data,
+so ``ARBITRATION`` holds its old or its new value and no other register
+changes. The acknowledgement toggle is cleared once the APB reset reaches the
+core domain, so the first access after the reset completes on its own
+acknowledgement.
 
 9 Registers
 ===========
@@ -692,7 +721,12 @@ acknowledgement returns, a few ``pclk`` cycles later, with ``apb_pready`` low
 until then. Mode changes take effect between two ``clk`` cycles. An access to
 an unmapped address, a write to a read-only register, or an access to a core
 register while the core is in reset completes at once with ``apb_pslverr``
-and has no effect.
+and has no effect. The APB side takes the core to be in reset while STATUS
+bit 0 reads 1, which follows the core's synchronized reset two to three
+``pclk`` cycles late at both edges. An access taken while the core is
+already in reset but STATUS bit 0 still reads 0 has no effect, because the
+core side holds its acknowledgement and every register in reset, and it is
+ended with ``apb_pslverr`` once STATUS bit 0 rises.
 
 9.2 Register map
 ----------------
