@@ -33,6 +33,7 @@ def main():
     b0_registers = register_names(args.b0_netlist)
     names = {}
     missing = []
+    inverted = []
     for path in args.spares:
         with open(path) as records:
             for line in records:
@@ -46,6 +47,8 @@ def main():
                         continue
                     names[words[1]] = '\\' + instances[0] + ' '
                     names[words[1] + '_scan_q'] = 'b0_' + words[1] + '_scan_q'
+                    if len(words) > 5 and words[5] == 'inverted':
+                        inverted.append(words[1])
                 else:
                     names[words[1]] = 'b0_' + words[1]
     if missing:
@@ -53,6 +56,25 @@ def main():
 
     with open(args.netlist) as handle:
         text = handle.read()
+
+    # A spare flop that holds its register's complement gets an inverter on
+    # D and on QN, so that it holds the register itself, as the golden does
+    for flop in inverted:
+        found = re.search(r'^(\s*\w+\s+' + re.escape(flop) + r'\s*\()(.*?)(\);)', text, re.M | re.S)
+        if not found:
+            sys.exit(f'FAIL spare flop {flop} is not in {args.netlist}')
+        pins = found.group(2)
+        for pin in ('D', 'QN'):
+            if len(re.findall(r'\.' + pin + r'\(', pins)) != 1:
+                sys.exit(f'FAIL spare flop {flop} has no single {pin} connection')
+        data = re.search(r'\.D\(([^)]*)\)', pins).group(1).strip()
+        output = re.search(r'\.QN\(([^)]*)\)', pins).group(1).strip()
+        pins = re.sub(r'\.D\([^)]*\)', f'.D({flop}_d_true)', pins)
+        pins = re.sub(r'\.QN\([^)]*\)', f'.QN({flop}_q_true)', pins)
+        inverters = (f' wire {flop}_d_true;\n wire {flop}_q_true;\n'
+                     f' INVx1_ASAP7_75t_R complement_d_{flop} (.A({data}), .Y({flop}_d_true));\n'
+                     f' INVx1_ASAP7_75t_R complement_q_{flop} (.A({flop}_q_true), .Y({output}));\n')
+        text = text[:found.start()] + inverters + found.group(1) + pins + found.group(3) + text[found.end():]
     count = 0
     if names:
         pattern = re.compile(r'\b(' + '|'.join(sorted(map(re.escape, names), key=len, reverse=True)) + r')\b')
