@@ -222,3 +222,185 @@ b0-equiv-bad: $(B0_SYNTH_NET) $(SYNTH_LIBS)
 	tools/eqcheck/run.sh --work $(B0_DIR)/eqcheck_bad --golden $(B0_SYNTH_NET) --netlist $(B0_EQUIV_BAD) \
 	    --scan --libs "$(SYNTH_LIBS)" --threads $(THREADS) \
 	    --mutate tests/cases/b0_input_buffer_inverted.sed --expect-fail
+
+# ============================================================================
+# C0 metal-only ECO rules on the routed B0 block
+# ============================================================================
+C0_DIR        := build/c0
+C0_PATCHES    := $(B0_PATCHES) eco/c0_rtl.patch
+
+C0_SRC        := $(C0_DIR)/eco_rtl
+C0_RTL_FILES   = $(patsubst rtl/%,$(C0_SRC)/rtl/%,$(RTL_FILES))
+
+C0_SYNTH_OUT  := $(C0_DIR)/synth
+C0_SYNTH_NET  := $(C0_SYNTH_OUT)/bachata_ifu.v
+
+.PHONY: c0-rtl c0-synth
+
+# ----------------------------------------------------------------------------
+# C0 sources: the B0 patches, then the C0 patch
+# ----------------------------------------------------------------------------
+c0-rtl: $(C0_SRC)/.patched
+
+$(C0_SRC)/.patched: $(wildcard rtl/*.sv) $(C0_PATCHES)
+	rm -rf $(C0_SRC)
+	mkdir -p $(C0_SRC)
+	cp -r rtl $(C0_SRC)/rtl
+	for patch in $(C0_PATCHES); do \
+	    patch -s -p1 --fuzz=0 -d $(C0_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+# ----------------------------------------------------------------------------
+# C0 synthesis, with the script and constraints of A0
+# ----------------------------------------------------------------------------
+c0-synth: $(C0_SYNTH_NET)
+
+$(C0_SYNTH_NET): $(C0_SRC)/.patched $(SYNTH_SDC) tools/synth.tcl $(SYNTH_LIBS)
+	@mkdir -p $(C0_SYNTH_OUT)
+	rm -f $@
+	THREADS=$(THREADS) gatesyn tools/synth.tcl $(C0_SYNTH_OUT) $(SYNTH_SDC) \
+	    "$(SYNTH_LIBS)" "$(C0_RTL_FILES)" > $(C0_SYNTH_OUT)/synth.log 2>&1 \
+	    || { tail -30 $(C0_SYNTH_OUT)/synth.log; exit 1; }
+	cp $(SYNTH_SDC) $(C0_SYNTH_OUT)/bachata_ifu.sdc
+	grep -h "FLOW-04[0-2]" $(C0_SYNTH_OUT)/synth.log >> $(C0_SYNTH_OUT)/summary.txt
+	cat $(C0_SYNTH_OUT)/summary.txt
+
+# ----------------------------------------------------------------------------
+# Start: a copy of the routed B0 block and its spare records
+# ----------------------------------------------------------------------------
+C0_B0         ?= $(ECO_RESULTS)
+C0_START      := $(C0_DIR)/b0_start
+C0_PATCH_DIR  := $(C0_DIR)/patch
+C0_WORK       := $(C0_DIR)/flow
+C0_RESULTS    := $(C0_WORK)/results/asap7/bachata_ifu
+C0_LOGS       := $(C0_WORK)/logs/asap7/bachata_ifu
+C0_REPORTS    := $(C0_WORK)/reports/asap7/bachata_ifu
+C0_B0_RECORDS := $(C0_START)/stage1_spares.txt $(C0_START)/stage2_spares.txt
+
+.PHONY: c0-eco c0-start c0-match c0-patch c0-stage c0-layout
+
+c0-eco:
+	$(ECO_MAKE) c0-start C0_B0=$(C0_B0)
+	$(ECO_MAKE) c0-match
+	$(ECO_MAKE) c0-patch
+	$(ECO_MAKE) c0-stage
+	$(ECO_MAKE) c0-layout
+	$(ECO_MAKE) c0-compare
+
+c0-start:
+	rm -rf $(C0_START)
+	mkdir -p $(C0_START)
+	for kind in odb def v sdc gds spef; do cp $(C0_B0)/stage2/6_final.$$kind $(C0_START)/ || exit 1; done
+	for stage in stage1 stage2; do cp $(C0_B0)/$$stage/spares.txt $(C0_START)/$${stage}_spares.txt || exit 1; done
+
+# ----------------------------------------------------------------------------
+# B0 nets by function
+# ----------------------------------------------------------------------------
+c0-match: $(SYNTH_LIBS)
+	@[ -f $(C0_START)/6_final.v ] || { echo "c0-match: run make c0-start first"; exit 2; }
+	@mkdir -p $(C0_PATCH_DIR)
+	python3 eco/match_c0.py --netlist $(C0_START)/6_final.v --libs $(SYNTH_LIBS) \
+	    --tcl $(C0_PATCH_DIR)/match.tcl --report $(C0_PATCH_DIR)/match.txt \
+	    --parameters $(C0_PATCH_DIR)/parameters.txt
+
+# ----------------------------------------------------------------------------
+# Patches, synthesized onto the spare cell types alone
+# ----------------------------------------------------------------------------
+define c0-patch-synth
+	cd $(C0_PATCH_DIR) && gatesyn -e \
+	    "foreach library {$(abspath $(PATCH_LIBS))} { read_liberty \$$library }" \
+	    "set_dont_use {*}" \
+	    "unset_dont_use {$(patsubst %,%_ASAP7_75t_$(SPARE_VT),$(SPARE_CELLS))}" \
+	    "read_rtl -top c0_$(1)_patch $(foreach p,$(shell sed -n 's/^$(1) //p' $(C0_PATCH_DIR)/parameters.txt),-parameter $(p)) $(abspath eco/c0_$(1)_patch.v)" \
+	    "set_port_buffer -none" \
+	    "read_sdc $(abspath eco/b0_patch.sdc)" \
+	    "synthesize" \
+	    "write_netlist $(1).v" \
+	    "report_checks -path_count 8 -format end" > $(1)_synth.log 2>&1 \
+	    || { tail -20 $(1)_synth.log; exit 1; }
+	grep -h "FLOW-040" $(C0_PATCH_DIR)/$(1)_synth.log
+	python3 eco/patch_cells.py --netlist $(C0_PATCH_DIR)/$(1).v --tcl $(C0_PATCH_DIR)/$(1)_cells.tcl
+endef
+
+c0-patch:
+	@[ -f $(C0_PATCH_DIR)/parameters.txt ] || { echo "c0-patch: run make c0-match first"; exit 2; }
+	$(call c0-patch-synth,register)
+	$(call c0-patch-synth,conflict)
+	$(call c0-patch-synth,fill)
+
+# ----------------------------------------------------------------------------
+# Stage: one script on the B0 database, then the flow's report and GDS
+# ----------------------------------------------------------------------------
+C0_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath $(PNR_CONFIG)) \
+    WORK_HOME=$(abspath $(C0_WORK)) \
+    OPENROAD_EXE=$(PNR_EXE) \
+    NUM_CORES=$(ECO_THREADS) \
+    SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) \
+    SDC_FILE=$(abspath $(PNR_SDC))
+
+C0_STAGE := c0
+
+c0-stage:
+	@[ -f $(C0_PATCH_DIR)/fill_cells.tcl ] || { echo "c0-stage: run make c0-patch first"; exit 2; }
+	rm -rf $(C0_RESULTS)/$(C0_STAGE) $(C0_LOGS)/$(C0_STAGE) $(C0_REPORTS)/$(C0_STAGE)
+	mkdir -p $(C0_RESULTS)/$(C0_STAGE) $(C0_LOGS)/$(C0_STAGE) $(C0_REPORTS)/$(C0_STAGE)
+	ECO_INPUT_DB=$(C0_START)/6_final.odb ECO_OUTPUT_DB=$(C0_RESULTS)/$(C0_STAGE)/6_1_fill.odb \
+	ECO_THREADS=$(ECO_THREADS) ECO_MATCH=$(C0_PATCH_DIR)/match.tcl C0_PATCH_DIR=$(C0_PATCH_DIR) \
+	B0_RECORDS="$(C0_B0_RECORDS)" C0_RETIRED=$(C0_RESULTS)/$(C0_STAGE)/retired.txt \
+	ECO_RECORD=$(C0_RESULTS)/$(C0_STAGE)/spares.txt ECO_DRC_REPORT=$(C0_REPORTS)/$(C0_STAGE)/eco_drc.rpt \
+	ECO_SIGNAL_LAYERS=$(ECO_SIGNAL_LAYERS) ECO_M6_ADJUSTMENT=$(ECO_M6_ADJUSTMENT) ECO_RESERVE=$(ECO_RESERVE) \
+	ECO_CLOCK_PORT=$(ECO_CLOCK_PORT) \
+	    $(PNR_EXE) -exit eco/c0_arbitration.tcl > $(C0_LOGS)/$(C0_STAGE)/eco.log 2>&1 \
+	    || { tail -30 $(C0_LOGS)/$(C0_STAGE)/eco.log; exit 1; }
+	cp $(C0_START)/6_final.sdc $(C0_RESULTS)/$(C0_STAGE)/6_1_fill.sdc
+	cp $(C0_START)/6_final.sdc $(C0_RESULTS)/$(C0_STAGE)/6_final.sdc
+	$(C0_FLOW) FLOW_VARIANT=$(C0_STAGE) do-6_report > $(C0_LOGS)/$(C0_STAGE)/report.log 2>&1 \
+	    || { tail -30 $(C0_LOGS)/$(C0_STAGE)/report.log; exit 1; }
+	$(C0_FLOW) FLOW_VARIANT=$(C0_STAGE) do-gds > $(C0_LOGS)/$(C0_STAGE)/gds.log 2>&1 \
+	    || { tail -30 $(C0_LOGS)/$(C0_STAGE)/gds.log; exit 1; }
+	grep -h "ECO-00\|ECO-04[68]\|ECO-050\|violations" $(C0_LOGS)/$(C0_STAGE)/eco.log | tail -8
+
+# The C0 layout under the names that sign-off reads
+c0-layout:
+	@[ -f $(C0_RESULTS)/$(C0_STAGE)/6_final.odb ] || { echo "c0-layout: run make c0-stage first"; exit 2; }
+	for kind in def gds v sdc; do \
+	    cp $(C0_RESULTS)/$(C0_STAGE)/6_final.$$kind $(C0_WORK)/results/final.$$kind || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Checks of the C0 layout against the C0 RTL
+# ----------------------------------------------------------------------------
+C0_SPARES     = $(C0_B0_RECORDS) $(C0_RESULTS)/$(C0_STAGE)/spares.txt
+C0_NETLIST    := $(C0_WORK)/results/final.v
+
+.PHONY: c0-compare c0-equiv c0-equiv-synth c0-equiv-bad
+
+c0-compare: $(SYNTH_LIBS)
+	python3 eco/compare_b0.py --netlist $(C0_NETLIST) --b0-netlist $(C0_SYNTH_NET) \
+	    --libs $(SYNTH_LIBS) --spares $(C0_SPARES) --clock $(ECO_CLOCK_PORT) --report $(C0_DIR)/compare.txt
+
+c0-equiv-synth: $(C0_SYNTH_NET)
+	tools/eqcheck/run.sh --work $(C0_DIR)/eqcheck_synth --netlist $(C0_SYNTH_NET) \
+	    --hints $(C0_SYNTH_OUT)/stages --libs "$(SYNTH_LIBS)" --sources "$(C0_RTL_FILES)" \
+	    --threads $(THREADS)
+
+# As for B0: the C0 synthesized netlist against the RTL, then the routed
+# netlist against the C0 synthesized netlist
+C0_EQUIV_NET  := $(C0_DIR)/equiv_netlist.v
+
+c0-equiv: c0-equiv-synth $(SYNTH_LIBS)
+	python3 eco/equiv_netlist.py --netlist $(C0_NETLIST) --b0-netlist $(C0_SYNTH_NET) \
+	    --spares $(C0_SPARES) --out $(C0_EQUIV_NET)
+	tools/eqcheck/run.sh --work $(C0_DIR)/eqcheck --golden $(C0_SYNTH_NET) --netlist $(C0_EQUIV_NET) \
+	    --scan --libs "$(SYNTH_LIBS)" --threads $(THREADS)
+
+C0_EQUIV_BAD  := $(C0_DIR)/equiv_bad_netlist.v
+
+c0-equiv-bad: $(C0_SYNTH_NET) $(SYNTH_LIBS)
+	python3 eco/equiv_netlist.py --netlist $(C0_NETLIST) --b0-netlist $(C0_SYNTH_NET) \
+	    --spares $(C0_SPARES) --out $(C0_EQUIV_BAD)
+	tools/eqcheck/run.sh --work $(C0_DIR)/eqcheck_bad --golden $(C0_SYNTH_NET) --netlist $(C0_EQUIV_BAD) \
+	    --scan --libs "$(SYNTH_LIBS)" --threads $(THREADS) \
+	    --mutate tests/cases/b0_input_buffer_inverted.sed --expect-fail
