@@ -4,10 +4,11 @@
 SHELL     := /bin/bash
 CONFIG    := signoff/bachata_ifu.toml
 CONFIG_B0 := signoff/bachata_ifu_b0.toml
+CONFIG_C0 := signoff/bachata_ifu_c0.toml
 THREADS   := 4
 
-.PHONY: all bench-signoff bench-signoff-b0 early placed-layout equiv-layout ci ci-bad signoff signoff-checks \
-        signoff-checks-b0 clean
+.PHONY: all bench-signoff bench-signoff-b0 bench-signoff-c0 early placed-layout equiv-layout ci ci-bad signoff \
+        signoff-checks signoff-checks-b0 signoff-checks-c0 clean
 
 all: final-def
 
@@ -17,9 +18,11 @@ include tools/eco.mk
 include scripts/checks.mk
 include tb/bench.mk
 include eco/b0.mk
+include eco/c0.mk
 include scripts/views.mk
 include scripts/hold.mk
 include scripts/layers.mk
+include scripts/capacity.mk
 
 # ----------------------------------------------------------------------------
 # Function: lock, design, testbench, coverage (from the RTL freeze on) and mutants
@@ -27,9 +30,12 @@ include scripts/layers.mk
 bench-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-bench
 
-# B0: lock, design and testbench on the patched copy of the sources
+# B0 and C0: lock, design and testbench on the patched copies of the sources
 bench-signoff-b0: b0-sources
 	signoff run $(CONFIG_B0) --only lock,design,bench -j $(THREADS) --out build/signoff-bench-b0
+
+bench-signoff-c0: b0-sources c0-sources
+	signoff run $(CONFIG_C0) --only lock,design,bench -j $(THREADS) --out build/signoff-bench-c0
 
 # ----------------------------------------------------------------------------
 # Placed block: constraints and taps, macros and supplies
@@ -47,28 +53,46 @@ equiv-layout: place
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: bench-signoff bench-signoff-b0 synth equiv place equiv-layout check-floorplan early placed-layout ci-bad
+ci: bench-signoff bench-signoff-b0 bench-signoff-c0 synth c0-synth equiv place equiv-layout check-floorplan early \
+    placed-layout ci-bad
 
 # Each own check must fail on its bad input
 ci-bad: equiv-bad check-floorplan-bad
 
 # ----------------------------------------------------------------------------
-# Whole sign-off of both steppings, from a clean checkout to GDS
+# Whole sign-off of the three steppings, from a clean checkout to GDS
 # ----------------------------------------------------------------------------
-# A0 is built and signed off, then the B0 ECO stages run on A0's routed block
-# and B0 is signed off. Each verdict and each stepping's own checks decide
-# the exit code; every step runs whatever an earlier one gave.
+# A0 is built and signed off, then the B0 ECO stages run on A0's routed
+# block. B0's sign-off and checks then run beside the C0 ECO, which starts
+# from B0's routed block, and C0's sign-off and checks, each sign-off on 7
+# threads. The two sides share no output, and the C0 side only reads what
+# the B0 ECO left. Its log goes to build/signoff-c0.log and is printed
+# when both sides are done. Each verdict and each stepping's own checks
+# decide the exit code, and every step runs on whatever an earlier one gave.
 B0_RESULTS   := build/b0/flow/results
 B0_FINAL_DEF := $(B0_RESULTS)/final.def
+C0_FINAL_DIR := build/c0/flow/results
+C0_FINAL_DEF := $(C0_FINAL_DIR)/final.def
+C0_SIDE_LOG  := build/signoff-c0.log
+C0_SIDE_EXIT := build/signoff-c0.exit
 
 signoff: final-def
 	signoff run $(CONFIG) -j 8; a0=$$?; \
 	$(MAKE) --no-print-directory -k signoff-checks; a0_checks=$$?; \
 	$(MAKE) --no-print-directory b0-sources b0-synth b0-eco; eco=$$?; \
-	signoff run $(CONFIG_B0) -j 8; b0=$$?; \
+	rm -f $(C0_SIDE_EXIT); \
+	{ $(MAKE) --no-print-directory c0-sources c0-synth c0-eco; c0_eco=$$?; \
+	  signoff run $(CONFIG_C0) -j 7; c0=$$?; \
+	  $(MAKE) --no-print-directory -k signoff-checks-c0; c0_checks=$$?; \
+	  echo "$$c0_eco $$c0 $$c0_checks" > $(C0_SIDE_EXIT); } > $(C0_SIDE_LOG) 2>&1 & c0_side=$$!; \
+	signoff run $(CONFIG_B0) -j 7; b0=$$?; \
 	$(MAKE) --no-print-directory -k signoff-checks-b0; b0_checks=$$?; \
-	echo "A0 sign-off $$a0, A0 checks $$a0_checks, B0 ECO $$eco, B0 sign-off $$b0, B0 checks $$b0_checks"; \
-	exit $$(( a0 | a0_checks | eco | b0 | b0_checks ))
+	wait $$c0_side; \
+	echo "---- C0 ECO, sign-off and checks ($(C0_SIDE_LOG))"; cat $(C0_SIDE_LOG); \
+	read c0_eco c0 c0_checks < $(C0_SIDE_EXIT) || { c0_eco=1; c0=1; c0_checks=1; }; \
+	echo "A0 sign-off $$a0, A0 checks $$a0_checks, B0 ECO $$eco, B0 sign-off $$b0, B0 checks $$b0_checks," \
+	     "C0 ECO $$c0_eco, C0 sign-off $$c0, C0 checks $$c0_checks"; \
+	exit $$(( a0 | a0_checks | eco | b0 | b0_checks | c0_eco | c0 | c0_checks ))
 
 # The clock report reads the routed block here, with extracted wires
 signoff-checks:
@@ -82,6 +106,16 @@ signoff-checks-b0:
 	    CHECKS_OUT=build/checks-b0 CHECKS_STAGE=final CHECKS_DEF=$(B0_FINAL_DEF) \
 	    CHECKS_NETLIST=$(B0_RESULTS)/final.v CLOCK_DEF=$(B0_FINAL_DEF) FINAL_DEF=$(B0_FINAL_DEF) \
 	    PNR_LOGS=build/checks-b0
+
+# On C0: the same checks, C0 against A0 by layer and against B0 by net, the
+# own equivalence proof with its bad input, and the spares left free
+signoff-checks-c0:
+	@mkdir -p build/checks-c0
+	$(MAKE) --no-print-directory -k checks clock-report check-routed layer-compare-c0 wiring-compare-c0 \
+	    c0-equiv c0-equiv-bad eco-capacity \
+	    CHECKS_OUT=build/checks-c0 CHECKS_STAGE=final CHECKS_DEF=$(C0_FINAL_DEF) \
+	    CHECKS_NETLIST=$(C0_FINAL_DIR)/final.v CLOCK_DEF=$(C0_FINAL_DEF) FINAL_DEF=$(C0_FINAL_DEF) \
+	    PNR_LOGS=build/checks-c0
 
 clean:
 	rm -rf build/*

@@ -1,5 +1,5 @@
 # ============================================================================
-# layers.mk : layer comparison of the A0 and B0 GDS
+# layers.mk : layer and wiring comparisons of the steppings
 # ============================================================================
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -18,7 +18,7 @@ LAYERS_EXTRA   ?=
 LAYERS_COMPARE = $(LAYERS_PYTHON) scripts/layer_compare.py --top $(LAYERS_TOP) --threads $(LAYERS_THREADS) \
     $(foreach layer,$(LAYERS_EXTRA),--extra $(layer))
 
-.PHONY: layer-compare layer-compare-same layer-compare-bad
+.PHONY: layer-compare layer-compare-same layer-compare-bad layer-compare-c0 wiring-compare-c0 wiring-compare-bad
 
 # ----------------------------------------------------------------------------
 # B0 against A0, and A0 against itself
@@ -32,6 +32,34 @@ layer-compare-same:
 	@mkdir -p $(LAYERS_OUT)
 	$(LAYERS_COMPARE) --kit $(LAYERS_KIT) --names A0,A0 $(LAYERS_A) $(LAYERS_A) \
 	    --table $(LAYERS_OUT)/same.rst --report $(LAYERS_OUT)/same.txt
+
+# ----------------------------------------------------------------------------
+# C0 against A0 by layer, and against B0 net by net
+# ----------------------------------------------------------------------------
+LAYERS_C0      ?= build/c0/flow/results/final.gds
+LAYERS_C0_OUT  ?= build/layers-c0
+
+layer-compare-c0:
+	@mkdir -p $(LAYERS_C0_OUT)
+	$(LAYERS_COMPARE) --kit $(LAYERS_KIT) --names A0,C0 $(LAYERS_A) $(LAYERS_C0) \
+	    --table $(LAYERS_C0_OUT)/compare.rst --report $(LAYERS_C0_OUT)/compare.txt
+
+# The wiring of two final DEFs, by net and layer. Only the signal layers,
+# up to the flow's top routing layer, may differ, and C0 must differ from
+# B0 somewhere, so that a copy of B0's layout cannot pass as C0.
+WIRING_A        ?= build/b0/flow/results/final.def
+WIRING_B        ?= build/c0/flow/results/final.def
+WIRING_NAMES    ?= B0,C0
+WIRING_TECH_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+WIRING_TOP      := $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/config.mk)
+
+WIRING_COMPARE = $(LAYERS_PYTHON) scripts/wiring_compare.py --names $(WIRING_NAMES) \
+    --tech-lef $(WIRING_TECH_LEF) --top-layer $(WIRING_TOP)
+
+wiring-compare-c0:
+	@mkdir -p $(LAYERS_C0_OUT)
+	$(WIRING_COMPARE) --changed $(WIRING_A) $(WIRING_B) \
+	    --table $(LAYERS_C0_OUT)/wiring.rst --report $(LAYERS_C0_OUT)/wiring.txt
 
 # ----------------------------------------------------------------------------
 # Bad inputs, each of which must fail the comparison
@@ -75,3 +103,20 @@ layer-compare-bad:
 	    --table $(LAYERS_BAD)/kit_without_sdt.rst --report $(LAYERS_BAD)/kit_without_sdt.txt)
 	@rm -f $(LAYERS_BAD)/*.gds
 	@echo "The layer comparison failed on every bad input"
+
+# The second DEF with a signal wire on M8, with a spare gate moved by one
+# site, and with a spare input joined to a net whose wiring stays
+define wiring-bad-case
+	awk -f tests/cases/wiring_$(1).awk $(WIRING_B) > $(LAYERS_BAD)/wiring_$(1).def
+	$(call layers-expect-fail,wiring_$(1),$(2),\
+	    $(WIRING_COMPARE) $(WIRING_A) $(LAYERS_BAD)/wiring_$(1).def \
+	    --table $(LAYERS_BAD)/wiring_$(1).rst --report $(LAYERS_BAD)/wiring_$(1).txt)
+endef
+
+wiring-compare-bad:
+	@mkdir -p $(LAYERS_BAD)
+	$(call wiring-bad-case,grid_wire,outside the signal layers)
+	$(call wiring-bad-case,moved_spare,components)
+	$(call wiring-bad-case,pin_unrouted,with unchanged wiring)
+	@rm -f $(LAYERS_BAD)/wiring_*.def
+	@echo "The wiring comparison failed on every bad input"

@@ -24,14 +24,26 @@ VIEWS_FILES     := $(VIEWS_BASE).gds $(VIEWS_BASE).v $(VIEWS_BASE).lef \
                    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BASE)_$(corner).lib $(VIEWS_BASE)_$(corner).spef) \
                    $(VIEWS_BASE).sdc $(VIEWS_BASE)_shift.sdc
 
-.PHONY: views views-check views-check-bad views-b0
+.PHONY: views views-check views-check-bad views-b0 views-c0 views-check-c0 views-check-bad-c0
 
 views: $(VIEWS_FILES)
 
-# The same views of B0, from the ECO stages' routed block
+# The same views of B0 and C0, from each ECO's routed block
 views-b0:
 	$(MAKE) --no-print-directory views views-check VIEWS_OUT=build/views-b0 \
 	    VIEWS_DEF=build/b0/flow/results/final.def VIEWS_GDS=build/b0/flow/results/final.gds
+
+VIEWS_C0 = VIEWS_OUT=build/views-c0 VIEWS_DEF=build/c0/flow/results/final.def \
+    VIEWS_GDS=build/c0/flow/results/final.gds
+
+views-c0:
+	$(MAKE) --no-print-directory views views-check $(VIEWS_C0)
+
+views-check-c0:
+	$(MAKE) --no-print-directory views-check $(VIEWS_C0)
+
+views-check-bad-c0:
+	$(MAKE) --no-print-directory views-check-bad $(VIEWS_C0)
 
 # ----------------------------------------------------------------------------
 # Kit files, as the flow's own settings name them
