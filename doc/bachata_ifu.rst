@@ -793,8 +793,10 @@ Sign-off mutants                    29 of 30 caught over all modules, 16 of 20 i
 
 The cost of holding a pipeline that does not read the beat's banks in the
 priority cycle (interface specification, section 7.4) rests on one starved
-beat in the twelve default runs, which is a thin sample. No case of the bench puts a lower half at the pins five cycles after an upper
-half that waits (design review B0-10), and the 11-cycle bound is not derived
+beat in the twelve default runs, which is a thin sample. No case of the B0
+bench puts a lower half at the pins five cycles after an upper half that
+waits (design review B0-10). The C0 bench has that case with the bits at
+reset, where C0 is B0 (section 10.3). The 11-cycle bound is not derived
 for blocks refetched after a cluster resteer in the span (B0-12); the
 monitor asserts it on every run.
 
@@ -891,6 +893,207 @@ targets by its own configuration, ``signoff/bachata_ifu_c0.toml``, whose
 frozen check is taken against A0's final layout. Two layer comparisons
 show C0 identical to A0 below M1 and list the metal layers and nets in
 which C0 differs from B0.
+
+10.3 Sources and testbench
+--------------------------
+
+The A0 sources and the B0 patches stay unchanged. ``make c0-sources``
+copies the RTL, reference model and testbench to ``build/c0/src`` and
+applies six patches in order: the two B0 RTL patches, the C0 RTL patch, the
+two B0 bench patches and the C0 bench patch. A patch that does not apply
+exactly stops the build. The C0 design description points its RTL, model
+and bench at that copy.
+
+The reference model follows the bits as the interface specification,
+section 7.5, gives them. A conflict is decided by the ``occupancy_rule`` of
+its own cycle, the wait count is cleared at the end of every cycle in which
+``fill_priority`` reads 0, and offset 0x01C is a read-write core register.
+The bench finds the cycle s in which the core services a write from the
+pins alone. The ``pclk`` edge that takes the setup phase toggles the request,
+which passes the two ``clk`` flops of section 6.3, so s is the cycle that
+starts at the second ``clk`` edge after it, and the new value holds from
+s + 1. The bench keeps each written value with its first cycle, and the
+core reset sets both bits from its third ``clk`` edge. Every case that
+depends on a cycle compares it with the bits of that cycle.
+
+The C0 testbench keeps the thirteen B0 runs and adds the run
+``arbitration_bits``. The plusarg ``+arbitration=N`` makes any run write N
+to ``ARBITRATION`` after bring-up and again after every core reset, because
+the reset sets both bits. ``make c0-bench`` runs 31 runs, listed in the
+following table.
+
+=============================== =================================================
+Runs                            Bits
+=============================== =================================================
+The thirteen B0 runs and        At their reset value, 0x3
+``arbitration_bits``
+The twelve A0 runs              Both clear, 0x0
+``arbitration``                 0x0, 0x1 and 0x2
+``random``                      0x1 (occupancy rule alone) and 0x2 (fill priority
+                                alone)
+=============================== =================================================
+
+Two expectations of the A0 bench change with the register map, whatever
+the bits are. The unmapped addresses of run ``apb`` listed 0x01C, which is
+replaced by 0x03C, an unmapped address that decodes register index 7. The
+background accesses of runs ``core_reset``, ``apb_reset``, ``apb`` and
+``random`` read offsets from 0x01C upwards, and a read of 0x01C is now
+compared with the bits instead of expecting ``apb_pslverr``. No other A0
+expectation changed. The A0 conflict cases meet two idle buffers, where both
+rules grant the older block, and the A0 cases that check ``FILL_WAIT`` expect
+0 for beats whose banks no block with room requests, so the bits change
+neither.
+
+The cases of ``arbitration`` follow the bits. Each conflict takes its winner
+from the model, and a block whose cluster holds no packets is valid in cycle
+7 if it wins and 8 if it loses, as in B0. Without ``occupancy_rule`` the
+block of the longest span loses four conflicts, against blocks x - 7,
+x - 5, x - 3 and x - 1, and block x + 1 loses one against it. Without ``fill_priority`` the
+cases with beats behind a stream are replaced by two cases in which both
+halves wait for as long as the stream runs and no packet cycle is lost, the
+lower half of the conflict stream waits in the same way, and the span with
+both beats compares only the conflicts, because the interface does not bound
+the wait there. With ``fill_priority`` set, ``arbitration`` also holds the
+case of design review B0-10. An upper half at the pins in cycle t is written
+by the priority in t + 6, which clears the count, and a lower half at the
+pins in t + 5 is buffered from t + 7, starts a count of its own and is
+written by the priority in t + 11. ``FILL_WAIT`` rises by 8 over the case,
+4 between the two writes, and both clusters miss the packets of t + 9,
+t + 14, t + 16 and t + 17 and no others. This rise spans two writes and does
+not enter ``fill_wait_max_cycles``.
+
+The directed cases of ``arbitration_bits`` are listed in the following
+table. A write in cycle s is one that the core services in s. Each case
+observes only the ports and the APB registers, and a snapshot serviced in
+cycle n counts the events of the cycles before n.
+
+================================== ==================================================
+Case                               Check
+================================== ==================================================
+Register, 1 case                   Reads 0x3 after reset. Each value is written with
+                                   bits 31:2 set and read back as written at the four
+                                   byte addresses of the register. Writes to ``MODE``
+                                   and ``ARBITRATION`` leave each other unchanged,
+                                   and 0x03C ends with ``apb_pslverr`` and no
+                                   effect
+``fill_priority`` cleared,         Whole lines stream on both pairs of the fill. The
+8 cases                            bit is cleared in s while a beat waits with a count
+                                   of k = 0 to 4 registered at the end of s, or
+                                   (k = 5) in the beat's priority cycle, and set again
+                                   in s2. A count of 4 still takes s + 1, a smaller
+                                   one is lost, and the beat is written by the
+                                   priority in s2 + 5. With both halves (k = 4 and 5)
+                                   the lower half takes the priority cycle t + 6, and
+                                   the upper half follows in t + 7 only when the bit
+                                   was still set in t + 6. Both clusters miss exactly
+                                   the packets three cycles after each priority
+                                   cycle and after the tag write, and ``FILL_WAIT``
+                                   rises by the cycles of waiting that the model
+                                   counts between two snapshots
+Rule change, 8 cases               Two blocks of one half a window meet in every
+                                   cycle. A lower-half beat takes the priority cycle
+                                   w, after which the two rules name different
+                                   pipelines. The bits change from 0x3 to 0x2 and
+                                   back, with s from w - 1 to w + 1, and from 0x3 to
+                                   0x0 and 0x2 to 0x1 with s = w - 1, so that the
+                                   count of 4 registered in s still takes w. The
+                                   grant of every cycle is compared with the rule of
+                                   that cycle, and the rise of both ``CONFLICT_Pn``
+                                   between two snapshots with the losers of those
+                                   cycles. At least one case must meet a conflict in
+                                   s and one in s + 1 that the two rules decide
+                                   differently
+APB reset, 3 cases                 With 0x0, 0x1 and 0x2 written, an APB reset alone
+                                   lasts over an occupancy conflict, which the kept
+                                   bits decide. A read in the first ``pclk`` cycle
+                                   after the reset returns them
+Core reset in traffic, 1 case      With 0x0 written, a core reset in random traffic
+                                   with background accesses running. The bits read
+                                   0x3 after it, and two occupancy conflicts are
+                                   decided by the B0 rule
+Core reset accesses, 4 cases       A write and a read during a long core reset end
+                                   at once with ``apb_pslverr``, and the bits read
+                                   0x3 afterwards. A write taken as ``rst_n`` falls
+                                   is pending when the APB side sees the reset,
+                                   ends with ``apb_pslverr`` after wait states and
+                                   has no effect. A
+                                   read in the first ``pclk`` cycle after a core
+                                   reset returns 0x3 if it completes without an
+                                   error, and a write there holds if it does
+================================== ==================================================
+
+The core reset of the pending-write case keeps ``rst_n`` low for 48
+cycles, six ``pclk`` cycles, so the APB side sees it (interface
+specification, section 8.1). A first version of the case used 16 cycles,
+and the write then landed a few cycles after the reset although the APB
+side had ended it with ``apb_pslverr``, because the request toggle is
+cleared only once the APB side sees the reset. The interface specification
+now states this for resets shorter than five ``pclk`` cycles, and no case
+asserts it. The same handshake carries writes to ``MODE`` and ``SNAPSHOT``.
+
+In the builds of the make targets the arbiter monitor of section 9.3 is
+bound as in B0 and asserts the bound of 11 requesting cycles on every run,
+whatever the bits are. The longest span reaches 11 in ``arbitration`` with
+the bits at reset, 9 with 0x1 and 5 with 0x0 and 0x2.
+
+Sign-off takes at most twelve runs, listed in the following table. They
+keep every A0 run but ``seq_wrap`` and both directed runs. Four of them
+write the bits after reset, so that sign-off also sees A0 arbitration and
+each bit alone. ``conflicts`` and ``core_reset`` run with 0x0, the latter
+writing it again after each of its resets, ``apb_reset`` keeps 0x1 across
+its APB resets, and ``random`` runs with 0x2. ``workload`` stays at reset,
+since its activity gives the power figure, and so does ``arbitration``,
+from which the goals of the C0 configuration on the fill priority are
+taken.
+``seq_wrap`` is left out, because the other runs wrap the sequence numbers
+many times and reach every line and branch of the C0 RTL without it.
+``make c0-bench`` still runs all 31.
+
+================================== ==================================================
+Sign-off run                       Bits
+================================== ==================================================
+``workload``, ``misses``,          0x3
+``redirects``, ``backpressure``,
+``apb``, ``parity``,
+``arbitration``,
+``arbitration_bits``
+``conflicts``, ``core_reset``      0x0
+``apb_reset``                      0x1
+``random`` (seed 1)                0x2
+================================== ==================================================
+
+The make targets of the stepping are listed in the following table.
+
+====================== =========================================================
+Target                 Action
+====================== =========================================================
+``c0-sources``         Patched copy in ``build/c0/src``
+``c0-bench``           The 31 runs of the first table on the C0 RTL, as ``make
+                       bench`` runs them
+``c0-bench-bad``       Each fault of ``tests/cases/c0_*.patch`` in a copy of the
+                       C0 RTL, built without the arbiter monitor; passes only
+                       when the run that the patch names ends in a bench failure
+                       on each
+====================== =========================================================
+
+The faults that ``c0-bench-bad`` puts into the C0 RTL are listed in the
+following table. Each is caught by ``arbitration_bits``.
+
+====================================== ================================================
+Patch                                  Fault
+====================================== ================================================
+``c0_fill_priority_enable_inverted``   The wait count is cleared while
+                                       ``fill_priority`` is set
+``c0_occupancy_rule_enable_inverted``  The winner takes the occupancy rule while
+                                       ``occupancy_rule`` is clear
+``c0_fill_first_gated``                ``fill_first`` is gated by the bit, so a count
+                                       of 4 registered in s loses s + 1
+``c0_bits_late``                       The arbiter takes the bits from s + 2
+``c0_bits_early``                      The arbiter takes the new bits in s
+``c0_bits_apb_reset``                  The APB reset sets both bits
+``c0_event_winner_b0``                 The conflict counters keep the B0 winner
+``c0_read_bits_swapped``               A read returns the two bits crossed
+====================================== ================================================
 
 11 RTL freeze
 ==============

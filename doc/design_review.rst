@@ -354,7 +354,9 @@ reviewer who had no part in the change.
      - Specified: a beat at the pins in t is buffered from t + 2. The lower
        half of t + 5 is buffered after the upper half's priority write in
        t + 6, which clears the count.
-     - None at t + 5 (listed as open in the specification, section 9.4)
+     - The t + 5 case of run ``arbitration`` of the C0 testbench, with the
+       bits at reset, where C0 is B0 (specification, section 10.3); the B0
+       testbench has none
    * - B0-11
      - The text said that a kill empties the delivery buffers, which read
        literally drops the packets of surviving blocks and changes every
@@ -399,3 +401,160 @@ reviewer who had no part in the change.
      - Low
      - Cited by document title and section.
      - None (text)
+
+The C0 specification (interface specification, section 7.5, the register
+and reset sections it touches, and specification, section 10) was reviewed
+before its RTL patch was written, by a reviewer who had no part in C0 and
+was given only the requirements and those sections. Its faults are listed
+in the following table with the case that covers each. The cases belong to
+the runs ``arbitration`` and ``arbitration_bits`` of the C0 testbench
+(specification, section 10.3) unless another check is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - DR
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C0-01
+     - A write of 0x0 is pending when a core reset begins. The text did not
+       say what the reset does to the handshake toggles, so the write could
+       be serviced after the reset with no new access, or a late
+       acknowledgement could complete the next access early.
+     - High
+     - Specified: the core reset clears the acknowledgement toggle, the APB
+       side clears its request toggle while it sees the reset, and after a
+       core reset of at least five ``pclk`` cycles no pending access is
+       serviced. A shorter reset can let a pending write land after it,
+       even when the APB side ended it with ``apb_pslverr``. The bench
+       found this with a 16-cycle reset, and the text says so.
+     - Core reset accesses: a write taken as ``rst_n`` falls, with
+       ``rst_n`` low for 48 cycles, ends with ``apb_pslverr`` after wait
+       states and the bits read 0x3
+   * - C0-02
+     - An APB reset falls during a write of 0x1 over 0x2. If it cleared the
+       held index or data, the write could land with a mixed value, on
+       MODE, or twice.
+     - Medium
+     - Specified: the APB reset clears only the request toggle and leaves
+       the held index, write flag and data. A dropped write can only write
+       its own register with its own data, so the bits hold the old or the
+       new value, and the first access after the reset completes on its own
+       acknowledgement.
+     - APB reset cases (bits kept over an occupancy conflict, read in the
+       first ``pclk`` cycle after the reset). No case sweeps the reset over
+       the cycles of a write
+   * - C0-03
+     - "During core reset" was not defined for the APB side, whose view lags
+       the core by two to three ``pclk`` cycles at both edges.
+     - Medium
+     - Specified: the APB side takes the core to be in reset while STATUS
+       bit 0 reads 1, with that lag. An access taken while the core is in
+       reset but STATUS bit 0 still reads 0 has no effect and ends with
+       ``apb_pslverr`` once the bit rises.
+     - Core reset accesses: the write taken as ``rst_n`` falls, and an
+       access in the first ``pclk`` cycle after the reset
+   * - C0-04
+     - A core reset of two cycles during a pending write may never reach the
+       APB side. No minimum length of ``rst_n`` was given.
+     - Medium
+     - Specified: at least five ``pclk`` cycles for the APB side to see the
+       reset, and what a shorter reset does (C0-01).
+     - Core reset accesses, at 48 cycles. The shorter case is stated, not
+       asserted
+   * - C0-05
+     - Bits 31:2 of a read of 0x01C come from B0's read path for index 7,
+       whose value the text did not state.
+     - Medium
+     - Specified: B0's read select gives 0 in all 32 bits for index 7, and
+       C0 sets bits 1:0. The proof of the C0 layout against the C0 RTL
+       covers the read data register.
+     - Register case (each value written with bits 31:2 set and read back
+       as written), and the own C0 equivalence proof
+   * - C0-06
+     - If B0's write decode tested fewer than three index bits, a write to
+       index 7 would also write MODE or take a snapshot.
+     - Medium
+     - Specified: the decode compares all three bits, covered by the proof
+       against the C0 RTL.
+     - Register case (MODE and ``ARBITRATION`` writes leave each other
+       unchanged), and the own C0 equivalence proof
+   * - C0-07
+     - The eleven-request bound was argued only for the fill count. A block
+       that loses by age in cycle s and by occupancy from s + 1 was not
+       shown to stay within it.
+     - Medium
+     - Specified: the count of the interface specification, section 7.4,
+       limits the blocks of the other pipeline that can be granted while a
+       block waits, whichever rule decided each conflict, so the bound holds
+       across any change of the bits.
+     - Arbiter monitor on every C0 run: longest span 11 at reset, 9 with
+       0x1, 5 with 0x0 and 0x2. No formal proof with the bits free
+   * - C0-08
+     - The table said a clear ``fill_priority`` holds the count at 0, while
+       the text gives cycle s + 1 to a count of 4 registered in s.
+     - Low
+     - The table says the count is cleared at the end of each cycle in
+       which the bit reads 0, and that no pipeline is held from s + 2.
+     - ``fill_priority`` cleared cases, counts 0 to 4
+   * - C0-09
+     - The bound after setting ``fill_priority`` was given for one beat
+       only, and the other half of a line after a clear was not covered.
+     - Low
+     - Specified per half (s + 5 and s + 6 while the bit stays set), and
+       the other half follows the A0 rule from s + 2 after a clear.
+     - ``fill_priority`` cleared cases with both halves (k = 4 and 5)
+   * - C0-10
+     - With ``clk`` slower than ``pclk`` the acknowledgement could return
+       before the cycle that the old fill rule still holds.
+     - Low
+     - Specified: the new rules hold after the write's completion while the
+       ``clk`` period is at most twice the ``pclk`` period.
+     - None (the bench runs the nominal clocks)
+   * - C0-11
+     - Every core reset sets the bits, and the text gave no sequence for
+       keeping the A0 rules across it.
+     - Medium
+     - Specified: wait for STATUS bit 0 to read 0 and write the register
+       within 25 ``pclk`` cycles, inside the 256-cycle tag initialization.
+     - Runs with ``+arbitration=N``, which write the register after every
+       core reset. The write's cycle is not asserted against the first
+       window
+   * - C0-12
+     - Software could not tell the stepping apart.
+     - Low
+     - Specified: with STATUS bit 0 at 0, a read of 0x01C that completes
+       without ``apb_pslverr`` identifies C0.
+     - Run ``apb`` (0x01C unmapped in A0 and B0, 0x03C unmapped in C0) and
+       the Register case
+   * - C0-13
+     - The core reset section said the reset clears the mode bits, while
+       MODE resets to 0x6.
+     - Low
+     - The text says MODE returns to 0x6 and ``ARBITRATION`` to 0x3.
+     - Run ``core_reset`` and the core reset in traffic case
+   * - C0-14
+     - The held data reach the bit flops on a new path between the clocks,
+       with no stated bound.
+     - Low
+     - Stated: the 1,250 ps bound of every ``pclk`` to ``clk`` path covers
+       it, as it covers MODE.
+     - Sign-off's slack and crossings checks on C0
+   * - C0-15
+     - No slack was given for the new winner and bit paths, and no count of
+       spare cells against those left.
+     - Low
+     - Given in the run record "C0: metal-only ECO stage on the routed B0
+       block" and the integration notes, section 9.
+     - Sign-off's slack check on C0 and ``make eco-capacity``
+   * - C0-16
+     - Nothing compared C0 with both bits set against B0, or with both
+       clear against A0.
+     - Low
+     - Answered by simulation: every B0 run passes on C0 at 0x3, and every
+       A0 run at 0x0, apart from the cases that the register map changes. No
+       equivalence proof with tied bits was run.
+     - ``make c0-bench`` (31 runs)

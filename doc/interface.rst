@@ -683,12 +683,15 @@ initialization and one cycle after it ``bp_ready`` is low, no packet, kill, orde
 request is valid, redirects are ignored and fill beats are dropped. A core
 reset alone clears the mode bits and counters, empties all fetch state and
 restarts numbering at 0. It returns MODE to 0x6, and in C0 ``ARBITRATION``
-to 0x3 (section 7.5). ``rst_n`` must stay low for at least five ``pclk``
-cycles, so that the APB side sees the reset. The APB side keeps running: an
-access to a core register during core reset completes at once with
-``apb_pslverr``. The core reset clears the acknowledgement toggle of the
-register handshake, and the APB side clears its request toggle while it sees
-the reset, so no access that was pending is serviced after the reset.
+to 0x3 (section 7.5). The APB side keeps running: an access to a core
+register during core reset completes at once with ``apb_pslverr``. The core
+reset clears the acknowledgement toggle of the register handshake, and the
+APB side clears its request toggle while it sees the reset. A core reset
+reaches the APB side only when ``rst_n`` stays low for at least five
+``pclk`` cycles, and after such a reset no access that was pending is
+serviced. A shorter core reset still resets the core, but an access pending
+across it can be serviced after it ends, even when the APB side has
+completed it with ``apb_pslverr``.
 
 8.2 APB reset
 -------------
