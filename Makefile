@@ -112,7 +112,7 @@ signoff-checks-b0:
 signoff-checks-c0:
 	@mkdir -p build/checks-c0
 	$(MAKE) --no-print-directory -k checks clock-report check-routed layer-compare-c0 wiring-compare-c0 \
-	    c0-equiv c0-equiv-bad eco-capacity \
+	    c0-equiv c0-equiv-bad eco-capacity eco-picture \
 	    CHECKS_OUT=build/checks-c0 CHECKS_STAGE=final CHECKS_DEF=$(C0_FINAL_DEF) \
 	    CHECKS_NETLIST=$(C0_FINAL_DIR)/final.v CLOCK_DEF=$(C0_FINAL_DEF) FINAL_DEF=$(C0_FINAL_DEF) \
 	    PNR_LOGS=build/checks-c0

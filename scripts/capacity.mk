@@ -22,3 +22,18 @@ eco-capacity:
 	    || { tail -n 20 $(CAPACITY_OUT)/$(CAPACITY_NAME).log; exit 1; }
 	@cat $(CAPACITY_TABLE)
 	@grep -a '^FIGURE ' $(CAPACITY_OUT)/$(CAPACITY_NAME).log
+
+# ----------------------------------------------------------------------------
+# Picture of the ECO area, the stage's cells marked
+# ----------------------------------------------------------------------------
+ECO_PICTURE_GDS     ?= build/c0/flow/results/final.gds
+ECO_PICTURE_RECORDS ?= $(wildcard build/c0/flow/results/asap7/bachata_ifu/c0/*.txt)
+ECO_PICTURE_AREA    ?= 95 95 225 195
+ECO_PICTURE_PNG     ?= $(CAPACITY_OUT)/eco_area.png
+
+.PHONY: eco-picture
+
+eco-picture:
+	@mkdir -p $(dir $(ECO_PICTURE_PNG))
+	$(LAYERS_PYTHON) scripts/eco_picture.py --gds $(ECO_PICTURE_GDS) --records $(ECO_PICTURE_RECORDS) \
+	    --area $(ECO_PICTURE_AREA) --width 1300 --out $(ECO_PICTURE_PNG)
