@@ -32,3 +32,21 @@ bachata_ifu_b0,setup_slack_ns,0.053219
 bachata_ifu_b0,synth_cells,23075
 bachata_ifu_b0,timed_endpoints,41200
 bachata_ifu_b0,wire_length_um,708219
+bachata_ifu_c0,bench_blocks_per_cycle,2
+bachata_ifu_c0,bench_fill_loss_first_beat_cycles,1
+bachata_ifu_c0,bench_fill_loss_second_beat_cycles,3
+bachata_ifu_c0,bench_fill_wait_max_cycles,4
+bachata_ifu_c0,bench_latency_cycles,8
+bachata_ifu_c0,cell_area_um2,6202.03
+bachata_ifu_c0,core_area_um2,66351.4
+bachata_ifu_c0,die_area_um2,68731.3
+bachata_ifu_c0,excepted_endpoints,816
+bachata_ifu_c0,exceptions,20
+bachata_ifu_c0,hold_slack_ns,0.017004
+bachata_ifu_c0,max_delays_ns,1.25
+bachata_ifu_c0,period_ns,1.25
+bachata_ifu_c0,power_mw,121.578
+bachata_ifu_c0,setup_slack_ns,0.048618
+bachata_ifu_c0,synth_cells,23106
+bachata_ifu_c0,timed_endpoints,41204
+bachata_ifu_c0,wire_length_um,709598
