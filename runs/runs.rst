@@ -38,6 +38,9 @@ r23   whole run, b211d03, A0    sign-off      +71.6 0     +17.0 5        0     4
 r23   the same, B0 by ECO       sign-off      +71.6 0     +17.0 ..       0     40,438 31,674
 r24   whole run, 71a3daa, A0    sign-off      +71.6 0     +17.0 5        0     40,438 31,674
 r24   the same, B0 by ECO       sign-off      +53.2 0     +17.0 ..       0     40,438 31,674
+r25   whole run, 40d8051, A0    sign-off      +71.6 0     +17.0 5        0     40,438 31,674
+r25   the same, B0 by ECO       sign-off      +53.2 0     +17.0 ..       0     40,438 31,674
+r25   the same, C0 by ECO       sign-off      +48.6 0     +17.0 ..       0     40,438 31,674
 ===== ========================= ============= ===== ===== ===== ======== ===== ====== ========
 
 The WNS and hold of r1 to r4, r6 to r8, r11, r13, r14, r16 and r21 are
@@ -50,8 +53,10 @@ instances without taps and fill. r22 was judged by sign-off's structure,
 equiv, rtl, clocks, slack and electrical checks, and r23 is the whole run of
 both steppings (record r23_whole_signoff), r24 that of release 1.1 (record
 r24_whole_signoff), whose A0 layout equals r23's without the placement
-keep-outs; B0 starts detailed routing only
-for its own nets, so it has no overflow figure of its own. The DRC column gives the router's violations for r1 and r2,
+keep-outs, and r25 that of release 1.2 (record r25_whole_signoff), whose A0
+and B0 layouts equal r24's and which adds C0 (record c0_eco); B0 and C0
+start detailed routing only
+for their own nets, so they have no overflow figure of their own. The DRC column gives the router's violations for r1 and r2,
 where the sign-off deck was not run, and the deck's judged markers for r3,
 whose router count was 0. p1 is timed with ideal clocks. Figures that involve the
 SRAM macros rest on their typical-only timing views and are estimates.
