@@ -1095,6 +1095,46 @@ Patch                                  Fault
 ``c0_read_bits_swapped``               A read returns the two bits crossed
 ====================================== ================================================
 
+10.4 Results
+------------
+
+The results on the C0 sources are listed in the following table. The make
+targets ran on commit cc54196, whose C0 sources the release carries, and
+the sign-off figures are those of the C0 configuration in run r25. The
+layout's results are in the README and the run records.
+
+=================================== ===============================================
+Check                               Result
+=================================== ===============================================
+``make c0-bench``                   31 of 31 runs pass: the thirteen B0 runs and
+                                    ``arbitration_bits`` at 0x3, the twelve A0 runs
+                                    at 0x0, ``arbitration`` at 0x0, 0x1 and 0x2,
+                                    ``random`` at 0x1 and 0x2
+``make c0-bench-bad``               8 of 8 faults caught by ``arbitration_bits``
+Sign-off bench                      16 of 16 items pass (twelve runs)
+Sign-off coverage                   566 of 566 lines and 258 of 258 branches
+Sign-off mutants                    30 of 30 caught over all modules, 16 of 20 in
+                                    control logic (the survivors 99, 100, 107 and
+                                    109 of A0)
+``fill_wait_max_cycles``            4 (goal at most 4)
+``fill_loss_first_beat_cycles``     1 (goal at most 1)
+``fill_loss_second_beat_cycles``    3 (goal at most 3)
+``request_cycles_max``              11 in ``arbitration`` at 0x3, 9 at 0x1, 5 at
+                                    0x0 and 0x2, and at most 5 in the other runs
+``fill_priority_loss_per_beat``     0.80 in ``arbitration`` at 0x3 and 0x2, 0.56
+                                    in ``arbitration_bits``, 2.00 in ``random``
+                                    with seed 2 at 0x3
+=================================== ===============================================
+
+Of the eight rule changes in ``arbitration_bits``, two meet a conflict in
+the cycle of the write that the old rule decides differently from the new
+one, and three meet one in the next cycle. With clusters that are ready in
+every cycle the two rules seldom name different pipelines, so these cases
+are few. The bench derives the cycle in which a write is serviced from the
+synchronizer depth of section 6.3, not from the RTL's service signal. No
+case sweeps an APB reset over the cycles of a write, and the behaviour of a
+core reset shorter than five ``pclk`` cycles is specified but not asserted.
+
 11 RTL freeze
 ==============
 

@@ -10,8 +10,8 @@ Bachata-IFU integration notes
 ========
 
 ``bachata_ifu`` is delivered as one hard block, instantiated once in each of
-the 64 cores. It is delivered in two steppings, A0 and B0, which share the
-outline, the pins and the power grid and differ only in metal. The ports and
+the 64 cores. It is delivered in three steppings, A0, B0 and C0, which share
+the outline, the pins and the power grid and differ only in metal. The ports and
 their cycle rules are given in the interface specification.
 
 2 Clocks
@@ -128,7 +128,8 @@ instances (estimate, typical macro model).
 
 ``make views`` writes the following views of the routed A0 block to
 ``build/views/``, and ``make views-check`` reads them back. ``make views-b0``
-writes and reads back the same views of B0 in ``build/views-b0/``. The
+and ``make views-c0`` write and read back the same views of B0 in
+``build/views-b0/`` and of C0 in ``build/views-c0/``. The
 block is handed off with at least 10 ps of hold slack at FF after sign-off's
 extraction (specification, section 8.6), an allowance for the few
 picoseconds that a top timed flat can read below the block alone, which
@@ -200,6 +201,80 @@ deleted before the final block is written. The outline, pins, abstract, supply p
 A0's, so a chip built around A0 takes B0 without a change of floorplan.
 
 Figures that involve the SRAM macros rest on their typical-only timing
-views and are estimates in both steppings: the setup and hold of paths to
+views and are estimates in every stepping: the setup and hold of paths to
 and from the banks and tags, the arbitrate stage's reserve, and the macro
 power of section 7.
+
+C0 is B0 with one more register, ``ARBITRATION`` at offset 0x01C, whose two
+bits turn each B0 rule on or off (interface specification, sections 7.5 and
+9.2). Both reset to 1, so a chip that never writes the register sees B0. The
+ports, their timing budgets and the other registers are those of B0. The
+register map changes as listed in the following table.
+
+======= =============== ============================ =====================================
+Offset  Name            A0 and B0                    C0
+======= =============== ============================ =====================================
+0x01C   ARBITRATION     Unmapped: an access ends at  Read-write core register. Bit 0
+                        once with ``apb_pslverr``    ``occupancy_rule``, bit 1
+                                                     ``fill_priority``, bits 31:2 read 0;
+                                                     reset value 0x3 (core reset)
+======= =============== ============================ =====================================
+
+Software restores A0 behaviour rule by rule, as listed in the following
+table. A write holds for every cycle after its completion. Every core reset
+sets the bits again, and an APB reset alone leaves them, so software that
+wants A0 behaviour writes the register after each core reset, once STATUS
+bit 0 reads 0, and within 25 ``pclk`` cycles of that, before the first window
+is fetched.
+
+============ ================================================================
+Value        Arbitration
+============ ================================================================
+0x3 (reset)  B0: conflicts by occupancy, fill beats with priority
+0x2          Conflicts to the older block (A0), fill beats with priority (B0)
+0x1          Conflicts by occupancy (B0), fill beats on free banks only (A0)
+0x0          A0
+============ ================================================================
+
+C0 is made by one ECO stage on B0's routed block that connects spare cells
+left free by B0, and reconnects two of B0's gates, with metal alone (run
+record "C0: metal-only ECO stage on the routed B0 block"). Two comparisons
+show what changed, as listed in the following table.
+
+======================= ================= ==================================================
+Comparison              Files             Fails on
+======================= ================= ==================================================
+C0 against A0, by layer Final GDS         A change on a layer below M1, a layer outside the
+(``make                                   kit's layer map, or a cell placed, moved or
+layer-compare-c0``)                       exchanged
+C0 against B0, by net   Final DEF         A changed cell, pin, supply net, row or track,
+(``make                                   wiring changed above M7, a net that gained or lost
+wiring-compare-c0``)                      a pin without being routed again, or no changed
+                                          net at all
+======================= ================= ==================================================
+
+The wiring comparison lists, for each layer from M1 to M7 and each cut layer
+between them, the nets whose wires, vias or patches differ. On the A0 and B0
+layouts of run r24 it counts 66 changed nets, all on M2 and 3 on M7, which
+agrees with the sign-off's frozen check of B0. The outline, pins, abstract,
+supply pins and clock tree of C0 equal A0's, so a chip built around A0 or B0
+takes C0 without a change of floorplan.
+
+The spare cells that C0 leaves free for a later metal-only respin (run r25)
+are listed in the following table by band of the block: above the bank row (north,
+which holds the arbiter, the APB slave and the clock entry), the bank row,
+and below it. ``make eco-capacity`` gives them also by bank pair. A gate is
+free while its inputs sit on its group's tie cell and its output drives
+nothing, and a spare flop while its data input is tied and its clock pin
+reaches ``clk`` through buffers alone. The flops behind a clock gate cannot
+serve an ECO and are counted apart.
+
+======== ====== ===== ==== ===== ===== ==== === ==== ============= =============
+Band     Groups NAND2 NOR2 AOI22 OAI22 XOR2 INV BUF  Flops, ungated Flops, gated
+======== ====== ===== ==== ===== ===== ==== === ==== ============= =============
+North    59     44    49   56    53    54   42  57   14            23
+Bank row 108    107   107  107   108   106  106 108  7             23
+South    44     44    44   44    44    44   44  44   0             21
+All      211    195   200  207   205   204  192 209  21            67
+======== ====== ===== ==== ===== ===== ==== === ==== ============= =============
+
