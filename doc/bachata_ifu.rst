@@ -1033,8 +1033,9 @@ asserts it. The same handshake carries writes to ``MODE`` and ``SNAPSHOT``.
 
 In the builds of the make targets the arbiter monitor of section 9.3 is
 bound as in B0 and asserts the bound of 11 requesting cycles on every run,
-whatever the bits are. The longest span reaches 11 in ``arbitration`` with
-the bits at reset, 9 with 0x1 and 5 with 0x0 and 0x2.
+whatever the bits are. In ``make c0-bench`` on commit cc54196 the longest
+span reaches 11 in ``arbitration`` with the bits at reset, 9 with 0x1 and 5
+with 0x0 and 0x2.
 
 Sign-off takes at most twelve runs, listed in the following table. They
 keep every A0 run but ``seq_wrap`` and both directed runs. Four of them

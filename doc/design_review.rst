@@ -492,7 +492,8 @@ the runs ``arbitration`` and ``arbitration_bits`` of the C0 testbench
        block waits, whichever rule decided each conflict, so the bound holds
        across any change of the bits.
      - Arbiter monitor on every C0 run: longest span 11 at reset, 9 with
-       0x1, 5 with 0x0 and 0x2. No formal proof with the bits free
+       0x1, 5 with 0x0 and 0x2 (make c0-bench, commit cc54196). No formal
+       proof with the bits free
    * - C0-08
      - The table said a clear ``fill_priority`` holds the count at 0, while
        the text gives cycle s + 1 to a count of 4 registered in s.
