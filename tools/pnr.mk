@@ -43,7 +43,7 @@ PNR_FILL_HOOKS      := flow/fill_done.tcl
 PNR_FINAL_HOOKS     := flow/final_start.tcl flow/final_done.tcl flow/stage_timing.tcl
 
 .PHONY: floorplan place place-picture check-floorplan check-floorplan-bad pnr-clean
-.PHONY: cts route final final-def route-picture clock-report clock-report-bad check-routed check-routed-bad
+.PHONY: cts grt route final final-def route-picture clock-report clock-report-bad check-routed check-routed-bad
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -108,6 +108,11 @@ route: cts
 	$(call pnr-stale,5_2_route.odb,$(PNR_DRT_HOOKS))
 	$(call pnr-stale,5_3_fillcell.odb,$(PNR_FILL_HOOKS))
 	$(PNR_FLOW) NUM_CORES=$(PNR_ROUTE_THREADS) route
+
+# Global routing alone, to read overflow and timing before detailed routing
+grt: cts
+	$(call pnr-stale,5_1_grt.odb,$(PNR_GRT_HOOKS))
+	$(PNR_FLOW) NUM_CORES=$(PNR_ROUTE_THREADS) $(abspath $(PNR_RESULTS))/5_1_grt.odb
 
 final: route
 	$(call pnr-stale,6_1_fill.odb,$(PNR_FINAL_HOOKS))
