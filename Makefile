@@ -7,7 +7,8 @@ CONFIG_B0 := signoff/bachata_ifu_b0.toml
 CONFIG_C0 := signoff/bachata_ifu_c0.toml
 THREADS   := 4
 
-.PHONY: all bench-signoff bench-signoff-b0 bench-signoff-c0 early placed-layout equiv-layout ci ci-bad signoff \
+.PHONY: all bench-signoff bench-signoff-b0 bench-signoff-c0 early placed-layout equiv-layout ci ci-steppings \
+        ci-grade ci-bad signoff \
         signoff-checks signoff-checks-b0 signoff-checks-c0 clean
 
 all: final-def
@@ -19,6 +20,8 @@ include scripts/checks.mk
 include tb/bench.mk
 include eco/b0.mk
 include eco/c0.mk
+include tools/grade.mk
+include grade/grade.mk
 include scripts/views.mk
 include scripts/hold.mk
 include scripts/layers.mk
@@ -53,46 +56,73 @@ equiv-layout: place
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: bench-signoff bench-signoff-b0 bench-signoff-c0 synth c0-synth equiv place equiv-layout check-floorplan early \
-    placed-layout ci-bad
+# The grade's items run beside the steppings' in a make of their own, after
+# the patched sources and libraries that both read are in place. The
+# grade's log is printed when both are done.
+ci:
+	@mkdir -p build
+	$(MAKE) --no-print-directory b0-sources c0-sources synth-libs
+	$(MAKE) --no-print-directory ci-grade > build/ci-grade.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory ci-steppings; steppings=$$?; \
+	wait $$grade; grade_status=$$?; \
+	echo "---- 875 MHz grade (build/ci-grade.log)"; cat build/ci-grade.log; \
+	echo "steppings $$steppings, grade $$grade_status"; exit $$(( steppings | grade_status ))
+
+ci-steppings: bench-signoff bench-signoff-b0 bench-signoff-c0 synth c0-synth equiv place equiv-layout \
+    check-floorplan early placed-layout ci-bad
+
+ci-grade: bench-signoff-875 g875-synth g875-check-floorplan early-875
 
 # Each own check must fail on its bad input
 ci-bad: equiv-bad check-floorplan-bad
 
 # ----------------------------------------------------------------------------
-# Whole sign-off of the three steppings, from a clean checkout to GDS
+# Whole sign-off of the three steppings and the 875 MHz grade
 # ----------------------------------------------------------------------------
-# A0 is built and signed off, then the B0 ECO stages run on A0's routed
-# block. B0's sign-off and checks then run beside the C0 ECO, which starts
-# from B0's routed block, and C0's sign-off and checks, each sign-off on 7
-# threads. The two sides share no output, and the C0 side only reads what
-# the B0 ECO left. Its log goes to build/signoff-c0.log and is printed
-# when both sides are done. Each verdict and each stepping's own checks
-# decide the exit code, and every step runs on whatever an earlier one gave.
-B0_RESULTS   := build/b0/flow/results
-B0_FINAL_DEF := $(B0_RESULTS)/final.def
-C0_FINAL_DIR := build/c0/flow/results
-C0_FINAL_DEF := $(C0_FINAL_DIR)/final.def
-C0_SIDE_LOG  := build/signoff-c0.log
-C0_SIDE_EXIT := build/signoff-c0.exit
+# The grade is laid out, signed off and checked in its own build folder
+# beside A0's flow and sign-off, from the start; its log goes to
+# build/signoff-875.log. A0 is built and signed off, then the B0 ECO stages
+# run on A0's routed block. B0's sign-off and checks then run beside the C0
+# ECO, which starts from B0's routed block, and C0's sign-off and checks,
+# each sign-off on 7 threads. The sides share no output, and the C0 side
+# only reads what the B0 ECO left. Its log goes to build/signoff-c0.log.
+# Both logs are printed when every side is done. Each verdict and each
+# level's own checks decide the exit code, and every step runs on
+# whatever an earlier one gave.
+B0_RESULTS     := build/b0/flow/results
+B0_FINAL_DEF   := $(B0_RESULTS)/final.def
+C0_FINAL_DIR   := build/c0/flow/results
+C0_FINAL_DEF   := $(C0_FINAL_DIR)/final.def
+C0_SIDE_LOG    := build/signoff-c0.log
+C0_SIDE_EXIT   := build/signoff-c0.exit
+G875_SIDE_LOG  := build/signoff-875.log
+G875_SIDE_EXIT := build/signoff-875.exit
 
-signoff: final-def
+signoff:
+	@mkdir -p build; rm -f $(C0_SIDE_EXIT) $(G875_SIDE_EXIT)
+	{ $(MAKE) --no-print-directory c0-sources g875-final-def; g_flow=$$?; \
+	  signoff run $(CONFIG_875) -j 4; g=$$?; \
+	  $(MAKE) --no-print-directory -k signoff-checks-875; g_checks=$$?; \
+	  echo "$$g_flow $$g $$g_checks" > $(G875_SIDE_EXIT); } > $(G875_SIDE_LOG) 2>&1 & g_side=$$!; \
+	$(MAKE) --no-print-directory final-def; a0_flow=$$?; \
 	signoff run $(CONFIG) -j 8; a0=$$?; \
 	$(MAKE) --no-print-directory -k signoff-checks; a0_checks=$$?; \
 	$(MAKE) --no-print-directory b0-sources b0-synth b0-eco; eco=$$?; \
-	rm -f $(C0_SIDE_EXIT); \
 	{ $(MAKE) --no-print-directory c0-sources c0-synth c0-eco; c0_eco=$$?; \
 	  signoff run $(CONFIG_C0) -j 7; c0=$$?; \
 	  $(MAKE) --no-print-directory -k signoff-checks-c0; c0_checks=$$?; \
 	  echo "$$c0_eco $$c0 $$c0_checks" > $(C0_SIDE_EXIT); } > $(C0_SIDE_LOG) 2>&1 & c0_side=$$!; \
 	signoff run $(CONFIG_B0) -j 7; b0=$$?; \
 	$(MAKE) --no-print-directory -k signoff-checks-b0; b0_checks=$$?; \
-	wait $$c0_side; \
+	wait $$c0_side; wait $$g_side; \
 	echo "---- C0 ECO, sign-off and checks ($(C0_SIDE_LOG))"; cat $(C0_SIDE_LOG); \
+	echo "---- 875 MHz grade: layout, sign-off and checks ($(G875_SIDE_LOG))"; cat $(G875_SIDE_LOG); \
 	read c0_eco c0 c0_checks < $(C0_SIDE_EXIT) || { c0_eco=1; c0=1; c0_checks=1; }; \
-	echo "A0 sign-off $$a0, A0 checks $$a0_checks, B0 ECO $$eco, B0 sign-off $$b0, B0 checks $$b0_checks," \
-	     "C0 ECO $$c0_eco, C0 sign-off $$c0, C0 checks $$c0_checks"; \
-	exit $$(( a0 | a0_checks | eco | b0 | b0_checks | c0_eco | c0 | c0_checks ))
+	read g_flow g g_checks < $(G875_SIDE_EXIT) || { g_flow=1; g=1; g_checks=1; }; \
+	echo "A0 layout $$a0_flow, A0 sign-off $$a0, A0 checks $$a0_checks, B0 ECO $$eco, B0 sign-off $$b0," \
+	     "B0 checks $$b0_checks, C0 ECO $$c0_eco, C0 sign-off $$c0, C0 checks $$c0_checks," \
+	     "grade layout $$g_flow, grade sign-off $$g, grade checks $$g_checks"; \
+	exit $$(( a0_flow | a0 | a0_checks | eco | b0 | b0_checks | c0_eco | c0 | c0_checks | g_flow | g | g_checks ))
 
 # The clock report reads the routed block here, with extracted wires
 signoff-checks:

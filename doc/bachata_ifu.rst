@@ -1145,3 +1145,189 @@ states. At the freeze, 46% utilization gives a core of 362.88 x 181.98 um
 RTL change needs a reason from a report, a review or a failing test. Once
 A0 is signed off, its RTL and scripts stay as they are, so that the build
 can always recreate the A0 database on which the B0 scripts run.
+
+12 875 MHz grade
+================
+
+The grade ``bachata_ifu_875`` is a new implementation of the C0 design for
+a core clock of 875 MHz. Its RTL is the C0 RTL that ``make c0-sources``
+builds, with both ``ARBITRATION`` bits at their reset value giving B0's
+rules, and every other target of this specification holds for it. A0, B0
+and C0 stay as they are. This section derives the grade's budget before
+any routed run, from the reports of run r25 (the whole sign-off of release
+1.2), and states the levers that close each stage. The grade's results are
+in section 12.8, the README and ``runs/``.
+
+12.1 Clocks and port budgets
+----------------------------
+
+The core clock's period is 1,142 ps (875.7 MHz), the limit's largest. The
+scan shift clock and ``pclk`` stay at 10 ns, and the uncertainties at 40 ps
+for setup and 10 ps for hold. The clock crossings and both reset pins are
+bounded to one core period, 1,142 ps, as in section 6.3.
+
+The neighbouring units move to the same clock, so each core-clock port
+budget keeps the share of the cycle that it had at 800 MHz. The budgets
+are listed in the following table, counted from the mean register arrival
+as before. The APB budgets stay at 4 ns, and the scan ports keep a quarter
+of their chain's clock.
+
+============================== ======= ============ ============ ==========
+Ports                          Share   At 1,250 ps  At 1,142 ps  Inside
+============================== ======= ============ ============ ==========
+``bp_*``, ``itlb_*`` inputs,   40%     500 ps       456.8 ps     685.2 ps
+``c0_*``, ``c1_*`` inputs,
+``bp_*`` outputs
+``c0_*``, ``c1_*`` outputs     36%     450 ps       411.1 ps     730.9 ps
+``l2_*`` inputs and outputs    44%     550 ps       502.5 ps     639.5 ps
+``be_*``, ``ord_*`` inputs,    52%     650 ps       593.8 ps     548.2 ps
+``ord_*`` outputs
+Scan ports, functional mode    25%     312.5 ps     285.5 ps     856.5 ps
+============================== ======= ============ ============ ==========
+
+The last column is what is left inside the block. It shrinks by 64.8 ps at
+the 40% ports, 69.1 ps at the 36% ports, 60.5 ps at the 44% ports and
+51.8 ps at the 52% ports, against 108 ps for a path between registers.
+The constraints are ``constraints/func_875.sdc``, which computes each
+budget from its share, and ``constraints/shift.sdc``, unchanged, for scan
+shift. The shift file bounds the crossings to 1,250 ps; the functional
+mode holds the same paths to 1,142 ps.
+
+The SRAMs are charged with 10% more macro power, 3.3 mW for each data bank
+and 1.65 mW for each tag macro (66 mW in all), for the static drop.
+
+12.2 Stage budget
+-----------------
+
+The worst setup slack of each pipeline stage at SS, by the flow's timer on
+the routed and extracted block (its last report, with 5% OCV and 40 ps of
+uncertainty), is listed in the following table for A0 and for C0 in run
+r25. The loss is what the stage gives up at 1,142 ps before any repair:
+108 ps between registers, and the shrink of the inside share for port
+paths (section 12.1). The A0 and C0 figures are what repair left once the
+stage met 1,250 ps, since repair aims at zero slack; a stage with more
+slack was not worked on, so the last column is the shortfall with no
+further repair, not a bound.
+
+====================== ========= ========= ========== ============ ==============================
+Stage                  A0 (r25)  C0 (r25)  Loss       A0 less loss Lever
+====================== ========= ========= ========== ============ ==============================
+Input ports            +58.1     +58.2     51.8 to    -6.7         Vt swaps and sizing on the
+                                           64.8                    paths from the ready inputs
+                                                                   to the output registers
+Output ports           +173.2    +172.5    51.8 to    +104.1       none
+                                           69.1
+Issue to tags          +226.9    +225.4    108        +118.9       none
+Tag compare            +135.0    +135.1    108        +27.0        sizing; the SRAM access is an
+                                                                   estimate (section 12.2.1)
+Arbitrate to banks     +233.0    +83.0     108        +125.0 (A0)  the grade builds C0's
+                                                      -25.0 (C0)   comparison from its RTL,
+                                                                   without C0's spare-cell
+                                                                   detour; Vt swaps
+Fill data to banks     +153.7    +124.9    108        +45.7        none
+Data and crossbar      +487.0    +486.9    108        +379.0       none
+Delivery buffer        +87.4     +86.7     108        -20.6        Vt swaps and sizing on the
+(clock-gate enables)                                               enable cones
+All, between registers at least at least 108        -49.9 (A0)   Vt swaps and sizing
+(FTQ, APB counters)    +58.1     +30.2                -77.8 (C0)
+====================== ========= ========= ========== ============ ==============================
+
+Sign-off read the same layouts 13.5 ps (A0) and 18.4 ps (C0) better than
+the flow's timer, at +71.6 ps and +48.6 ps.
+
+At 800 MHz A0 was laid out with RVT and LVT only (90% RVT, 10% LVT, no
+SLVT). At SS an LVT cell is about a fifth faster than its RVT twin and an
+SLVT cell about 15% faster than LVT (the kit's NAND2x1 into its lightest
+load rises in 15.1, 12.1 and 10.3 ps), so swapping the cells of a failing
+path of 400 to 700 ps of logic gains the 20 to 80 ps that the table asks
+for.
+Every stage therefore closes by physical levers, and no stage needs an
+RTL change by this budget.
+
+12.2.1 SRAMs
+~~~~~~~~~~~~
+
+The SRAM views are typical only, and the figures below are estimates:
+
+- minimum period 157 ps, far below 1,142 ps;
+- clock to read data 218 ps, 240 ps with the 10% derate of the
+  constraints;
+- setup of the inputs 50 ps, 55 ps derated; hold 50 ps.
+
+The read data start the tag compare and the data and crossbar stages, and
+the SRAM inputs end issue to tags, arbitrate to banks and fill data. A
+slow-corner view 30% slower than the typical one would take about 65 ps
+more from the tag compare stage and about 15 ps more at each input. Tag
+compare would then be short by about 38 ps, and sizing and Vt swaps on the
+compare and hit logic would have to close it. This is the stage whose
+budget rests most on the estimate.
+
+12.2.2 Judge points
+~~~~~~~~~~~~~~~~~~~
+
+Placed timing at SS, with scan flops, clock gates, OCV and uncertainty,
+must be within 5% of the period, 57 ps, before the tree is built. Detailed
+routing starts only with no global-route overflow and timing nearly met.
+A target that three different, well-founded attempts miss stays in
+``signoff/pending`` with its best figure and cause.
+
+12.3 Floorplan
+--------------
+
+The grade keeps the outline of the 800 MHz block: a core of 364.608 x
+181.980 um in a die of 368.928 x 186.300 um (68,731 um2, limit 68,800).
+The flow settings name the core size (``FLOOR_CORE_SIZE``), so a netlist of
+another size changes the utilization, not the outline. The grade's netlist
+is 0.5% larger than A0's, and the starting utilization, spares included,
+is then 45.90%, within the 1% tolerance of the floorplan check. The macro
+placement, pin sides, power grid, tracks and spare grid are those of
+sections 7 and 8.5.
+
+Two routing settings are the grade's own, each derived from the global
+route of its first layout:
+
+- M7 keeps no reserve in the global router. Its reserved tracks are not
+  made at all, no cell pin lies on it and the grid puts only via stacks
+  there, so the kit's 25% hold-back, meant for pin access on the lower
+  layers, counted the reserve twice.
+- The soft keep-out under each bank channel's mouth also covers the
+  channel's lowest 2 um, where the crossbar's first gates gather the read
+  data of eight banks and the wires leave southward (runs/r21_congestion
+  for the 800 MHz block's history).
+
+12.4 Threshold voltages
+-----------------------
+
+Flops, clock buffers, ties and fill stay RVT. Their clock-to-output at FF,
+which sets the hold of every scan hop, and the tree's insertion delay then
+stay those of the 800 MHz block. Synthesis maps to RVT and LVT, as before.
+The repairs at placement, after the tree and after global routing may
+swap any cell to LVT or SLVT on a failing path (the repair's threshold
+swap). SLVT must stay at most 25% of the cells (section 8.4), and the plan
+expects under 10%, since only the late paths are swapped. The leakage that
+the mix costs is reported at TT against A0's 3.10 mW (r25) in the
+integration notes.
+
+12.5 Hold
+---------
+
+The hand-off margin of section 8.6 holds: 10 ps at FF after sign-off's
+extraction, 15 ps kept by the routed repair, 5 ps by the repairs before
+it, and 10 ps more hold uncertainty at the SRAM inputs. In run r21 A0
+spent its 9,123 hold buffers on these classes: 5,570 on scan inputs, 1,546
+on SRAM inputs, 1,189 on functional inputs and 880 on input-port paths.
+
+- Scan inputs. A hop's hold is the launching flop's clock-to-output
+  against the capturing flop's hold and the skew between them. The chains
+  are reordered leaf by leaf once the tree stands (section 8.6), so most
+  hops see no skew between leaves. Flops stay RVT, so this class is
+  expected at A0's level.
+- SRAM inputs. The SRAM leaves stand beside the pins and keep 20 ps of
+  hold uncertainty; unchanged.
+- Functional inputs. Setup repair puts LVT and SLVT cells only on late
+  paths, whose early arrivals rise with them. A short path that shares a
+  swapped cell gets faster at FF too; the grade's count shows the effect.
+- Input ports. Their minimum input delay stays 0.
+
+The grade's hold buffers are counted by class (``make g875-hold-classes``)
+and compared with A0's in section 12.8.

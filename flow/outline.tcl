@@ -38,6 +38,12 @@ set height     [expr {$width / $::env(FLOOR_ASPECT)}]
 proc snap {value grid} { expr {round($value / $grid) * $grid} }
 set width  [snap $width  $::env(FLOOR_WIDTH_GRID)]
 set height [snap $height $::env(FLOOR_HEIGHT_GRID)]
+
+# A configuration that names a core size keeps that outline, and the
+# utilization below then tells how near the target the netlist comes
+if {[info exists ::env(FLOOR_CORE_SIZE)] && [llength $::env(FLOOR_CORE_SIZE)] == 2} {
+    lassign $::env(FLOOR_CORE_SIZE) width height
+}
 set space  $::env(FLOOR_CORE_SPACE)
 
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $space $space [expr {$space + $width}] [expr {$space + $height}]]

@@ -61,7 +61,7 @@ if {![info exists ::env(CHECK_STAGE)]} {
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 foreach macro [setting MACRO_MASTERS] { read_lef $platform/lef/$macro.lef }
 set def [expr {$stage eq "floorplan" ? $::env(CHECK_FLOORPLAN_DEF) : $::env(CHECK_PLACED_DEF)}]
 if {[catch {read_def $def} message]} { give_up "$def: $message" }

@@ -29,7 +29,7 @@ foreach name {M7_TRACK_PITCH M7_TRACK_OFFSET M7_RESERVED_PHASE MACRO_MASTERS} {
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 foreach macro [dict get $settings MACRO_MASTERS] { read_lef $platform/lef/$macro.lef }
 if {[catch {read_def $::env(CHECK_ROUTED_DEF)} message]} { give_up "$::env(CHECK_ROUTED_DEF): $message" }
 if {[info exists ::env(CHECK_CORRUPT)]} { source $::env(CHECK_CORRUPT) }

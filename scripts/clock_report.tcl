@@ -51,12 +51,12 @@ set library [dict get $corners $corner]
 # ----------------------------------------------------------------------------
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 set macro_masters {fakeram_256x128 fakeram7_256x34}
 foreach macro $macro_masters { read_lef $platform/lef/$macro.lef }
 
 # The cells' libraries come first, because the first sets the units
-foreach vt {RVT LVT} {
+foreach vt {RVT LVT SLVT} {
     foreach family {AO INVBUF OA SEQ SIMPLE} {
         set files [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${library}_nldm_2*]]
         if {![llength $files]} { give_up "no $family $vt library at $library" }

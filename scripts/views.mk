@@ -141,9 +141,11 @@ VIEWS_BAD_SPEF  := tests/cases/views_spef_net_removed.awk
 VIEWS_BAD_LIB   := tests/cases/views_lib_arc_removed.sed
 VIEWS_BAD_SDC   := tests/cases/views_sdc_scan_out_moved.sed
 
-# Figures are reported at the constraints' output load (set_load, fF)
+# Figures are reported at the constraints' output load (set_load, fF). The
+# pin sides are read from VIEWS_PIN_CONFIG where a configuration that
+# includes another is given.
 VIEWS_CHECK_ENV = $(VIEWS_KIT) VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_LIBERTY="$(VIEWS_LIBERTY_ss)" \
-    VIEWS_CONFIG=$(VIEWS_CONFIG) VIEWS_SUPPLIES="VDD VSS" VIEWS_CLOCKS="clk pclk" \
+    VIEWS_CONFIG=$(or $(VIEWS_PIN_CONFIG),$(VIEWS_CONFIG)) VIEWS_SUPPLIES="VDD VSS" VIEWS_CLOCKS="clk pclk" \
     VIEWS_OBSTRUCTION_LAYERS="M1 M2 M3 M4 M5 M6 M7" \
     VIEWS_REPORT_LOAD=10 VIEWS_REPORT_ARCS="c0_pkt_valid clk cell_rise bp_valid clk rise_constraint" \
     VIEWS_DEF=$(VIEWS_DEF) VIEWS_FUNC_SDC=$(VIEWS_FUNC_SDC) VIEWS_SHIFT_SDC=$(VIEWS_SHIFT_SDC) $(VIEWS_CORNER_FILES)

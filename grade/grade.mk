@@ -1,0 +1,69 @@
+# ============================================================================
+# grade.mk : bench, checks and views of the 875 MHz grade
+# ============================================================================
+CONFIG_875      := signoff/bachata_ifu_875.toml
+G875_PERIOD     := 1.142
+G875_BENCH_DIR  := build/tb-875
+G875_CHECKS     := build/checks-875
+G875_CONFIGS    := flow/config.mk $(G875_CONFIG)
+
+.PHONY: g875-bench bench-signoff-875 early-875 g875-check-floorplan signoff-checks-875 \
+        g875-hold-classes g875-eco-capacity views-875 views-check-875 views-check-bad-875
+
+# ----------------------------------------------------------------------------
+# Testbench: the 31 runs of the C0 bench at the grade's period
+# ----------------------------------------------------------------------------
+g875-bench: c0-sources
+	$(MAKE) --no-print-directory c0-bench BENCH_PERIOD=$(G875_PERIOD) C0_BENCH_DIR=$(G875_BENCH_DIR)
+
+# Lock, design and the sign-off bench on the C0 sources
+bench-signoff-875: c0-sources
+	signoff run $(CONFIG_875) --only lock,design,bench -j $(THREADS) --out build/signoff-bench-875
+
+# ----------------------------------------------------------------------------
+# Placed grade
+# ----------------------------------------------------------------------------
+early-875: g875-place
+	signoff run $(CONFIG_875) --early $(G875_RESULTS)/3_place.def -j $(THREADS) --out build/signoff-early-875
+
+g875-check-floorplan: g875-place
+	$(MAKE) --no-print-directory check-floorplan PNR_WORK=$(G875_WORK) PNR_CONFIG="$(G875_CONFIGS)"
+
+# ----------------------------------------------------------------------------
+# Own checks on the routed grade
+# ----------------------------------------------------------------------------
+# Scan shift, four-state reset, SLVT share, spares, utilization, reserved
+# M7 tracks, the clock report, the routed M7 check, hold buffers by class,
+# and spare capacity, each run to its end. Sign-off proves the final
+# netlist against the synthesized one and that against the RTL.
+signoff-checks-875:
+	@mkdir -p $(G875_CHECKS)
+	$(MAKE) --no-print-directory -k checks clock-report check-routed g875-hold-classes g875-eco-capacity \
+	    CHECKS_OUT=$(G875_CHECKS) CHECKS_STAGE=final CHECKS_RESULTS=$(G875_RESULTS) \
+	    CHECKS_DEF=$(G875_FINAL_DEF) CHECKS_NETLIST=$(G875_RESULTS)/6_final.v \
+	    CHECKS_CONFIG="$(G875_CONFIGS)" CLOCK_DEF=$(G875_FINAL_DEF) FINAL_DEF=$(G875_FINAL_DEF) \
+	    PNR_SDC=$(G875_SDC) PNR_LOGS=$(G875_CHECKS)
+
+g875-hold-classes:
+	$(MAKE) --no-print-directory hold-classes HOLD_DEF=$(G875_FINAL_DEF) HOLD_SDC=$(G875_SDC) \
+	    HOLD_OUT=build/hold-875 HOLD_RUN=g875
+
+g875-eco-capacity:
+	$(MAKE) --no-print-directory eco-capacity CAPACITY_DB=$(G875_FINAL_DEF) CAPACITY_NAME=G875 \
+	    CAPACITY_OUT=build/eco-capacity-875
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+VIEWS_875 = VIEWS_OUT=build/views-875 VIEWS_DEF=$(G875_RESULTS)/6_final.def \
+    VIEWS_GDS=$(G875_RESULTS)/6_final.gds VIEWS_FUNC_SDC=$(G875_SDC) VIEWS_CONFIG=$(G875_CONFIG) \
+    VIEWS_PIN_CONFIG=flow/config.mk
+
+views-875:
+	$(MAKE) --no-print-directory views views-check $(VIEWS_875)
+
+views-check-875:
+	$(MAKE) --no-print-directory views-check $(VIEWS_875)
+
+views-check-bad-875:
+	$(MAKE) --no-print-directory views-check-bad $(VIEWS_875)
