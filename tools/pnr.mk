@@ -155,7 +155,7 @@ clock-report-bad:
 # Reserved M7 tracks on the routed block
 # ----------------------------------------------------------------------------
 check-routed:
-	CHECK_ROUTED_DEF=$(FINAL_DEF) CHECK_CONFIG=$(PNR_CONFIG) \
+	CHECK_ROUTED_DEF=$(FINAL_DEF) CHECK_CONFIG="$(PNR_CONFIG)" \
 	    openroad -no_init -no_splash -exit scripts/check_routed.tcl
 
 # An M7 wire laid along a reserved track must fail
@@ -193,7 +193,7 @@ $(PLACE_PICTURE): $(PLACED_DEF) flow/picture.tcl
 # Floorplan and scan targets on the placed block
 # ----------------------------------------------------------------------------
 check-floorplan:
-	CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF_OUT) CHECK_PLACED_DEF=$(PLACED_DEF) CHECK_CONFIG=$(PNR_CONFIG) \
+	CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF_OUT) CHECK_PLACED_DEF=$(PLACED_DEF) CHECK_CONFIG="$(PNR_CONFIG)" \
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Fed damaged settings and a damaged block, every item must fail
