@@ -90,18 +90,30 @@ budget $apb_outside input   [expr {0.25 * $pclk_period}] {scan_in[15]}
 budget $apb_outside output  [expr {0.25 * $pclk_period}] {scan_out[15]}
 
 # ----------------------------------------------------------------------------
-# Clock crossings and asynchronous resets: one core period each way
+# Clock crossings
 # ----------------------------------------------------------------------------
 # Mode bits, counter snapshots, the ARBITRATION bits and their toggle
-# handshakes cross between clk and pclk through two-flop synchronizers;
-# rst_n and presetn each enter the two-flop synchronizer of their domain.
-# Each is bounded to one core period, with no hold check.
+# handshakes cross between clk and pclk through two-flop synchronizers.
+# Each direction is bounded to one core period, and hold is not checked on
+# these synchronized paths.
 set_max_delay  $clk_period -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
+# APB to core bound, for the request toggle and the command it qualifies
 set_max_delay  $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# No hold check from clk into pclk synchronizers
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
+# No hold check from pclk into clk synchronizers
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+# rst_n and presetn are asynchronous and each enters the two-flop
+# synchronizer of its own domain. Each pin is bounded to one core period
+# without a hold check.
 set_max_delay  $clk_period -ignore_clock_latency -from [get_ports rst_n]
+# APB reset pin bounded like the core reset
 set_max_delay  $clk_period -ignore_clock_latency -from [get_ports presetn]
+# No hold check from the core reset pin
 set_false_path -hold -from [get_ports rst_n]
+# No hold check from the APB reset pin
 set_false_path -hold -from [get_ports presetn]

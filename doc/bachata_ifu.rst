@@ -1233,7 +1233,11 @@ All, between registers at least at least 108        -49.9 (A0)   Vt swaps and si
 ====================== ========= ========= ========== ============ ==============================
 
 Sign-off read the same layouts 13.5 ps (A0) and 18.4 ps (C0) better than
-the flow's timer, at +71.6 ps and +48.6 ps.
+the flow's timer, at +71.6 ps and +48.6 ps. A new placement and tree move a
+stage by more than the loss (review row G875-01), so the table only says
+where the work lies. The grade's own figures at each judge point are the
+working budget (section 12.8), and every stage is watched, whatever its
+lever.
 
 At 800 MHz A0 was laid out with RVT and LVT only (90% RVT, 10% LVT, no
 SLVT). At SS an LVT cell is about a fifth faster than its RVT twin and an
@@ -1250,17 +1254,18 @@ RTL change by this budget.
 The SRAM views are typical only, and the figures below are estimates:
 
 - minimum period 157 ps, far below 1,142 ps;
-- clock to read data 218 ps, 240 ps with the 10% derate of the
-  constraints;
-- setup of the inputs 50 ps, 55 ps derated; hold 50 ps.
+- clock to read data 218 ps, 240 ps with the 10% derate that the
+  constraints put on the macros' cell delay;
+- setup and hold of the inputs 50 ps each, which the derate does not
+  scale.
 
 The read data start the tag compare and the data and crossbar stages, and
 the SRAM inputs end issue to tags, arbitrate to banks and fill data. A
-slow-corner view 30% slower than the typical one would take about 65 ps
-more from the tag compare stage and about 15 ps more at each input. Tag
-compare would then be short by about 38 ps, and sizing and Vt swaps on the
-compare and hit logic would have to close it. This is the stage whose
-budget rests most on the estimate.
+slow-corner view 30% slower than the typical one would read in about
+283 ps, 44 ps more than the derated 240 ps, and would need about 15 ps more
+setup at each input. Tag compare (on the read) and arbitrate to banks (on
+the inputs) rest most on the estimate, and each must keep that much slack
+to cover it.
 
 12.2.2 Judge points
 ~~~~~~~~~~~~~~~~~~~
@@ -1286,10 +1291,11 @@ sections 7 and 8.5.
 Two routing settings are the grade's own, each derived from the global
 route of its first layout:
 
-- M7 keeps no reserve in the global router. Its reserved tracks are not
-  made at all, no cell pin lies on it and the grid puts only via stacks
-  there, so the kit's 25% hold-back, meant for pin access on the lower
-  layers, counted the reserve twice.
+- M7 keeps no reserve in the global router, as M6 keeps none in the
+  block's settings. No cell pin lies on M7 and the grid puts only via stacks there,
+  so the kit's 25% hold-back for pin access is not needed for the
+  detailed router. This changes the measure of overflow, not the demand,
+  so the overflow at the kit's M7 reserve is recorded beside it.
 - The soft keep-out under each bank channel's mouth also covers the
   channel's lowest 2 um, where the crossbar's first gates gather the read
   data of eight banks and the wires leave southward (runs/r21_congestion
@@ -1298,12 +1304,15 @@ route of its first layout:
 12.4 Threshold voltages
 -----------------------
 
-Flops, clock buffers, ties and fill stay RVT. Their clock-to-output at FF,
-which sets the hold of every scan hop, and the tree's insertion delay then
-stay those of the 800 MHz block. Synthesis maps to RVT and LVT, as before.
-The repairs at placement, after the tree and after global routing may
-swap any cell to LVT or SLVT on a failing path (the repair's threshold
-swap). SLVT must stay at most 25% of the cells (section 8.4), and the plan
+Flops keep the flavour that synthesis gives them (RVT, and about 40 LVT),
+and clock buffers, ties, decaps and hold delay cells are RVT, the flavour
+named first. The flops' clock-to-output at FF, which sets the hold of every
+scan hop, and the tree's insertion delay then stay those of the 800 MHz
+block. Synthesis maps to RVT and LVT, as before. The repairs at placement,
+after the tree and after global routing may swap any other cell to LVT or
+SLVT on a failing path (the repair's threshold swap). Fillers come in every
+flavour, since a gap beside an LVT or SLVT cell needs a filler of its
+implant; they have no devices. SLVT must stay at most 25% of the cells (section 8.4), and the plan
 expects under 10%, since only the late paths are swapped. The leakage that
 the mix costs is reported at TT against A0's 3.10 mW (r25) in the
 integration notes.
@@ -1320,14 +1329,14 @@ on SRAM inputs, 1,189 on functional inputs and 880 on input-port paths.
 - Scan inputs. A hop's hold is the launching flop's clock-to-output
   against the capturing flop's hold and the skew between them. The chains
   are reordered leaf by leaf once the tree stands (section 8.6), so most
-  hops see no skew between leaves. Flops stay RVT, so this class is
-  expected at A0's level.
+  hops see no skew between leaves, and the flops keep their flavour.
 - SRAM inputs. The SRAM leaves stand beside the pins and keep 20 ps of
-  hold uncertainty; unchanged.
-- Functional inputs. Setup repair puts LVT and SLVT cells only on late
-  paths, whose early arrivals rise with them. A short path that shares a
-  swapped cell gets faster at FF too; the grade's count shows the effect.
-- Input ports. Their minimum input delay stays 0.
+  hold uncertainty.
+- Functional inputs and input ports. Setup repair puts LVT and SLVT cells
+  on late paths. Where a late path shares its last gates with a short
+  one, as at the bank address pins and behind the ready inputs, the short
+  path gets faster at FF too, and the hold cells that it then takes lie on
+  the late path as well (review row G875-06).
 
 The grade's hold buffers are counted by class (``make g875-hold-classes``)
 and compared with A0's in section 12.8.

@@ -559,3 +559,111 @@ the runs ``arbitration`` and ``arbitration_bits`` of the C0 testbench
        A0 run at 0x0, apart from the cases that the register map changes. No
        equivalence proof with tied bits was run.
      - ``make c0-bench`` (31 runs)
+
+The budget and plan of the 875 MHz grade (specification, section 12, with
+its constraints, flow settings and locked limits) were reviewed before the
+grade's layout was judged, by a reviewer who had no part in the plan and
+was given the requirements and those files. It had the grade's first routed
+layout (p875-3) to test the plan against. Its faults are listed in the
+following table with the run or check that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - DR
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G875-01
+     - The stage budget took each stage's r25 slack less the period's loss
+       as its slack at 1,142 ps. The first routed grade moved stages by 130
+       to 190 ps either way (data and crossbar +246.4 ps against +379.0 ps
+       predicted, tag compare +160.0 ps against +27.0 ps), so a stage
+       marked "none" was not safe and a short one not proven short.
+     - Medium
+     - Section 12.2 states that the subtraction is the shortfall with no
+       further repair, and that the grade's measured stage figures at
+       placement, after the tree, after global routing and routed are the
+       working budget (section 12.8). Every stage is watched, none is
+       marked safe. r25's database was not re-timed at 1,142 ps.
+     - Stage timing of runs p875-1 to p875-5 (runs record "875 MHz grade")
+   * - G875-02
+     - The SRAM setup was given as 55 ps derated, but the constraints
+       derate only the macros' cell delay, so the timer checks 50 ps. A
+       view 30% slower than typical adds about 44 ps to a read (the timed
+       read is already 240 ps), not 65 ps, and arbitrate to banks rests on
+       the input estimate as much as tag compare does on the read.
+     - Low
+     - Section 12.2.1 corrected. No check derate was added, since the
+       800 MHz block's constraints, from which the grade's are derived,
+       have none and A0 stays unchanged.
+     - Stage timing paths (library setup time at the macro pins)
+   * - G875-03
+     - The channel-foot keep-out is the lever that broke the port-register
+       spread in r16 and r18, and the plan did not judge the spread. The
+       grade's first tree left a port-register leaf 86.9 ps from the mean
+       at SS.
+     - High
+     - The spread is a judge point after the tree (section 12.2.2). Layout
+       p875-3 failed it (port register 62.9 ps from the mean at SS, limit
+       30) and was not kept. The kept layout, p875-5, is judged by the
+       clock report and sign-off's clock check (section 12.8).
+     - ``make clock-report`` on the grade (in ``make signoff-checks-875``),
+       sign-off's clocks check
+   * - G875-04
+     - Setting M7's global-route reserve to 0 rests on a wrong reason: the
+       kit's 25% is taken from the tracks that exist, so nothing is
+       counted twice. The change alters the measure of overflow, not the
+       demand, and the router's density figure stayed at 121% in the
+       tightest area.
+     - Medium
+     - The reason is corrected in section 12.3 and the flow settings: M7
+       carries no cell pin, so its hold-back for pin access is dropped, as
+       M6's was, and the record states that this changes the measure. The
+       overflow at the kit's M7 reserve is recorded beside it for every
+       attempt.
+     - Global-route logs of p875-1 to p875-5, detailed-route violations,
+       sign-off's routing check
+   * - G875-05
+     - Nothing kept flops, hold cells, ties and fill RVT as the plan said.
+       The first layout had 108 LVT or SLVT flops (one launching the worst
+       arbitrate path), 60 SLVT hold cells and 3,530 SLVT fill and decap
+       cells.
+     - Medium
+     - The flow settings bar LVT and SLVT scan flops and SLVT flops from
+       repair, limit the hold delay cells to RVT and the decaps to RVT.
+       Fillers stay in every flavour, because a gap beside an LVT or SLVT
+       cell needs a filler of its implant (the filler placement stops
+       without one, p875-4). Synthesis still maps about 40 flops to LVT.
+     - The SLVT check's counts and the flavour count of the final DEF
+       (section 12.8)
+   * - G875-06
+     - Vt swaps on a late path are taken back where the path shares its
+       last gates with a hold-critical short path: the first layout's worst
+       arbitrate path carried 248.9 ps of hold cells, and hold cells rose
+       from 9,123 to 12,671.
+     - High
+     - Section 12.5 gives the measured classes in place of the claims, and
+       the grade's hold cells are counted by class against A0's
+       (``make g875-hold-classes``). No hold step ahead of shared gates was
+       added; the count stays as measured, with its cause.
+     - ``make g875-hold-classes`` against r21's 5,570, 1,546, 1,189 and 880
+   * - G875-07
+     - A blank line cut the reset exceptions of the grade's constraints off
+       from their comment, so four exceptions had no reason and sign-off's
+       exceptions check would fail.
+     - Medium
+     - Each exception has its comment, as in the 800 MHz constraints.
+     - Sign-off's sdc check on the grade
+   * - G875-08
+     - The shift constraints, which the grade shares, bound the crossings
+       and reset pins to 1,250 ps and call that one core period, while the
+       grade's period is 1,142 ps. The grade's limits name no longest
+       maximum delay, so nothing checks the bound.
+     - Low
+     - Stated in section 12.1: the functional mode bounds the same paths
+       to 1,142 ps, and the shift file stays as A0 builds it. The locked
+       limits are not the project's to change.
+     - Sign-off's exceptions record of both modes

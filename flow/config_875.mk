@@ -15,6 +15,17 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # maps to RVT and LVT only (section 12.4).
 export ASAP7_USE_VT          = RVT LVT SLVT
 
+# Repair keeps each flop's flavour from synthesis, and decap and hold delay
+# cells are RVT. The first grade layouts (p875-3) had 108 flops and 60
+# hold cells in LVT or SLVT, which changes the scan hops' hold, and SLVT
+# decaps, which leak for nothing. Fillers come in every flavour, since a
+# gap beside an LVT or SLVT cell needs a filler of that implant.
+override export DONT_USE_CELLS += SDFH*_ASAP7_75t_L SDFH*_ASAP7_75t_SL DFFHQN*_ASAP7_75t_SL
+override export FILL_CELLS      = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L \
+                                  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL \
+                                  DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R \
+                                  DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+
 # ----------------------------------------------------------------------------
 # Floorplan: outline
 # ----------------------------------------------------------------------------
@@ -34,12 +45,31 @@ export FLOOR_CORE_SIZE       = 364.608 181.980
 export BANK_CHANNEL_FOOT      = 2.0
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Repair at placement buffers some scan hops with pairs of inverters, which
+# the leaf-by-leaf reordering of the chains must pass. Without it p875-5
+# reordered 1 chain of 16 and put 10,124 hold cells on scan inputs.
+export SCAN_HOP_INVERTERS     = 1
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# The routed block's slew is repaired on extracted wires before its hold.
+# In p875-6, 17 pins reached up to 363 ps against the 320 ps limit once
+# routed, the worst the test enables of clock gates behind an inverter
+# that drives 19 of them, which the repairs on estimated wires had left.
+export ROUTED_SLEW_REPAIR     = 1
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-# M7 keeps no reserve in the global router. Its reserved tracks (every
-# third) have no track at all, no cell pin lies on M7 and the grid puts
-# only via stacks there, so the kit's 25% hold-back, meant for pin access
-# on the lower layers, counted the reserve twice. With it the first
-# global route of the grade (p875-1) ended 8 tracks over on 8 edges, all
-# but one vertical, at the foot of the channel of banks 10 and 11.
+# M7 keeps no reserve in the global router, as M6 keeps none: no cell pin
+# lies on M7 and the grid puts only via stacks there, so the kit's 25%
+# hold-back for pin access is not needed. This changes the measure of
+# overflow, not the demand. The first global route of the grade (p875-1)
+# ended 8 tracks over on 8 edges at the kit's reserve, all but one
+# vertical, at the foot of the channel of banks 10 and 11.
 export M7_ADJUSTMENT          = 0.0

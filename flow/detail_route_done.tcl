@@ -31,6 +31,48 @@ proc extracted_wires {} {
     write_spef $::env(RESULTS_DIR)/5_2_route_hold.spef
     read_spef $::env(RESULTS_DIR)/5_2_route_hold.spef
 }
+# Where ROUTED_SLEW_REPAIR is set, slew and load are repaired on the
+# extracted wires first, with no margin, and only the new cells are placed
+# and their nets routed. The hold repair below then takes up what they
+# change.
+if {[info exists ::env(ROUTED_SLEW_REPAIR)] && $::env(ROUTED_SLEW_REPAIR)} {
+    extracted_wires
+    set locked {}
+    foreach inst [$block getInsts] {
+        set status [$inst getPlacementStatus]
+        if {$status in {PLACED FIRM}} {
+            $inst setPlacementStatus LOCKED
+            lappend locked [list $inst $status]
+        }
+    }
+    global_route -start_incremental
+    # The timer gives a net that case analysis holds no transition, but the
+    # test controls do switch, so their case analysis is lifted for this
+    # repair and the constraints are read again after it
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin 0 -cap_margin 0 -verbose
+    source $::env(REPAIR_SDC_FILE)
+    set_propagated_clock [all_clocks]
+    source [file join [file dirname [info script]] hold_margins.tcl]
+    detailed_placement
+    set added 0
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        incr added
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    foreach entry $locked { [lindex $entry 0] setPlacementStatus [lindex $entry 1] }
+    check_placement -verbose
+    global_route -end_incremental
+    detailed_route {*}$::all_args
+    puts "Slew: routed repair added $added cells, [route_markers] route violations left"
+}
+
 # A second round takes up what the first one's routing changed
 for {set round 1} {$round <= 2} {incr round} {
     extracted_wires

@@ -15,8 +15,14 @@ proc scan_load {net} {
     return ""
 }
 
-# Next flop of a chain, through buffers that repair put on the scan net
+# Next flop of a chain, through buffers that repair put on the scan net.
+# Where SCAN_HOP_INVERTERS is set, repair may also have put pairs of
+# inverters there: each branch of buffers and inverters is searched, and
+# a flop is taken only behind an even count of inverters.
+set ::hop_cells [expr {[info exists ::env(SCAN_HOP_INVERTERS)] && $::env(SCAN_HOP_INVERTERS)
+                       ? {^(BUF|HB|INV)} : {^(BUF|HB)}}]
 proc next_in_chain {net} {
+    if {[regexp {INV} $::hop_cells]} { return [search_chain $net 0 0] }
     for {set depth 0} {$depth < 8} {incr depth} {
         set flop [scan_load $net]
         if {$flop ne ""} { return $flop }
@@ -32,7 +38,21 @@ proc next_in_chain {net} {
     }
     return ""
 }
-
+proc search_chain {net depth inverted} {
+    set flop [scan_load $net]
+    if {$flop ne ""} { return [expr {$inverted ? "" : $flop}] }
+    if {$depth >= 8} { return "" }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || ![regexp $::hop_cells $master]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        set flop [search_chain $output [expr {$depth + 1}] [expr {$inverted ^ [string match INV* $master]}]]
+        if {$flop ne ""} { return $flop }
+    }
+    return ""
+}
 # A buffer left with no load goes, and so does its input's, back to the chain
 proc drop_unloaded {net} {
     while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
@@ -41,7 +61,7 @@ proc drop_unloaded {net} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
         }
-        if {$loads || $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} return
+        if {$loads || $driver eq "" || ![regexp $::hop_cells [[$driver getMaster] getName]]} return
         set input [[$driver findITerm A] getNet]
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $net

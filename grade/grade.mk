@@ -34,11 +34,13 @@ g875-check-floorplan: g875-place
 # ----------------------------------------------------------------------------
 # Scan shift, four-state reset, SLVT share, spares, utilization, reserved
 # M7 tracks, the clock report, the routed M7 check, hold buffers by class,
-# and spare capacity, each run to its end. Sign-off proves the final
-# netlist against the synthesized one and that against the RTL.
+# spare capacity and the hand-off views with their bad input, each run to
+# its end. Sign-off proves the final netlist against the synthesized one
+# and that against the RTL.
 signoff-checks-875:
 	@mkdir -p $(G875_CHECKS)
 	$(MAKE) --no-print-directory -k checks clock-report check-routed g875-hold-classes g875-eco-capacity \
+	    views-875 views-check-bad-875 \
 	    CHECKS_OUT=$(G875_CHECKS) CHECKS_STAGE=final CHECKS_RESULTS=$(G875_RESULTS) \
 	    CHECKS_DEF=$(G875_FINAL_DEF) CHECKS_NETLIST=$(G875_RESULTS)/6_final.v \
 	    CHECKS_CONFIG="$(G875_CONFIGS)" CLOCK_DEF=$(G875_FINAL_DEF) FINAL_DEF=$(G875_FINAL_DEF) \

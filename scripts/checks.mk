@@ -58,7 +58,7 @@ check-slvt:
 	python3 scripts/check_vt.py --def $(CHECKS_DEF) --report $(CHECKS_OUT)/slvt.txt
 
 check-spares:
-	CHECK_DEF=$(CHECKS_DEF) CHECK_CONFIG=$(CHECKS_CONFIG) CHECK_REPORT=$(CHECKS_OUT)/spares.txt \
+	CHECK_DEF=$(CHECKS_DEF) CHECK_CONFIG="$(CHECKS_CONFIG)" CHECK_REPORT=$(CHECKS_OUT)/spares.txt \
 	    $(CHECKS_OPENROAD) scripts/check_spares.tcl > $(CHECKS_OUT)/spares.log 2>&1 \
 	    || { grep -E '^(INFO|FIGURE|PASS|FAIL) ' $(CHECKS_OUT)/spares.log; exit 1; }
 	@grep -E '^(INFO|FIGURE|PASS|FAIL) ' $(CHECKS_OUT)/spares.log
@@ -69,7 +69,7 @@ check-utilization:
 	    $(CHECKS_OUT)/utilization.txt $(CHECKS_CONFIG)
 
 check-m7:
-	CHECK_DEF=$(CHECKS_DEF) CHECK_CONFIG=$(CHECKS_CONFIG) CHECK_REPORT=$(CHECKS_OUT)/m7_tracks.txt \
+	CHECK_DEF=$(CHECKS_DEF) CHECK_CONFIG="$(CHECKS_CONFIG)" CHECK_REPORT=$(CHECKS_OUT)/m7_tracks.txt \
 	    $(CHECKS_OPENROAD) scripts/check_m7.tcl > $(CHECKS_OUT)/m7_tracks.log 2>&1 \
 	    || { grep -E '^(INFO|FIGURE|PASS|FAIL) ' $(CHECKS_OUT)/m7_tracks.log; exit 1; }
 	@grep -E '^(INFO|FIGURE|PASS|FAIL) ' $(CHECKS_OUT)/m7_tracks.log
@@ -103,12 +103,12 @@ checks-bad:
 	$(call expect-fail,slvt,tests/cases/slvt_heavy.def,\
 	    python3 scripts/check_vt.py --def tests/cases/slvt_heavy.def --report $(CHECKS_BAD)/slvt.txt)
 	$(call expect-fail,spares,tests/cases/spares_bad.tcl,\
-	    CHECK_DEF=$(CHECKS_PLACED_DEF) CHECK_CONFIG=$(CHECKS_CONFIG) CHECK_REPORT=$(CHECKS_BAD)/spares.txt \
+	    CHECK_DEF=$(CHECKS_PLACED_DEF) CHECK_CONFIG="$(CHECKS_CONFIG)" CHECK_REPORT=$(CHECKS_BAD)/spares.txt \
 	    CHECK_CORRUPT=tests/cases/spares_bad.tcl $(CHECKS_OPENROAD) scripts/check_spares.tcl)
 	$(call expect-fail,utilization,tests/cases/utilization_off_target.mk,\
 	    scripts/check_utilization.sh $(CHECKS_FLOORPLAN_DEF) $(CHECKS_PLACED_DEF) $(CHECKS_BAD)/utilization.txt \
 	    $(CHECKS_CONFIG) tests/cases/utilization_off_target.mk)
 	$(call expect-fail,m7_tracks,tests/cases/m7_on_reserved.tcl,\
-	    CHECK_DEF=$(CHECKS_DEF) CHECK_CONFIG=$(CHECKS_CONFIG) CHECK_REPORT=$(CHECKS_BAD)/m7_tracks.txt \
+	    CHECK_DEF=$(CHECKS_DEF) CHECK_CONFIG="$(CHECKS_CONFIG)" CHECK_REPORT=$(CHECKS_BAD)/m7_tracks.txt \
 	    CHECK_CORRUPT=tests/cases/m7_on_reserved.tcl $(CHECKS_OPENROAD) scripts/check_m7.tcl)
 	@echo "Every check failed on its bad input"

@@ -203,10 +203,13 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, testbench, coverage and mutants; the B0 and C0 testbench runs on their patched sources; synthesis of A0 and C0, and equivalence of A0 with the RTL; floorplan and placement; the floorplan and scan check; early sign-off and macro and supply checks on the placed block; the own checks' bad inputs |
+| `make ci` | The test command: lock, design, testbench, coverage and mutants; the B0 and C0 testbench runs on their patched sources; synthesis of A0 and C0, and equivalence of A0 with the RTL; floorplan and placement; the floorplan and scan check; early sign-off and macro and supply checks on the placed block; the own checks' bad inputs. Beside these, in a make of its own: the grade's lock, design and sign-off bench, its synthesis and placement, its floorplan and scan check, and its early sign-off |
 | `make bench`, `make bench-depths`, `make bench-faults` | The testbench's twelve runs in Verilator; throughput at DELIVERY_DEPTH 3 and 6; each design-review fault caught |
 | `make synth`, `make place`, `make final-def` | Synthesis, placement, and the whole layout to GDS under `build/` |
-| `make signoff` | The three steppings from a clean checkout: A0 to GDS, its sign-off and own checks, then B0's ECO stages; then B0's sign-off and own checks beside C0's ECO stage, sign-off and own checks, each sign-off on 7 threads |
+| `make signoff` | The three steppings and the 875 MHz grade from a clean checkout: the grade to GDS, its sign-off and own checks beside A0's; A0 to GDS, its sign-off and own checks, then B0's ECO stages; then B0's sign-off and own checks beside C0's ECO stage, sign-off and own checks, each sign-off on 7 threads |
+| `make g875-synth`, `make g875-place`, `make g875-grt`, `make g875-final-def` | The grade's synthesis of the C0 sources with its constraints, and its layout to placement, global routing or GDS, in `build/g875/` |
+| `make g875-bench`, `make bench-signoff-875`, `make early-875` | The 31 runs of the C0 testbench at the grade's period; the grade's lock, design and sign-off bench; its early sign-off on the placed block |
+| `make signoff-checks-875`, `make g875-hold-classes`, `make views-875` | The grade's own checks (as A0's, with hold cells by class, spare capacity and the views with their bad input); the views alone, in `build/views-875/` |
 | `make b0-sources`, `make b0-bench`, `make b0-eco` | B0's patched sources, its testbench runs, and its ECO stages on the routed A0 block |
 | `make b0-bench-bad`, `make b0-bound-bad` | The B0 bench on the A0 RTL and on release 1.0's B0 RTL, and with the 11-cycle bound lowered to 10; each must fail |
 | `make b0-equiv`, `make b0-equiv-bad` | The own proof of the routed B0 netlist, through the B0 synthesized netlist, and its bad input |
