@@ -1228,8 +1228,8 @@ Fill data to banks     +153.7    +124.9    108        +45.7        none
 Data and crossbar      +487.0    +486.9    108        +379.0       none
 Delivery buffer        +87.4     +86.7     108        -20.6        Vt swaps and sizing on the
 (clock-gate enables)                                               enable cones
-All, between registers at least at least 108        -49.9 (A0)   Vt swaps and sizing
-(FTQ, APB counters)    +58.1     +30.2                -77.8 (C0)
+All, between registers >= +58.1  >= +30.2  108        -49.9 (A0)   Vt swaps and sizing
+(FTQ, APB counters)                                    -77.8 (C0)
 ====================== ========= ========= ========== ============ ==============================
 
 Sign-off read the same layouts 13.5 ps (A0) and 18.4 ps (C0) better than
@@ -1305,8 +1305,8 @@ route of its first layout:
 -----------------------
 
 Flops keep the flavour that synthesis gives them (RVT, and about 40 LVT),
-and clock buffers, ties, decaps and hold delay cells are RVT, the flavour
-named first. The flops' clock-to-output at FF, which sets the hold of every
+and clock buffers, decaps and hold delay cells are RVT, the flavour named
+first. The flops' clock-to-output at FF, which sets the hold of every
 scan hop, and the tree's insertion delay then stay those of the 800 MHz
 block. Synthesis maps to RVT and LVT, as before. The repairs at placement,
 after the tree and after global routing may swap any other cell to LVT or
@@ -1340,3 +1340,65 @@ on SRAM inputs, 1,189 on functional inputs and 880 on input-port paths.
 
 The grade's hold buffers are counted by class (``make g875-hold-classes``)
 and compared with A0's in section 12.8.
+
+12.6 Judged layout
+------------------
+
+The grade was laid out seven times (runs p875-1 to p875-7, record "875 MHz
+grade: layout runs"). Run p875-7 is kept, and its measured stages by the
+flow's timer on the routed and extracted block are listed in the following
+table against the budget of section 12.2.
+
+====================== =========== ============ ===============================
+Stage                  p875-7      A0 less loss Note
+                       routed, ps  (12.2), ps
+====================== =========== ============ ===============================
+Input ports            +3.7        -6.7         the worst stage: the ready
+                                                inputs enable the packet
+                                                output registers
+Output ports           +167.6      +104.1
+Issue to tags          +307.2      +118.9
+Tag compare            +185.1      +27.0
+Arbitrate to banks     +197.8      -25.0 (C0)   C0's comparison built from RTL
+Fill data to banks     +203.5      +45.7
+Data and crossbar      +275.9      +379.0
+Delivery buffer        +71.2       -20.6
+====================== =========== ============ ===============================
+
+Placed, the grade met 1,142 ps with 4.4 ps by the flow's timer (judge
+point: within 57 ps). Sign-off reads the routed block at +31.0 ps of setup
+at SS and +17.0 ps of hold at FF (section 12.8). No stage needed an RTL
+change, and none was made.
+
+The leaf-by-leaf reordering of the scan chains (section 8.6) passes pairs
+of inverters that the placement repair puts on scan hops at this period
+(flow setting ``SCAN_HOP_INVERTERS``); without it, one chain of sixteen
+was reordered and the scan inputs took 10,124 hold cells (p875-5). The
+routed block's slew is repaired on extracted wires before its hold, with
+the test controls' case analysis lifted (``ROUTED_SLEW_REPAIR``), since a
+test-enable net of 19 clock gates reached 363 ps against 320 ps (p875-6).
+Both settings are off for A0.
+
+12.7 Hold cells by class
+------------------------
+
+The grade's hold cells are counted by the class of endpoint that they
+serve (``make g875-hold-classes``) and compared with A0's routed block of
+run r25 in the following table.
+
+=================== ============ ============ ==================================
+Class               A0 (r25)     p875-7       Cause
+=================== ============ ============ ==================================
+Scan inputs         5,570        3,949        all 16 chains reordered by leaf
+                                              (13 in A0), 1,933 endpoints with
+                                              a cell against 3,447
+SRAM inputs         1,546        491          not traced (771 endpoints with a
+                                              cell against 1,431)
+Functional inputs   1,189        1,127        not traced
+Input ports         880          766          not traced
+Total               9,123        6,260
+Area                619.7 um2    424.6 um2
+=================== ============ ============ ==================================
+
+The grade has 38,162 placed cells by the count of the SLVT check (A0:
+40,438), of which 6,260 are hold cells.

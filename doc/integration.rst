@@ -245,11 +245,11 @@ show what changed, as listed in the following table.
 Comparison              Files             Fails on
 ======================= ================= ==================================================
 C0 against A0, by layer Final GDS         A change on a layer below M1, a layer outside the
-(``make                                   kit's layer map, or a cell placed, moved or
-layer-compare-c0``)                       exchanged
+(make                                     kit's layer map, or a cell placed, moved or
+layer-compare-c0)                         exchanged
 C0 against B0, by net   Final DEF         A changed cell, pin, supply net, row or track,
-(``make                                   wiring changed above M7, a net that gained or lost
-wiring-compare-c0``)                      a pin without being routed again, or no changed
+(make                                     wiring changed above M7, a net that gained or lost
+wiring-compare-c0)                        a pin without being routed again, or no changed
                                           net at all
 ======================= ================= ==================================================
 
@@ -269,12 +269,76 @@ nothing, and a spare flop while its data input is tied and its clock pin
 reaches ``clk`` through buffers alone. The flops behind a clock gate cannot
 serve an ECO and are counted apart.
 
-======== ====== ===== ==== ===== ===== ==== === ==== ============= =============
+======== ====== ===== ==== ===== ===== ==== === ==== ============== =============
 Band     Groups NAND2 NOR2 AOI22 OAI22 XOR2 INV BUF  Flops, ungated Flops, gated
-======== ====== ===== ==== ===== ===== ==== === ==== ============= =============
-North    59     44    49   56    53    54   42  57   14            23
-Bank row 108    107   107  107   108   106  106 108  7             23
-South    44     44    44   44    44    44   44  44   0             21
-All      211    195   200  207   205   204  192 209  21            67
-======== ====== ===== ==== ===== ===== ==== === ==== ============= =============
+======== ====== ===== ==== ===== ===== ==== === ==== ============== =============
+North    59     44    49   56    53    54   42  57   14             23
+Bank row 108    107   107  107   108   106  106 108  7              23
+South    44     44    44   44    44    44   44  44   0              21
+All      211    195   200  207   205   204  192 209  21             67
+======== ====== ===== ==== ===== ===== ==== === ==== ============== =============
 
+
+10 875 MHz grade
+================
+
+``bachata_ifu_875`` is the C0 design laid out anew for a core clock of
+875 MHz (period 1,142 ps, run p875-7). It has C0's function, registers and
+reset values, and the same outline (368.928 x 186.300 um), pin edges,
+supply pins and grid as the steppings. Its pins lie at other places along
+those edges, so a chip takes the grade with its own abstract and views
+(``make views-875``, in ``build/views-875/``), not as a drop-in for A0, B0
+or C0.
+
+``clk`` runs at 875 MHz and ``pclk`` at 100 MHz, and scan shifts at 100 MHz,
+as before. The port registers arrive within 23.6 ps of their mean at SS
+after extraction, and every clock pin within 36.5 ps of slew at TT. The
+grade is handed off with 17.0 ps of hold at FF after sign-off's extraction.
+
+The core-clock port budgets keep the share of the cycle that they had at
+800 MHz, since the neighbouring units move to the same clock. They are
+listed in the following table.
+
+============ ============ ===================================== ============== ==============
+Edge         Interface    Ports                                 In             Out
+============ ============ ===================================== ============== ==============
+North        Predictor    ``bp_*``                              40%, 456.8 ps  40%, 456.8 ps
+North        TLB          ``itlb_frame``                        40%, 456.8 ps
+South west   Cluster 0    ``c0_*``                              40%, 456.8 ps  36%, 411.1 ps
+South east   Cluster 1    ``c1_*``                              40%, 456.8 ps  36%, 411.1 ps
+West         L2           ``l2_*``                              44%, 502.5 ps  44%, 502.5 ps
+East         Back end     ``be_redirect_*``                     52%, 593.8 ps
+East         Order        ``ord_*``                             52%, 593.8 ps  52%, 593.8 ps
+East         APB          ``apb_*`` on ``pclk``                 4 ns           4 ns
+East         Test         ``scan_*``, ``test_mode``             25%            25%
+============ ============ ===================================== ============== ==============
+
+The ready inputs limit the grade's speed. Its worst path at sign-off
+(+31.0 ps at SS) runs from ``c1_pkt_ready`` through the load logic of
+cluster 1's packet output registers to ``u_deliver1.pkt_start[1]``, within
+the 60% of the cycle that the input's budget leaves. Of its 14 cells, 9
+are SLVT and 2 LVT, and the last is a hold cell of 44 ps that the path
+shares with a short one.
+
+Power at the workload, at TT with the testbench's activity, is listed in
+the following table for the grade at 875 MHz and for A0 at 800 MHz, both
+from sign-off (run p875-7 and run r25). The SRAMs take most of it, and
+their power scales with the clock.
+
+==================== ============== ==============
+Figure               Grade, 875 MHz A0, 800 MHz
+==================== ============== ==============
+Total                133.2 mW       121.6 mW
+SRAMs                126.0 mW       115.2 mW
+Internal, cells      60.6 mW        55.2 mW
+Switching            3.5 mW         3.2 mW
+Clock tree           1.8 mW         1.6 mW
+Leakage              3.13 mW        3.10 mW
+==================== ============== ==============
+
+The grade's cells are 87.0% RVT, 6.6% LVT and 6.4% SLVT (A0: 90.0%, 10.0%
+and none). Its leakage is 0.02 mW above A0's, 1.5 mW for the 64 instances. The
+grade also has 2,863 fewer hold cells than A0, and its decaps are RVT
+only, so the figure is the net of the mix and those; it was not split by
+cause. The static drop is 0.70% of the
+supply at most, with the SRAMs at 3.3 and 1.65 mW each.

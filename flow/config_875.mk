@@ -9,10 +9,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # ----------------------------------------------------------------------------
 # Design and libraries
 # ----------------------------------------------------------------------------
-# Flops, clock buffers, ties and fill stay RVT, the first flavour named, so
-# that their clock-to-output at FF and the clock tree's insertion stay as
-# in the 800 MHz block. Repair may take LVT and SLVT cells; synthesis
-# maps to RVT and LVT only (section 12.4).
+# The clock tree's buffers take the first flavour named, RVT, so that its
+# insertion stays as in the 800 MHz block. Repair may take LVT and SLVT
+# cells; synthesis maps to RVT and LVT only (section 12.4).
 export ASAP7_USE_VT          = RVT LVT SLVT
 
 # Repair keeps each flop's flavour from synthesis, and decap and hold delay

@@ -2,9 +2,9 @@
 .. g875_grade.rst : layout runs of the 875 MHz grade
 .. ===========================================================================
 
-=====================================
-875 MHz grade: layout runs p875-1 to p875-6
-=====================================
+============================================
+875 MHz grade: layout runs p875-1 to p875-7
+============================================
 
 1 Method
 ========
