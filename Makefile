@@ -79,8 +79,9 @@ ci-bad: equiv-bad check-floorplan-bad
 # ----------------------------------------------------------------------------
 # Whole sign-off of the three steppings and the 875 MHz grade
 # ----------------------------------------------------------------------------
-# The grade is laid out, signed off and checked in its own build folder
-# beside A0's flow and sign-off, from the start; its log goes to
+# The C0 sources and the libraries, which both sides read, are made first.
+# The grade is then laid out, signed off and checked in its own build
+# folder beside A0's flow and sign-off; its log goes to
 # build/signoff-875.log. A0 is built and signed off, then the B0 ECO stages
 # run on A0's routed block. B0's sign-off and checks then run beside the C0
 # ECO, which starts from B0's routed block, and C0's sign-off and checks,
@@ -100,6 +101,7 @@ G875_SIDE_EXIT := build/signoff-875.exit
 
 signoff:
 	@mkdir -p build; rm -f $(C0_SIDE_EXIT) $(G875_SIDE_EXIT)
+	$(MAKE) --no-print-directory c0-sources synth-libs
 	{ $(MAKE) --no-print-directory c0-sources g875-final-def; g_flow=$$?; \
 	  signoff run $(CONFIG_875) -j 4; g=$$?; \
 	  $(MAKE) --no-print-directory -k signoff-checks-875; g_checks=$$?; \

@@ -1236,7 +1236,7 @@ Sign-off read the same layouts 13.5 ps (A0) and 18.4 ps (C0) better than
 the flow's timer, at +71.6 ps and +48.6 ps. A new placement and tree move a
 stage by more than the loss (review row G875-01), so the table only says
 where the work lies. The grade's own figures at each judge point are the
-working budget (section 12.8), and every stage is watched, whatever its
+working budget (section 12.6), and every stage is watched, whatever its
 lever.
 
 At 800 MHz A0 was laid out with RVT and LVT only (90% RVT, 10% LVT, no
@@ -1339,7 +1339,7 @@ on SRAM inputs, 1,189 on functional inputs and 880 on input-port paths.
   the late path as well (review row G875-06).
 
 The grade's hold buffers are counted by class (``make g875-hold-classes``)
-and compared with A0's in section 12.8.
+and compared with A0's in section 12.7.
 
 12.6 Judged layout
 ------------------
@@ -1402,3 +1402,52 @@ Area                619.7 um2    424.6 um2
 
 The grade has 38,162 placed cells by the count of the SLVT check (A0:
 40,438), of which 6,260 are hold cells.
+
+12.8 Results
+------------
+
+The grade's results against the targets of this specification are listed
+in the following table. The sign-off figures are those of layout p875-7
+(``signoff run --record``, commit 7ec47a1), and the own checks' those of
+``make signoff-checks-875`` on the same layout.
+
+=================================== =============================== ===================
+Target                              Grade                           Check
+=================================== =============================== ===================
+Setup at SS, 5% OCV, 1,142 ps       +31.0 ps                        sign-off slack
+Hold at FF, hand-off 10 ps          +17.0 ps                        sign-off slack
+Throughput, latency                 2.0 blocks a cycle, 8 cycles    sign-off bench
+SLVT share, at most 25%             6.41% of 38,162 cells           own check
+Utilization at floorplan, 46%       45.90%                          own check
+Spare cells                         3.49% of cell area, 18.72 um    own check
+                                    worst reach, 84 spare flops on
+                                    working leaves and chains
+Static IR drop, 3% per rail         0.70%                           sign-off ir
+Reserved M7 tracks                  no shape on one                 own checks
+Port registers, 30 ps of the mean   23.6 ps at SS, 14.9 ps at TT    own clock report
+Clock-pin slew, 60 ps               36.5 ps at TT                   own clock report
+Scan, 16 chains                     16 of 16 shift, 8,773 flops     own check
+Clock gating                        43 clock gates                  own clock report
+Four-state reset                    no control output unknown       own check
+Equivalence with the C0 RTL         proved (final against           sign-off equiv,
+                                    synthesized, synthesized        rtl
+                                    against RTL)
+Global-route overflow               none with M7's reserve dropped, flow
+                                    4 tracks at the kit's reserve
+=================================== =============================== ===================
+
+Sign-off gives SIGNOFF OPEN: 24 checks pass, and the bench, coverage,
+mutants and gate-level simulation are open in ``signoff/pending``, because
+the C0 testbench, which the grade runs unchanged, fails two runs at
+1,142 ps. Run ``arbitration_bits`` predicts the cycle that services an
+``ARBITRATION`` write from the clk cycles of one ``pclk`` period, which is
+exact only at 1,250 ps (8 cycles), and misses by one at 1,142 ps (8 or
+9). Gate-level run ``core_reset`` reads a MODE write serviced after a core
+reset of 20 clk cycles, shorter than five ``pclk`` cycles, which section
+8.1 of the interface specification allows and the testbench does not
+model. The RTL built with the kit's memory models gives the same failure
+at the same cycle, and the RTL runs pass only because the testbench's own
+memory models draw from the random generator that also drives the
+stimulus. Coverage and mutants need the first run to pass. The grade is
+therefore not signed off.
+

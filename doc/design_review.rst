@@ -608,8 +608,8 @@ following table with the run or check that covers each.
      - High
      - The spread is a judge point after the tree (section 12.2.2). Layout
        p875-3 failed it (port register 62.9 ps from the mean at SS, limit
-       30) and was not kept. The kept layout, p875-5, is judged by the
-       clock report and sign-off's clock check (section 12.8).
+       30) and was not kept. The kept layout, p875-7, has the same keep-out
+       and its port registers within 23.6 ps at SS (section 12.8).
      - ``make clock-report`` on the grade (in ``make signoff-checks-875``),
        sign-off's clocks check
    * - G875-04
@@ -621,9 +621,9 @@ following table with the run or check that covers each.
      - Medium
      - The reason is corrected in section 12.3 and the flow settings: M7
        carries no cell pin, so its hold-back for pin access is dropped, as
-       M6's was, and the record states that this changes the measure. The
-       overflow at the kit's M7 reserve is recorded beside it for every
-       attempt.
+       M6's was, and the record states that this changes the measure. At
+       the kit's M7 reserve the kept layout ends 4 tracks over, and the
+       item stays open with both figures.
      - Global-route logs of p875-1 to p875-5, detailed-route violations,
        sign-off's routing check
    * - G875-05
@@ -645,10 +645,13 @@ following table with the run or check that covers each.
        arbitrate path carried 248.9 ps of hold cells, and hold cells rose
        from 9,123 to 12,671.
      - High
-     - Section 12.5 gives the measured classes in place of the claims, and
-       the grade's hold cells are counted by class against A0's
-       (``make g875-hold-classes``). No hold step ahead of shared gates was
-       added; the count stays as measured, with its cause.
+     - Section 12.5 gives the mechanism in place of the claims, and the
+       grade's hold cells are counted by class against A0's (section 12.7).
+       The first layouts' count came mostly from scan hops that the chain
+       reordering did not reach (fixed, p875-6): the kept layout has 6,260
+       hold cells against A0's 9,123. No hold step ahead of shared gates
+       was added, and the worst setup path still ends in a 44 ps hold
+       cell.
      - ``make g875-hold-classes`` against r21's 5,570, 1,546, 1,189 and 880
    * - G875-07
      - A blank line cut the reset exceptions of the grade's constraints off

@@ -42,8 +42,11 @@ p875-4  flops, hold cells and fill       ..       ..       ..       2         st
 p875-5  fillers in every flavour,        +4.4     +1.6     +26.2    2         +37.9 / +17.1; 10,124
         decaps RVT                                                            hold cells on scan
                                                                               inputs
-p875-6  scan reordering passes the       +4.4     -0.5     +9.8     0         +4.2 / +17.7, kept
-        inverter pairs on scan hops
+p875-6  scan reordering passes the       +4.4     -0.5     +9.8     0         +4.2 / +17.7; 17 pins
+        inverter pairs on scan hops                                           over the slew limit at
+                                                                              sign-off
+p875-7  routed slew repair, test         +4.4     -0.5     +9.8     0         +3.7 / +17.7, kept
+        controls' case analysis lifted
 ======= ================================ ======== ======== ======== ========= ======================
 
 2.1 Overflow
@@ -82,7 +85,16 @@ banks 5 and 6, (149.34, 34.20). With the kit's 25% reserve on M7 the
 placement of p875-5 also ends 2 tracks over. Run p875-6 has the same
 placement as p875-5 and a different tree and repair (section 2.3), and
 its global route ends with none. Detailed routing finishes every run with
-no violation.
+no violation. At the kit's 25% reserve on M7, the placement and tree of
+the kept layout, p875-7, end 4 tracks over (2 at most on one horizontal
+edge), so the grade's figure of none holds only by its own measure
+(review row G875-04), and the item stays in ``signoff/pending`` with both
+figures.
+
+.. code-block:: text
+
+   p875-7, M7 reserve 0     Total  8004109  1227746  15.34%   0 / 0 / 0
+   p875-7, M7 reserve 25%   Total  7583871  1228508  16.20%   2 / 0 / 4
 
 2.2 Flavours
 ------------
@@ -121,12 +133,75 @@ inverters (``flow/scan_restitch.tcl``; the 800 MHz block does not set it).
 Run p875-6 reordered all sixteen chains, from 7,389 hops between leaves to
 2,144, and its routed repair added 2,234 hold cells against 4,165.
 
-3 Kept layout, p875-6
+2.4 Slew
+--------
+
+Sign-off failed the slew of p875-6 on 17 pins, up to 363 ps against the
+320 ps limit, the worst the test enables of the clock gates behind an
+inverter that drives 19 of them from the north centre to the south band.
+
+.. code-block:: text
+
+   p875-6  fail slew/func/SS: 17 pins over; worst
+           u_deliver0.u_out_gate.u_cell/SE 0.363 ns (at most 0.32)
+
+The repairs of the flow time the functional mode, where case analysis
+holds ``test_mode`` and ``scan_en``, so the timer gives those nets no
+transition and no slew repair saw them. In p875-5 a buffer of the load
+and slew repair split the same net, for a cause that was not traced. With ``ROUTED_SLEW_REPAIR`` the routed block is
+extracted and its slew and load repaired with no margin and the test
+controls' case analysis lifted, before the routed hold repair. In p875-7
+it added one buffer, and sign-off's electrical check passed.
+
+3 Kept layout, p875-7
 =====================
 
-FIGURES_P875_5
+Sign-off of p875-7 (``signoff run --record``, commit 7ec47a1's settings)
+gave SIGNOFF OPEN with 24 checks passed. Its figures are listed in the
+following table.
+
+.. code-block:: text
+
+   figures: synth_cells=23404 die_area_um2=68731 core_area_um2=66351
+   cell_area_um2=6041.3 wire_length_um=7.0339e+05 power_mw=133.24
+   period_ns=1.142 setup_slack_ns=0.030981 hold_slack_ns=0.017032
+   SIGNOFF OPEN bachata_ifu_875 (not signed off): 24 passed; open: bench,
+   coverage, mutants, gatesim
+
+========================================= ==================== ====================
+Figure                                    A0 (r25)             p875-7
+========================================= ==================== ====================
+Setup at SS, sign-off                     +71.6 ps at 1,250 ps +31.0 ps at 1,142 ps
+Hold at FF, sign-off                      +17.0 ps             +17.0 ps
+Worst setup, flow's timer                 +58.1 ps             +3.7 ps
+Arbitrate stage, flow's timer             233.0 ps             197.8 ps
+Placed cells                              40,438               38,162
+Hold cells                                9,123                6,260
+SLVT, LVT share of cells                  0%, 10.0%            6.41%, 6.58%
+Port registers from the mean, SS          22.8 ps              23.6 ps
+Static drop, worst rail                   0.67%                0.70%
+Power at the workload, TT                 121.6 mW             133.2 mW
+Leakage, TT                               3.10 mW              3.13 mW
+========================================= ==================== ====================
+
+The own checks (``make signoff-checks-875``) all passed on p875-7: 16 of
+16 chains shift 8,773 flops, no control output is unknown after reset,
+SLVT 6.41% of 38,162 cells, spares 3.49% with a worst reach of 18.72 um
+and 84 spare flops on working leaves and the chains, utilization 45.90%,
+no shape on a reserved M7 track, port registers within 23.6 ps of the
+mean, and the views of the grade read back with their bad input failing.
+Its picture is ``images/p875_7_route_small.png``, drawn by
+``flow/route_picture.tcl`` from the final DEF and reduced by ImageMagick's
+``convert``.
 
 4 Not checked
 =============
 
-NOT_CHECKED_P875
+The testbench's items are open (``signoff/pending``): run
+``arbitration_bits`` fails at 1,142 ps by its own prediction of the service
+cycle, coverage and mutants need it, and gate-level run ``core_reset``
+fails on a short-reset case that the testbench does not model. r25's
+database was not re-timed at 1,142 ps (review row G875-01), and the hold
+cells of the classes other than scan inputs were not traced to a cause.
+The flow's timer reads the worst path 27.3 ps below sign-off, so the
+routed margin by the flow's own figures is thin.
