@@ -30,7 +30,7 @@ which enable the output registers directly.
 ================== ===== ======= =================================================
 Port               Dir   Width   Function
 ================== ===== ======= =================================================
-clk                in    1       Core clock, 800 MHz
+clk                in    1       Core clock, 800 MHz (875 MHz in the grade)
 rst_n              in    1       Core reset, asynchronous, active low
 bp_valid           in    1       Window valid
 bp_ready           out   1       Window accepted when high with ``bp_valid``

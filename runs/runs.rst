@@ -49,6 +49,10 @@ p875-5 grade, fillers by Vt      clocks pass   +37.9 0     +17.1 2        0     
 p875-6 grade, scan hops by INV   electrical    +4.2  0     +17.7 0        0     38,167 ..
                                  fail
 p875-7 grade, routed slew repair sign-off open +31.0 0     +17.0 0        0     38,162 31,513
+r26    whole run, a061821, A0    sign-off      +71.6 0     +17.0 5        0     40,438 31,674
+r26    the same, B0 and C0       sign-off      +53.2 0     +17.0 ..       0     40,438 31,674
+                                               +48.6
+r26    the same, the grade       sign-off open +31.0 0     +17.0 0        0     38,162 31,513
 ====== ========================= ============= ===== ===== ===== ======== ===== ====== ========
 
 The WNS and hold of r1 to r4, r6 to r8, r11, r13, r14, r16 and r21 are
@@ -75,3 +79,7 @@ stage reached, and those of p875-7 sign-off's. Their overflow is that of
 the last global route, at the kit's M7 reserve for p875-1 and with M7's
 reserve dropped from p875-2 on; at the kit's reserve p875-7 ends 4 tracks
 over. Their cells are counted as the SLVT check counts them.
+Run r26 is the first whole run of the four levels on commit a061821
+(record r26_whole_signoff); the disk filled near its end, so its grade
+views check and exit code were lost, and it is not the release's clean
+run.

@@ -19,37 +19,75 @@ changes two bank-arbiter rules by metal-only ECO stages on A0's routed
 block. C0 adds a register whose two bits switch each B0 rule back to A0's,
 by one metal-only ECO stage on B0's routed block.
 
-## Release 1.2
+The 875 MHz grade (`bachata_ifu_875`) is the C0 design laid out anew for a
+core clock of 875 MHz (1,142 ps), in the same outline, for the next
+product. Its port budgets keep their shares of the cycle, and every other
+target of the specification applies (specification, section 12). It meets
+timing with LVT and SLVT cells on its late paths and no RTL change, and it
+is **not signed off**: the C0 testbench, which it runs unchanged, fails
+two runs at its period (section "What is closed and what is open").
 
-Release 1.2 is the commit that carries this section. Its build inputs are
-those of commit 40d8051; the commits after it change only documents and
-run records. One `make signoff` from a clean checkout of that commit with
-an empty build folder (run r25, 93 minutes, record
-`runs/r25_whole_signoff.rst`) built A0 to GDS and signed it off, ran the B0
-ECO stages and the C0 ECO stage, and signed off B0 and C0, in one run:
+![Routed 875 MHz grade, layout p875-7](runs/images/p875_7_route_small.png)
+
+## Release 2.0, in preparation
+
+Release 2.0 adds the 875 MHz grade. Its build inputs are those of commit
+a061821, and it is not yet released: a clean whole run and the release
+runs of all four levels on it are still to be recorded. The current
+release is 1.2 (below).
+
+One `make signoff` from a clean checkout of a061821 with an empty build
+folder (run r26, record `runs/r26_whole_signoff.rst`) reached all four
+verdicts:
 
 - **A0**: **SIGNOFF PASS** `bachata_ifu` (29 checks, the record check
-  included). Every own check passed.
-- **B0**: **SIGNOFF PASS** `bachata_ifu_b0` (30 checks, the frozen and record
-  checks included). Every own check passed, the own equivalence proof
-  decided (equivalent), and the layer comparison found no change below M1.
-- **C0**: **SIGNOFF PASS** `bachata_ifu_c0` (30 checks, the frozen check
-  against A0's layout and the record check included). Every own check
-  passed. Both proofs of the own equivalence job gave equivalent and its bad
-  input not equivalent. The layer comparison against A0 found no change
-  below M1 and only the kit's layers; the wiring comparison against B0
-  found 69 nets rewired, on M2 to M7 only.
-- `signoff run --release` on the same build: **SIGNOFF PASS** for
-  `bachata_ifu` (29 checks), `bachata_ifu_b0` (30 checks) and
-  `bachata_ifu_c0` (30 checks).
-- The views of C0 were built from this run's layout and passed the views
-  check. A0's and B0's layouts equal those of run r24, whose views passed
-  it.
-- One item stays open in `signoff/pending`: the global router ends five
-  tracks over its derated capacity at the bank channels before detailed
-  routing, which finishes with no violation.
+  included), **B0**: **SIGNOFF PASS** `bachata_ifu_b0` (30 checks, frozen
+  and record included), **C0**: **SIGNOFF PASS** `bachata_ifu_c0` (30
+  checks). Every own check's summary passed. Their final DEFs are
+  byte-identical to run r25's, the whole run of release 1.2's build
+  inputs, although four shared layout scripts changed.
+- **875 MHz grade**: **SIGNOFF OPEN** `bachata_ifu_875`, so the grade is
+  **not signed off**. 25 checks pass, the record check included: setup
+  +31.0 ps at SS and hold +17.0 ps at FF at 1,142 ps, electrical limits,
+  clocks, DRC, LVS, IR drop, equivalence with the C0 RTL and the goals.
+  The bench, coverage, mutants and gate-level simulation are open, because
+  the C0 testbench, which the grade runs unchanged, fails two runs at its
+  period (below).
+- The disk filled near the run's end, with release runs beside it, so the
+  grade's views check and the run's exit code were lost. A rerun (r27)
+  was started from an empty build folder.
+- `signoff run --release` on r26's build: A0 **SIGNOFF PASS** (29
+  checks); the grade **SIGNOFF FAIL**, since a release run accepts no open
+  item (25 checks pass; bench, coverage, mutants and gate-level simulation
+  fail as above). B0's and C0's were stopped by the full disk; their
+  layouts equal release 1.2's, whose release runs passed (run r25).
 
-What C0 is, and what changed since release 1.1 (commit fd09493):
+What the grade is, and what changed since release 1.2 (commit b018e01):
+
+- **The C0 design at 875 MHz** (specification, section 12), from the C0
+  sources of `make c0-sources` with no RTL change, in the outline of the
+  800 MHz block. The budget was derived from run r25's stage slacks, and
+  the plan was reviewed by a reviewer with no part in it (G875-01 to
+  G875-08 in `doc/design_review.rst`).
+- **Physical levers only.** Repair swaps late paths to LVT and SLVT (6.4%
+  SLVT), flops keep their flavour from synthesis, the chain reordering
+  passes the inverter pairs that repair puts on scan hops, and the routed
+  block's slew is repaired on extracted wires. Seven layouts were judged
+  (`runs/g875_grade.rst`).
+- **Shared scripts.** `flow/outline.tcl`, `flow/global_route_start.tcl`,
+  `flow/scan_restitch.tcl` and `flow/detail_route_done.tcl` gained
+  settings that only the grade sets; A0's, B0's and C0's final DEFs of
+  run r26 are byte-identical to run r25's.
+
+## Earlier releases
+
+Release 1.2 is commit b018e01, release 1.1 commit fd09493 and release 1.0
+commit 25ff0a3. Each stays buildable: `git checkout` the commit and then
+`make signoff` rebuilds and signs off its steppings. Release 1.2 added C0
+to A0 and B0 (run r25, record `runs/r25_whole_signoff.rst`), with SIGNOFF
+PASS for all three in one run and with `--release`.
+
+What C0 is:
 
 - **A disable path for each B0 rule.** `ARBITRATION` at offset 0x01C
   (interface specification, sections 7.5 and 9.2) holds `occupancy_rule`
@@ -62,57 +100,54 @@ What C0 is, and what changed since release 1.1 (commit fd09493):
   to C0-16 in `doc/design_review.rst`, each answered in the
   specifications.
 - **One ECO stage on B0's routed block.** It connects 32 spare cells that
-  B0 left free (2 flops and 30 gates) and reconnects two of B0's gates: B0's
-  event winner becomes the "equal or rule off" gate beside the comparator,
-  and the grant winner takes the bit. B0's equality gate returns to its tie.
+  B0 left free (2 flops and 30 gates) and reconnects two of B0's gates.
   Nothing below M1 changes. Of five recorded attempts (`runs/c0_eco.rst`),
   the fifth meets timing: +48.6 ps of setup at sign-off against B0's
-  +53.2 ps, and 83.0 ps on the arbitrate stage by the flow's timer
-  against 108.7 ps.
-- **The C0 testbench** (specification, section 10.3): 31 runs. Every B0 run
-  passes with the bits at reset, every A0 run with both bits clear (two
-  expectations changed with the register map), each bit alone, and the run
-  `arbitration_bits` changes a bit in mid-traffic, checks read-back and
-  both resets. `make c0-bench-bad` catches eight faults. B0-10's open case,
-  a lower half at the pins five cycles after a waiting upper half, is now in
-  the C0 bench with the bits at reset.
-- **Hand-off**: views of C0, the register map change, reset values and the
-  way back to A0 behaviour in the integration notes (section 9), with the
-  spare cells that remain for a further metal-only respin.
-
-Release 1.1 is commit fd09493 and release 1.0 is commit 25ff0a3. Both stay
-buildable: `git checkout` the commit and then `make signoff` rebuilds and
-signs off its steppings.
+  +53.2 ps.
+- **The C0 testbench** (specification, section 10.3): 31 runs. `make
+  c0-bench-bad` catches eight faults.
 
 ## Targets and results
 
 The targets are the specification's. Each measured figure names the run
 that made it (records in `runs/`). Run r25 is the whole sign-off run of
-commit 40d8051; its A0 and B0 layouts equal those of run r24, the whole
-run of release 1.1.
+release 1.2's build inputs (commit 40d8051); its A0 and B0 layouts equal
+those of run r24, the whole run of release 1.1. Run p875-7 is the grade's
+layout and sign-off (record `runs/g875_grade.rst`). The grade's limits
+are the same but for the clock, the port budgets as shares of the cycle,
+and the SRAM power for the drop.
 
-| Target | Limit | A0 | B0 | C0 | Run |
-|---|---|---|---|---|---|
-| Throughput, sequential all-hit windows | 2.0 blocks/cycle | 2.0 | 2.0 | 2.0 | r25 bench |
-| Window-to-packet latency, no conflict or miss | at most 9 cycles | 8 | 8 | 8 | r25 bench |
-| Throughput at DELIVERY_DEPTH 3 and 6 | 2.0 | 2.000 and 2.000 | .. | .. | make bench-depths, 8d999c0 |
-| Setup at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | >= 0 | +71.6 ps | +53.2 ps | +48.6 ps | r25 |
-| Hold at FF, 10 ps uncertainty | >= 10 ps hand-off (section 8.6) | +17.0 ps | +17.0 ps | +17.0 ps | r25 |
-| Arbitrate stage, B0 reserve | >= 100 ps at SS in A0 | 233.0 ps (flow's timer) | 108.7 ps (flow's timer) | 83.0 ps (flow's timer) | r25 |
-| Port registers' arrival | within 30 ps of the mean | 22.8 ps at SS, 17.7 at TT | 23.1 ps at SS, 17.7 at TT | 23.2 ps at SS, 17.7 at TT | r25 |
-| Clock-pin slew at TT, SRAM pins included | at most 60 ps | 37.8 ps | 37.8 ps | 37.8 ps | r25 |
-| Bank conflict (B0) | the pipeline whose buffer holds fewer packets | .. | compared in the conflict's cycle; cases that differ from release 1.0's rule pass | as B0 with `occupancy_rule` set, the older block with it clear | r25 bench; make c0-bench |
-| Fill beat's longest wait behind fetch reads | 4 cycles (B0) | .. | 4 | 4 with `fill_priority` set | r25 bench; make c0-bench |
-| SLVT share | at most 25% of cells | 0% | 0% | 0% | r25 (own check) |
-| Utilization at floorplan, spares included | 46% | 45.86% | same placement | same placement | r25 (own check) |
-| Spare cells | 3% of cell area, a group within 20 um of every point, spare flops on existing clock leaves and scan chains | 3.39%, 18.81 um worst reach, 93 spare flops on leaves that clock working flops and on the chains (26 ungated, 67 behind a clock gate) | 39 spare cells connected (3 flops, 36 gates); nothing placed, moved or resized | 32 more spare cells connected (2 flops, 30 gates), 2 of B0's gates reconnected and 1 returned; nothing placed, moved or resized | r25 (own check, record c0_eco) |
-| Static IR drop | at most 3% per rail | 0.67% (VDD), 0.62% (VSS) | 0.67% (VDD), 0.62% (VSS) | 0.67% (VDD), 0.62% (VSS) | r25 |
-| Signals on M1 to M7, every third M7 track free | no shape on a reserved track | 0 shapes on reserved tracks | 0 shapes on reserved tracks | 0 shapes on reserved tracks | r25 |
-| Identical to A0 below M1 | no difference | .. | no layer below M1 changed (M1 too is unchanged; M2 to M7 changed); 0 of 193,740 cell placements differ; only the kit's layers | the same, against A0; against B0, 69 nets rewired on M2 to M7 | r25 (make layer-compare, layer-compare-c0, wiring-compare-c0) |
-| Standard cells (estimate) | about 50,000 | 23,255 synthesized, 40,438 placed with spares and hold buffers | 23,075 synthesized (B0 RTL), 40,438 placed (A0's) | 23,106 synthesized (C0 RTL), 40,438 placed (A0's) | r25 |
-| Power at the workload, TT | none, recorded | 121.6 mW | 121.6 mW | 121.6 mW | r25 |
-| Coverage, lines and branches | 90% | 551/551, 248/248 | 558/558, 252/252 | 566/566, 258/258 | r25 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | 29 of 30, 16 of 20 | 30 of 30, 16 of 20 | r25 |
+| Target | Limit | A0 | B0 | C0 | Grade, 875 MHz | Run |
+|---|---|---|---|---|---|---|
+| Throughput, sequential all-hit windows | 2.0 blocks/cycle | 2.0 | 2.0 | 2.0 | 2.0 | r25 bench; p875-7 bench |
+| Window-to-packet latency, no conflict or miss | at most 9 cycles | 8 | 8 | 8 | 8 | r25 bench; p875-7 bench |
+| Throughput at DELIVERY_DEPTH 3 and 6 | 2.0 | 2.000 and 2.000 | .. | .. | .. | make bench-depths, 8d999c0 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | >= 0 at 1,250 ps (grade 1,142 ps) | +71.6 ps | +53.2 ps | +48.6 ps | +31.0 ps | r25; p875-7 |
+| Hold at FF, 10 ps uncertainty | >= 10 ps hand-off (section 8.6) | +17.0 ps | +17.0 ps | +17.0 ps | +17.0 ps | r25; p875-7 |
+| Arbitrate stage, B0 reserve | >= 100 ps at SS in A0 | 233.0 ps (flow's timer) | 108.7 ps (flow's timer) | 83.0 ps (flow's timer) | 197.8 ps (flow's timer) | r25; p875-7 |
+| Port registers' arrival | within 30 ps of the mean | 22.8 ps at SS, 17.7 at TT | 23.1 ps at SS, 17.7 at TT | 23.2 ps at SS, 17.7 at TT | 23.6 ps at SS, 14.9 at TT | r25; p875-7 |
+| Clock-pin slew at TT, SRAM pins included | at most 60 ps | 37.8 ps | 37.8 ps | 37.8 ps | 36.5 ps | r25; p875-7 |
+| Bank conflict (B0) | the pipeline whose buffer holds fewer packets | .. | compared in the conflict's cycle; cases that differ from release 1.0's rule pass | as B0 with `occupancy_rule` set, the older block with it clear | as C0 | r25 bench; make c0-bench, g875-bench |
+| Fill beat's longest wait behind fetch reads | 4 cycles (B0) | .. | 4 | 4 with `fill_priority` set | 4 | r25 bench; p875-7 bench |
+| SLVT share | at most 25% of cells | 0% | 0% | 0% | 6.41% (LVT 6.58%) | r25; p875-7 (own check) |
+| Utilization at floorplan, spares included | 46% | 45.86% | same placement | same placement | 45.90% in the same outline | r25; p875-7 (own check) |
+| Spare cells | 3% of cell area, a group within 20 um of every point, spare flops on existing clock leaves and scan chains | 3.39%, 18.81 um worst reach, 93 spare flops on leaves that clock working flops and on the chains (26 ungated, 67 behind a clock gate) | 39 spare cells connected (3 flops, 36 gates); nothing placed, moved or resized | 32 more spare cells connected (2 flops, 30 gates), 2 of B0's gates reconnected and 1 returned; nothing placed, moved or resized | 3.49%, 18.72 um worst reach, 84 spare flops on working leaves and the chains (19 ungated, 65 behind a clock gate), all free | r25 (own check, record c0_eco); p875-7 |
+| Static IR drop | at most 3% per rail | 0.67% (VDD), 0.62% (VSS) | 0.67% (VDD), 0.62% (VSS) | 0.67% (VDD), 0.62% (VSS) | 0.70% (VDD), 0.68% (VSS), SRAMs at 3.3 and 1.65 mW | r25; p875-7 |
+| Signals on M1 to M7, every third M7 track free | no shape on a reserved track | 0 shapes on reserved tracks | 0 shapes on reserved tracks | 0 shapes on reserved tracks | 0 shapes on reserved tracks | r25; p875-7 |
+| Global-route overflow before detailed routing | none (flow rule) | 5 tracks | .. | .. | none with M7's reserve dropped; 4 tracks at the kit's M7 reserve | r25; p875-7; p875-7 at the kit's reserve |
+| Identical to A0 below M1 | no difference | .. | no layer below M1 changed (M1 too is unchanged; M2 to M7 changed); 0 of 193,740 cell placements differ; only the kit's layers | the same, against A0; against B0, 69 nets rewired on M2 to M7 | not a stepping | r25 (make layer-compare, layer-compare-c0, wiring-compare-c0) |
+| Standard cells (estimate) | about 50,000 | 23,255 synthesized, 40,438 placed with spares and hold buffers | 23,075 synthesized (B0 RTL), 40,438 placed (A0's) | 23,106 synthesized (C0 RTL), 40,438 placed (A0's) | 23,404 synthesized (C0 RTL), 38,162 placed, 6,260 of them hold cells (A0: 9,123) | r25; p875-7 |
+| Power at the workload, TT | none, recorded | 121.6 mW at 800 MHz | 121.6 mW | 121.6 mW | 133.2 mW at 875 MHz, leakage 3.13 mW (A0 3.10) | r25; p875-7 |
+| Coverage, lines and branches | 90% | 551/551, 248/248 | 558/558, 252/252 | 566/566, 258/258 | open: needs run arbitration_bits | r25; p875-7 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | 29 of 30, 16 of 20 | 30 of 30, 16 of 20 | open: needs run arbitration_bits | r25; p875-7 |
+
+The grade's worst path at sign-off runs from the ready input
+`c1_pkt_ready` through the load logic of cluster 1's packet output
+registers to `u_deliver1.pkt_start[1]` (+31.0 ps): the ready inputs,
+which enable the output registers directly within the 60% of the cycle
+that their budget leaves, limit its speed. Of its 14 cells, 9 are SLVT and
+2 LVT, and the last is a hold cell of 44 ps that the path shares with a
+short one.
 
 ## What is closed and what is open
 
@@ -139,6 +174,61 @@ Closed on run r25, in all three steppings unless stated:
   patched copy of the sources (`make c0-bench`, 31 runs), and built by one
   ECO stage on spare cells on B0's routed block. B0-10's case is in the C0
   bench.
+
+Closed for the 875 MHz grade on runs p875-7 and r26 (25 sign-off checks pass in r26, the record check included):
+
+- Timing at 1,142 ps in both modes at SS, TT and FF, clocks, electrical
+  limits, constraints and exceptions, crossings, structure, placement,
+  macros, supply grid, static IR drop, power, routing, DRC, LVS and the
+  goals, as the command runs them; equivalence of the final netlist with
+  the synthesized one and of that with the C0 RTL, by sign-off.
+- The own checks, as A0's: 16 of 16 chains shift, four-state reset, SLVT
+  share, spares and their reach, spare flops, utilization, the reserved M7
+  tracks, the clock report, and the hold cells by class (6,260 against
+  A0's 9,123).
+- No RTL change. Detailed routing starts with no global-route overflow by
+  the grade's settings, which drop M7's reserve in the global router; at
+  the kit's reserve the same layout ends 4 tracks over (open, below).
+- The budget and plan (specification, section 12), reviewed before the
+  layout was judged: G875-01 to G875-08 in `doc/design_review.rst`.
+
+Open for the grade, in `signoff/pending`, so the grade is **not signed
+off** (SIGNOFF OPEN):
+
+- Run `arbitration_bits` of the C0 testbench fails at 1,142 ps: it
+  predicts the cycle that services an `ARBITRATION` write from the clk
+  cycles of one `pclk` period, which is exact only at 1,250 ps (8 cycles)
+  and misses by one at 1,142 ps (8 or 9). All 9 errors are of that kind,
+  and the other 30 runs of `make g875-bench` pass. Coverage and mutants
+  need that run, so the grade has no figure of its own (C0's at 1,250 ps
+  on the same RTL: 566/566, 258/258; 30 of 30, 16 of 20).
+- Gate-level run `core_reset` fails at 1,142 ps on both netlists: a MODE
+  write issued after `rst_n` falls is serviced after a reset of 20 clk
+  cycles, shorter than five `pclk` cycles, which the interface
+  specification (section 8.1) allows and the testbench does not model.
+  The RTL built with the kit's memory models fails at the same cycle;
+  the testbench's RTL runs pass because its own memory models draw from
+  the random generator that also drives the stimulus.
+
+- Global-route overflow of the grade: none with M7's reserve dropped, 4
+  tracks at the kit's reserve, against A0's 5. Dropping the reserve
+  changes the measure, not the demand (review row G875-04). Three layout
+  changes were judged (the M7 reserve, a 2 um keep-out at the channels'
+  foot, and the flops' flavour), and the best figure at the grade's
+  settings is none (runs/g875_grade.rst).
+
+Found while closing the grade, and open for every level:
+
+- The same gate-level failure occurs on A0's netlist of run r25 at
+  1,200 ps (and on C0's at 1,200 and 1,142 ps), which the release runs at
+  1,250 ps do not reach. It is the testbench's, as above.
+- After a core reset shorter than five `pclk` cycles, the core can service
+  a held access twice: once when it leaves reset, and again when the APB
+  side's clear of its request reaches it, which looks like a new request.
+  This was seen in a probed simulation of that run and not analysed
+  further. Repeating a MODE or `ARBITRATION` write with the same data does
+  nothing, but a repeated SNAPSHOT write takes the counters again. The
+  interface specification speaks of one service.
 
 Open, each in `signoff/pending` or listed here with its figure and cause:
 
@@ -219,6 +309,9 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 | `make wiring-compare-c0`, `make layer-compare-bad`, `make wiring-compare-bad` | C0's final DEF against B0's, net by net for each metal and cut layer, in `build/layers-c0/`; the two comparisons on damaged layouts, each of which must fail |
 | `make eco-capacity`, `make eco-picture` | The spare cells still free for a later ECO, by cell type and by region, for the layout in `CAPACITY_DB` (C0's final DEF unless given); a picture of the C0 ECO area with the stage's cells marked |
 | `make views`, `make views-check`, `make views-b0`, `make views-c0` | The hand-off views in `build/views/`: GDS, netlist, abstract LEF (M1 to M6 closed, M7 and up obstructed by shape, so the reserved M7 tracks stay free), Liberty and SPEF at SS and FF (each corner in a session of its own), and the functional and shift SDC written by the timer; then read back and compared with the netlist and the constraints. The same for B0 and C0 in `build/views-b0/` and `build/views-c0/` |
+
+`make signoff` writes about 22 GB to `build/` for the four levels, and
+each `signoff run --release` about 2 GB more.
 
 `.ci/run` runs `make ci` from a clean clone. Build results go to `build/`,
 which may be a link to a cache folder; nothing built is committed.
