@@ -83,3 +83,6 @@ Run r26 is the first whole run of the four levels on commit a061821
 (record r26_whole_signoff); the disk filled near its end, so its grade
 views check and exit code were lost, and it is not the release's clean
 run.
+Run r27 repeated it on the same commit (record r27_whole_signoff): its
+layouts equal r26's, A0 and C0 passed and the grade was open as before,
+and B0's sign-off was killed for want of memory.

@@ -54,8 +54,13 @@ verdicts:
   the C0 testbench, which the grade runs unchanged, fails two runs at its
   period (below).
 - The disk filled near the run's end, with release runs beside it, so the
-  grade's views check and the run's exit code were lost. A rerun (r27)
-  was started from an empty build folder.
+  grade's views check and the run's exit code were lost. A rerun on the
+  same commit (r27, record `runs/r27_whole_signoff.rst`) gave SIGNOFF
+  PASS for A0 and C0 and SIGNOFF OPEN for the grade, with every own check
+  of all four levels passing, but B0's sign-off was killed by the kernel's
+  out-of-memory handler while the grade's release run shared the machine.
+  Both runs left the same layouts, so the clean run of release 2.0 is
+  still to be made, with no release run beside it.
 - `signoff run --release` on r26's build: A0 **SIGNOFF PASS** (29
   checks); the grade **SIGNOFF FAIL**, since a release run accepts no open
   item (25 checks pass; bench, coverage, mutants and gate-level simulation
