@@ -1451,3 +1451,15 @@ memory models draw from the random generator that also drives the
 stimulus. Coverage and mutants need the first run to pass. The grade is
 therefore not signed off.
 
+An own check stands in for run ``arbitration_bits``, and does not close
+the sign-off item. ``make g875-bench-service`` runs the 31 runs at
+1,142 ps on a copy of the C0 testbench in which one line changes
+(``grade/g875_service_bench.patch``): the service cycle counts the clk
+rising edges up to the next ``pclk`` edge from the two clocks' edge
+times, which gives the testbench's own figure wherever a ``pclk`` period
+holds a whole number of clk cycles. ``make g875-bench-service-bad`` runs
+the eight C0 faults of ``make c0-bench-bad`` through that copy at the same
+period, and each must fail run ``arbitration_bits``. The locked testbench
+and the sign-off items stay as they are. The core reset case of the
+gate-level run has no such stand-in.
+
