@@ -693,6 +693,24 @@ serviced. A shorter core reset still resets the core, but an access pending
 across it can be serviced after it ends, even when the APB side has
 completed it with ``apb_pslverr``.
 
+A shorter core reset can also leave the handshake's two toggles out of
+phase, since it clears the acknowledgement and the APB side may not clear
+its request. The core then services the held access again after the
+reset, with the data of the last access to a core register: when the
+request toggle stood at 1 and the APB side did not see the reset, a MODE
+or ``ARBITRATION`` write that completed before the reset is taken again
+and overrides the reset value; when the APB side sees the reset after the
+core has left it, the access that the reset ended with ``apb_pslverr`` is
+serviced once as the core leaves reset and once more when the cleared
+request reaches it. A repeated SNAPSHOT write takes the counters again,
+and a repeated read changes no register. No later access is affected,
+since the APB side starts one only with the toggles in phase. A core
+reset of at least five ``pclk`` cycles does none of this. The block is
+built so in every stepping and in the 875 MHz grade; the directed probe
+``tests/apb_short_reset_probe.sv`` (``make apb-reset-probe``) shows both
+cases, and chip integration holds ``rst_n`` low for five ``pclk`` cycles
+or more.
+
 8.2 APB reset
 -------------
 
