@@ -1409,7 +1409,9 @@ The grade has 38,162 placed cells by the count of the SLVT check (A0:
 The grade's results against the targets of this specification are listed
 in the following table. The sign-off figures are those of layout p875-7
 (``signoff run --record``, commit 7ec47a1), and the own checks' those of
-``make signoff-checks-875`` on the same layout.
+``make signoff-checks-875`` on the same layout. The whole run of release
+2.0 (run r28, commit 4eb2648) rebuilt the same layout byte for byte and
+gave the same figures.
 
 =================================== =============================== ===================
 Target                              Grade                           Check

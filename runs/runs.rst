@@ -53,6 +53,14 @@ r26    whole run, a061821, A0    sign-off      +71.6 0     +17.0 5        0     
 r26    the same, B0 and C0       sign-off      +53.2 0     +17.0 ..       0     40,438 31,674
                                                +48.6
 r26    the same, the grade       sign-off open +31.0 0     +17.0 0        0     38,162 31,513
+r27    whole run, a061821, A0    sign-off      +71.6 0     +17.0 5        0     40,438 31,674
+r27    the same, B0 and C0       C0 sign-off,  +48.6 0     +17.0 ..       0     40,438 31,674
+                                 B0 killed
+r27    the same, the grade       sign-off open +31.0 0     +17.0 0        0     38,162 31,513
+r28    whole run, 4eb2648, A0    sign-off      +71.6 0     +17.0 5        0     40,438 31,674
+r28    the same, B0 and C0       sign-off      +53.2 0     +17.0 ..       0     40,438 31,674
+                                               +48.6
+r28    the same, the grade       sign-off open +31.0 0     +17.0 0        0     38,162 31,513
 ====== ========================= ============= ===== ===== ===== ======== ===== ====== ========
 
 The WNS and hold of r1 to r4, r6 to r8, r11, r13, r14, r16 and r21 are
@@ -86,3 +94,7 @@ run.
 Run r27 repeated it on the same commit (record r27_whole_signoff): its
 layouts equal r26's, A0 and C0 passed and the grade was open as before,
 and B0's sign-off was killed for want of memory.
+Run r28 is the whole run of release 2.0, commit 4eb2648, with nothing
+beside it (record r28_whole_signoff): A0, B0 and C0 pass, the grade is
+open, every own check passes, and all four layouts equal r26's; the
+--release runs followed it.

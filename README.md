@@ -29,43 +29,36 @@ two runs at its period (section "What is closed and what is open").
 
 ![Routed 875 MHz grade, layout p875-7](runs/images/p875_7_route_small.png)
 
-## Release 2.0, in preparation
+## Release 2.0
 
-Release 2.0 adds the 875 MHz grade. Its build inputs are those of commit
-a061821, and it is not yet released: a clean whole run and the release
-runs of all four levels on it are still to be recorded. The current
-release is 1.2 (below).
-
-One `make signoff` from a clean checkout of a061821 with an empty build
-folder (run r26, record `runs/r26_whole_signoff.rst`) reached all four
-verdicts:
+Release 2.0 is commit 4eb2648. It adds the 875 MHz grade to the three
+steppings, and **the grade is not signed off** (below). One `make
+signoff` from a clean clone of that commit with an empty build folder
+(run r28, record `runs/r28_whole_signoff.rst`, 128 minutes, exit 0)
+reached all four verdicts, and `signoff run --release` then ran on each
+level's build:
 
 - **A0**: **SIGNOFF PASS** `bachata_ifu` (29 checks, the record check
   included), **B0**: **SIGNOFF PASS** `bachata_ifu_b0` (30 checks, frozen
   and record included), **C0**: **SIGNOFF PASS** `bachata_ifu_c0` (30
-  checks). Every own check's summary passed. Their final DEFs are
-  byte-identical to run r25's, the whole run of release 1.2's build
-  inputs, although four shared layout scripts changed.
+  checks). Every own check passed. Their final DEFs are byte-identical to
+  run r25's, the whole run of release 1.2's build inputs, although four
+  shared layout scripts changed.
 - **875 MHz grade**: **SIGNOFF OPEN** `bachata_ifu_875`, so the grade is
   **not signed off**. 25 checks pass, the record check included: setup
   +31.0 ps at SS and hold +17.0 ps at FF at 1,142 ps, electrical limits,
   clocks, DRC, LVS, IR drop, equivalence with the C0 RTL and the goals.
-  The bench, coverage, mutants and gate-level simulation are open, because
-  the C0 testbench, which the grade runs unchanged, fails two runs at its
-  period (below).
-- The disk filled near the run's end, with release runs beside it, so the
-  grade's views check and the run's exit code were lost. A rerun on the
-  same commit (r27, record `runs/r27_whole_signoff.rst`) gave SIGNOFF
-  PASS for A0 and C0 and SIGNOFF OPEN for the grade, with every own check
-  of all four levels passing, but B0's sign-off was killed by the kernel's
-  out-of-memory handler while the grade's release run shared the machine.
-  Both runs left the same layouts, so the clean run of release 2.0 is
-  still to be made, with no release run beside it.
-- `signoff run --release` on r26's build: A0 **SIGNOFF PASS** (29
-  checks); the grade **SIGNOFF FAIL**, since a release run accepts no open
-  item (25 checks pass; bench, coverage, mutants and gate-level simulation
-  fail as above). B0's and C0's were stopped by the full disk; their
-  layouts equal release 1.2's, whose release runs passed (run r25).
+  The bench, coverage, mutants and gate-level simulation are open,
+  because the C0 testbench, which the grade runs unchanged, fails two runs
+  at its period (below). Every own check passed, the views and the bench
+  with the exact service prediction included.
+- **Release runs** (`signoff run --release` on r28's build): A0 **SIGNOFF
+  PASS**, B0 **SIGNOFF PASS**, C0 **SIGNOFF PASS**; the grade **SIGNOFF FAIL**,
+  since a release run accepts no open item (25 checks pass; bench,
+  coverage, mutants and gate-level simulation fail as above).
+
+Commits after 4eb2648 add records, documents and a directed probe
+(`make apb-reset-probe`), and change no build input of the four levels.
 
 What the grade is, and what changed since release 1.2 (commit b018e01):
 
@@ -82,7 +75,7 @@ What the grade is, and what changed since release 1.2 (commit b018e01):
 - **Shared scripts.** `flow/outline.tcl`, `flow/global_route_start.tcl`,
   `flow/scan_restitch.tcl` and `flow/detail_route_done.tcl` gained
   settings that only the grade sets; A0's, B0's and C0's final DEFs of
-  run r26 are byte-identical to run r25's.
+  run r28 are byte-identical to run r25's.
 
 ## Earlier releases
 
@@ -118,9 +111,11 @@ The targets are the specification's. Each measured figure names the run
 that made it (records in `runs/`). Run r25 is the whole sign-off run of
 release 1.2's build inputs (commit 40d8051); its A0 and B0 layouts equal
 those of run r24, the whole run of release 1.1. Run p875-7 is the grade's
-layout and sign-off (record `runs/g875_grade.rst`). The grade's limits
-are the same but for the clock, the port budgets as shares of the cycle,
-and the SRAM power for the drop.
+layout and sign-off (record `runs/g875_grade.rst`). Run r28, the whole
+run of release 2.0 (commit 4eb2648), gave the same figures on
+byte-identical layouts of all four levels. The grade's limits are the same
+but for the clock, the port budgets as shares of the cycle, and the SRAM
+power for the drop.
 
 | Target | Limit | A0 | B0 | C0 | Grade, 875 MHz | Run |
 |---|---|---|---|---|---|---|
@@ -156,7 +151,7 @@ short one.
 
 ## What is closed and what is open
 
-Closed on run r25, in all three steppings unless stated:
+Closed on run r25 and again on run r28, the whole run of release 2.0, in all three steppings unless stated:
 
 - Function: the testbench (twelve runs in A0, with B0's run arbitration,
   and with C0's runs arbitration and arbitration_bits), coverage, mutants,
@@ -180,7 +175,7 @@ Closed on run r25, in all three steppings unless stated:
   ECO stage on spare cells on B0's routed block. B0-10's case is in the C0
   bench.
 
-Closed for the 875 MHz grade on runs p875-7 and r26 (25 sign-off checks pass in r26, the record check included):
+Closed for the 875 MHz grade on layout p875-7 and the release's whole run r28 (25 sign-off checks pass in r28, the record check included):
 
 - Timing at 1,142 ps in both modes at SS, TT and FF, clocks, electrical
   limits, constraints and exceptions, crossings, structure, placement,
@@ -206,7 +201,11 @@ off** (SIGNOFF OPEN):
   and misses by one at 1,142 ps (8 or 9). All 9 errors are of that kind,
   and the other 30 runs of `make g875-bench` pass. Coverage and mutants
   need that run, so the grade has no figure of its own (C0's at 1,250 ps
-  on the same RTL: 566/566, 258/258; 30 of 30, 16 of 20).
+  on the same RTL: 566/566, 258/258; 30 of 30, 16 of 20). An own check
+  stands beside the item and does not close it: with that one prediction
+  counted from the clocks' edge times (`grade/g875_service_bench.patch`,
+  on a copy), `make g875-bench-service` passes all 31 runs at 1,142 ps,
+  and `make g875-bench-service-bad` catches all eight C0 faults there.
 - Gate-level run `core_reset` fails at 1,142 ps on both netlists: a MODE
   write issued after `rst_n` falls is serviced after a reset of 20 clk
   cycles, shorter than five `pclk` cycles, which the interface
@@ -227,13 +226,20 @@ Found while closing the grade, and open for every level:
 - The same gate-level failure occurs on A0's netlist of run r25 at
   1,200 ps (and on C0's at 1,200 and 1,142 ps), which the release runs at
   1,250 ps do not reach. It is the testbench's, as above.
-- After a core reset shorter than five `pclk` cycles, the core can service
-  a held access twice: once when it leaves reset, and again when the APB
-  side's clear of its request reaches it, which looks like a new request.
-  This was seen in a probed simulation of that run and not analysed
-  further. Repeating a MODE or `ARBITRATION` write with the same data does
-  nothing, but a repeated SNAPSHOT write takes the counters again. The
-  interface specification speaks of one service.
+- A core reset shorter than five `pclk` cycles can leave the register
+  handshake out of phase (a listed miss; `make apb-reset-probe` fails 4
+  of 4 runs, on the A0 and C0 register files at 1,250 and 1,142 ps). With
+  the request toggle at 1 and the reset unseen by the APB side, the last
+  MODE or `ARBITRATION` write is taken again after a 4-cycle reset (MODE
+  reads 0x2, not 0x6; `ARBITRATION` 0x0, not 0x3). An access pending
+  across an 8-cycle reset that the APB side sees is serviced three times,
+  once before and twice after the reset, although the APB side ended it
+  with `apb_pslverr`. A repeated SNAPSHOT write takes the counters again;
+  no later access is affected. With resets of five `pclk` cycles or more
+  the probe finds no service after the reset and MODE at 0x6. The RTL of
+  every level is built so and is not changed; the interface specification
+  (section 8.1) states the behaviour, and the integration notes (section
+  3) ask for `rst_n` low for at least five `pclk` cycles.
 
 Open, each in `signoff/pending` or listed here with its figure and cause:
 
@@ -304,7 +310,9 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 | `make signoff` | The three steppings and the 875 MHz grade from a clean checkout: the grade to GDS, its sign-off and own checks beside A0's; A0 to GDS, its sign-off and own checks, then B0's ECO stages; then B0's sign-off and own checks beside C0's ECO stage, sign-off and own checks, each sign-off on 7 threads |
 | `make g875-synth`, `make g875-place`, `make g875-grt`, `make g875-final-def` | The grade's synthesis of the C0 sources with its constraints, and its layout to placement, global routing or GDS, in `build/g875/` |
 | `make g875-bench`, `make bench-signoff-875`, `make early-875` | The 31 runs of the C0 testbench at the grade's period; the grade's lock, design and sign-off bench; its early sign-off on the placed block |
-| `make signoff-checks-875`, `make g875-hold-classes`, `make views-875` | The grade's own checks (as A0's, with hold cells by class, spare capacity and the views with their bad input); the views alone, in `build/views-875/` |
+| `make g875-bench-service`, `make g875-bench-service-bad` | The 31 runs at the grade's period on a copy of the C0 testbench whose `ARBITRATION` service prediction counts the clk edges up to the next `pclk` edge; the eight C0 faults through that copy, each of which run `arbitration_bits` must catch (an own check beside the open bench item, not a sign-off) |
+| `make signoff-checks-875`, `make g875-hold-classes`, `make views-875` | The grade's own checks (as A0's, with hold cells by class, spare capacity, the views with their bad input, and the bench with the service prediction with its faults); the views alone, in `build/views-875/` |
+| `make apb-reset-probe` | The directed probe of the register handshake across core resets shorter and longer than five `pclk` cycles, on the A0 and C0 register files; it fails today (a listed miss, below) |
 | `make b0-sources`, `make b0-bench`, `make b0-eco` | B0's patched sources, its testbench runs, and its ECO stages on the routed A0 block |
 | `make b0-bench-bad`, `make b0-bound-bad` | The B0 bench on the A0 RTL and on release 1.0's B0 RTL, and with the 11-cycle bound lowered to 10; each must fail |
 | `make b0-equiv`, `make b0-equiv-bad` | The own proof of the routed B0 netlist, through the B0 synthesized netlist, and its bad input |
