@@ -10,7 +10,10 @@ Run r28: whole sign-off of the three steppings and the 875 MHz grade, 4eb2648
 =====
 
 ``make signoff`` ran on a clean clone of commit 4eb2648 with an empty build
-folder, with nothing else on the machine (15 cores, 47 GB). Commit 4eb2648
+folder on a machine of 15 cores and 47 GB. For its first five minutes a
+continuous-integration test of the previous commit ended its last early
+sign-off beside it; from then on nothing else ran, and no release run
+overlapped its sign-offs. Commit 4eb2648
 has the build inputs of a061821 (runs r26 and r27) and adds the grade's
 bench with the exact service prediction to the grade's own checks
 (``make g875-bench-service`` and its faults). The run made the C0 sources

@@ -94,7 +94,7 @@ run.
 Run r27 repeated it on the same commit (record r27_whole_signoff): its
 layouts equal r26's, A0 and C0 passed and the grade was open as before,
 and B0's sign-off was killed for want of memory.
-Run r28 is the whole run of release 2.0, commit 4eb2648, with nothing
-beside it (record r28_whole_signoff): A0, B0 and C0 pass, the grade is
+Run r28 is the whole run of release 2.0, commit 4eb2648, with no
+release run beside it (record r28_whole_signoff): A0, B0 and C0 pass, the grade is
 open, every own check passes, and all four layouts equal r26's; the
 --release runs followed it.
