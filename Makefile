@@ -25,7 +25,7 @@ include grade/grade.mk
 include scripts/views.mk
 include scripts/hold.mk
 include scripts/layers.mk
-include tests/probe.mk
+include tools/probe.mk
 include scripts/capacity.mk
 
 # ----------------------------------------------------------------------------

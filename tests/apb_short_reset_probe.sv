@@ -200,7 +200,7 @@ module apb_short_reset_probe;
     worst = 0;
     for (int extra = 0; extra <= 8; extra += 4)
       for (int delay = 0; delay < 16; delay++) begin
-        int length = $rtoi(50.0 / period_ns) + 1 + extra;
+        automatic int length = $rtoi(50.0 / period_ns) + 1 + extra;
         apb_write(3'd0, 4'h2, error);
         settle();
         fork
