@@ -198,21 +198,25 @@ off** (SIGNOFF OPEN):
 - Run `arbitration_bits` of the C0 testbench fails at 1,142 ps: it
   predicts the cycle that services an `ARBITRATION` write from the clk
   cycles of one `pclk` period, which is exact only at 1,250 ps (8 cycles)
-  and misses by one at 1,142 ps (8 or 9). All 9 errors are of that kind,
-  and the other 30 runs of `make g875-bench` pass. Coverage and mutants
+  and misses by one at 1,142 ps (8 or 9). All 9 errors of run r28's
+  sign-off bench are of that kind, and the other 30 runs of `make
+  g875-bench` pass (record `runs/g875_grade.rst`). Coverage and mutants
   need that run, so the grade has no figure of its own (C0's at 1,250 ps
   on the same RTL: 566/566, 258/258; 30 of 30, 16 of 20). An own check
   stands beside the item and does not close it: with that one prediction
   counted from the clocks' edge times (`grade/g875_service_bench.patch`,
   on a copy), `make g875-bench-service` passes all 31 runs at 1,142 ps,
-  and `make g875-bench-service-bad` catches all eight C0 faults there.
-- Gate-level run `core_reset` fails at 1,142 ps on both netlists: a MODE
-  write issued after `rst_n` falls is serviced after a reset of 20 clk
+  and `make g875-bench-service-bad` catches all eight C0 faults there
+  (run r28, commit 4eb2648).
+- Gate-level run `core_reset` fails at 1,142 ps on both netlists (run
+  r28): a MODE write issued after `rst_n` falls is serviced after a reset of 20 clk
   cycles, shorter than five `pclk` cycles, which the interface
   specification (section 8.1) allows and the testbench does not model.
   The RTL built with the kit's memory models fails at the same cycle;
   the testbench's RTL runs pass because its own memory models draw from
-  the random generator that also drives the stimulus.
+  the random generator that also drives the stimulus. These two findings
+  come from probe simulations on a development build, which have no
+  record in `runs/`.
 
 - Global-route overflow of the grade: none with M7's reserve dropped, 4
   tracks at the kit's reserve, against A0's 5. Dropping the reserve
@@ -225,10 +229,12 @@ Found while closing the grade, and open for every level:
 
 - The same gate-level failure occurs on A0's netlist of run r25 at
   1,200 ps (and on C0's at 1,200 and 1,142 ps), which the release runs at
-  1,250 ps do not reach. It is the testbench's, as above.
+  1,250 ps do not reach. It is the testbench's, as above. These were probe
+  simulations on r25's netlists, with no record in `runs/`.
 - A core reset shorter than five `pclk` cycles can leave the register
   handshake out of phase (a listed miss; `make apb-reset-probe` fails 4
-  of 4 runs, on the A0 and C0 register files at 1,250 and 1,142 ps). With
+  of 4 runs, on the A0 and C0 register files at 1,250 and 1,142 ps, on
+  commit c03a94a). With
   the request toggle at 1 and the reset unseen by the APB side, the last
   MODE or `ARBITRATION` write is taken again after a 4-cycle reset (MODE
   reads 0x2, not 0x6; `ARBITRATION` 0x0, not 0x3). An access pending
@@ -323,8 +329,8 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 | `make eco-capacity`, `make eco-picture` | The spare cells still free for a later ECO, by cell type and by region, for the layout in `CAPACITY_DB` (C0's final DEF unless given); a picture of the C0 ECO area with the stage's cells marked |
 | `make views`, `make views-check`, `make views-b0`, `make views-c0` | The hand-off views in `build/views/`: GDS, netlist, abstract LEF (M1 to M6 closed, M7 and up obstructed by shape, so the reserved M7 tracks stay free), Liberty and SPEF at SS and FF (each corner in a session of its own), and the functional and shift SDC written by the timer; then read back and compared with the netlist and the constraints. The same for B0 and C0 in `build/views-b0/` and `build/views-c0/` |
 
-`make signoff` writes about 22 GB to `build/` for the four levels, and
-each `signoff run --release` about 2 GB more.
+`make signoff` writes about 19 GB to `build/` for the four levels, and
+each `signoff run --release` about 2 GB more (run r28).
 
 `.ci/run` runs `make ci` from a clean clone. Build results go to `build/`,
 which may be a link to a cache folder; nothing built is committed.
