@@ -37,14 +37,21 @@ After ``rst_n`` rises, the tags are initialized for 256 cycles, during which
 ``bp_ready`` is low. The effect of each reset is given in the interface
 specification, section 8.
 
-Hold ``rst_n`` low for at least five ``pclk`` cycles (50 ns at 100 MHz;
-40 ``clk`` cycles at 800 MHz, 44 at 875 MHz). A shorter core reset can
-leave the register handshake out of phase, and the core then takes the
-last APB access to a core register again after the reset: a MODE or
-``ARBITRATION`` write from before the reset overrides the reset value,
-and an access that the reset ended with ``apb_pslverr`` can be serviced
-twice after it. This holds for A0, B0, C0 and the 875 MHz grade alike;
-``make apb-reset-probe`` shows it (interface specification, section 8.1).
+The 875 MHz grade takes a core reset of any length from one ``clk`` cycle
+on. Its reset handshake ends every access that is pending at the reset or
+taken during it with ``apb_pslverr`` and never services it, and every core
+register holds its reset value after the reset (interface specification,
+section 8.1).
+
+Erratum of A0, B0 and C0: hold ``rst_n`` low for at least five ``pclk``
+cycles (50 ns at 100 MHz, 40 ``clk`` cycles at 800 MHz). A shorter core
+reset can leave the register handshake out of phase, and the core then
+takes the last APB access to a core register again after the reset. A MODE
+or ``ARBITRATION`` write from before the reset can then override the reset
+value, and an access that the reset ended with ``apb_pslverr`` can be
+serviced twice after it. ``make apb-reset-sweep`` shows it on each
+stepping's RTL. The steppings are frozen, so the erratum stays, and a
+metal-only fix is costed in section 9.
 
 4 Port timing budgets
 =====================

@@ -657,7 +657,8 @@ at most twice the ``pclk`` period. At the nominal clocks it is an eighth.
 
 Every core reset sets the bits again. To keep A0 arbitration across a core
 reset, software waits until STATUS bit 0 reads 0 and then writes
-``ARBITRATION``. The tags are initialized for 256 ``clk`` cycles after the
+``ARBITRATION``, and in the 875 MHz grade repeats the write if it ends with
+``apb_pslverr`` (section 8.1). The tags are initialized for 256 ``clk`` cycles after the
 reset (section 8.1), 32 ``pclk`` cycles at the nominal clocks, and no window
 is accepted before that. A write whose setup phase comes within 25 ``pclk``
 cycles of STATUS bit 0 falling is therefore serviced before the first window
@@ -683,33 +684,76 @@ initialization and one cycle after it ``bp_ready`` is low, no packet, kill, orde
 request is valid, redirects are ignored and fill beats are dropped. A core
 reset alone clears the mode bits and counters, empties all fetch state and
 restarts numbering at 0. It returns MODE to 0x6, and in C0 ``ARBITRATION``
-to 0x3 (section 7.5). The APB side keeps running: an access to a core
-register during core reset completes at once with ``apb_pslverr``. The core
-reset clears the acknowledgement toggle of the register handshake, and the
-APB side clears its request toggle while it sees the reset. A core reset
-reaches the APB side only when ``rst_n`` stays low for at least five
-``pclk`` cycles, and after such a reset no access that was pending is
-serviced. A shorter core reset still resets the core, but an access pending
-across it can be serviced after it ends, even when the APB side has
-completed it with ``apb_pslverr``.
+to 0x3 (section 7.5).
 
-A shorter core reset can also leave the handshake's two toggles out of
-phase, since it clears the acknowledgement and the APB side may not clear
-its request. The core then services the held access again after the
-reset, with the data of the last access to a core register: when the
-request toggle stood at 1 and the APB side did not see the reset, a MODE
-or ``ARBITRATION`` write that completed before the reset is taken again
-and overrides the reset value; when the APB side sees the reset after the
-core has left it, the access that the reset ended with ``apb_pslverr`` is
-serviced once as the core leaves reset and once more when the cleared
-request reaches it. A repeated SNAPSHOT write takes the counters again,
-and a repeated read changes no register. No later access is affected,
-since the APB side starts one only with the toggles in phase. A core
-reset of at least five ``pclk`` cycles does none of this. The block is
-built so in every stepping and in the 875 MHz grade; the directed probe
-``tests/apb_short_reset_probe.sv`` (``make apb-reset-probe``) shows both
-cases, and chip integration holds ``rst_n`` low for five ``pclk`` cycles
-or more.
+The APB side keeps running through a core reset. STATUS bit 0 follows the
+synchronized core reset through two ``pclk`` flops, so it rises and falls two
+to three ``pclk`` cycles after it, and a core reset shorter than one
+``pclk`` cycle need not show in it. Since a core reset can be that short,
+the 875 MHz grade also tells the APB side of every core reset by a
+four-phase reset handshake, with a two-flop synchronizer each way:
+
+1. The core reset clears the acknowledgement toggle. The core side raises a
+   flush request on the first cycle of the synchronized reset, or, while an
+   earlier handshake is still running, as soon as that one has ended.
+2. On the first ``pclk`` edge that sees the request, the APB side clears its
+   request toggle and ends with ``apb_pslverr`` a pending access to a core
+   register and one taken on that edge. It raises its answer on the same
+   edge, and lowers it on the first edge that sees the request low.
+3. From the first cycle of the reset the core side services no access and
+   keeps its acknowledgement at 0, until the answer to the request raised
+   for this reset arrives. It lowers the request one ``clk`` cycle after
+   the answer arrives and services again from the next cycle. The cleared
+   request toggle and the answer change on the same ``pclk`` edge and cross
+   through synchronizers of their own, and that cycle covers the one by
+   which either can resolve later than the other. The next request is
+   raised only after the answer has fallen.
+
+An APB reset ends a running handshake on both sides once it reaches the
+core domain: the core side lowers the request and stops holding, and the
+APB side's answer reads high while it is in reset, so that no request from
+before the reset is taken after it (section 8.2).
+
+A pulse on ``rst_n`` shorter than two ``clk`` cycles can be missed by the
+synchronizer, and it then resets nothing and affects no access. Every core
+reset that the synchronizer takes, of one ``clk`` cycle or more, ends the
+accesses to core registers as the following table gives.
+
+=========================================== ==========================================
+Access to a core register                   Outcome
+=========================================== ==========================================
+Serviced by the core before the             Completes with or without ``apb_pslverr``;
+synchronized reset                          the reset then sets every core register
+                                            to its reset value
+Pending at the synchronized reset           Ends with ``apb_pslverr``, never serviced
+Taken on a ``pclk`` edge two ``clk`` cycles  Ends with ``apb_pslverr``, never serviced
+or more after ``rst_n`` falls, until the
+APB side leaves reset
+Taken after the APB side leaves reset       Completes normally
+=========================================== ==========================================
+
+The APB side leaves a core reset when STATUS bit 0 reads 0 and the
+handshake has cleared the request toggle. An access taken on the fifth
+``pclk`` edge after ``rst_n`` rises, or later, completes normally when the
+pin's previous fall was eight ``pclk`` cycles or more earlier, and one taken on
+the twelfth edge or later completes normally in every case. Where an APB
+reset overlaps, the edges are counted from the later of ``rst_n`` rising and
+the APB side leaving its own reset. These counts hold for a ``clk`` period
+of 1.25 ns or less and a ``pclk`` period of 10 ns. An access taken within
+two ``clk`` cycles after ``rst_n`` falls ends as the first or the third row
+gives, and every core register holds its reset value after the reset either
+way.
+
+STATUS bit 0 need not rise for a short core reset, while accesses to core
+registers still end with ``apb_pslverr`` until the APB side leaves reset.
+Such an access has had no effect, and software repeats it.
+
+A0, B0 and C0 have no reset handshake. There, a core reset reaches the APB
+side only through STATUS bit 0, and one shorter than five ``pclk`` cycles
+can leave the register handshake out of phase, so that the last access to a
+core register is serviced again after the reset. Chip integration holds
+``rst_n`` low for five ``pclk`` cycles or more for them (integration notes,
+section 3).
 
 8.2 APB reset
 -------------
@@ -717,16 +761,23 @@ or more.
 ``presetn`` is synchronized by two ``pclk`` flops in the same way. During APB
 reset ``apb_pready`` is low and no access is taken. An APB reset alone
 leaves fetch running, the mode bits unchanged and the counters counting. An
-access pending across either reset is ended by it: an APB reset drops it, a
-core reset completes it with ``apb_pslverr``. The APB reset clears the
+access pending across either reset is ended by it: an APB reset drops it, and
+a core reset ends it as section 8.1 gives. The APB reset clears the
 request toggle and leaves the held register index, write flag and data as
 they are. The request of a dropped write can reach the core domain ahead of
 the APB reset, so the write may or may not take effect, and software reads
 the register back. It can only write its own register with its own data,
 so ``ARBITRATION`` holds its old or its new value and no other register
 changes. The acknowledgement toggle is cleared once the APB reset reaches the
-core domain, so the first access after the reset completes on its own
-acknowledgement.
+core domain, two ``clk`` cycles after the APB side's synchronized reset and
+before the cleared request toggle can arrive there, one ``pclk`` cycle after
+it. The core side services nothing from then until the APB reset ends, so
+neither toggle's change can be taken as a request, and the first access
+after the reset completes on its own acknowledgement. In the 875 MHz grade
+an APB reset also ends a running reset handshake (section 8.1). A core
+reset whose synchronized reset overlaps the APB reset as the core domain
+sees it gets its handshake after the APB reset, and one that ends before
+needs none, since the APB reset ends every access pending across it.
 
 9 Registers
 ===========
@@ -735,19 +786,27 @@ acknowledgement.
 ----------
 
 An access is taken in its setup phase. The APB slave has no wait states for
-APB-side registers, errors, and accesses to core registers during core
-reset. An access to a core
-register crosses to ``clk`` by a toggle handshake and completes when the
-acknowledgement returns, a few ``pclk`` cycles later, with ``apb_pready`` low
-until then. Mode changes take effect between two ``clk`` cycles. An access to
-an unmapped address, a write to a read-only register, or an access to a core
-register while the core is in reset completes at once with ``apb_pslverr``
-and has no effect. The APB side takes the core to be in reset while STATUS
-bit 0 reads 1, which follows the core's synchronized reset two to three
-``pclk`` cycles late at both edges. An access taken while the core is
-already in reset but STATUS bit 0 still reads 0 has no effect, because the
-core side holds its acknowledgement and every register in reset, and it is
-ended with ``apb_pslverr`` once STATUS bit 0 rises.
+APB-side registers and errors. An access to a core register crosses to
+``clk`` by a toggle handshake and completes when the acknowledgement
+returns, a few ``pclk`` cycles later, with ``apb_pready`` low until then.
+Mode changes take effect between two ``clk`` cycles. An access to an
+unmapped address or a write to a read-only register completes at once with
+``apb_pslverr`` and has no effect.
+
+An access to a core register completes at once with ``apb_pslverr``, and
+has no effect, while the APB side holds the core in reset. It does so while
+STATUS bit 0 reads 1, and in the 875 MHz grade also on the ``pclk`` edge on
+which the reset handshake clears the request toggle (section 8.1). An
+access taken while the core is already in reset but before the APB side
+has seen it has no effect, because the core side holds its acknowledgement
+and every register in reset. It is ended with ``apb_pslverr`` once STATUS
+bit 0 rises or, in the grade, on the handshake's edge if that comes first.
+In the grade, an access to a core register taken while the synchronized
+acknowledgement differs from the request toggle, which happens only around
+a reset, also ends at once with ``apb_pslverr``, where the steppings take no
+such access and leave it waiting.
+In A0, B0 and C0 an access can also be serviced after a core reset shorter
+than five ``pclk`` cycles (section 8.1).
 
 9.2 Register map
 ----------------
