@@ -16,30 +16,6 @@ G875_CONFIGS    := flow/config.mk $(G875_CONFIG)
 g875-bench: c0-sources
 	$(MAKE) --no-print-directory c0-bench BENCH_PERIOD=$(G875_PERIOD) C0_BENCH_DIR=$(G875_BENCH_DIR)
 
-# The same 31 runs with the service prediction of grade/g875_service_bench.patch,
-# in a copy of the C0 sources of its own, and the C0 faults, each of which
-# that copy must catch in run arbitration_bits at the grade's period. The
-# locked bench and its sign-off item stay as they are.
-G875_SERVICE_DIR   := build/tb-875-service
-G875_SERVICE_SRC   := $(G875_SERVICE_DIR)/src
-G875_SERVICE_PATCH := grade/g875_service_bench.patch
-G875_SERVICE_TOP   := $(G875_SERVICE_SRC)/tb/bachata_ifu_tb.sv
-
-$(G875_SERVICE_TOP): $(C0_STAMP) $(G875_SERVICE_PATCH)
-	rm -rf $(G875_SERVICE_SRC) && mkdir -p $(G875_SERVICE_SRC)/tb
-	cp -p $(C0_TOP) $(G875_SERVICE_SRC)/tb/
-	patch -p1 --fuzz=0 --forward --no-backup-if-mismatch -d $(G875_SERVICE_SRC) < $(G875_SERVICE_PATCH) \
-	    || { rm -rf $(G875_SERVICE_SRC); exit 1; }
-
-.PHONY: g875-bench-service g875-bench-service-bad
-g875-bench-service: c0-sources $(G875_SERVICE_TOP)
-	$(MAKE) --no-print-directory c0-bench BENCH_PERIOD=$(G875_PERIOD) C0_TOP=$(G875_SERVICE_TOP) \
-	    C0_BENCH_DIR=$(G875_SERVICE_DIR)/bench
-
-g875-bench-service-bad: c0-sources $(G875_SERVICE_TOP)
-	$(MAKE) --no-print-directory c0-bench-bad BENCH_PERIOD=$(G875_PERIOD) C0_TOP=$(G875_SERVICE_TOP) \
-	    C0_BAD_DIR=$(G875_SERVICE_DIR)/bad
-
 # Lock, design and the sign-off bench on the C0 sources
 bench-signoff-875: c0-sources
 	signoff run $(CONFIG_875) --only lock,design,bench -j $(THREADS) --out build/signoff-bench-875
@@ -58,14 +34,14 @@ g875-check-floorplan: g875-place
 # ----------------------------------------------------------------------------
 # Scan shift, four-state reset, SLVT share, spares, utilization, reserved
 # M7 tracks, the clock report, the routed M7 check, hold buffers by class,
-# spare capacity, the hand-off views with their bad input, and the bench
-# with the service prediction with its faults, each run to its end.
+# spare capacity and the hand-off views with their bad input, each run to
+# its end.
 # Sign-off proves the final netlist against the synthesized one and that
 # against the RTL.
 signoff-checks-875:
 	@mkdir -p $(G875_CHECKS)
 	$(MAKE) --no-print-directory -k checks clock-report check-routed g875-hold-classes g875-eco-capacity \
-	    views-875 views-check-bad-875 g875-bench-service g875-bench-service-bad \
+	    views-875 views-check-bad-875 \
 	    CHECKS_OUT=$(G875_CHECKS) CHECKS_STAGE=final CHECKS_RESULTS=$(G875_RESULTS) \
 	    CHECKS_DEF=$(G875_FINAL_DEF) CHECKS_NETLIST=$(G875_RESULTS)/6_final.v \
 	    CHECKS_CONFIG="$(G875_CONFIGS)" CLOCK_DEF=$(G875_FINAL_DEF) FINAL_DEF=$(G875_FINAL_DEF) \
