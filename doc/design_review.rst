@@ -670,3 +670,132 @@ following table with the run or check that covers each.
        to 1,142 ps, and the shift file stays as A0 builds it. The locked
        limits are not the project's to change.
      - Sign-off's exceptions record of both modes
+
+The 875 MHz grade's reset handshake (interface specification, sections 8.1, 8.2
+and 9.1) was reviewed before its RTL was written, by a reviewer who had no
+part in the fix and was given the requirements and those sections. It
+worked core resets from one clk cycle to six pclk cycles and longer, the
+pin's edges at every phase against pclk, an APB reset meeting a core
+reset, an access in the first pclk cycle after each reset, and periods of
+1,142 and 1,250 ps, with a timing model of the text. Its faults and the
+cases that held are listed in the following table, with the fix made to the
+text before the RTL and the test that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - DR
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RST-01
+     - Step 3 said the core side holds its acknowledgement toggle while step
+       2 clears the request toggle. After an odd number of accesses, the last
+       a MODE write of 0x1, a one-cycle core reset would leave the
+       acknowledgement at 1 against a request of 0, and the held write would
+       be serviced again.
+     - High
+     - Section 8.1 states that the core reset clears the acknowledgement
+       toggle and keeps it at 0 until the answer arrives. The RTL clears it
+       in reset, as the steppings do.
+     - ``make apb-reset-sweep`` (writes completed before resets of 1 to 64
+       cycles); run ``reset_handshake``
+   * - RST-02
+     - The cleared request toggle and the answer change on the same pclk edge
+       and cross through synchronizers of their own. If the answer resolves
+       one clk cycle before the toggle, a core that stops holding at once
+       sees the stale toggle and services the held access.
+     - High
+     - The core side lowers its request one clk cycle after the answer
+       arrives and services again only from the cycle after that, which
+       covers one cycle of late resolution (section 8.1). No change to the
+       order on the APB side.
+     - ``make apb-reset-sweep`` (answer and toggle on one edge, every phase);
+       the extra cycle is held by the sweep's check that no access is
+       serviced after a reset
+   * - RST-03
+     - A one-cycle core reset that ends before an APB reset starts: the APB
+       reset ends the handshake before it is answered, and a core that holds
+       until the answer would never service again, so apb_pready would never
+       rise.
+     - High
+     - An APB reset ends a running handshake on both sides once it reaches
+       the core domain, and the APB side's answer reads high in APB reset
+       (sections 8.1 and 8.2). A core reset that ends before the APB reset
+       needs no handshake, since the APB reset ends every pending access.
+     - ``make apb-reset-sweep`` (APB reset after short core resets); run
+       ``reset_handshake`` (APB reset 0 to 24 cycles after a one-cycle core
+       reset)
+   * - RST-04
+     - A pulse of one clk period whose edges fall in the first flop's setup
+       window can be missed, while the text claimed any length from one clk
+       cycle on.
+     - Medium
+     - Section 8.1 states that a pulse shorter than two clk cycles can be
+       missed, and then resets nothing and affects no access. Every reset
+       that the synchronizer takes, one cycle or longer, is handled.
+     - ``make apb-reset-sweep`` (lengths from 1 cycle, at every phase);
+       simulation has no metastability, so the missed pulse is covered by
+       reasoning only
+   * - RST-05
+     - Two short resets: the answer to the first one's request arrives during
+       the second, and a core that stops holding on it would service a write
+       taken after the second reset.
+     - Medium
+     - The core side holds until the answer to the request raised for this
+       reset arrives. A reset during a running handshake raises a new request
+       once that one has ended (section 8.1).
+     - ``make apb-reset-sweep`` (two resets close together); run
+       ``reset_handshake`` (a write between two one-cycle resets 2 to 22
+       cycles apart)
+   * - RST-06
+     - STATUS bit 0 need not rise for a short reset, while accesses still end
+       with apb_pslverr until the APB side leaves reset, so software that
+       writes ARBITRATION once STATUS reads 0 can lose the write.
+     - Medium
+     - Sections 7.5 and 8.1 tell software to repeat an access that ends with
+       apb_pslverr. No status bit was added.
+     - ``make apb-reset-sweep`` (first access after each reset); the repeat
+       is software's
+   * - RST-07
+     - If an APB reset cleared the request toggle before the core cleared its
+       acknowledgement, the last completed access, such as a SNAPSHOT write,
+       would be serviced again.
+     - Medium
+     - No fault: the core sees the APB reset two clk cycles after the APB
+       side's synchronized reset and services nothing from then, while the
+       cleared toggle reaches it one pclk cycle later. Section 8.2 now states
+       that order.
+     - Run ``apb_reset`` (counters across APB resets); ``make apb-reset-
+       sweep`` (APB reset cases)
+   * - RST-08
+     - An access taken within a clk cycle after rst_n falls can reach the
+       core ahead of the synchronized reset and be serviced normally, while
+       the table said it ends with apb_pslverr.
+     - Low
+     - The table's third row starts two clk cycles after rst_n falls; an
+       access taken earlier ends as the first or the third row gives, and the
+       registers hold their reset values either way. Section 8.2 refers to
+       section 8.1.
+     - ``make apb-reset-sweep`` (accesses taken around the fall of rst_n)
+   * - RST-09
+     - The text did not say when the APB side lowers its answer, on which the
+       bound of twelve pclk edges depends.
+     - Low
+     - Section 8.1 step 2: the answer falls on the first edge that sees the
+       request low.
+     - ``make apb-reset-sweep`` (first access on the twelfth edge after close
+       resets)
+   * - RST-10 to RST-16
+     - Cases that held: single resets of 1 cycle to 80 ns and 200 cycles at
+       every phase and both periods (first normal access by the fifth edge);
+       the eight-pclk condition; two to four short resets (worst the tenth
+       edge against twelve); an APB reset overlapping a core reset in both
+       orders; STATUS bit 0's latency; an APB reset alone; the ARBITRATION
+       window of section 7.5 at 1,142 ps.
+     - None
+     - None needed.
+     - ``make apb-reset-sweep``; runs ``core_reset``, ``apb_reset`` and
+       ``arbitration_bits``
