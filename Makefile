@@ -20,8 +20,8 @@ include scripts/checks.mk
 include tb/bench.mk
 include eco/b0.mk
 include eco/c0.mk
-include tools/grade.mk
 include grade/grade.mk
+include tools/grade.mk
 include scripts/views.mk
 include scripts/hold.mk
 include scripts/layers.mk
@@ -62,7 +62,7 @@ equiv-layout: place
 # grade's log is printed when both are done.
 ci:
 	@mkdir -p build
-	$(MAKE) --no-print-directory b0-sources c0-sources synth-libs
+	$(MAKE) --no-print-directory b0-sources c0-sources g875-sources synth-libs
 	$(MAKE) --no-print-directory ci-grade > build/ci-grade.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory ci-steppings; steppings=$$?; \
 	wait $$grade; grade_status=$$?; \
@@ -103,7 +103,7 @@ G875_SIDE_EXIT := build/signoff-875.exit
 signoff:
 	@mkdir -p build; rm -f $(C0_SIDE_EXIT) $(G875_SIDE_EXIT)
 	$(MAKE) --no-print-directory c0-sources synth-libs
-	{ $(MAKE) --no-print-directory c0-sources g875-final-def; g_flow=$$?; \
+	{ $(MAKE) --no-print-directory g875-sources g875-final-def; g_flow=$$?; \
 	  signoff run $(CONFIG_875) -j 4; g=$$?; \
 	  $(MAKE) --no-print-directory -k signoff-checks-875; g_checks=$$?; \
 	  echo "$$g_flow $$g $$g_checks" > $(G875_SIDE_EXIT); } > $(G875_SIDE_LOG) 2>&1 & g_side=$$!; \

@@ -5,19 +5,49 @@ CONFIG_875      := signoff/bachata_ifu_875.toml
 G875_PERIOD     := 1.142
 G875_BENCH_DIR  := build/tb-875
 G875_CHECKS     := build/checks-875
-G875_CONFIGS    := flow/config.mk $(G875_CONFIG)
+G875_CONFIGS     = flow/config.mk $(G875_CONFIG)
 
 .PHONY: g875-bench bench-signoff-875 early-875 g875-check-floorplan signoff-checks-875 \
         g875-hold-classes g875-eco-capacity views-875 views-check-875 views-check-bad-875
 
 # ----------------------------------------------------------------------------
-# Testbench: the 31 runs of the C0 bench at the grade's period
+# Sources: the C0 sources with the grade's reset handshake
 # ----------------------------------------------------------------------------
-g875-bench: c0-sources
-	$(MAKE) --no-print-directory c0-bench BENCH_PERIOD=$(G875_PERIOD) C0_BENCH_DIR=$(G875_BENCH_DIR)
+# A patch that does not apply exactly stops the build. The RTL, model and
+# testbench keep their C0 names and paths below the grade's folder.
+G875_SOURCE_DIR    := build/g875/src
+G875_RTL_PATCHES   := grade/g875_reset_rtl.patch
+G875_BENCH_PATCHES :=
+G875_STAMP         := $(G875_SOURCE_DIR)/patched
+G875_RTL           := $(subst $(C0_SOURCE_DIR)/,$(G875_SOURCE_DIR)/,$(C0_RTL))
+G875_SOURCES       := $(subst $(C0_SOURCE_DIR)/,$(G875_SOURCE_DIR)/,$(C0_SOURCES))
+G875_TOP           := $(G875_SOURCE_DIR)/tb/bachata_ifu_tb.sv
 
-# Lock, design and the sign-off bench on the C0 sources
-bench-signoff-875: c0-sources
+$(G875_STAMP): $(C0_STAMP) $(G875_RTL_PATCHES) $(G875_BENCH_PATCHES)
+	rm -rf $(G875_SOURCE_DIR)
+	mkdir -p $(G875_SOURCE_DIR)
+	cp -rp $(C0_SOURCE_DIR)/rtl $(C0_SOURCE_DIR)/model $(C0_SOURCE_DIR)/tb $(G875_SOURCE_DIR)/
+	@set -e; for patch in $(G875_RTL_PATCHES) $(G875_BENCH_PATCHES); do \
+	  echo "patch $$patch"; \
+	  patch -p1 --fuzz=0 --forward --no-backup-if-mismatch -d $(G875_SOURCE_DIR) < $$patch \
+	    || { echo "$$patch does not apply"; rm -rf $(G875_SOURCE_DIR); exit 1; }; \
+	done
+	touch $@
+
+.PHONY: g875-sources
+g875-sources: $(G875_STAMP)
+
+# ----------------------------------------------------------------------------
+# Testbench: the 31 runs of the C0 bench on the grade's RTL at its period
+# ----------------------------------------------------------------------------
+G875_BENCH_ARGS = BENCH_PERIOD=$(G875_PERIOD) C0_RTL="$(G875_RTL)" C0_SOURCES="$(G875_SOURCES)" \
+    C0_TOP=$(G875_TOP) C0_MODELS="$(subst $(C0_SOURCE_DIR)/,$(G875_SOURCE_DIR)/,$(C0_MODELS))"
+
+g875-bench: g875-sources
+	$(MAKE) --no-print-directory c0-bench $(G875_BENCH_ARGS) C0_BENCH_DIR=$(G875_BENCH_DIR)
+
+# Lock, design and the sign-off bench on the grade's sources
+bench-signoff-875: g875-sources
 	signoff run $(CONFIG_875) --only lock,design,bench -j $(THREADS) --out build/signoff-bench-875
 
 # ----------------------------------------------------------------------------

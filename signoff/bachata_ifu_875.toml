@@ -44,6 +44,11 @@ from   = ["u_apb.request", "u_apb.acknowledge"]
 reason = "toggle handshake between the APB slave and the core-domain registers"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.flush", "u_apb.flushed"]
+reason = "four-phase reset handshake: the core side's flush request and the APB side's answer"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_apb.held_write", "u_apb.held_data", "u_apb.held_register"]
 reason = "APB command held in pclk until the request toggle has passed u_apb.u_sync_request"
