@@ -1,15 +1,16 @@
 # ============================================================================
 # grade.mk : synthesis, layout and equivalence of the 875 MHz grade
 # ============================================================================
-# The grade is the C0 RTL (make c0-sources) laid out anew at 875 MHz. It
-# runs the synthesis script and layout rules of the 800 MHz block, with
-# the grade's constraints and flow settings, in a build folder of its own.
+# The grade is the C0 RTL with its reset handshake (make g875-sources),
+# laid out anew at 875 MHz. It runs the synthesis script and layout rules
+# of the 800 MHz block, with the grade's constraints and flow settings, in
+# a build folder of its own.
 G875_DIR        := build/g875
 G875_SDC        := constraints/func_875.sdc
 G875_CONFIG     := flow/config_875.mk
 G875_SYNTH_OUT  := $(G875_DIR)/synth
 G875_SYNTH_NET  := $(G875_SYNTH_OUT)/bachata_ifu.v
-G875_RTL_FILES   = $(C0_RTL)
+G875_RTL_FILES   = $(G875_RTL)
 G875_WORK       := $(G875_DIR)/flow
 G875_RESULTS    := $(G875_WORK)/results/asap7/bachata_ifu/base
 G875_LOGS       := $(G875_WORK)/logs/asap7/bachata_ifu/base
@@ -20,11 +21,11 @@ G875_THREADS    ?= 8
 .PHONY: g875-synth g875-floorplan g875-place g875-cts g875-grt g875-route g875-final-def g875-equiv
 
 # ----------------------------------------------------------------------------
-# Synthesis: the C0 sources with the grade's constraints
+# Synthesis: the grade's sources with its constraints
 # ----------------------------------------------------------------------------
 g875-synth: $(G875_SYNTH_NET)
 
-$(G875_SYNTH_NET): $(C0_STAMP) $(G875_SDC) tools/synth.tcl $(SYNTH_LIBS)
+$(G875_SYNTH_NET): $(G875_STAMP) $(G875_SDC) tools/synth.tcl $(SYNTH_LIBS)
 	@mkdir -p $(G875_SYNTH_OUT)
 	rm -f $@
 	THREADS=$(THREADS) gatesyn tools/synth.tcl $(G875_SYNTH_OUT) $(G875_SDC) \
@@ -62,7 +63,7 @@ g875-final-def: $(G875_SYNTH_NET)
 	$(G875_PNR) final-def
 
 # ----------------------------------------------------------------------------
-# Equivalence: the grade's synthesized netlist against the C0 RTL
+# Equivalence: the grade's synthesized netlist against its RTL
 # ----------------------------------------------------------------------------
 g875-equiv: $(G875_SYNTH_NET) $(SYNTH_LIBS)
 	tools/eqcheck/run.sh --work $(G875_DIR)/eqcheck --netlist $(G875_SYNTH_NET) \
