@@ -27,6 +27,7 @@ include scripts/hold.mk
 include scripts/layers.mk
 include tools/probe.mk
 include scripts/capacity.mk
+include tools/regs_cells.mk
 
 # ----------------------------------------------------------------------------
 # Function: lock, design, testbench, coverage (from the RTL freeze on) and mutants

@@ -295,6 +295,145 @@ All      211    195   200  207   205   204  192 209  21             67
 ======== ====== ===== ==== ===== ===== ==== === ==== ============== =============
 
 
+9.1 Metal-only fix of the short-reset erratum (costed, not built)
+-----------------------------------------------------------------
+
+The reset handshake of the 875 MHz grade (interface specification, section
+8.1) was costed as a metal-only change of the routed C0 block. It was not
+built, and no layout, RTL or record of A0, B0 or C0 changed.
+
+The handshake adds eight registers to the register file. Five are on
+``clk`` (``flush``, ``flush_owned``, ``flush_wanted`` and the two stages of
+the synchronizer that brings the answer back), and three are on ``pclk``
+(``flushed`` and the two stages of the synchronizer that carries
+``flush``). Its gates launch, hold and release the flush request, gate the
+core side's service, and block the APB side's pending access, request toggle
+and immediate error until the answer arrives. Written as a patch on C0's
+nets and mapped onto the spare types (``make regs-patch-cells`` with the
+patch module ``eco/c0_reset_fix_patch.v``), it takes 18 gates and 8
+spare flops. Six of the flops hold their register's complement, so that
+QN gives the value itself. The patch module is a costing aid: no check of
+the repository compares it with the grade's RTL, and it was compared only
+in a simulation that is not kept.
+
+Both versions of the register file were also synthesized alone (``make
+regs-cells``). The flop count rises by exactly 8 (347 to 355). The gate
+count moves by more than the patch, because the whole module is mapped
+anew. Mapped to the spare types, 30 gates are added (1,540 to 1,578
+cells), and with the block's own cells 145 (1,175 to 1,328 cells).
+
+The cells that C0 already has are reconnected as listed in the following
+table. The instance names are those of C0's final netlist. Their roles were
+read off that netlist and have not yet been matched by function, as C0's
+ECO stage matched its own nets.
+
+==================================== ================================= ============================
+Pin of C0                            Function in C0                    New net
+==================================== ================================= ============================
+``_30769_/A``                        Immediate error, core register    ~(core_blocked | mismatch)
+                                     in reset
+``_30784_/A1``, ``_30790_/A``,       Pending access ended, read data   ~core_blocked
+``_30778_/A1``                       enable (31 bits) and bit 0
+``_39456_/B``                        Clear of the request toggle       ~core_blocked
+``_39582_/B``                        ``apb_pslverr`` on a pending      core_blocked
+                                     access
+``_30858_/C``,                       APB reset in the service of A0    Service blocked
+``spare_94_NOR2x1_3/B``              and of C0's ``ARBITRATION`` patch (APB reset, flush or wanted)
+==================================== ================================= ============================
+
+The patch also taps four nets without cutting them. These are the
+synchronized core reset, the core side's APB reset, ``core_in_reset`` and the
+XOR2 of the request toggle and the synchronized acknowledgement. STATUS bit 0
+(``_30776_``) stays on ``core_in_reset``.
+
+The handshake flops and the cut pins lie within 4 um of a point at
+(153.9, 164.1) um, beside the APB slave's ``pclk`` leaf. The only exception
+is C0's own service gate, which is 34 um south. Free spares were counted by
+distance from that point, on C0's final DEF, by the router's Tcl
+(``make spare-reach``) with the ECO stages' own test of a free spare. Two
+reaches were used. At 20 um every point of the die has a spare group, the
+reach for which the spares were placed. At 40 um lie the farthest cells
+that C0's register stage took for the same handshake (41 and 46 um). Over
+the whole block the counts agree with ``make eco-capacity``.
+
+The following table gives the cells needed by type against the free spares
+within each reach. The free flops on ``clk`` leaves serve both flop rows.
+
+==================== ====== ============ ============ ============
+Cell                 Needed Free, 20 um  Free, 40 um  Short, 40 um
+==================== ====== ============ ============ ============
+NAND2x1              3      0            1            2
+NOR2x1               7      0            4            3
+AOI22x1              1      4            10           0
+OAI22x1              2      2            7            0
+XOR2x1               0      2            9            0
+INVx1                5      0            0            5
+BUFx2                0      4            12           0
+SDFHx1 on ``clk``    5      3            7            0
+SDFHx1 on ``pclk``   3      0            0            3
+All gates            18     12           43           10
+All flops            8      3            7            1
+==================== ====== ============ ============ ============
+
+B0 and C0 took the NAND2, NOR2 and INV spares of this area. An AOI22 or
+OAI22 can stand in for each of them, with its unused inputs left on the
+group's tie cell or joined to a used one. The 14 free AOI22 and OAI22 within
+40 um that the patch does not take cover the 10 gates short, but within 20
+um only 3 are left against the 15 NAND2, NOR2 and INV needed. The gates
+therefore fit within 40 um and not within 20 um.
+
+The flops are short in two ways. Within 40 um seven free spare flops
+remain, one fewer than needed, and nine remain within 45 um. None of the
+93 spare flops hangs on ``pclk``. All 26 ungated spare flops sit on
+``clk`` leaves, and the 67 others sit behind clock gates. Three spare flops
+must therefore be moved from their ``clk`` leaf to a ``pclk`` leaf. This
+takes metal alone. The clock pin is cut from the ``clk`` leaf and wired to
+``clknet_leaf_1_pclk`` (BUFx24, 24 sinks, at (154.3, 164.3) um) or to
+``clknet_leaf_0_pclk`` (BUFx24, 24 sinks). The nearest free flops,
+``spare_41``, ``spare_95`` and ``spare_96``, lie 7 to 12 um from those
+buffers. Each ``clk`` leaf that loses a flop drives a lighter load, so its
+other registers arrive a little earlier. The ``pclk`` leaf drives up to
+three more pins and about 30 um more wire, an estimated 1 ps more at that
+leaf. Against a 10 ns period this is of no concern, but hold between
+``pclk`` registers, and the spread of any ``clk`` leaf that holds port
+registers, must be timed again. The ECO stages have no step for any of
+this yet. They keep a spare flop on its own ``clk`` leaf and take only
+its D and QN.
+
+The change needs the following further work.
+
+- Scan. No chain may cross clocks, and chain 15 alone holds ``pclk``
+  registers. Each moved flop must leave its ``clk`` chain, whose
+  neighbours are joined, and enter chain 15 next to an APB register. That
+  takes three scan links per flop, nine in all. The ``clk`` chains lose
+  three flops and chain 15 gains three.
+- Synchronizers. Each stage of the two new synchronizers is a spare flop of
+  its own group, 15 to 20 um from the next, and often on another leaf. The
+  direct QN to D paths between stages need a hold check at FF. A free BUFx2
+  can serve as a delay where one fails. The crossings check must recognize
+  the two pairs.
+- Routing and timing. The patch connects 26 spares and cuts 8 logic pins,
+  with nets of up to 40 um, in the north band by the APB slave, where B0
+  and C0 already routed. The ``clk`` side of the patch had 979 ps of slack by
+  synthesis's estimate. Its only new input to an existing path is the
+  service gate, whose net must reach two pins 31 um apart and may need a
+  BUFx2. The ``pclk`` side and both crossings are bounded by the 10 ns period
+  and the 1,250 ps crossing bound.
+- Equivalence. As for C0, the fixed RTL must be synthesized and proved, and
+  the routed netlist then proved against that synthesis, with the spare
+  flops renamed to the grade's registers. Six of the eight flops hold a
+  complement (four registers and the second stage of each synchronizer).
+  C0's netlist rename supports one such flop.
+
+In short, the fix fits in metal alone only at the edge. It needs 18 gates
+and 8 flops where the spares' own 20 um reach offers 12 gates and 3 flops.
+At 40 to 45 um it fits, with AOI22 and OAI22 in place of 10 simple gates,
+three ``clk`` spare flops moved to ``pclk`` and to chain 15, and eight of
+the nine free spare flops near the APB slave. That leaves the area with
+almost no spare flops for a later respin. The three clock pin moves and the
+scan links are outside what the ECO stages and their checks have done so far.
+
+
 10 875 MHz grade
 ================
 
