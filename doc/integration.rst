@@ -49,8 +49,9 @@ reset can leave the register handshake out of phase, and the core then
 takes the last APB access to a core register again after the reset. A MODE
 or ``ARBITRATION`` write from before the reset can then override the reset
 value, and an access that the reset ended with ``apb_pslverr`` can be
-serviced twice after it. ``make apb-reset-sweep`` shows it on each
-stepping's RTL. The steppings are frozen, so the erratum stays, and a
+serviced twice after it. A read serviced just before a core reset of any
+length can also complete after it without ``apb_pslverr`` and return 0.
+``make apb-reset-sweep-steppings`` shows both on each stepping's RTL. The steppings are frozen, so the erratum stays, and a
 metal-only fix is costed in section 9.
 
 4 Port timing budgets

@@ -722,9 +722,10 @@ accesses to core registers as the following table gives.
 =========================================== ==========================================
 Access to a core register                   Outcome
 =========================================== ==========================================
-Serviced by the core before the             Completes with or without ``apb_pslverr``;
-synchronized reset                          the reset then sets every core register
-                                            to its reset value
+Serviced by the core before the             Completes with or without ``apb_pslverr``,
+synchronized reset                          a read without it with the value that it
+                                            read; the reset then sets every core
+                                            register to its reset value
 Pending at the synchronized reset           Ends with ``apb_pslverr``, never serviced
 Taken on a ``pclk`` edge two ``clk`` cycles  Ends with ``apb_pslverr``, never serviced
 or more after ``rst_n`` falls, until the
@@ -751,7 +752,9 @@ Such an access has had no effect, and software repeats it.
 A0, B0 and C0 have no reset handshake. There, a core reset reaches the APB
 side only through STATUS bit 0, and one shorter than five ``pclk`` cycles
 can leave the register handshake out of phase, so that the last access to a
-core register is serviced again after the reset. Chip integration holds
+core register is serviced again after the reset. Their core reset also
+clears the read data, so that a read serviced just before a core reset of
+any length can complete after it without ``apb_pslverr`` and return 0. Chip integration holds
 ``rst_n`` low for five ``pclk`` cycles or more for them (integration notes,
 section 3).
 
