@@ -25,7 +25,7 @@ include tools/grade.mk
 include scripts/views.mk
 include scripts/hold.mk
 include scripts/layers.mk
-include tools/probe.mk
+include tools/sweep.mk
 include scripts/capacity.mk
 include tools/regs_cells.mk
 
@@ -73,7 +73,7 @@ ci:
 ci-steppings: bench-signoff bench-signoff-b0 bench-signoff-c0 synth c0-synth equiv place equiv-layout \
     check-floorplan early placed-layout ci-bad
 
-ci-grade: bench-signoff-875 g875-synth g875-check-floorplan early-875
+ci-grade: bench-signoff-875 apb-reset-sweep apb-reset-sweep-bad g875-synth g875-check-floorplan early-875
 
 # Each own check must fail on its bad input
 ci-bad: equiv-bad check-floorplan-bad

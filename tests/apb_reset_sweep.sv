@@ -1,0 +1,761 @@
+// ============================================================================
+// apb_reset_sweep.sv : register accesses across core and APB resets
+// ============================================================================
+`timescale 1ns/1ps
+
+module apb_reset_sweep;
+
+  // ==========================================================================
+  // Timing
+  // ==========================================================================
+  localparam longint PCLK_PS       = 10000;
+  localparam longint PCLK_FIRST_PS = 3330;
+  localparam int     TIMEOUT       = 100;
+  localparam int     BOUND_ALONE   = 5;
+  localparam int     BOUND_CLOSE   = 12;
+  localparam int     LONGEST       = 60;
+  localparam int     TRACE_LINES   = 60;
+
+  localparam logic [11:0] MODE        = 12'h000;
+  localparam logic [11:0] SNAPSHOT    = 12'h004;
+  localparam logic [11:0] CONFLICT_P0 = 12'h008;
+  localparam logic [11:0] STATUS      = 12'h018;
+  localparam logic [11:0] ARBITRATION = 12'h01C;
+  localparam logic [11:0] UNMAPPED    = 12'h040;
+
+`ifdef SWEEP_ARBITRATION
+  localparam bit HAS_ARBITRATION = 1'b1;
+`else
+  localparam bit HAS_ARBITRATION = 1'b0;
+`endif
+
+  // Phases of the first rst_n fall after a pclk edge: the first four wait for
+  // the next clk falling edge, the last four are used as they stand
+  localparam int  PHASES = 8;
+  localparam real PHASE_NS [PHASES] = '{0.6, 3.1, 5.6, 8.1, 1.73, 4.09, 6.58, 9.41};
+
+  real    period_ns = 1.25;
+  longint clk_ps    = 0;
+
+  logic clk  = 1'b0;
+  logic pclk = 1'b0;
+
+  initial begin
+    wait (clk_ps > 0);
+    forever begin
+      #(clk_ps / 2000.0) clk = 1'b1;
+      #(clk_ps / 2000.0) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(PCLK_FIRST_PS / 1000.0);
+    forever begin
+      pclk = 1'b1;
+      #5.0 pclk = 1'b0;
+      #5.0;
+    end
+  end
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  task automatic wait_until(longint t);
+    longint now = now_ps();
+    if (t > now) #((t - now) / 1000.0);
+  endtask
+
+  function automatic longint edge_ps(longint k);
+    return PCLK_FIRST_PS + (k - 1) * PCLK_PS;
+  endfunction
+
+  // pclk rising edges at or before t
+  function automatic longint edges_through(longint t);
+    return t < PCLK_FIRST_PS ? 0 : (t - PCLK_FIRST_PS) / PCLK_PS + 1;
+  endfunction
+
+  // clk falling edges are at multiples of the period
+  function automatic longint next_negedge(longint t);
+    return (t / clk_ps + 1) * clk_ps;
+  endfunction
+
+  // ==========================================================================
+  // Design, fetch idle
+  // ==========================================================================
+  logic        rst_n       = 1'b0;
+  logic        presetn     = 1'b0;
+  logic        apb_psel    = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite  = 1'b0;
+  logic [11:0] apb_paddr   = '0;
+  logic [31:0] apb_pwdata  = '0;
+  wire  [31:0] apb_prdata;
+  wire         apb_pready;
+  wire         apb_pslverr;
+
+  bachata_ifu dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .bp_valid          (1'b0),
+    .bp_ready          (),
+    .bp_restart        (1'b0),
+    .bp_kill_valid     (),
+    .bp_kill_seq       (),
+    .bp_start_addr     (48'd0),
+    .bp_taken_valid    (2'd0),
+    .bp_taken_end0     (6'd0),
+    .bp_taken_end1     (6'd0),
+    .bp_target0        (6'd0),
+    .itlb_frame        (34'd0),
+    .c0_pkt_valid      (),
+    .c0_pkt_ready      (1'b1),
+    .c0_pkt_data       (),
+    .c0_pkt_start      (),
+    .c0_pkt_end        (),
+    .c0_pkt_seq        (),
+    .c0_kill_valid     (),
+    .c0_kill_seq       (),
+    .c0_kill_all       (),
+    .c0_resteer_valid  (1'b0),
+    .c0_resteer_seq    (6'd0),
+    .c1_pkt_valid      (),
+    .c1_pkt_ready      (1'b1),
+    .c1_pkt_data       (),
+    .c1_pkt_start      (),
+    .c1_pkt_end        (),
+    .c1_pkt_seq        (),
+    .c1_kill_valid     (),
+    .c1_kill_seq       (),
+    .c1_kill_all       (),
+    .c1_resteer_valid  (1'b0),
+    .c1_resteer_seq    (6'd0),
+    .l2_req_valid      (),
+    .l2_req_ready      (1'b1),
+    .l2_req_paddr      (),
+    .l2_fill_valid     (1'b0),
+    .l2_fill_paddr     (40'd0),
+    .l2_fill_half      (1'b0),
+    .l2_fill_data      (256'd0),
+    .be_redirect_valid (1'b0),
+    .be_redirect_seq   (6'd0),
+    .ord_valid         (),
+    .ord_ready         (1'b1),
+    .ord_seq           (),
+    .ord_kill_valid    (),
+    .ord_kill_seq      (),
+    .ord_kill_all      (),
+    .pclk              (pclk),
+    .presetn           (presetn),
+    .apb_psel          (apb_psel),
+    .apb_penable       (apb_penable),
+    .apb_pwrite        (apb_pwrite),
+    .apb_paddr         (apb_paddr),
+    .apb_pwdata        (apb_pwdata),
+    .apb_prdata        (apb_prdata),
+    .apb_pready        (apb_pready),
+    .apb_pslverr       (apb_pslverr),
+    .scan_en           (1'b0),
+    .test_mode         (1'b0),
+    .scan_in           (16'd0),
+    .scan_out          ()
+  );
+
+  // ==========================================================================
+  // Accesses
+  // ==========================================================================
+  class Access;
+    string       name;
+    logic [11:0] address;
+    bit          write;
+    logic [31:0] data;
+    bit          core;
+    logic [31:0] expected;
+    string       expectation;
+    longint      take_edge;
+    longint      end_edge;
+    bit          ended;
+    bit          error;
+    bit          dropped;
+    bit          hung;
+    logic [31:0] read_data;
+    int          take_epoch;
+    int          end_epoch;
+    int          services;
+    int          service_epoch;
+
+    function new(string name, logic [11:0] address, bit write, logic [31:0] data);
+      this.name     = name;
+      this.address  = address;
+      this.write    = write;
+      this.data     = data;
+      this.expected = 'x;
+      this.core     = address[11:5] == 7'd0 && address[4:2] != STATUS[4:2] &&
+                      (address[4:2] != ARBITRATION[4:2] || HAS_ARBITRATION) &&
+                      !(write && address[4:2] >= CONFLICT_P0[4:2] && address[4:2] != ARBITRATION[4:2]);
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Rules, trace and counts
+  // ==========================================================================
+  string  case_name;
+  string  trace[$];
+  bit     case_dump;
+  int     case_shortest;
+  int     rule_count[string];
+  int     rule_longest[string];
+  string  rule_case[string];
+
+  int     cases[string];
+  int     taken_count;
+  int     error_count;
+  int     pending_completed;
+  int     pending_errors;
+  int     low_taken;
+  int     dropped_count;
+  int     bound_late;
+  int     service_count;
+  int     latest_end[string];
+  int     latest_take[string];
+
+  longint origin_edge = 0;
+
+  // Edges are named from the last edge before the first rst_n fall, once it is planned
+  function automatic string edge_name(longint k);
+    if (origin_edge == 0) return $sformatf("pclk edge %0d", k);
+    return $sformatf("pclk edge %0d (f%s%0d)", k, k < origin_edge ? "-" : "+",
+                     k < origin_edge ? origin_edge - k : k - origin_edge);
+  endfunction
+
+  function automatic void note(string text);
+    if (trace.size() < TRACE_LINES)
+      trace.push_back($sformatf("%11.3f ns  %s", $realtime, text));
+  endfunction
+
+  function automatic void broke(string rule, string detail);
+    if (!rule_count.exists(rule)) begin
+      rule_count[rule] = 0;
+      rule_case[rule]    = case_name;
+      rule_longest[rule] = 0;
+      $display("SWEEP FAIL %s: %s; %s", rule, detail, case_name);
+      case_dump = 1'b1;
+    end else if (rule_count[rule] < 3) begin
+      $display("SWEEP AGAIN %s: %s; %s", rule, detail, case_name);
+    end
+    rule_count[rule]++;
+    if (case_shortest > rule_longest[rule]) rule_longest[rule] = case_shortest;
+  endfunction
+
+  // ==========================================================================
+  // Services of the core side (RTL only)
+  // ==========================================================================
+  // Each service is charged to the access whose setup phase started the
+  // request, and each clk cycle of synchronized core reset opens an epoch.
+  Access taking;
+  Access held;
+  int    core_epoch = 0;
+
+`ifdef SWEEP_RTL
+  always @(posedge pclk) begin
+    if (apb_psel === 1'b1 && apb_penable === 1'b0 && taking != null)
+      taking.take_epoch = core_epoch;
+    if (dut.u_apb.start === 1'b1)
+      held = taking;
+  end
+
+  always @(posedge clk) begin
+    if (dut.u_apb.core_reset_n !== 1'b1) begin
+      core_epoch++;
+    end else if (dut.u_apb.service === 1'b1) begin
+      service_count++;
+      if (held == null) begin
+        note("service with no access started");
+        broke("service without an access", "the core serviced a request that no access started");
+      end else begin
+        held.services++;
+        note($sformatf("service of %s (%0d)", held.name, held.services));
+        if (held.services > 1)
+          broke("access serviced twice", $sformatf("%s serviced %0d times", held.name, held.services));
+        if (core_epoch != held.take_epoch)
+          broke("access serviced after a core reset",
+                $sformatf("%s taken on %s was serviced after a synchronized core reset that followed its take",
+                          held.name, edge_name(held.take_edge)));
+        else if (held.ended && !held.dropped)
+          broke("access serviced after it ended", $sformatf("%s serviced again after it ended", held.name));
+        held.service_epoch = core_epoch;
+      end
+    end
+  end
+
+  always @(dut.u_apb.core_reset_n)
+    note($sformatf("synchronized core reset %s", dut.u_apb.core_reset_n ? "ends" : "asserted"));
+  always @(dut.u_apb.core_in_reset)
+    note($sformatf("STATUS bit 0 becomes %b", dut.u_apb.core_in_reset));
+`endif
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+  // The setup phase is driven 1 ns after the edge before the take edge, and
+  // apb_pready is sampled mid-cycle, where a netlist's flops have settled.
+  task automatic transfer(Access a, longint take_edge, ref Access log[$]);
+    longint earliest = edges_through(now_ps() - 1001) + 2;
+    longint last;
+
+    if (take_edge < earliest) take_edge = earliest;
+    wait_until(edge_ps(take_edge - 1) + 1000);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = a.write;
+    apb_paddr   = a.address;
+    apb_pwdata  = a.data;
+    taking      = a;
+    a.take_edge = take_edge;
+    a.take_epoch = core_epoch;
+    log.push_back(a);
+    taken_count++;
+    note($sformatf("%s set up for %s", a.name, edge_name(take_edge)));
+
+    wait_until(edge_ps(take_edge) + 1000);
+    apb_penable = 1'b1;
+    last = take_edge + TIMEOUT;
+    for (longint k = take_edge; k < last; k++) begin
+      wait_until(edge_ps(k) + 6000);
+      if (presetn !== 1'b1) begin
+        a.dropped = 1'b1;
+        dropped_count++;
+        note($sformatf("%s dropped by presetn", a.name));
+        break;
+      end
+      if ($isunknown(apb_pready) || (apb_pready === 1'b1 && $isunknown(apb_pslverr))) begin
+        broke("unknown APB response", $sformatf("apb_pready %b, apb_pslverr %b during %s", apb_pready,
+                                                apb_pslverr, a.name));
+      end
+      if (apb_pready === 1'b1) begin
+        a.ended     = 1'b1;
+        a.end_edge  = k + 1;
+        a.error     = apb_pslverr === 1'b1;
+        a.read_data = apb_prdata;
+        a.end_epoch = core_epoch;
+        if (a.error) error_count++;
+        note($sformatf("%s ends on %s %s", a.name, edge_name(k + 1),
+                       a.error ? "with apb_pslverr" : $sformatf("normally, data 0x%0h", apb_prdata)));
+        wait_until(edge_ps(k + 1) + 1000);
+        break;
+      end
+    end
+    if (!a.ended && !a.dropped) begin
+      a.hung = 1'b1;
+      broke("access hung", $sformatf("%s taken on %s had no apb_pready in %0d pclk cycles", a.name,
+                                     edge_name(take_edge), TIMEOUT));
+    end
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Cases
+  // ==========================================================================
+  class Plan;
+    string  family;
+    int     kind;
+    int     lead;
+    int     phase;
+    int     lengths[$];
+    int     gaps[$];
+    bit     probe;
+    int     probe_start;
+    int     bound;
+    bit     apb;
+    real    apb_offset_ns;
+    real    apb_length_ns;
+  endclass
+
+  int case_index = 0;
+
+  function automatic logic [3:0] mode_value(int n);
+    logic [3:0] values [8] = '{4'h2, 4'h9, 4'hD, 4'h1, 4'hF, 4'h0, 4'h4, 4'hB};
+    return values[n % 8];
+  endfunction
+
+  function automatic string access_name(Plan p, int lead);
+    string kinds [4] = '{"MODE write", HAS_ARBITRATION ? "ARBITRATION write" : "SNAPSHOT write", "MODE read",
+                         "access with an address error"};
+    return $sformatf("%s taken on f%s%0d", kinds[p.kind], lead ? "-" : "+", lead);
+  endfunction
+
+  function automatic string plan_name(Plan p, longint falls[$], longint rises[$]);
+    string text;
+    string pulses = "";
+    foreach (falls[i])
+      pulses = {pulses, $sformatf("%s%0d clk cycles (%.3f to %.3f ns)", i ? " then " : "",
+                                  p.lengths[i], falls[i] / 1000.0, rises[i] / 1000.0)};
+    text = $sformatf("%s case %0d at %.3f ns: core reset of %s, first fall %.3f ns after %s %s, %s",
+                     p.family, case_index, clk_ps / 1000.0, pulses,
+                     ((falls[0] - PCLK_FIRST_PS) % PCLK_PS) / 1000.0, edge_name(edges_through(falls[0])),
+                     p.phase < 4 ? "on a clk falling edge" : "at an arbitrary time", access_name(p, p.lead));
+    if (p.apb)
+      text = {text, $sformatf(", presetn low %.1f ns from %.1f ns after the first fall", p.apb_length_ns,
+                              p.apb_offset_ns)};
+    return text;
+  endfunction
+
+  task automatic run_case(Plan p);
+    Access      log[$];
+    Access      a;
+    longint     falls[$];
+    longint     rises[$];
+    longint     take_edge;
+    longint     time_ps;
+    longint     reference;
+    longint     rise_edges;
+    longint     apb_fall = 0;
+    longint     apb_rise = 0;
+    logic [3:0] prime_mode = mode_value(case_index);
+    logic [1:0] prime_arbitration = 2'(case_index % 3);
+    int         first_post;
+
+    case_index++;
+    origin_edge = 0;
+    trace.delete();
+    case_dump = 1'b0;
+    case_name = $sformatf("%s case %0d", p.family, case_index);
+    case_shortest = p.lengths[0];
+    foreach (p.lengths[i])
+      if (p.lengths[i] < case_shortest) case_shortest = p.lengths[i];
+    if (!cases.exists(p.family)) begin
+      cases[p.family]       = 0;
+      latest_end[p.family]  = 0;
+      latest_take[p.family] = 0;
+    end
+    cases[p.family]++;
+
+    // Registers away from their reset values, in either order
+    if (HAS_ARBITRATION && case_index % 2) begin
+      a = new($sformatf("ARBITRATION write 0x%0h", prime_arbitration), ARBITRATION, 1'b1, 32'(prime_arbitration));
+      transfer(a, 0, log);
+    end
+    a = new($sformatf("MODE write 0x%0h", prime_mode), MODE, 1'b1, 32'(prime_mode));
+    transfer(a, 0, log);
+    if (HAS_ARBITRATION && !(case_index % 2)) begin
+      a = new($sformatf("ARBITRATION write 0x%0h", prime_arbitration), ARBITRATION, 1'b1, 32'(prime_arbitration));
+      transfer(a, 0, log);
+    end
+    foreach (log[i])
+      if (log[i].error || log[i].hung)
+        broke("write before the reset failed", $sformatf("%s did not complete", log[i].name));
+    log.delete();
+
+    // Resets, timed from the pending access's take edge
+    take_edge = edges_through(now_ps()) + 2;
+    time_ps = edge_ps(take_edge + p.lead) + longint'(PHASE_NS[p.phase] * 1000.0);
+    if (p.phase < 4) time_ps = next_negedge(time_ps);
+    foreach (p.lengths[i]) begin
+      falls.push_back(time_ps);
+      rises.push_back(time_ps + p.lengths[i] * clk_ps);
+      time_ps = rises[i] + (i < p.gaps.size() ? p.gaps[i] : 0) * clk_ps;
+    end
+    origin_edge = edges_through(falls[0]);
+    rise_edges  = edges_through(rises[$]);
+    reference  = rise_edges;
+    if (p.apb) begin
+      apb_fall  = falls[0] + longint'(p.apb_offset_ns * 1000.0);
+      apb_rise  = apb_fall + longint'(p.apb_length_ns * 1000.0);
+      // The APB side leaves its reset on the third edge after presetn rises,
+      // the first on which its registers leave their reset values
+      if (edges_through(apb_rise) + 3 > reference) reference = edges_through(apb_rise) + 3;
+    end
+    case_name = plan_name(p, falls, rises);
+
+    fork
+      begin
+        foreach (falls[i]) begin
+          wait_until(falls[i]);
+          rst_n = 1'b0;
+          note("rst_n falls");
+          wait_until(rises[i]);
+          rst_n = 1'b1;
+          note($sformatf("rst_n rises; the bound is %s", edge_name(reference + p.bound)));
+        end
+      end
+      if (p.apb) begin
+        wait_until(apb_fall);
+        presetn = 1'b0;
+        note("presetn falls");
+        wait_until(apb_rise);
+        presetn = 1'b1;
+        note("presetn rises");
+      end
+      if (p.apb) begin
+        // apb_pready low from the third edge after presetn falls to the APB side's leaving
+        for (longint k = edges_through(apb_fall) + 3; k <= edges_through(apb_rise) + 2; k++) begin
+          wait_until(edge_ps(k) + 6000);
+          if (apb_pready !== 1'b0)
+            broke("apb_pready high in APB reset", $sformatf("apb_pready %b after %s", apb_pready, edge_name(k)));
+        end
+      end
+      begin
+        // Access pending across the reset
+        case (p.kind)
+          0: a = new($sformatf("MODE write 0x%0h", mode_value(case_index + 3)), MODE, 1'b1,
+                     32'(mode_value(case_index + 3)));
+          1: if (HAS_ARBITRATION) a = new("ARBITRATION write 0x0", ARBITRATION, 1'b1, 32'hFFFF_FFFC);
+             else                 a = new("SNAPSHOT write", SNAPSHOT, 1'b1, 32'h0);
+          2: begin
+               a = new("MODE read", MODE, 1'b0, 32'h0);
+               a.expected = 32'(prime_mode);
+               a.expectation = "the value written before the reset";
+             end
+          default:
+            case (case_index % 3)
+              0: a = new("CONFLICT_P0 write", CONFLICT_P0, 1'b1, 32'h5);
+              1: a = new("unmapped read of 0x040", UNMAPPED, 1'b0, 32'h0);
+              default:
+                if (HAS_ARBITRATION) a = new("STATUS write", STATUS, 1'b1, 32'h1);
+                else                 a = new("unmapped read of 0x01C", ARBITRATION, 1'b0, 32'h0);
+            endcase
+        endcase
+        transfer(a, take_edge, log);
+        if (a.core && a.ended) begin
+          if (a.error) pending_errors++;
+          else         pending_completed++;
+        end
+
+        // MODE writes taken while rst_n is low or between two resets
+        if (!p.apb) begin
+          int n = 0;
+          forever begin
+            longint k = edges_through(now_ps() - 1001) + 2;
+            if (k <= edges_through(falls[0])) k = edges_through(falls[0]) + 1;
+            if (edge_ps(k) >= rises[$]) break;
+            a = new($sformatf("MODE write 0x%0h in reset", mode_value(case_index + 5 + n)), MODE, 1'b1,
+                    32'(mode_value(case_index + 5 + n)));
+            transfer(a, k, log);
+            n++;
+          end
+        end
+
+        // Reads after the reset
+        first_post = log.size();
+        if (p.probe) begin
+          longint k = reference + p.probe_start;
+          while (1) begin
+            a = new("MODE read", MODE, 1'b0, 32'h0);
+            a.expected = 32'h6;
+            a.expectation = "the reset value";
+            transfer(a, k, log);
+            if (a.take_edge >= reference + BOUND_CLOSE || a.hung) break;
+            k = 0;
+          end
+        end else begin
+          a = new("MODE read", MODE, 1'b0, 32'h0);
+          a.expected = 32'h6;
+          a.expectation = "the reset value";
+          transfer(a, reference + p.bound, log);
+          if (a.take_edge != reference + p.bound) begin
+            bound_late++;
+            note($sformatf("first access after the reset taken late, on %s", edge_name(a.take_edge)));
+          end
+        end
+        if (HAS_ARBITRATION) begin
+          a = new("ARBITRATION read", ARBITRATION, 1'b0, 32'h0);
+          a.expected = 32'h3;
+          a.expectation = "the reset value";
+          transfer(a, 0, log);
+        end
+        a = new("snapshot read", CONFLICT_P0 + 12'(4 * (case_index % 4)), 1'b0, 32'h0);
+        a.expected = 32'h0;
+        a.expectation = "the reset value";
+        transfer(a, 0, log);
+      end
+    join
+
+    // ------------------------------------------------------------------------
+    // Outcomes against the table of section 8.1
+    // ------------------------------------------------------------------------
+    foreach (log[i]) begin
+      longint take_ps;
+      bit     low;
+      a = log[i];
+      if (a.dropped || a.hung) continue;
+      // An access taken within two clk cycles after rst_n falls may end either way
+      take_ps = edge_ps(a.take_edge);
+      low = 1'b0;
+      foreach (falls[j])
+        if (take_ps >= falls[j] + 2 * clk_ps && take_ps < rises[j]) low = 1'b1;
+      if (low) low_taken++;
+
+      if (!a.core) begin
+        if (!a.error)
+          broke("address error completed", $sformatf("%s completed without apb_pslverr", a.name));
+        else if (a.end_edge != a.take_edge + 1)
+          broke("address error not at once", $sformatf("%s taken on %s ended on %s", a.name,
+                                                       edge_name(a.take_edge), edge_name(a.end_edge)));
+        continue;
+      end
+
+      if (low && !a.error)
+        broke("access taken in reset completed",
+              $sformatf("%s taken on %s, two clk cycles or more into a core reset, completed", a.name,
+                        edge_name(a.take_edge)));
+      if (a.take_edge >= reference + p.bound && a.error)
+        broke("access on or after the bound ended with apb_pslverr",
+              $sformatf("%s taken on edge %0d after the reference edge ended with apb_pslverr", a.name,
+                        a.take_edge - reference));
+      if (!a.error && !$isunknown(a.expected) && a.read_data !== a.expected)
+        broke(i >= first_post ? "register not at its reset value" : "pending read completed with wrong data",
+              $sformatf("%s taken on %s returned 0x%0h, not 0x%0h (%s)", a.name, edge_name(a.take_edge),
+                        a.read_data, a.expected, a.expectation));
+`ifdef SWEEP_RTL
+      if (!a.error && (a.services != 1 || a.service_epoch != a.take_epoch))
+        broke("completed access not serviced once", $sformatf("%s completed after %0d services", a.name,
+                                                              a.services));
+      if (a.error && a.services > 0 && a.service_epoch == a.end_epoch)
+        broke("access ended with apb_pslverr was serviced",
+              $sformatf("%s ended with apb_pslverr after a service that no core reset followed", a.name));
+`endif
+
+      if (a.error && a.end_edge - reference > latest_end[p.family])
+        latest_end[p.family] = a.end_edge - reference;
+      if (a.error && a.take_edge - reference > latest_take[p.family])
+        latest_take[p.family] = a.take_edge - reference;
+    end
+
+    if (case_dump)
+      foreach (trace[i]) $display("SWEEP TRACE %s", trace[i]);
+
+    wait_until(edge_ps(edges_through(now_ps()) + 3) + 1000);
+  endtask
+
+  // ==========================================================================
+  // Sweep
+  // ==========================================================================
+  task automatic isolated(int length, int phase, int kind, int lead, bit probe);
+    Plan p = new();
+    p.family = probe ? "probe" : "isolated";
+    p.kind   = kind;
+    p.lead   = lead;
+    p.phase  = phase;
+    p.lengths.push_back(length);
+    p.probe  = probe;
+    p.probe_start = 1 + (length + phase) % 4;
+    p.bound  = BOUND_ALONE;
+    run_case(p);
+  endtask
+
+  task automatic close_pair(int first, int gap, int second, int phase, bit probe);
+    Plan p = new();
+    p.family = "double";
+    p.kind   = (first + gap + second + phase) % 4;
+    p.lead   = phase % 2;
+    p.phase  = phase;
+    p.lengths.push_back(first);
+    p.lengths.push_back(second);
+    p.gaps.push_back(gap);
+    p.probe  = probe;
+    p.probe_start = 1 + (first + gap + second + phase) % 11;
+    p.bound  = BOUND_CLOSE;
+    run_case(p);
+  endtask
+
+  task automatic with_apb(int length, real offset_ns, real apb_length_ns, int phase);
+    Plan p = new();
+    p.family = "apb";
+    p.kind   = 0;
+    p.lead   = offset_ns < 0 ? 3 : 0;
+    p.phase  = phase;
+    p.lengths.push_back(length);
+    p.probe  = phase >= 4;
+    p.probe_start = 1 + (length + phase + int'(apb_length_ns)) % 5;
+    p.bound  = BOUND_ALONE;
+    p.apb    = 1'b1;
+    p.apb_offset_ns = offset_ns;
+    p.apb_length_ns = apb_length_ns;
+    run_case(p);
+  endtask
+
+  task automatic sweep();
+    int  lengths_first [5]  = '{1, 3, 8, 21, 34};
+    int  gaps [3]           = '{1, 6, 24};
+    int  lengths_second [3] = '{1, 5, 30};
+    int  apb_lengths [4]    = '{1, 4, 17, 50};
+    real apb_pulses [3]     = '{14.6, 37.3, 61.9};
+    real offsets [6];
+
+    // Single core resets of every length at every phase
+    for (int length = 1; length <= LONGEST; length++)
+      for (int phase = 0; phase < PHASES; phase++) begin
+        for (int kind = 0; kind < 4; kind++)
+          for (int lead = 0; lead < 3; lead++)
+            isolated(length, phase, kind, lead, 1'b0);
+        isolated(length, phase, (length + phase) % 4, phase % 3, 1'b1);
+      end
+
+    // Two core resets within eight pclk cycles
+    foreach (lengths_first[i])
+      foreach (gaps[j])
+        foreach (lengths_second[k])
+          for (int phase = 0; phase < PHASES; phase++)
+            close_pair(lengths_first[i], gaps[j], lengths_second[k], phase, phase >= 4);
+
+    // APB reset meeting a core reset
+    foreach (apb_lengths[i]) begin
+      real core_ns = apb_lengths[i] * clk_ps / 1000.0;
+      offsets = '{-21.7, -8.2, 0.9, core_ns / 2.0, core_ns + 3.1, core_ns + 24.9};
+      foreach (offsets[j])
+        foreach (apb_pulses[k])
+          for (int phase = 0; phase < PHASES; phase += 3)
+            with_apb(apb_lengths[i], offsets[j], apb_pulses[k], phase);
+    end
+  endtask
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_ps = 2 * longint'(period_ns * 500.0);
+    $display("SWEEP clk period %.3f ns, pclk period 10 ns%s%s", clk_ps / 1000.0,
+             HAS_ARBITRATION ? ", ARBITRATION checked" : "",
+`ifdef SWEEP_RTL
+             ", services counted inside the design"
+`else
+             ", port-level checks only"
+`endif
+             );
+
+    // Bring-up, outside the sweep
+    wait_until(edge_ps(6) + 4200);
+    presetn = 1'b1;
+    wait_until(next_negedge(edge_ps(8)));
+    rst_n = 1'b1;
+    wait_until(edge_ps(40) + 1000);
+
+    sweep();
+
+    // ------------------------------------------------------------------------
+    // Summary
+    // ------------------------------------------------------------------------
+    foreach (cases[family])
+      $display("SWEEP %s: %0d cases", family, cases[family]);
+    $display("SWEEP accesses: %0d taken, %0d ended with apb_pslverr, %0d dropped by presetn", taken_count,
+             error_count, dropped_count);
+    $display("SWEEP pending core accesses: %0d completed, %0d ended with apb_pslverr", pending_completed,
+             pending_errors);
+    $display("SWEEP accesses taken two clk cycles or more into a core reset: %0d", low_taken);
+    $display("SWEEP first accesses taken after the bound because the bus was busy: %0d", bound_late);
+`ifdef SWEEP_RTL
+    $display("SWEEP services of the core side: %0d", service_count);
+`endif
+    foreach (latest_end[family])
+      $display("FIGURE sweep.%s.latest_error_edge %0d", family, latest_end[family]);
+    foreach (latest_take[family])
+      $display("FIGURE sweep.%s.latest_error_take_edge %0d", family, latest_take[family]);
+    foreach (rule_count[rule])
+      $display("SWEEP rule \"%s\" broken in %0d cases, with core resets as long as %0d clk cycles, first %s",
+               rule, rule_count[rule], rule_longest[rule], rule_case[rule]);
+    if (rule_count.num() == 0) $display("SWEEP PASS");
+    else                       $display("SWEEP FAILED %0d rules broken", rule_count.num());
+    $finish;
+  end
+
+endmodule
