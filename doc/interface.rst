@@ -735,11 +735,12 @@ Taken after the APB side leaves reset       Completes normally
 
 The APB side leaves a core reset when STATUS bit 0 reads 0 and the
 handshake has cleared the request toggle. An access taken on the fifth
-``pclk`` edge after ``rst_n`` rises, or later, completes normally when the
-pin's previous fall was eight ``pclk`` cycles or more earlier, and one taken on
-the twelfth edge or later completes normally in every case. Where an APB
-reset overlaps, the edges are counted from the later of ``rst_n`` rising and
-the APB side leaving its own reset. These counts hold for a ``clk`` period
+``pclk`` edge after ``rst_n`` rises, or later, completes normally when no
+other core reset started in the eight ``pclk`` cycles before this one, and
+one taken on the twelfth edge or later completes normally in every case.
+Where an APB reset overlaps, the edges are counted from the later of
+``rst_n`` rising and the third ``pclk`` edge after ``presetn`` rises, the
+first on which the APB side is out of its own reset. These counts hold for a ``clk`` period
 of 1.25 ns or less and a ``pclk`` period of 10 ns. An access taken within
 two ``clk`` cycles after ``rst_n`` falls ends as the first or the third row
 gives, and every core register holds its reset value after the reset either
@@ -807,9 +808,8 @@ bit 0 rises or, in the grade, on the handshake's edge if that comes first.
 In the grade, an access to a core register taken while the synchronized
 acknowledgement differs from the request toggle, which happens only around
 a reset, also ends at once with ``apb_pslverr``, where the steppings take no
-such access and leave it waiting.
-In A0, B0 and C0 an access can also be serviced after a core reset shorter
-than five ``pclk`` cycles (section 8.1).
+such access and leave it waiting. In A0, B0 and C0 an access can also be
+serviced after a core reset shorter than five ``pclk`` cycles (section 8.1).
 
 9.2 Register map
 ----------------
