@@ -700,7 +700,7 @@ text before the RTL and the test that covers each.
      - Section 8.1 states that the core reset clears the acknowledgement
        toggle and keeps it at 0 until the answer arrives. The RTL clears it
        in reset, as the steppings do.
-     - ``make apb-reset-sweep`` (writes completed before resets of 1 to 64
+     - ``make apb-reset-sweep`` (writes completed before resets of 1 to 60
        cycles); run ``reset_handshake``
    * - RST-02
      - The cleared request toggle and the answer change on the same pclk edge
