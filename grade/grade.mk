@@ -14,10 +14,11 @@ G875_CONFIGS     = flow/config.mk $(G875_CONFIG)
 # Sources: the C0 sources with the grade's reset handshake
 # ----------------------------------------------------------------------------
 # A patch that does not apply exactly stops the build. The RTL, model and
-# testbench keep their C0 names and paths below the grade's folder.
+# testbench keep their C0 names and paths below the grade's folder. The
+# grade's bench patch adds run reset_handshake and changes no other run.
 G875_SOURCE_DIR    := build/g875/src
 G875_RTL_PATCHES   := grade/g875_reset_rtl.patch
-G875_BENCH_PATCHES :=
+G875_BENCH_PATCHES := grade/g875_bench.patch
 G875_STAMP         := $(G875_SOURCE_DIR)/patched
 G875_RTL           := $(subst $(C0_SOURCE_DIR)/,$(G875_SOURCE_DIR)/,$(C0_RTL))
 G875_SOURCES       := $(subst $(C0_SOURCE_DIR)/,$(G875_SOURCE_DIR)/,$(C0_SOURCES))
@@ -38,17 +39,19 @@ $(G875_STAMP): $(C0_STAMP) $(G875_RTL_PATCHES) $(G875_BENCH_PATCHES)
 g875-sources: $(G875_STAMP)
 
 # ----------------------------------------------------------------------------
-# Testbench: the 31 runs of the C0 bench on the grade's RTL at its period
+# Testbench: the C0 bench's 31 runs and the grade's run reset_handshake,
+# on the grade's RTL at its period
 # ----------------------------------------------------------------------------
 G875_BENCH_ARGS = BENCH_PERIOD=$(G875_PERIOD) C0_RTL="$(G875_RTL)" C0_SOURCES="$(G875_SOURCES)" \
-    C0_TOP=$(G875_TOP) C0_MODELS="$(subst $(C0_SOURCE_DIR)/,$(G875_SOURCE_DIR)/,$(C0_MODELS))"
+    C0_TOP=$(G875_TOP) C0_MODELS="$(subst $(C0_SOURCE_DIR)/,$(G875_SOURCE_DIR)/,$(C0_MODELS))" \
+    C0_RUNS="$(BENCH_RUNS) arbitration arbitration_bits reset_handshake"
 
 g875-bench: g875-sources
 	$(MAKE) --no-print-directory c0-bench $(G875_BENCH_ARGS) C0_BENCH_DIR=$(G875_BENCH_DIR)
 
-# Lock, design and the sign-off bench on the grade's sources
+# Lock, design, the sign-off bench, coverage and mutants on the grade's sources
 bench-signoff-875: g875-sources
-	signoff run $(CONFIG_875) --only lock,design,bench -j $(THREADS) --out build/signoff-bench-875
+	signoff run $(CONFIG_875) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-bench-875
 
 # ----------------------------------------------------------------------------
 # Placed grade
@@ -64,14 +67,15 @@ g875-check-floorplan: g875-place
 # ----------------------------------------------------------------------------
 # Scan shift, four-state reset, SLVT share, spares, utilization, reserved
 # M7 tracks, the clock report, the routed M7 check, hold buffers by class,
-# spare capacity and the hand-off views with their bad input, each run to
+# spare capacity, the hand-off views with their bad input, and the reset
+# sweep on the RTL, on its bad input and on the final netlist, each run to
 # its end.
 # Sign-off proves the final netlist against the synthesized one and that
 # against the RTL.
 signoff-checks-875:
 	@mkdir -p $(G875_CHECKS)
 	$(MAKE) --no-print-directory -k checks clock-report check-routed g875-hold-classes g875-eco-capacity \
-	    views-875 views-check-bad-875 \
+	    views-875 views-check-bad-875 apb-reset-sweep apb-reset-sweep-bad apb-reset-sweep-netlist \
 	    CHECKS_OUT=$(G875_CHECKS) CHECKS_STAGE=final CHECKS_RESULTS=$(G875_RESULTS) \
 	    CHECKS_DEF=$(G875_FINAL_DEF) CHECKS_NETLIST=$(G875_RESULTS)/6_final.v \
 	    CHECKS_CONFIG="$(G875_CONFIGS)" CLOCK_DEF=$(G875_FINAL_DEF) FINAL_DEF=$(G875_FINAL_DEF) \

@@ -69,6 +69,15 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added after synthesis"
 
+# The grade's own run of its reset handshake, in its copy of the C0
+# testbench (grade/g875_bench.patch). The design's bench already holds the
+# twelve runs that sign-off allows, so the run stands here, where it counts
+# for coverage and mutants outside a release run.
+[[extra_bench]]
+top      = "bachata_ifu_tb"
+files    = ["build/g875/src/model/ifu_ref_model.sv", "build/g875/src/tb/bachata_ifu_tb.sv"]
+plusargs = ["+test=reset_handshake +period_ns=1.142"]
+
 # Fill priority, from the arbitration run with both bits at their reset
 # value: the largest FILL_WAIT rise between two beat writes, and the packet
 # cycles that a ready cluster loses to a line's first and to its second beat
