@@ -46,10 +46,24 @@ export BANK_CHANNEL_FOOT      = 2.0
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+# A spare flop whose nearest leaf with room lies beyond 25 um takes the
+# nearest leaf that already has its two spare flops. On this RTL the third
+# spare flop of bank 11's channel hung on a leaf 100 um away, with 82 ps
+# of clock slew at the typical corner against the limit of 60.
+export SPARE_FULL_LEAF_REACH  = 25
+
 # Repair at placement buffers some scan hops with pairs of inverters, which
 # the leaf-by-leaf reordering of the chains must pass. Without it p875-5
 # reordered 1 chain of 16 and put 10,124 hold cells on scan inputs.
 export SCAN_HOP_INVERTERS     = 1
+
+# The driver of a feed that SRAM leaves moved beyond CLOCK_FEED_SHIFT is
+# resized to restore its registers' arrival. In p875-8 two BUFx5 feeds
+# took six and four BUFx12f SRAM leaves, their registers came 17 to 37 ps
+# late, the leaf resizing upsized every leaf below them, and the feeds'
+# slew reached 155 and 203 ps, with port registers up to 77.5 ps from
+# the mean.
+export CLOCK_FEED_RESIZE      = 1
 
 # ----------------------------------------------------------------------------
 # Repair after the tree
@@ -61,6 +75,12 @@ export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_
 # routed, the worst the test enables of clock gates behind an inverter
 # that drives 19 of them, which the repairs on estimated wires had left.
 export ROUTED_SLEW_REPAIR     = 1
+
+# Hold chains ahead of a late endpoint are moved onto the short input that
+# needs them, after the first routed hold round. In p875-8 the enable
+# registers of the port inputs were the flow's worst paths, each behind
+# 167 to 222 ps of hold cells that only its data port's branch needed.
+export HOLD_BRANCH_SETUP      = 100
 
 # ----------------------------------------------------------------------------
 # Routing

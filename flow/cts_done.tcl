@@ -182,9 +182,13 @@ foreach inst [$block getInsts] {
         continue
     }
     set candidates {}
+    set full_nets  {}
     foreach leaf $register_leaves {
         set net [lindex $leaf 2]
-        if {[dict exists $spares_on $net] && [dict get $spares_on $net] >= $::env(SPARE_FLOPS_PER_LEAF)} continue
+        if {[dict exists $spares_on $net] && [dict get $spares_on $net] >= $::env(SPARE_FLOPS_PER_LEAF)} {
+            lappend full_nets $net
+            continue
+        }
         set nearest 1e18
         foreach point [dict get $sinks_of $net] {
             set nearest [expr {min($nearest, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
@@ -197,6 +201,20 @@ foreach inst [$block getInsts] {
     set best [lindex $candidates 0]
     foreach candidate $candidates {
         if {[lindex $candidate 0] == 0} { set best $candidate; break }
+    }
+
+    # With SPARE_FULL_LEAF_REACH set, a spare flop whose leaf with room lies
+    # farther than that takes the nearest leaf at its limit instead. Where
+    # the channel of bank 11 had two leaves, each with two spare flops, a
+    # third flop went to a leaf 100 um away, and its clock slew reached 82 ps.
+    if {[info exists ::env(SPARE_FULL_LEAF_REACH)] && [lindex $best 1] > $::env(SPARE_FULL_LEAF_REACH) * $dbu} {
+        foreach net $full_nets {
+            set nearest 1e18
+            foreach point [dict get $sinks_of $net] {
+                set nearest [expr {min($nearest, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
+            }
+            if {$nearest < [lindex $best 1]} { set best [list 1 $nearest $net] }
+        }
     }
     lassign $best class distance net
     [$inst findITerm CLK] connect $net
@@ -413,6 +431,60 @@ foreach entry $macros {
     incr index
 }
 close $report
+
+# ----------------------------------------------------------------------------
+# Drivers of crowded feeds
+# ----------------------------------------------------------------------------
+# Where no feed met every limit, an SRAM leaf took one that moves its
+# registers by more than CLOCK_FEED_SHIFT, and several leaves on one feed
+# add up. With CLOCK_FEED_RESIZE set, the driver of such a feed takes the
+# size that brings its witness nearest the arrival it had before the SRAM
+# leaves, feeds nearest the root first, so that the leaf resizing below
+# starts from a balanced tree again.
+if {[info exists ::env(CLOCK_FEED_RESIZE)] && $::env(CLOCK_FEED_RESIZE)} {
+    estimate_parasitics -placement
+    set feeds {}
+    foreach inst [$block getInsts] {
+        if {![string match clk_macro_leaf_* [$inst getName]]} continue
+        set feed [[$inst findITerm A] getNet]
+        set driver [[driver_of $feed] getInst]
+        set at [clock_arrival "[$driver getName]/A" slow]
+        if {![dict exists $feeds $feed] && $at ne ""} { dict set feeds $feed $at }
+    }
+    set resized_feeds 0
+    foreach {feed at} [lsort -stride 2 -index 1 -real $feeds] {
+        if {![dict exists $witnesses $feed]} continue
+        lassign [dict get $witnesses $feed] witness before
+        if {$witness eq ""} continue
+        set shift [expr {[clock_arrival $witness slow] - $before}]
+        if {$shift <= $::env(CLOCK_FEED_SHIFT)} continue
+        set driver [[driver_of $feed] getInst]
+        set first  [[$driver getMaster] getName]
+        set sizes  $::env(SPARE_LEAF_CELLS)
+        set best   [list [expr {abs($shift)}] $first]
+        foreach cell [lrange $sizes [expr {max([lsearch -exact $sizes $first], 0)}] end] {
+            $driver swapMaster [$db findMaster $cell]
+            set trial [expr {[clock_arrival $witness slow] - $before}]
+            if {abs($trial) < [lindex $best 0]} { set best [list [expr {abs($trial)}] $cell] }
+        }
+        $driver swapMaster [$db findMaster [lindex $best 1]]
+        set after [expr {[clock_arrival $witness slow] - $before}]
+        puts [format "Clock tree: feed %s moved %.1f ps by its SRAM leaves, driver %s from %s to %s, %+.1f ps left" \
+            [$feed getName] $shift [$driver getName] $first [lindex $best 1] $after]
+        incr resized_feeds
+    }
+    set worst {0.0 ""}
+    foreach entry $macros {
+        set pin  [lindex $entry 0]
+        set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+        foreach corner $corners {
+            set off [expr {[clock_arrival $name $corner] - [dict get $means $corner]}]
+            if {abs($off) > abs([lindex $worst 0])} { set worst [list $off "$name, $corner"] }
+        }
+    }
+    puts [format "Clock tree: %d feed drivers resized for their SRAM leaves, worst SRAM clock pin %+.1f ps from the mean (%s)" \
+        $resized_feeds {*}$worst]
+}
 
 # ----------------------------------------------------------------------------
 # Leaves of port registers
