@@ -1152,7 +1152,10 @@ can always recreate the A0 database on which the B0 scripts run.
 The grade ``bachata_ifu_875`` is a new implementation of the C0 design for
 a core clock of 875 MHz. Its RTL is the C0 RTL that ``make c0-sources``
 builds, with both ``ARBITRATION`` bits at their reset value giving B0's
-rules, and every other target of this specification holds for it. A0, B0
+rules, and with the reset handshake of the register file
+(``grade/g875_reset_rtl.patch``, interface specification, section 8.1),
+which ``make g875-sources`` applies to a copy. Every other target of this
+specification holds for it. A0, B0
 and C0 stay as they are. This section derives the grade's budget before
 any routed run, from the reports of run r25 (the whole sign-off of release
 1.2), and states the levers that close each stage. The grade's results are
@@ -1407,61 +1410,53 @@ The grade has 38,162 placed cells by the count of the SLVT check (A0:
 ------------
 
 The grade's results against the targets of this specification are listed
-in the following table. The sign-off figures are those of layout p875-7
-(``signoff run --record``, commit 7ec47a1), and the own checks' those of
-``make signoff-checks-875`` on the same layout. The whole run of release
-2.0 (run r28, commit 4eb2648) rebuilt the same layout byte for byte and
-gave the same figures.
+in the following table. The figures are those of layout p875-17, on the
+grade's RTL with its reset handshake, from ``signoff run`` and ``make
+signoff-checks-875`` on a development build of commit 9351c17's inputs.
+Release 2.0's layout p875-7, on the C0 RTL, is given beside it.
 
-=================================== =============================== ===================
-Target                              Grade                           Check
-=================================== =============================== ===================
-Setup at SS, 5% OCV, 1,142 ps       +31.0 ps                        sign-off slack
-Hold at FF, hand-off 10 ps          +17.0 ps                        sign-off slack
-Throughput, latency                 2.0 blocks a cycle, 8 cycles    sign-off bench
-SLVT share, at most 25%             6.41% of 38,162 cells           own check
-Utilization at floorplan, 46%       45.90%                          own check
-Spare cells                         3.49% of cell area, 18.72 um    own check
-                                    worst reach, 84 spare flops on
+=================================== =============================== =============================== ===================
+Target                              p875-17                         p875-7 (release 2.0)            Check
+=================================== =============================== =============================== ===================
+Setup at SS, 5% OCV, 1,142 ps       +33.4 ps                        +31.0 ps                        sign-off slack
+Hold at FF, hand-off 10 ps          +17.1 ps                        +17.0 ps                        sign-off slack
+Throughput, latency                 2.0 blocks a cycle, 8 cycles    the same                        sign-off bench
+Bench, coverage, mutants            pass; 100% of lines and         open                            sign-off bench,
+                                    branches; 28 of 30, 16 of 20                                    coverage, mutants
+SLVT share, at most 25%             3.42% of 37,651 cells           6.41% of 38,162 cells           own check
+Utilization at floorplan, 46%       45.91%                          45.90%                          own check
+Spare cells                         3.41% of cell area, 18.82 um    3.49%, 18.72 um, 84 spare       own check
+                                    worst reach, 82 spare flops on  flops
                                     working leaves and chains
-Static IR drop, 3% per rail         0.70%                           sign-off ir
-Reserved M7 tracks                  no shape on one                 own checks
-Port registers, 30 ps of the mean   23.6 ps at SS, 14.9 ps at TT    own clock report
-Clock-pin slew, 60 ps               36.5 ps at TT                   own clock report
-Scan, 16 chains                     16 of 16 shift, 8,773 flops     own check
-Clock gating                        43 clock gates                  own clock report
-Four-state reset                    no control output unknown       own check
-Equivalence with the C0 RTL         proved (final against           sign-off equiv,
-                                    synthesized, synthesized        rtl
+Static IR drop, 3% per rail         0.79% (VDD), 0.73% (VSS)        0.70%                           sign-off ir
+Reserved M7 tracks                  no shape on one                 no shape on one                 own checks
+Port registers, 30 ps of the mean   20.0 ps at SS, 23.3 ps at TT    23.6 ps at SS, 14.9 ps at TT    own clock report
+Clock-pin slew, 60 ps               40.8 ps at TT                   36.5 ps at TT                   own clock report
+Scan, 16 chains                     16 of 16 shift, 8,779 flops     16 of 16, 8,773 flops           own check
+Four-state reset                    no control output unknown       the same                        own check
+Hold cells                          6,053                           6,260                           own hold classes
+Equivalence with the grade's RTL    proved (final against           proved against the C0 RTL       sign-off equiv, rtl
+                                    synthesized, synthesized
                                     against RTL)
-Global-route overflow               none with M7's reserve dropped, flow
-                                    4 tracks at the kit's reserve
-=================================== =============================== ===================
+Reset sweep                         passes on the RTL and the       not run                         own check
+                                    final netlist at 1,142 and
+                                    1,250 ps
+Global-route overflow               none with M7's reserve          none; 4 tracks                  flow
+                                    dropped, 1 track at the kit's
+                                    reserve
+=================================== =============================== =============================== ===================
 
-Sign-off gives SIGNOFF OPEN: 24 checks pass, and the bench, coverage,
-mutants and gate-level simulation are open in ``signoff/pending``, because
-the C0 testbench, which the grade runs unchanged, fails two runs at
-1,142 ps. Run ``arbitration_bits`` predicts the cycle that services an
-``ARBITRATION`` write from the clk cycles of one ``pclk`` period, which is
-exact only at 1,250 ps (8 cycles), and misses by one at 1,142 ps (8 or
-9). Gate-level run ``core_reset`` reads a MODE write serviced after a core
-reset of 20 clk cycles, shorter than five ``pclk`` cycles, which section
-8.1 of the interface specification allows and the testbench does not
-model. The RTL built with the kit's memory models gives the same failure
-at the same cycle, and the RTL runs pass only because the testbench's own
-memory models draw from the random generator that also drives the
-stimulus. Coverage and mutants need the first run to pass. The grade is
-therefore not signed off.
+Sign-off of p875-17 passes 28 checks, among them the bench, coverage,
+mutants and gate-level simulation at 1,142 ps, which were open at release
+2.0, and fails only the record check, whose recorded figures were still
+p875-7's. The own checks all pass.
 
-An own check stands in for run ``arbitration_bits``, and does not close
-the sign-off item. ``make g875-bench-service`` runs the 31 runs at
-1,142 ps on a copy of the C0 testbench in which one line changes
-(``grade/g875_service_bench.patch``): the service cycle counts the clk
-rising edges up to the next ``pclk`` edge from the two clocks' edge
-times, which gives the testbench's own figure wherever a ``pclk`` period
-holds a whole number of clk cycles. ``make g875-bench-service-bad`` runs
-the eight C0 faults of ``make c0-bench-bad`` through that copy at the same
-period, and each must fail run ``arbitration_bits``. The locked testbench
-and the sign-off items stay as they are. The core reset case of the
-gate-level run has no such stand-in.
+The worst setup path at sign-off runs from ``c0_pkt_ready`` through the
+load logic of cluster 0's packet output registers to
+``u_deliver0.pkt_data[196]``, and it ends in two hold cells (57 ps) that
+sit behind a one-input inverter. The routed hold step moves a hold chain
+onto the short branch only where a gate of two or more inputs stands
+directly ahead of the chain (``HOLD_BRANCH_SETUP``, runs record, section
+5.2); here the short path that needs the delay enters two gates earlier,
+so the chain stays, and the path keeps 33.4 ps of slack.
 

@@ -2,9 +2,9 @@
 .. g875_grade.rst : layout runs of the 875 MHz grade
 .. ===========================================================================
 
-============================================
-875 MHz grade: layout runs p875-1 to p875-7
-============================================
+=============================================
+875 MHz grade: layout runs p875-1 to p875-17
+=============================================
 
 1 Method
 ========
@@ -194,14 +194,232 @@ Its picture is ``images/p875_7_route_small.png``, drawn by
 ``flow/route_picture.tcl`` from the final DEF and reduced by ImageMagick's
 ``convert``.
 
-4 Not checked
-=============
+4 Not checked in release 2.0
+============================
 
-The testbench's items are open (``signoff/pending``): run
-``arbitration_bits`` fails at 1,142 ps by its own prediction of the service
-cycle, coverage and mutants need it, and gate-level run ``core_reset``
-fails on a short-reset case that the testbench does not model. r25's
+At release 2.0 the testbench's items were open (``signoff/pending``): run
+``arbitration_bits`` failed at 1,142 ps by its own prediction of the service
+cycle, coverage and mutants needed it, and gate-level run ``core_reset``
+failed on a short core reset, which section 5 closes. r25's
 database was not re-timed at 1,142 ps (review row G875-01), and the hold
 cells of the classes other than scan inputs were not traced to a cause.
 The flow's timer reads the worst path 27.3 ps below sign-off, so the
 routed margin by the flow's own figures is thin.
+
+
+5 The grade's own RTL, runs p875-8 to p875-17
+=============================================
+
+From run p875-8 on, the grade is the C0 RTL with the reset handshake of
+``grade/g875_reset_rtl.patch`` (``make g875-sources``), which adds 8
+registers (8,697 in synthesis against C0's 8,689 at the same constraints,
+23,432 cells against 23,428), and from p875-12 on the register file also
+keeps its read data through a core reset (23,421 cells). The flow and
+judge points are release 2.0's. The runs are listed in the following
+table, with setup at SS and hold at FF by the flow's own timer, in ps,
+overflow at the grade's measure and at the kit's 25% M7 reserve, and the
+port registers' worst arrival from their mean by ``make clock-report``.
+
+======== ============================= ======== ======= ========= ========== =============== ===================
+Run      Change                        Placed   Tree    Global    Routed     Overflow,       Port registers, SS /
+                                       setup    setup   route     setup /    grade / kit     TT / FF
+                                                                  hold
+======== ============================= ======== ======= ========= ========== =============== ===================
+p875-8   release 2.0's flow on the     -38.7    +10.2   -6.3      +41.5 /    2 / 0           after the tree
+         handshake RTL                                            +18.0                      +77.5 / +57.4 /
+                                                                                             +47.1; routed
+                                                                                             +46.1 / +33.1 /
+                                                                                             +26.3: fails
+p875-10  hold chains moved onto the    -38.7    +10.2   -6.3      +46.3 /    2 / 0           as p875-8: fails
+         short branches                                           +18.0
+p875-11  feed drivers resized after    -38.7    +6.7    not run   not run    ..              after the tree
+         the SRAM leaves                                                                     +22.6 / +22.8 /
+                                                                                             +23.6
+p875-12  as p875-11, read data kept    -51.8    +44.1   +26.0     +41.8 /    2 / ..          after the tree
+         (the RTL of p875-12 on)                                  +17.6                      +61.0; routed
+                                                                                             +21.0 / +24.2 /
+                                                                                             +25.3
+p875-15  p875-13 to p875-15: leaf      -51.8    +40.4   not run   not run    ..              after the tree
+         moved or split (taken out)                                                          +46.0 to +48.8
+p875-17  feed resizing, spare flops    -51.8    +35.3   +17.7     +26.8 /    0 / 1           after the tree
+         on full leaves within 25 um,                             +17.6                      +61.2; routed
+         hold chains moved: kept                                                             +20.0 / +23.3 /
+                                                                                             +24.5
+======== ============================= ======== ======= ========= ========== =============== ===================
+
+Runs p875-8 to p875-11 and p875-13 to p875-16 were made in build folders
+of their own (``make g875-final-def G875_DIR=...``, 8 threads), p875-12
+and p875-17 in ``build/g875``. p875-8 rebuilt ``build/g875``'s first
+layout of the handshake RTL byte for byte, p875-10 was made twice from make
+with the same final DEF, and p875-16 is p875-17's flow stopped after the
+tree. Every routed run ended detailed routing with no violation.
+
+5.1 Clock tree
+--------------
+
+p875-8's tree clocked the port registers of ``u_pipe1.lookup_tag`` up to
+77.5 ps after their mean. Timed in the router on its own tree database,
+their leaf hung below a BUFx5 feed, ``clkbuf_6_5__f``, that drove eight
+register leaves and the four SRAM clock leaves of banks 10 to 13, with
+155 ps of slew and 99 ps in its stage. The SRAM leaves had moved that
+feed's registers by 2.4, 7.1, 9.4 and 16.3 ps, against a limit of 3 ps that
+ranks after slew and arrival when a feed is chosen, and the leaf resizing
+then upsized every leaf below the feed, which loaded it further. With
+``CLOCK_FEED_RESIZE`` the driver of each such feed takes the size that
+restores its registers' arrival, parents first, before the leaves are
+resized (p875-11: 22.6 ps after the tree on p875-8's netlist).
+
+.. code-block:: text
+
+   p875-11  feed clknet_6_5__f_clk_root11501 moved 48.3 ps by its SRAM leaves,
+            driver clkbuf_6_5__f_clk_root11501 from BUFx5 to BUFx12f, +14.4 ps left
+
+On the RTL of p875-12 on, the placement differs, and one leaf of
+``u_pipe1.lookup_tag`` (``clkbuf_leaf_89``) drives registers in two groups
+75 um apart and bank 11's SRAM leaf, behind a feed that spans 134 um. The
+clock report on the tree's database reads it 61 ps from the mean, and the
+tree step's own estimate 38 ps. Moving the leaf to another net (p875-13,
+p875-14) or splitting it (p875-15) gained 14 ps at most and was taken out.
+The routed and extracted block reads the same registers within 30 ps at
+every corner (p875-12 and p875-17), which is the figure that the
+specification's target and sign-off's clocks check judge. The judge point
+after the tree is therefore not met on this RTL, and the layout was kept
+on its routed figure. The cause of the gap between the tree's estimate and
+extraction on these long clock wires was not traced.
+``SPARE_FULL_LEAF_REACH`` hangs a spare flop whose nearest leaf with room
+lies beyond 25 um on the nearest full leaf: in p875-12 a spare flop of bank
+11's channel hung on a leaf 100 um away, with 82.1 ps of clock slew at TT
+after the tree against the limit of 60.
+
+5.2 Hold on the late paths (review row G875-06)
+-----------------------------------------------
+
+On p875-8, sign-off's worst setup paths were the delivery buffer's clock
+gate enables (+51.4 ps), which carry no hold cell. The next were the enable
+registers of the port inputs, each an AO32 mux behind a chain of three or
+four hold cells (167 to 222 ps) that only the data port's own branch
+needed: ``l2_fill_paddr[15]`` has 54.9 ps of hold with the chain and about
+-10 ps without it. With ``HOLD_BRANCH_SETUP`` the flow's routed hold step
+then moves each chain ahead of an endpoint with under 100 ps of setup onto
+the gate input that the worst hold path enters, gives a second short input
+of the same gate a cell of its own where it needs one, and routes the new
+nets incrementally.
+
+.. code-block:: text
+
+   p875-10  Hold: 3 cells ahead of u_miss.port_paddr[15]$_DFFE_PP_/D, setup 52.3 ps, moved to _39467_/B1
+   p875-10  Hold: 18 chains moved off late endpoints, 51 cells on their short branches, 0 route violations left
+   p875-17  Hold: 40 chains moved off late endpoints, 40 cells on their short branches, 0 route violations left
+
+The endpoints' figures at sign-off are listed in the following table.
+
+==================================== ============= ============= ============= =============
+Endpoint                             Setup p875-8  Setup p875-10 Hold p875-8   Hold p875-10
+==================================== ============= ============= ============= =============
+``u_miss.port_paddr[15]/D``          +58.4         +212.5        +54.9         +53.5
+``u_miss.port_paddr[22]/D``          +59.4         +216.5        +52.3         +50.6
+``u_ftq.port_target0[5]/D``          +78.4         +280.9        +54.0         +21.7
+Worst of the block                   +51.4         +51.4         +17.0         +17.0
+==================================== ============= ============= ============= =============
+
+The ``u_deliver1.pkt_data`` endpoints keep their one hold cell, which sits
+behind a single-input buffer, where a move gains nothing.
+
+5.3 Flow's timer against sign-off
+---------------------------------
+
+On p875-8, the flow read the worst port path 16.9 ps below sign-off and the
+clock gate enable 5.1 ps below. Compared stage by stage, 10.4 ps of the
+first comes from the reference pin of the port budgets, which the
+constraints take as the register nearest the mean arrival: the flow picks
+it once after the tree on estimated wires and keeps it in every later
+SDC, and sign-off picks it again on the routed, extracted block at each
+corner, where the flow's pin arrives 10.4 ps later. The rest, 6.2 and
+4.7 ps, comes from extraction: the flow's gives these nets about 8% more
+capacitance, with resistance within 2%.
+
+.. code-block:: text
+
+   net2828 (rebuffer2844/Y)  flow 9.33 fF, 3293 ohm    sign-off 8.53 fF, 3355 ohm
+
+Derates, uncertainty and CRPR are the same in both, and no SRAM lies on
+either path. Not traced: why the two extractions split capacitance
+differently, sign-off's copy of the clock gate's Liberty, the hold side,
+and p875-7's own 27.3 ps, whose database was replaced.
+
+5.4 Overflow
+------------
+
+p875-8's last global route ended 2 tracks over at the grade's measure, on
+M2 and M4 in one gcell column under bank 7's lower-left corner, where long
+crossbar wires run east and west below a full M6, and none at the kit's
+25% M7 reserve. p875-17's ends with none at the grade's measure and 1 track
+over at the kit's reserve, so the figure moves within the router's spread
+either way. The lever that the map points at, a keep-out under the bank
+corner, is the one that broke the port-register spread in r16, r18 and
+p875-3, and no layout change was made for it.
+
+.. code-block:: text
+
+   p875-17, M7 reserve 0     Total  8004375  1237734  15.46%   0 / 0 / 0
+   p875-17, M7 reserve 25%   Total  7584160  1239221  16.34%   1 / 0 / 1
+
+6 Kept layout, p875-17
+======================
+
+Sign-off of p875-17 (``signoff run signoff/bachata_ifu_875.toml -j 4``,
+a development build of commit 9351c17's inputs) passed 28 checks, the
+bench, coverage, mutants and gate-level simulation among them, and failed
+only the record check, since ``runs/signoff.csv`` still held p875-7's
+figures (excepted endpoints 824, recorded as 816: the handshake's eight
+new crossing flops). Its figures are listed below; a run with
+``--record`` on the same build renews the file.
+
+.. code-block:: text
+
+   figures: synth_cells=23397 die_area_um2=68731 core_area_um2=66351
+   cell_area_um2=6017.5 wire_length_um=7.0879e+05 power_mw=133.15
+   period_ns=1.142 setup_slack_ns=0.033445 hold_slack_ns=0.017082
+   timed_endpoints=41224 exceptions=20 excepted_endpoints=824
+   SIGNOFF FAIL bachata_ifu_875 (not signed off): 28 passed; failed: record
+
+========================================= ==================== ====================
+Figure                                    p875-7               p875-17
+========================================= ==================== ====================
+Setup at SS, sign-off                     +31.0 ps             +33.4 ps
+Hold at FF, sign-off                      +17.0 ps             +17.1 ps
+Worst setup, flow's timer                 +3.7 ps              +26.8 ps
+Arbitrate stage, flow's timer             197.8 ps             157.4 ps
+Placed cells (SLVT check)                 38,162               37,651
+Hold cells                                6,260                6,053
+SLVT share of cells                       6.41%                3.42%
+Port registers from the mean, SS and TT   23.6 and 14.9 ps     20.0 and 23.3 ps
+Static drop, worst rail                   0.70%                0.79%
+Power at the workload, TT                 133.2 mW             133.2 mW
+========================================= ==================== ====================
+
+The worst setup path at sign-off runs from ``c0_pkt_ready`` to
+``u_deliver0.pkt_data[196]`` (17 cells, 8 SLVT and 4 LVT), and it ends in
+two HB1 hold cells (57 ps) behind a one-input inverter, which the routed
+hold step leaves in place (section 5.2). The hold cells by class are scan
+inputs 3,511, SRAM inputs 736, functional 1,150 and input ports 720
+(p875-7: 3,949, 491, 1,127 and 766). The own checks of ``make
+signoff-checks-875`` all passed on p875-17, with the reset sweep on the
+final netlist at 1,142 and 1,250 ps (about 200 s a run) among them.
+
+Its picture is ``images/p875_17_route_small.png``, drawn by
+``flow/route_picture.tcl`` from the final DEF and reduced by ImageMagick's
+``convert``.
+
+7 Not checked
+=============
+
+The judge point after the clock tree fails on the grade's RTL: the clock
+report reads a port register 61 ps from the mean on the tree's estimated
+wires, and 20.0 ps on the routed block, and the gap between the two was
+not traced (section 5.1). The worst path's hold cells were not moved
+(section 6). Why the flow's and sign-off's extractions split capacitance
+differently was not traced (section 5.3). p875-17 was made in a
+development build, and the clean whole run of all four levels on its
+commit has not been made.
+

@@ -12,56 +12,62 @@ the fast corner, both in ps. Area includes the 24 macros. The sign-off's
 own figures for the latest run are kept in ``signoff.csv``, written by the
 command.
 
-====== ========================= ============= ===== ===== ===== ======== ===== ====== ========
-Run    Inputs                    Stage reached WNS   TNS   Hold  Overflow DRC   Cells  Area um2
-====== ========================= ============= ===== ===== ===== ======== ===== ====== ========
-p1     depth 4, flow 129d78a     placement     +22.0 0     ..    ..       ..    25,870 ..
-r1     depth 4, flow 660c86e     GDS           +97.3 0     +3.8  1,165    0     37,412 31,394
-r2     depth 6, flow b0e2020     GDS           +62.5 0     +9.7  4        0     42,584 32,258
-r3     depth 6, flow b0e2020     sign-off      +62.5 0     +9.7  4        780   42,584 32,258
-r4     depth 6, flow 010d046     drc, clocks   +75.1 0     +11.8 ..       0     ..     ..
-r5     RTL 25ca3a3, flow c4bb3e1 sign-off part +55.8 0     +9.9  ..       0     ..     ..
-r6     RTL 25ca3a3, flow f4962c9 sign-off pass +56.8 0     +2.5  2        0     42,616 32,278
-r7a    as r6, spare leaves       clocks fail   +69.5 0     +15.5 ..       ..    ..     ..
-r7b    as r7a, 3 spares a leaf   clocks fail   +71.7 0     +15.3 ..       ..    ..     ..
-r8     spares near registers     clocks pass   +68.5 0     +2.0  5        0     42,001 ..
-r11    leaf scan order, routed   electrical    +77.6 0     +16.4 5        0     40,971 ..
-       hold repair                fail
-r13    SRAM leaf beside its pin  clocks pass   +57.6 0     +15.8 5        0     43,848 ..
-r14    SRAM arrival bound, wider electrical    +85.6 0     +17.0 4        0     39,408 ..
-       channels                   fail
-r16    channel foot keep-out     clocks fail   +70.4 0     +16.5 1        0     42,254 ..
-r18    r16, slew repair routed   clocks fail   ..    ..    ..    1        0     42,022 ..
-r21    r14, 10% slew margin      sign-off part +71.6 0     +17.0 5        0     40,438 ..
-r22    r21, port net renamed     sign-off part +71.6 0     +17.0 5        0     40,438 ..
-r23    whole run, b211d03, A0    sign-off      +71.6 0     +17.0 5        0     40,438 31,674
-r23    the same, B0 by ECO       sign-off      +71.6 0     +17.0 ..       0     40,438 31,674
-r24    whole run, 71a3daa, A0    sign-off      +71.6 0     +17.0 5        0     40,438 31,674
-r24    the same, B0 by ECO       sign-off      +53.2 0     +17.0 ..       0     40,438 31,674
-r25    whole run, 40d8051, A0    sign-off      +71.6 0     +17.0 5        0     40,438 31,674
-r25    the same, B0 by ECO       sign-off      +53.2 0     +17.0 ..       0     40,438 31,674
-r25    the same, C0 by ECO       sign-off      +48.6 0     +17.0 ..       0     40,438 31,674
-p875-1 grade, first layout       global route  +37.2 0     +5.5  8        ..    ..     ..
-p875-2 grade, M7 reserve 0       global route  +14.5 0     +5.7  2        ..    ..     ..
-p875-3 grade, channel foot       clocks fail   +57.6 0     +17.2 0        0     44,913 ..
-p875-4 grade, flops keep Vt      fill fail     ..    ..    ..    2        0     ..     ..
-p875-5 grade, fillers by Vt      clocks pass   +37.9 0     +17.1 2        0     44,015 ..
-p875-6 grade, scan hops by INV   electrical    +4.2  0     +17.7 0        0     38,167 ..
-                                 fail
-p875-7 grade, routed slew repair sign-off open +31.0 0     +17.0 0        0     38,162 31,513
-r26    whole run, a061821, A0    sign-off      +71.6 0     +17.0 5        0     40,438 31,674
-r26    the same, B0 and C0       sign-off      +53.2 0     +17.0 ..       0     40,438 31,674
-                                               +48.6
-r26    the same, the grade       sign-off open +31.0 0     +17.0 0        0     38,162 31,513
-r27    whole run, a061821, A0    sign-off      +71.6 0     +17.0 5        0     40,438 31,674
-r27    the same, B0 and C0       C0 sign-off,  +48.6 0     +17.0 ..       0     40,438 31,674
-                                 B0 killed
-r27    the same, the grade       sign-off open +31.0 0     +17.0 0        0     38,162 31,513
-r28    whole run, 4eb2648, A0    sign-off      +71.6 0     +17.0 5        0     40,438 31,674
-r28    the same, B0 and C0       sign-off      +53.2 0     +17.0 ..       0     40,438 31,674
-                                               +48.6
-r28    the same, the grade       sign-off open +31.0 0     +17.0 0        0     38,162 31,513
-====== ========================= ============= ===== ===== ===== ======== ===== ====== ========
+======= ========================= ============= ===== ===== ===== ======== ===== ====== ========
+Run     Inputs                    Stage reached WNS   TNS   Hold  Overflow DRC   Cells  Area um2
+======= ========================= ============= ===== ===== ===== ======== ===== ====== ========
+p1      depth 4, flow 129d78a     placement     +22.0 0     ..    ..       ..    25,870 ..
+r1      depth 4, flow 660c86e     GDS           +97.3 0     +3.8  1,165    0     37,412 31,394
+r2      depth 6, flow b0e2020     GDS           +62.5 0     +9.7  4        0     42,584 32,258
+r3      depth 6, flow b0e2020     sign-off      +62.5 0     +9.7  4        780   42,584 32,258
+r4      depth 6, flow 010d046     drc, clocks   +75.1 0     +11.8 ..       0     ..     ..
+r5      RTL 25ca3a3, flow c4bb3e1 sign-off part +55.8 0     +9.9  ..       0     ..     ..
+r6      RTL 25ca3a3, flow f4962c9 sign-off pass +56.8 0     +2.5  2        0     42,616 32,278
+r7a     as r6, spare leaves       clocks fail   +69.5 0     +15.5 ..       ..    ..     ..
+r7b     as r7a, 3 spares a leaf   clocks fail   +71.7 0     +15.3 ..       ..    ..     ..
+r8      spares near registers     clocks pass   +68.5 0     +2.0  5        0     42,001 ..
+r11     leaf scan order, routed   electrical    +77.6 0     +16.4 5        0     40,971 ..
+        hold repair                fail
+r13     SRAM leaf beside its pin  clocks pass   +57.6 0     +15.8 5        0     43,848 ..
+r14     SRAM arrival bound, wider electrical    +85.6 0     +17.0 4        0     39,408 ..
+        channels                   fail
+r16     channel foot keep-out     clocks fail   +70.4 0     +16.5 1        0     42,254 ..
+r18     r16, slew repair routed   clocks fail   ..    ..    ..    1        0     42,022 ..
+r21     r14, 10% slew margin      sign-off part +71.6 0     +17.0 5        0     40,438 ..
+r22     r21, port net renamed     sign-off part +71.6 0     +17.0 5        0     40,438 ..
+r23     whole run, b211d03, A0    sign-off      +71.6 0     +17.0 5        0     40,438 31,674
+r23     the same, B0 by ECO       sign-off      +71.6 0     +17.0 ..       0     40,438 31,674
+r24     whole run, 71a3daa, A0    sign-off      +71.6 0     +17.0 5        0     40,438 31,674
+r24     the same, B0 by ECO       sign-off      +53.2 0     +17.0 ..       0     40,438 31,674
+r25     whole run, 40d8051, A0    sign-off      +71.6 0     +17.0 5        0     40,438 31,674
+r25     the same, B0 by ECO       sign-off      +53.2 0     +17.0 ..       0     40,438 31,674
+r25     the same, C0 by ECO       sign-off      +48.6 0     +17.0 ..       0     40,438 31,674
+p875-1  grade, first layout       global route  +37.2 0     +5.5  8        ..    ..     ..
+p875-2  grade, M7 reserve 0       global route  +14.5 0     +5.7  2        ..    ..     ..
+p875-3  grade, channel foot       clocks fail   +57.6 0     +17.2 0        0     44,913 ..
+p875-4  grade, flops keep Vt      fill fail     ..    ..    ..    2        0     ..     ..
+p875-5  grade, fillers by Vt      clocks pass   +37.9 0     +17.1 2        0     44,015 ..
+p875-6  grade, scan hops by INV   electrical    +4.2  0     +17.7 0        0     38,167 ..
+                                  fail
+p875-7  grade, routed slew repair sign-off open +31.0 0     +17.0 0        0     38,162 31,513
+r26     whole run, a061821, A0    sign-off      +71.6 0     +17.0 5        0     40,438 31,674
+r26     the same, B0 and C0       sign-off      +53.2 0     +17.0 ..       0     40,438 31,674
+                                                +48.6
+r26     the same, the grade       sign-off open +31.0 0     +17.0 0        0     38,162 31,513
+r27     whole run, a061821, A0    sign-off      +71.6 0     +17.0 5        0     40,438 31,674
+r27     the same, B0 and C0       C0 sign-off,  +48.6 0     +17.0 ..       0     40,438 31,674
+                                  B0 killed
+r27     the same, the grade       sign-off open +31.0 0     +17.0 0        0     38,162 31,513
+r28     whole run, 4eb2648, A0    sign-off      +71.6 0     +17.0 5        0     40,438 31,674
+r28     the same, B0 and C0       sign-off      +53.2 0     +17.0 ..       0     40,438 31,674
+                                                +48.6
+r28     the same, the grade       sign-off open +31.0 0     +17.0 0        0     38,162 31,513
+p875-8  grade, handshake RTL      sign-off      +51.4 0     +17.0 2        0     ..     ..
+p875-10 grade, hold chains moved  slack; own    +51.4 0     +17.0 2        0     ..     ..
+                                  clocks fail
+p875-12 grade, read data kept     routed        +41.8 0     +17.6 2        0     ..     ..
+p875-17 grade, feeds and spare    sign-off      +33.4 0     +17.1 0        0     37,651 31,490
+        leaves, kept              record fail
+======= ========================= ============= ===== ===== ===== ======== ===== ====== ========
 
 The WNS and hold of r1 to r4, r6 to r8, r11, r13, r14, r16 and r21 are
 sign-off's figures on parasitics that it extracted itself (for r8 to r21
@@ -98,3 +104,9 @@ Run r28 is the whole run of release 2.0, commit 4eb2648, with no
 release run beside it (record r28_whole_signoff): A0, B0 and C0 pass, the grade is
 open, every own check passes, and all four layouts equal r26's; the
 --release runs followed it.
+The runs p875-8 to p875-17 are layouts of the grade with its own RTL
+(record g875_grade, section 5); their WNS and hold are sign-off's for
+p875-8, p875-10 and p875-17 and the flow's for p875-12, and their overflow
+is at the grade's measure. p875-17 was made in a development build of
+commit 9351c17's inputs, and its sign-off failed only the record check,
+whose recorded figures were p875-7's.

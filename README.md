@@ -22,12 +22,63 @@ by one metal-only ECO stage on B0's routed block.
 The 875 MHz grade (`bachata_ifu_875`) is the C0 design laid out anew for a
 core clock of 875 MHz (1,142 ps), in the same outline, for the next
 product. Its port budgets keep their shares of the cycle, and every other
-target of the specification applies (specification, section 12). It meets
-timing with LVT and SLVT cells on its late paths and no RTL change, and it
-is **not signed off**: the C0 testbench, which it runs unchanged, fails
-two runs at its period (section "What is closed and what is open").
+target of the specification applies (specification, section 12). Its
+register file has a reset handshake that the steppings lack, so that a
+core reset of any length leaves every register at its reset value and
+services no access pending across it (interface specification, section
+8.1). It meets timing with LVT and SLVT cells on its late paths.
 
-![Routed 875 MHz grade, layout p875-7](runs/images/p875_7_route_small.png)
+![Routed 875 MHz grade, layout p875-17](runs/images/p875_17_route_small.png)
+
+## Toward release 2.1
+
+Release 2.1 is not cut yet: its clean whole run (one `make signoff` of the
+four levels from an empty build folder, then `signoff run --release` on
+each) has not been made, so the grade is **not signed off** yet. The
+commits since release 2.0 change the grade, the C0 testbench and two
+shared layout scripts, whose new steps only the grade's settings switch
+on: A0's clock tree and routing stages rebuilt byte-identically with them,
+and no RTL or layout setting of A0, B0 or C0 changed. What they bring,
+with the runs that measured it:
+
+- **C0 testbench.** The `ARBITRATION` service prediction of run
+  `arbitration_bits` counts the clk cycle at the next `pclk` edge from the
+  clocks' edge times, which holds for any ratio of the two clocks
+  (`eco/c0_bench.patch`; nothing else in the patch changed). C0's 31 runs
+  pass at 1,250 ps and `make c0-bench-bad` catches 8 of 8 faults; the same
+  runs pass on the grade's RTL at 1,142 ps.
+- **The grade's reset handshake** (`grade/g875_reset_rtl.patch`, applied
+  by `make g875-sources` to a copy of the C0 sources). It was specified
+  first (interface specification, sections 8.1, 8.2 and 9.1), and the text
+  was reviewed before the RTL by a reviewer with no part in the fix: nine
+  faults of the text were fixed, rows RST-01 to RST-16 in
+  `doc/design_review.rst`. The patch adds 8 registers (8,697 against C0's
+  8,689 at the grade's constraints; 23,421 cells synthesized against
+  23,428) and keeps the read data through a core reset.
+- **Tests of the fix.** `make apb-reset-sweep` runs about 48,000 accesses
+  across core resets of 1 to 60 clk cycles at eight phases against `pclk`,
+  close pairs of resets and APB resets: it passes on the grade's RTL and on
+  its final netlist of p875-17 at 1,142 and 1,250 ps, fails on the old
+  handshake (`make apb-reset-sweep-bad`), and fails on A0, B0 and C0 as
+  their erratum says (`make apb-reset-sweep-steppings`, a listed miss).
+  The grade's run `reset_handshake` (`grade/g875_bench.patch`, an extra
+  bench of the grade's sign-off configuration, since the design's bench
+  holds the twelve runs that sign-off allows) catches the two mutants of the
+  handshake that the sign-off bench left.
+- **Layout p875-17** (record `runs/g875_grade.rst`, section 5): the feeds
+  of the clock tree that carry SRAM leaves are resized before the
+  port-register leaves, spare flops hang on full leaves within 25 um, and
+  the routed hold step moves hold chains off late endpoints onto the short
+  branches that need them (review row G875-06). Its sign-off, on a
+  development build of commit 9351c17's inputs, passed 28 checks, the
+  bench, coverage, mutants and gate-level simulation at 1,142 ps among
+  them: setup +33.4 ps at SS, hold +17.1 ps at FF. It failed only the
+  record check, because `runs/signoff.csv` still held release 2.0's
+  figures (excepted endpoints 824 against 816). Every own check passed.
+- **A metal-only fix for the steppings, costed and not built** (integration
+  notes, section 9.1): 18 gates and 8 flops, three on `pclk`, where no
+  spare flop hangs; within the spares' 20 um reach of the register file
+  only 12 gates and 3 flops are free.
 
 ## Release 2.0
 
@@ -57,8 +108,9 @@ level's build:
   since a release run accepts no open item (25 checks pass; bench,
   coverage, mutants and gate-level simulation fail as above).
 
-Commits after 4eb2648 add records, documents and a directed probe
-(`make apb-reset-probe`), and change no build input of the four levels.
+The commits after 4eb2648 up to 0e170ae added records, documents and a
+directed probe of short core resets, which the reset sweep has since
+replaced, and changed no build input of the four levels.
 
 What the grade is, and what changed since release 1.2 (commit b018e01):
 
@@ -79,9 +131,10 @@ What the grade is, and what changed since release 1.2 (commit b018e01):
 
 ## Earlier releases
 
-Release 1.2 is commit b018e01, release 1.1 commit fd09493 and release 1.0
-commit 25ff0a3. Each stays buildable: `git checkout` the commit and then
-`make signoff` rebuilds and signs off its steppings. Release 1.2 added C0
+Release 2.0 is commit 4eb2648, release 1.2 commit b018e01, release 1.1
+commit fd09493 and release 1.0 commit 25ff0a3. Each stays buildable: `git
+checkout` the commit and then `make signoff` rebuilds and signs off its
+levels (release 2.0's grade is SIGNOFF OPEN, as above). Release 1.2 added C0
 to A0 and B0 (run r25, record `runs/r25_whole_signoff.rst`), with SIGNOFF
 PASS for all three in one run and with `--release`.
 
@@ -110,44 +163,47 @@ What C0 is:
 The targets are the specification's. Each measured figure names the run
 that made it (records in `runs/`). Run r25 is the whole sign-off run of
 release 1.2's build inputs (commit 40d8051); its A0 and B0 layouts equal
-those of run r24, the whole run of release 1.1. Run p875-7 is the grade's
-layout and sign-off (record `runs/g875_grade.rst`). Run r28, the whole
-run of release 2.0 (commit 4eb2648), gave the same figures on
-byte-identical layouts of all four levels. The grade's limits are the same
+those of run r24, the whole run of release 1.1. Run r28, the whole run of
+release 2.0 (commit 4eb2648), gave the same figures on byte-identical
+layouts of the steppings. The grade's column is layout p875-17, on the
+grade's RTL with its reset handshake (development build of commit 9351c17's
+inputs, record `runs/g875_grade.rst`, section 5); release 2.0's grade
+figures (p875-7) are in that record. The grade's limits are the same
 but for the clock, the port budgets as shares of the cycle, and the SRAM
 power for the drop.
 
 | Target | Limit | A0 | B0 | C0 | Grade, 875 MHz | Run |
 |---|---|---|---|---|---|---|
-| Throughput, sequential all-hit windows | 2.0 blocks/cycle | 2.0 | 2.0 | 2.0 | 2.0 | r25 bench; p875-7 bench |
-| Window-to-packet latency, no conflict or miss | at most 9 cycles | 8 | 8 | 8 | 8 | r25 bench; p875-7 bench |
+| Throughput, sequential all-hit windows | 2.0 blocks/cycle | 2.0 | 2.0 | 2.0 | 2.0 | r25 bench; p875-17 bench |
+| Window-to-packet latency, no conflict or miss | at most 9 cycles | 8 | 8 | 8 | 8 | r25 bench; p875-17 bench |
 | Throughput at DELIVERY_DEPTH 3 and 6 | 2.0 | 2.000 and 2.000 | .. | .. | .. | make bench-depths, 8d999c0 |
-| Setup at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | >= 0 at 1,250 ps (grade 1,142 ps) | +71.6 ps | +53.2 ps | +48.6 ps | +31.0 ps | r25; p875-7 |
-| Hold at FF, 10 ps uncertainty | >= 10 ps hand-off (section 8.6) | +17.0 ps | +17.0 ps | +17.0 ps | +17.0 ps | r25; p875-7 |
-| Arbitrate stage, B0 reserve | >= 100 ps at SS in A0 | 233.0 ps (flow's timer) | 108.7 ps (flow's timer) | 83.0 ps (flow's timer) | 197.8 ps (flow's timer) | r25; p875-7 |
-| Port registers' arrival | within 30 ps of the mean | 22.8 ps at SS, 17.7 at TT | 23.1 ps at SS, 17.7 at TT | 23.2 ps at SS, 17.7 at TT | 23.6 ps at SS, 14.9 at TT | r25; p875-7 |
-| Clock-pin slew at TT, SRAM pins included | at most 60 ps | 37.8 ps | 37.8 ps | 37.8 ps | 36.5 ps | r25; p875-7 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | >= 0 at 1,250 ps (grade 1,142 ps) | +71.6 ps | +53.2 ps | +48.6 ps | +33.4 ps | r25; p875-17 |
+| Hold at FF, 10 ps uncertainty | >= 10 ps hand-off (section 8.6) | +17.0 ps | +17.0 ps | +17.0 ps | +17.1 ps | r25; p875-17 |
+| Arbitrate stage, B0 reserve | >= 100 ps at SS in A0 | 233.0 ps (flow's timer) | 108.7 ps (flow's timer) | 83.0 ps (flow's timer) | 157.4 ps (flow's timer) | r25; p875-17 |
+| Port registers' arrival | within 30 ps of the mean | 22.8 ps at SS, 17.7 at TT | 23.1 ps at SS, 17.7 at TT | 23.2 ps at SS, 17.7 at TT | 20.0 ps at SS, 23.3 at TT | r25; p875-17 |
+| Clock-pin slew at TT, SRAM pins included | at most 60 ps | 37.8 ps | 37.8 ps | 37.8 ps | 40.8 ps | r25; p875-17 |
 | Bank conflict (B0) | the pipeline whose buffer holds fewer packets | .. | compared in the conflict's cycle; cases that differ from release 1.0's rule pass | as B0 with `occupancy_rule` set, the older block with it clear | as C0 | r25 bench; make c0-bench, g875-bench |
-| Fill beat's longest wait behind fetch reads | 4 cycles (B0) | .. | 4 | 4 with `fill_priority` set | 4 | r25 bench; p875-7 bench |
-| SLVT share | at most 25% of cells | 0% | 0% | 0% | 6.41% (LVT 6.58%) | r25; p875-7 (own check) |
-| Utilization at floorplan, spares included | 46% | 45.86% | same placement | same placement | 45.90% in the same outline | r25; p875-7 (own check) |
-| Spare cells | 3% of cell area, a group within 20 um of every point, spare flops on existing clock leaves and scan chains | 3.39%, 18.81 um worst reach, 93 spare flops on leaves that clock working flops and on the chains (26 ungated, 67 behind a clock gate) | 39 spare cells connected (3 flops, 36 gates); nothing placed, moved or resized | 32 more spare cells connected (2 flops, 30 gates), 2 of B0's gates reconnected and 1 returned; nothing placed, moved or resized | 3.49%, 18.72 um worst reach, 84 spare flops on working leaves and the chains (19 ungated, 65 behind a clock gate), all free | r25 (own check, record c0_eco); p875-7 |
-| Static IR drop | at most 3% per rail | 0.67% (VDD), 0.62% (VSS) | 0.67% (VDD), 0.62% (VSS) | 0.67% (VDD), 0.62% (VSS) | 0.70% (VDD), 0.68% (VSS), SRAMs at 3.3 and 1.65 mW | r25; p875-7 |
-| Signals on M1 to M7, every third M7 track free | no shape on a reserved track | 0 shapes on reserved tracks | 0 shapes on reserved tracks | 0 shapes on reserved tracks | 0 shapes on reserved tracks | r25; p875-7 |
-| Global-route overflow before detailed routing | none (flow rule) | 5 tracks | .. | .. | none with M7's reserve dropped; 4 tracks at the kit's M7 reserve | r25; p875-7; p875-7 at the kit's reserve |
+| Fill beat's longest wait behind fetch reads | 4 cycles (B0) | .. | 4 | 4 with `fill_priority` set | 4 | r25 bench; p875-17 bench |
+| SLVT share | at most 25% of cells | 0% | 0% | 0% | 3.42% | r25; p875-17 (own check) |
+| Utilization at floorplan, spares included | 46% | 45.86% | same placement | same placement | 45.91% in the same outline | r25; p875-17 (own check) |
+| Spare cells | 3% of cell area, a group within 20 um of every point, spare flops on existing clock leaves and scan chains | 3.39%, 18.81 um worst reach, 93 spare flops on leaves that clock working flops and on the chains (26 ungated, 67 behind a clock gate) | 39 spare cells connected (3 flops, 36 gates); nothing placed, moved or resized | 32 more spare cells connected (2 flops, 30 gates), 2 of B0's gates reconnected and 1 returned; nothing placed, moved or resized | 3.41%, 18.82 um worst reach, 82 spare flops on working leaves and the chains, all free | r25 (own check, record c0_eco); p875-17 |
+| Static IR drop | at most 3% per rail | 0.67% (VDD), 0.62% (VSS) | 0.67% (VDD), 0.62% (VSS) | 0.67% (VDD), 0.62% (VSS) | 0.79% (VDD), 0.73% (VSS), SRAMs at 3.3 and 1.65 mW | r25; p875-17 |
+| Signals on M1 to M7, every third M7 track free | no shape on a reserved track | 0 shapes on reserved tracks | 0 shapes on reserved tracks | 0 shapes on reserved tracks | 0 shapes on reserved tracks | r25; p875-17 |
+| Global-route overflow before detailed routing | none (flow rule) | 5 tracks | .. | .. | none with M7's reserve dropped; 1 track at the kit's M7 reserve | r25; p875-17; p875-17 at the kit's reserve |
 | Identical to A0 below M1 | no difference | .. | no layer below M1 changed (M1 too is unchanged; M2 to M7 changed); 0 of 193,740 cell placements differ; only the kit's layers | the same, against A0; against B0, 69 nets rewired on M2 to M7 | not a stepping | r25 (make layer-compare, layer-compare-c0, wiring-compare-c0) |
-| Standard cells (estimate) | about 50,000 | 23,255 synthesized, 40,438 placed with spares and hold buffers | 23,075 synthesized (B0 RTL), 40,438 placed (A0's) | 23,106 synthesized (C0 RTL), 40,438 placed (A0's) | 23,404 synthesized (C0 RTL), 38,162 placed, 6,260 of them hold cells (A0: 9,123) | r25; p875-7 |
-| Power at the workload, TT | none, recorded | 121.6 mW at 800 MHz | 121.6 mW | 121.6 mW | 133.2 mW at 875 MHz, leakage 3.13 mW (A0 3.10) | r25; p875-7 |
-| Coverage, lines and branches | 90% | 551/551, 248/248 | 558/558, 252/252 | 566/566, 258/258 | open: needs run arbitration_bits | r25; p875-7 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | 29 of 30, 16 of 20 | 30 of 30, 16 of 20 | open: needs run arbitration_bits | r25; p875-7 |
+| Standard cells (estimate) | about 50,000 | 23,255 synthesized, 40,438 placed with spares and hold buffers | 23,075 synthesized (B0 RTL), 40,438 placed (A0's) | 23,106 synthesized (C0 RTL), 40,438 placed (A0's) | 23,421 synthesized (the grade's RTL), 37,651 placed, 6,053 of them hold cells (A0: 9,123) | r25; p875-17 |
+| Power at the workload, TT | none, recorded | 121.6 mW at 800 MHz | 121.6 mW | 121.6 mW | 133.2 mW at 875 MHz | r25; p875-17 |
+| Coverage, lines and branches | 90% | 551/551, 248/248 | 558/558, 252/252 | 566/566, 258/258 | 100%, 100% | r25; make bench-signoff-875 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | 29 of 30, 16 of 20 | 30 of 30, 16 of 20 | 28 of 30, 16 of 20 (by the design's bench) | r25; make bench-signoff-875 |
 
-The grade's worst path at sign-off runs from the ready input
-`c1_pkt_ready` through the load logic of cluster 1's packet output
-registers to `u_deliver1.pkt_start[1]` (+31.0 ps): the ready inputs,
-which enable the output registers directly within the 60% of the cycle
-that their budget leaves, limit its speed. Of its 14 cells, 9 are SLVT and
-2 LVT, and the last is a hold cell of 44 ps that the path shares with a
-short one.
+The grade's worst path at sign-off (p875-17, +33.4 ps) runs from the
+ready input `c0_pkt_ready` through the load logic of cluster 0's packet
+output registers to `u_deliver0.pkt_data[196]`: the ready inputs, which
+enable the output registers directly within the 60% of the cycle that
+their budget leaves, limit its speed. It ends in two hold cells (57 ps)
+behind a one-input inverter, which the routed hold step does not move,
+since the short path that needs them enters two gates earlier
+(specification, section 12.8).
 
 ## What is closed and what is open
 
@@ -175,77 +231,75 @@ Closed on run r25 and again on run r28, the whole run of release 2.0, in all thr
   ECO stage on spare cells on B0's routed block. B0-10's case is in the C0
   bench.
 
-Closed for the 875 MHz grade on layout p875-7 and the release's whole run r28 (25 sign-off checks pass in r28, the record check included):
+Closed for the 875 MHz grade on layout p875-7 in release 2.0 (run r28),
+and again on layout p875-17 with the grade's own RTL (development build of
+commit 9351c17's inputs; the clean whole run of release 2.1 is still to be
+made):
 
 - Timing at 1,142 ps in both modes at SS, TT and FF, clocks, electrical
-  limits, constraints and exceptions, crossings, structure, placement,
-  macros, supply grid, static IR drop, power, routing, DRC, LVS and the
-  goals, as the command runs them; equivalence of the final netlist with
-  the synthesized one and of that with the C0 RTL, by sign-off.
-- The own checks, as A0's: 16 of 16 chains shift, four-state reset, SLVT
-  share, spares and their reach, spare flops, utilization, the reserved M7
-  tracks, the clock report, and the hold cells by class (6,260 against
-  A0's 9,123).
-- No RTL change. Detailed routing starts with no global-route overflow by
-  the grade's settings, which drop M7's reserve in the global router; at
-  the kit's reserve the same layout ends 4 tracks over (open, below).
+  limits, constraints and exceptions, crossings (the handshake's new pair
+  of synchronizers included), structure, placement, macros, supply grid,
+  static IR drop, power, routing, DRC, LVS and the goals, as the command
+  runs them; the bench, coverage, mutants and gate-level simulation of the
+  synthesized and final netlists; equivalence of the final netlist with
+  the synthesized one and of that with the grade's RTL. On p875-17 all of
+  these passed, and the record check failed on release 2.0's recorded
+  figures, as above.
+- The own checks, as A0's, on p875-17 (`make signoff-checks-875`, all
+  passed): 16 of 16 chains shift 8,779 flops, four-state reset, SLVT 3.42%
+  of 37,651 cells, spares 3.41% with 18.82 um of reach and 82 spare flops
+  on working leaves and the chains, utilization 45.91%, no shape on a
+  reserved M7 track, the clock report (port registers within +20.0 ps of
+  their mean at SS, +23.3 at TT and +24.5 at FF; clock-pin slew 40.8 ps at
+  TT), the hold cells by class (6,053 against A0's 9,123), the views with
+  their bad input, and the reset sweep on the RTL, on its bad input and on
+  the final netlist.
+- The grade's function: its bench (the C0 testbench's twelve sign-off runs
+  at 1,142 ps and run `reset_handshake`), coverage (100% of lines and
+  branches) and mutants (28 of 30, and 16 of 20 in control, by the
+  design's own bench) in `make bench-signoff-875`, which CI runs.
+- The reset handshake, specified and reviewed before its RTL (RST-01 to
+  RST-16), with the sweep above.
+- The worst setup path's hold cells: 57 ps at its end, behind a one-input
+  inverter, stay in place (specification, section 12.8); the hold chains
+  of 40 late endpoints were moved onto their short branches.
 - The budget and plan (specification, section 12), reviewed before the
   layout was judged: G875-01 to G875-08 in `doc/design_review.rst`.
 
-Open for the grade, in `signoff/pending`, so the grade is **not signed
-off** (SIGNOFF OPEN):
+Open for the grade:
 
-- Run `arbitration_bits` of the C0 testbench fails at 1,142 ps: it
-  predicts the cycle that services an `ARBITRATION` write from the clk
-  cycles of one `pclk` period, which is exact only at 1,250 ps (8 cycles)
-  and misses by one at 1,142 ps (8 or 9). All 9 errors of run r28's
-  sign-off bench are of that kind, and the other 30 runs of `make
-  g875-bench` pass (record `runs/g875_grade.rst`). Coverage and mutants
-  need that run, so the grade has no figure of its own (C0's at 1,250 ps
-  on the same RTL: 566/566, 258/258; 30 of 30, 16 of 20). An own check
-  stands beside the item and does not close it: with that one prediction
-  counted from the clocks' edge times (`grade/g875_service_bench.patch`,
-  on a copy), `make g875-bench-service` passes all 31 runs at 1,142 ps,
-  and `make g875-bench-service-bad` catches all eight C0 faults there
-  (run r28, commit 4eb2648).
-- Gate-level run `core_reset` fails at 1,142 ps on both netlists (run
-  r28): a MODE write issued after `rst_n` falls is serviced after a reset of 20 clk
-  cycles, shorter than five `pclk` cycles, which the interface
-  specification (section 8.1) allows and the testbench does not model.
-  The RTL built with the kit's memory models fails at the same cycle;
-  the testbench's RTL runs pass because its own memory models draw from
-  the random generator that also drives the stimulus. These two findings
-  come from probe simulations on a development build, which have no
-  record in `runs/`.
+- Global-route overflow at the kit's M7 reserve (in `signoff/pending`):
+  p875-17 ends with none by
+  the grade's settings, which drop M7's reserve in the global router, and 1
+  track over at the kit's 25% reserve (p875-8: 2 and none). Dropping the
+  reserve changes the measure, not the demand (review row G875-04). The
+  lever that the map points at, a keep-out under bank 7's corner, is the
+  one that broke the port-register spread before, and no layout change was
+  made for it (runs/g875_grade.rst, section 5.4).
+- The flow's judge point after the clock tree (listed here, since it is not
+  a target of the specification): on the grade's RTL the clock
+  report reads a leaf of `u_pipe1.lookup_tag` 61 ps from the mean on the
+  tree's estimated wires, and the routed, extracted block 20.0 ps. The
+  layout was kept on the routed figure, and the gap between the two
+  estimates was not traced.
 
-- Global-route overflow of the grade: none with M7's reserve dropped, 4
-  tracks at the kit's reserve, against A0's 5. Dropping the reserve
-  changes the measure, not the demand (review row G875-04). Three layout
-  changes were judged (the M7 reserve, a 2 um keep-out at the channels'
-  foot, and the flops' flavour), and the best figure at the grade's
-  settings is none (runs/g875_grade.rst).
+Found while closing the grade, and open for the steppings:
 
-Found while closing the grade, and open for every level:
-
-- The same gate-level failure occurs on A0's netlist of run r25 at
-  1,200 ps (and on C0's at 1,200 and 1,142 ps), which the release runs at
-  1,250 ps do not reach. It is the testbench's, as above. These were probe
-  simulations on r25's netlists, with no record in `runs/`.
-- A core reset shorter than five `pclk` cycles can leave the register
-  handshake out of phase (a listed miss; `make apb-reset-probe` fails 4
-  of 4 runs, on the A0 and C0 register files at 1,250 and 1,142 ps, on
-  commit c03a94a). With
-  the request toggle at 1 and the reset unseen by the APB side, the last
-  MODE or `ARBITRATION` write is taken again after a 4-cycle reset (MODE
-  reads 0x2, not 0x6; `ARBITRATION` 0x0, not 0x3). An access pending
-  across an 8-cycle reset that the APB side sees is serviced three times,
-  once before and twice after the reset, although the APB side ended it
-  with `apb_pslverr`. A repeated SNAPSHOT write takes the counters again;
-  no later access is affected. With resets of five `pclk` cycles or more
-  the probe finds no service after the reset and MODE at 0x6. The RTL of
-  every level is built so and is not changed; the interface specification
-  (section 8.1) states the behaviour, and the integration notes (section
-  3) ask for `rst_n` low for at least five `pclk` cycles.
+- A0, B0 and C0 keep the short-reset erratum (integration notes, section
+  3; `apb-reset-sweep-steppings` in `signoff/pending`, a listed miss): a
+  core reset shorter than five `pclk` cycles can leave the register
+  handshake out of phase, so that the last MODE or `ARBITRATION` write is
+  taken again after the reset, or an access that the reset ended with
+  `apb_pslverr` is serviced after it; and a read serviced just before a
+  core reset of any length can complete after it with data 0. `make
+  apb-reset-sweep-steppings` fails 4 of 4 runs (A0 and B0 at 1,250 ps, C0
+  at 1,250 and 1,142 ps). The steppings are frozen and their RTL is not
+  changed; a metal-only fix is costed in the integration notes, section
+  9.1.
+- Gate-level run `core_reset` of the testbench fails on A0's and C0's r25
+  netlists at 1,200 ps and on C0's at 1,142 ps, below their 1,250 ps
+  period, on the same erratum. These were probe simulations on r25's
+  netlists, with no record in `runs/`.
 
 Open, each in `signoff/pending` or listed here with its figure and cause:
 
@@ -310,15 +364,15 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, testbench, coverage and mutants; the B0 and C0 testbench runs on their patched sources; synthesis of A0 and C0, and equivalence of A0 with the RTL; floorplan and placement; the floorplan and scan check; early sign-off and macro and supply checks on the placed block; the own checks' bad inputs. Beside these, in a make of its own: the grade's lock, design and sign-off bench, its synthesis and placement, its floorplan and scan check, and its early sign-off |
+| `make ci` | The test command: lock, design, testbench, coverage and mutants; the B0 and C0 testbench runs on their patched sources; synthesis of A0 and C0, and equivalence of A0 with the RTL; floorplan and placement; the floorplan and scan check; early sign-off and macro and supply checks on the placed block; the own checks' bad inputs. Beside these, in a make of its own, two at a time: the grade's lock, design, sign-off bench, coverage and mutants, its reset sweep and the sweep's bad input, its synthesis and placement, its floorplan and scan check, and its early sign-off |
 | `make bench`, `make bench-depths`, `make bench-faults` | The testbench's twelve runs in Verilator; throughput at DELIVERY_DEPTH 3 and 6; each design-review fault caught |
 | `make synth`, `make place`, `make final-def` | Synthesis, placement, and the whole layout to GDS under `build/` |
 | `make signoff` | The three steppings and the 875 MHz grade from a clean checkout: the grade to GDS, its sign-off and own checks beside A0's; A0 to GDS, its sign-off and own checks, then B0's ECO stages; then B0's sign-off and own checks beside C0's ECO stage, sign-off and own checks, each sign-off on 7 threads |
-| `make g875-synth`, `make g875-place`, `make g875-grt`, `make g875-final-def` | The grade's synthesis of the C0 sources with its constraints, and its layout to placement, global routing or GDS, in `build/g875/` |
-| `make g875-bench`, `make bench-signoff-875`, `make early-875` | The 31 runs of the C0 testbench at the grade's period; the grade's lock, design and sign-off bench; its early sign-off on the placed block |
-| `make g875-bench-service`, `make g875-bench-service-bad` | The 31 runs at the grade's period on a copy of the C0 testbench whose `ARBITRATION` service prediction counts the clk edges up to the next `pclk` edge; the eight C0 faults through that copy, each of which run `arbitration_bits` must catch (an own check beside the open bench item, not a sign-off) |
-| `make signoff-checks-875`, `make g875-hold-classes`, `make views-875` | The grade's own checks (as A0's, with hold cells by class, spare capacity, the views with their bad input, and the bench with the service prediction with its faults); the views alone, in `build/views-875/` |
-| `make apb-reset-probe` | The directed probe of the register handshake across core resets shorter and longer than five `pclk` cycles, on the A0 and C0 register files; it fails today (a listed miss, below) |
+| `make g875-sources`, `make g875-synth`, `make g875-place`, `make g875-grt`, `make g875-final-def` | The grade's sources (the C0 sources with its reset handshake and its bench run), its synthesis with its constraints, and its layout to placement, global routing or GDS, in `build/g875/` |
+| `make g875-bench`, `make bench-signoff-875`, `make early-875` | The C0 testbench's 31 runs and run `reset_handshake` on the grade's RTL at its period; the grade's lock, design, sign-off bench, coverage and mutants; its early sign-off on the placed block |
+| `make signoff-checks-875`, `make g875-hold-classes`, `make views-875` | The grade's own checks (as A0's, with hold cells by class, spare capacity, the views with their bad input, and the reset sweep on the RTL, on its bad input and on the final netlist); the views alone, in `build/views-875/` |
+| `make apb-reset-sweep`, `make apb-reset-sweep-bad`, `make apb-reset-sweep-netlist`, `make apb-reset-sweep-steppings` | The sweep of register accesses across core and APB resets on the grade's RTL at 1,142 and 1,250 ps; on the grade's RTL with the old handshake, which must fail; on a netlist (the grade's final one unless `SWEEP_NETLIST` is given); and on A0's, B0's and C0's RTL, which fail today (a listed miss) |
+| `make regs-cells`, `make regs-patch-cells`, `make spare-reach` | The register file of C0 and of the grade synthesized alone, by cell type; a patch module mapped onto the spare types; the free spares by type within 20 and 40 um of C0's register file (integration notes, section 9.1) |
 | `make b0-sources`, `make b0-bench`, `make b0-eco` | B0's patched sources, its testbench runs, and its ECO stages on the routed A0 block |
 | `make b0-bench-bad`, `make b0-bound-bad` | The B0 bench on the A0 RTL and on release 1.0's B0 RTL, and with the 11-cycle bound lowered to 10; each must fail |
 | `make b0-equiv`, `make b0-equiv-bad` | The own proof of the routed B0 netlist, through the B0 synthesized netlist, and its bad input |
