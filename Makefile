@@ -59,13 +59,13 @@ equiv-layout: place
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The grade's items run beside the steppings' in a make of their own, after
-# the patched sources and libraries that both read are in place, two at a
-# time, so that its bench, coverage and mutants run beside its synthesis
-# and placement. The grade's log is printed when both are done.
+# the patched sources and libraries that both read are in place. The
+# grade's log is printed when both are done. They run one at a time: under
+# make -j2 the stock flow's floorplan stopped on a missing rule.
 ci:
 	@mkdir -p build
 	$(MAKE) --no-print-directory b0-sources c0-sources g875-sources synth-libs
-	$(MAKE) --no-print-directory -j2 ci-grade > build/ci-grade.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory ci-grade > build/ci-grade.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory ci-steppings; steppings=$$?; \
 	wait $$grade; grade_status=$$?; \
 	echo "---- 875 MHz grade (build/ci-grade.log)"; cat build/ci-grade.log; \

@@ -364,7 +364,7 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, testbench, coverage and mutants; the B0 and C0 testbench runs on their patched sources; synthesis of A0 and C0, and equivalence of A0 with the RTL; floorplan and placement; the floorplan and scan check; early sign-off and macro and supply checks on the placed block; the own checks' bad inputs. Beside these, in a make of its own, two at a time: the grade's lock, design, sign-off bench, coverage and mutants, its reset sweep and the sweep's bad input, its synthesis and placement, its floorplan and scan check, and its early sign-off |
+| `make ci` | The test command: lock, design, testbench, coverage and mutants; the B0 and C0 testbench runs on their patched sources; synthesis of A0 and C0, and equivalence of A0 with the RTL; floorplan and placement; the floorplan and scan check; early sign-off and macro and supply checks on the placed block; the own checks' bad inputs. Beside these, in a make of its own: the grade's lock, design, sign-off bench, coverage and mutants, its reset sweep and the sweep's bad input, its synthesis and placement, its floorplan and scan check, and its early sign-off |
 | `make bench`, `make bench-depths`, `make bench-faults` | The testbench's twelve runs in Verilator; throughput at DELIVERY_DEPTH 3 and 6; each design-review fault caught |
 | `make synth`, `make place`, `make final-def` | Synthesis, placement, and the whole layout to GDS under `build/` |
 | `make signoff` | The three steppings and the 875 MHz grade from a clean checkout: the grade to GDS, its sign-off and own checks beside A0's; A0 to GDS, its sign-off and own checks, then B0's ECO stages; then B0's sign-off and own checks beside C0's ECO stage, sign-off and own checks, each sign-off on 7 threads |
@@ -387,7 +387,13 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 each `signoff run --release` about 2 GB more (run r28).
 
 `.ci/run` runs `make ci` from a clean clone. Build results go to `build/`,
-which may be a link to a cache folder; nothing built is committed.
+which may be a link to a cache folder; nothing built is committed. With the
+grade's coverage and mutants added, a local clean-clone run of `.ci/run` on
+commit 9351c17 passed in 43.5 minutes, on a machine that ran two sign-offs
+of the grade beside it; the grade's side is the longer one, its bench build
+alone about half an hour there. It has not been timed on an idle machine.
+Running the grade's side two items at a time stopped the stock flow's
+floorplan on a missing rule, so it stays serial.
 
 ## Documents
 
