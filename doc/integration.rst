@@ -318,10 +318,13 @@ the repository compares it with the grade's RTL, and it was compared only
 in a simulation that is not kept.
 
 Both versions of the register file were also synthesized alone (``make
-regs-cells``). The flop count rises by exactly 8 (347 to 355). The gate
-count moves by more than the patch, because the whole module is mapped
-anew. Mapped to the spare types, 30 gates are added (1,540 to 1,578
-cells), and with the block's own cells 145 (1,175 to 1,328 cells).
+regs-cells``, on commit dcc0308's sources). The flop count rises by exactly
+8 (347 to 355). The gate count moves by other amounts, because the whole
+module is mapped anew and the grade's core reset no longer clears the read
+data: to the block's own cells 1,175 to 1,251 cells, and to the spare types
+1,540 to 1,522. Keeping the read data through a core reset, as the grade
+does, would change the D logic of the 32 read-data flops. The patch
+module leaves that out, and it was not costed.
 
 The cells that C0 already has are reconnected as listed in the following
 table. The instance names are those of C0's final netlist. Their roles were
