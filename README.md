@@ -260,14 +260,17 @@ made):
   design's own bench) in `make bench-signoff-875`, which CI runs.
 - The reset handshake, specified and reviewed before its RTL (RST-01 to
   RST-16), with the sweep above.
-- The worst setup path's hold cells: 57 ps at its end, behind a one-input
-  inverter, stay in place (specification, section 12.8); the hold chains
-  of 40 late endpoints were moved onto their short branches.
 - The budget and plan (specification, section 12), reviewed before the
   layout was judged: G875-01 to G875-08 in `doc/design_review.rst`.
 
 Open for the grade:
 
+- The worst setup path's hold cells (review row G875-06): 57 ps at its
+  end, behind a one-input inverter, stay in place, since the short path
+  that needs them enters two gates earlier and the routed hold step looks
+  only at the gate ahead of a chain (specification, section 12.8). The
+  hold chains of 40 other late endpoints were moved onto their short
+  branches.
 - Global-route overflow at the kit's M7 reserve (in `signoff/pending`):
   p875-17 ends with none by
   the grade's settings, which drop M7's reserve in the global router, and 1
