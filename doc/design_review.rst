@@ -651,8 +651,13 @@ following table with the run or check that covers each.
        reordering did not reach (fixed, p875-6): the kept layout has 6,260
        hold cells against A0's 9,123. No hold step ahead of shared gates
        was added, and the worst setup path still ends in a 44 ps hold
-       cell.
-     - ``make g875-hold-classes`` against r21's 5,570, 1,546, 1,189 and 880
+       cell. On the grade's own RTL the routed hold step moves a chain
+       ahead of a late endpoint onto the gate input of the short path
+       (``HOLD_BRANCH_SETUP``, 40 chains in p875-17); the worst path's two
+       cells (57 ps) sit behind a one-input inverter and stay.
+     - ``make g875-hold-classes`` against r21's 5,570, 1,546, 1,189 and
+       880; sign-off's setup of the moved endpoints (runs record
+       ``g875_grade``, section 5.2)
    * - G875-07
      - A blank line cut the reset exceptions of the grade's constraints off
        from their comment, so four exceptions had no reason and sign-off's
