@@ -1449,7 +1449,8 @@ Global-route overflow               none with M7's reserve          none; 4 trac
 Sign-off of p875-17 passes 28 checks, among them the bench, coverage,
 mutants and gate-level simulation at 1,142 ps, which were open at release
 2.0, and fails only the record check, whose recorded figures were still
-p875-7's. The own checks all pass.
+p875-7's. Run with ``--record`` on the same build, it gives SIGNOFF PASS.
+The own checks all pass.
 
 The worst setup path at sign-off runs from ``c0_pkt_ready`` through the
 load logic of cluster 0's packet output registers to

@@ -66,7 +66,8 @@ p875-10 grade, hold chains moved  slack; own    +51.4 0     +17.0 2        0    
                                   clocks fail
 p875-12 grade, read data kept     routed        +41.8 0     +17.6 2        0     ..     ..
 p875-17 grade, feeds and spare    sign-off      +33.4 0     +17.1 0        0     37,651 31,490
-        leaves, kept              record fail
+        leaves, kept              pass with
+                                  --record
 ======= ========================= ============= ===== ===== ===== ======== ===== ====== ========
 
 The WNS and hold of r1 to r4, r6 to r8, r11, r13, r14, r16 and r21 are
@@ -108,5 +109,5 @@ The runs p875-8 to p875-17 are layouts of the grade with its own RTL
 (record g875_grade, section 5); their WNS and hold are sign-off's for
 p875-8, p875-10 and p875-17 and the flow's for p875-12, and their overflow
 is at the grade's measure. p875-17 was made in a development build of
-commit 9351c17's inputs, and its sign-off failed only the record check,
-whose recorded figures were p875-7's.
+commit 9351c17's inputs; its sign-off failed only the record check, whose
+recorded figures were p875-7's, and passed when run with --record.

@@ -74,7 +74,12 @@ with the runs that measured it:
   bench, coverage, mutants and gate-level simulation at 1,142 ps among
   them: setup +33.4 ps at SS, hold +17.1 ps at FF. It failed only the
   record check, because `runs/signoff.csv` still held release 2.0's
-  figures (excepted endpoints 824 against 816). Every own check passed.
+  figures (excepted endpoints 824 against 816). The same sign-off with
+  `--record` on the same build then gave **SIGNOFF PASS**
+  `bachata_ifu_875` (28 checks; the record check, which writes the figures,
+  not applicable) and renewed `runs/signoff.csv`. Every own check passed.
+  This is a development build: the grade counts as signed off only once the
+  clean whole run passes.
 - **A metal-only fix for the steppings, costed and not built** (integration
   notes, section 9.1): 18 gates and 8 flops, three on `pclk`, where no
   spare flop hangs; within the spares' 20 um reach of the register file
