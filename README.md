@@ -44,9 +44,10 @@ with the runs that measured it:
 - **C0 testbench.** The `ARBITRATION` service prediction of run
   `arbitration_bits` counts the clk cycle at the next `pclk` edge from the
   clocks' edge times, which holds for any ratio of the two clocks
-  (`eco/c0_bench.patch`; nothing else in the patch changed). C0's 31 runs
-  pass at 1,250 ps and `make c0-bench-bad` catches 8 of 8 faults; the same
-  runs pass on the grade's RTL at 1,142 ps.
+  (`eco/c0_bench.patch`; nothing else in the patch changed). On commit
+  d313418's sources, C0's 31 runs pass at 1,250 ps and `make c0-bench-bad`
+  catches 8 of 8 faults, and the same runs pass on the grade's RTL at
+  1,142 ps.
 - **The grade's reset handshake** (`grade/g875_reset_rtl.patch`, applied
   by `make g875-sources` to a copy of the C0 sources). It was specified
   first (interface specification, sections 8.1, 8.2 and 9.1), and the text
@@ -60,7 +61,9 @@ with the runs that measured it:
   close pairs of resets and APB resets: it passes on the grade's RTL and on
   its final netlist of p875-17 at 1,142 and 1,250 ps, fails on the old
   handshake (`make apb-reset-sweep-bad`), and fails on A0, B0 and C0 as
-  their erratum says (`make apb-reset-sweep-steppings`, a listed miss).
+  their erratum says (`make apb-reset-sweep-steppings`, a listed miss; the
+  RTL and bad-input runs also on commit 3230988, and in the local
+  clean-clone CI run of commit 9351c17).
   The grade's run `reset_handshake` (`grade/g875_bench.patch`, an extra
   bench of the grade's sign-off configuration, since the design's bench
   holds the twelve runs that sign-off allows) catches the two mutants of the
@@ -262,7 +265,8 @@ made):
 - The grade's function: its bench (the C0 testbench's twelve sign-off runs
   at 1,142 ps and run `reset_handshake`), coverage (100% of lines and
   branches) and mutants (28 of 30, and 16 of 20 in control, by the
-  design's own bench) in `make bench-signoff-875`, which CI runs.
+  design's own bench) in `make bench-signoff-875`, which CI runs (local
+  clean-clone CI run of commit 9351c17, and the sign-off of p875-17).
 - The reset handshake, specified and reviewed before its RTL (RST-01 to
   RST-16), with the sweep above.
 - The budget and plan (specification, section 12), reviewed before the
@@ -301,7 +305,7 @@ Found while closing the grade, and open for the steppings:
   `apb_pslverr` is serviced after it; and a read serviced just before a
   core reset of any length can complete after it with data 0. `make
   apb-reset-sweep-steppings` fails 4 of 4 runs (A0 and B0 at 1,250 ps, C0
-  at 1,250 and 1,142 ps). The steppings are frozen and their RTL is not
+  at 1,250 and 1,142 ps, commit 3230988). The steppings are frozen and their RTL is not
   changed; a metal-only fix is costed in the integration notes, section
   9.1.
 - Gate-level run `core_reset` of the testbench fails on A0's and C0's r25
