@@ -51,7 +51,8 @@ or ``ARBITRATION`` write from before the reset can then override the reset
 value, and an access that the reset ended with ``apb_pslverr`` can be
 serviced twice after it. A read serviced just before a core reset of any
 length can also complete after it without ``apb_pslverr`` and return 0.
-``make apb-reset-sweep-steppings`` shows both on each stepping's RTL. The steppings are frozen, so the erratum stays, and a
+``make apb-reset-sweep-steppings`` shows both on each stepping's RTL (4 of
+4 runs fail, commit 3230988). The steppings are frozen, so the erratum stays, and a
 metal-only fix is costed in section 9.
 
 4 Port timing budgets
@@ -311,7 +312,7 @@ the synchronizer that brings the answer back), and three are on ``pclk``
 core side's service, and block the APB side's pending access, request toggle
 and immediate error until the answer arrives. Written as a patch on C0's
 nets and mapped onto the spare types (``make regs-patch-cells`` with the
-patch module ``eco/c0_reset_fix_patch.v``), it takes 18 gates and 8
+patch module ``eco/c0_reset_fix_patch.v``, commit 19ac1e4), it takes 18 gates and 8
 spare flops. Six of the flops hold their register's complement, so that
 QN gives the value itself. The patch module is a costing aid: no check of
 the repository compares it with the grade's RTL, and it was compared only
@@ -354,7 +355,8 @@ The handshake flops and the cut pins lie within 4 um of a point at
 (153.9, 164.1) um, beside the APB slave's ``pclk`` leaf. The only exception
 is C0's own service gate, which is 34 um south. Free spares were counted by
 distance from that point, on C0's final DEF, by the router's Tcl
-(``make spare-reach``) with the ECO stages' own test of a free spare. Two
+(``make spare-reach``, on C0's final DEF of this build, byte-identical to
+run r28's) with the ECO stages' own test of a free spare. Two
 reaches were used. At 20 um every point of the die has a spare group, the
 reach for which the spares were placed. At 40 um lie the farthest cells
 that C0's register stage took for the same handshake (41 and 46 um). Over
@@ -442,17 +444,21 @@ scan links are outside what the ECO stages and their checks have done so far.
 ================
 
 ``bachata_ifu_875`` is the C0 design laid out anew for a core clock of
-875 MHz (period 1,142 ps, run p875-7). It has C0's function, registers and
-reset values, and the same outline (368.928 x 186.300 um), pin edges,
+875 MHz (period 1,142 ps, layout p875-17 on a development build of commit
+9351c17's inputs; release 2.1's clean whole run is still to be made). It
+has C0's function, registers and reset values, with the reset handshake of
+section 3 in its register file, and the same outline (368.928 x 186.300 um), pin edges,
 supply pins and grid as the steppings. Its pins lie at other places along
 those edges, so a chip takes the grade with its own abstract and views
 (``make views-875``, in ``build/views-875/``), not as a drop-in for A0, B0
 or C0.
 
 ``clk`` runs at 875 MHz and ``pclk`` at 100 MHz, and scan shifts at 100 MHz,
-as before. The port registers arrive within 23.6 ps of their mean at SS
-after extraction, and every clock pin within 36.5 ps of slew at TT. The
-grade is handed off with 17.0 ps of hold at FF after sign-off's extraction.
+as before. The port registers arrive within 20.0 ps of their mean at SS
+after extraction, and every clock pin within 40.8 ps of slew at TT. The
+grade is handed off with 17.1 ps of hold at FF after sign-off's extraction.
+Its views were rebuilt and read back on p875-17 (``make
+signoff-checks-875``).
 
 The core-clock port budgets keep the share of the cycle that they had at
 800 MHz, since the neighbouring units move to the same clock. They are
@@ -473,16 +479,17 @@ East         Test         ``scan_*``, ``test_mode``             25%            2
 ============ ============ ===================================== ============== ==============
 
 The ready inputs limit the grade's speed. Its worst path at sign-off
-(+31.0 ps at SS) runs from ``c1_pkt_ready`` through the load logic of
-cluster 1's packet output registers to ``u_deliver1.pkt_start[1]``, within
-the 60% of the cycle that the input's budget leaves. Of its 14 cells, 9
-are SLVT and 2 LVT, and the last is a hold cell of 44 ps that the path
-shares with a short one.
+(+33.4 ps at SS, p875-17) runs from ``c0_pkt_ready`` through the load
+logic of cluster 0's packet output registers to
+``u_deliver0.pkt_data[196]``, within the 60% of the cycle that the input's
+budget leaves, and ends in two hold cells (57 ps) behind a one-input
+inverter.
 
 Power at the workload, at TT with the testbench's activity, is listed in
 the following table for the grade at 875 MHz and for A0 at 800 MHz, both
-from sign-off (run p875-7 and run r25). The SRAMs take most of it, and
-their power scales with the clock.
+from sign-off (run p875-7 and run r25; p875-17's total is 133.15 mW and its
+parts were not broken down). The SRAMs take most of it, and their power
+scales with the clock.
 
 ==================== ============== ==============
 Figure               Grade, 875 MHz A0, 800 MHz
