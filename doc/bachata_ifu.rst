@@ -176,9 +176,9 @@ credit loop to five cycles (DR-10).
 The load of the output register straight from the data register is a bypass
 of the buffer (DR-04). A pipeline is granted only while its delivery buffer
 has room, counting packets already in the data stage, and the credit is
-released when the packet enters the output register. A packet thus holds its
-credit for two cycles while the cluster is ready, so every depth from 3 to 6
-sustains one packet a cycle per cluster. Without the bypass a grant was held
+released when the cluster takes the packet from the output register, so a
+packet holds its credit for three cycles while the cluster is ready. Every
+depth from 3 to 6 sustains one packet a cycle per cluster. Without the bypass a grant was held
 for four cycles (data, buffer, dequeue and the registered count), a depth of 3
 gave three grants in four cycles and the unit fell to 1.5 blocks a cycle, and
 the latency was 8.

@@ -114,8 +114,8 @@ bp_taken_valid   Fetched byte ranges
 ================ ==================================================
 
 Here start is ``bp_start_addr[5:0]``. Bit 1 is ignored unless bit 0 is set.
-The predictor must give end0 >= start, and end1 >= target0 when both bits are
-set. The second segment is in the same line, so one frame serves the window.
+The predictor must give end0 >= start when bit 0 is set, and end1 >= target0
+when both bits are set. end0 is ignored when bit 0 is clear. The second segment is in the same line, so one frame serves the window.
 
 3.2 Split
 ---------
@@ -169,7 +169,8 @@ is one transfer. ``ord_valid`` is 01 for a group of one block (``ord_seq``)
 and 11 for a group of two (``ord_seq`` and ``ord_seq + 1``). It is never 10.
 Groups leave in program order through an order queue of 8 groups, counting
 the group at the ``ord_*`` pins, and issue waits while that queue is full, so ``ord_ready`` low stops fetch. A block's
-cluster is bit 0 of its number.
+cluster is bit 0 of its number. A group at the ``ord_*`` pins is held until
+``ord_ready``, except as a kill changes it (section 6.3).
 
 6 Redirects and kills
 =====================
@@ -260,7 +261,10 @@ the pins in cycle ``t + 1`` is discarded even with ``bp_restart`` set, and
 ``bp_ready`` is low in cycle ``t + 2``, so the first window that can be
 accepted after a kill is at the pins in cycle ``t + 3``. ``bp_restart`` is
 ignored on a window accepted while no kill is pending, and a core reset ends
-the discarding.
+the discarding. Outside reset, tag initialization and the cycle after it,
+``bp_ready`` is low in cycle x + 1 only when a kill is applied in cycle x or
+when the FTQ's windows, the window in the port register and a window
+accepted in cycle x number 24.
 
 The predictor must set ``bp_restart`` on exactly one window after a kill,
 the first window of the new path after block ``bp_kill_seq``. Windows that it
@@ -330,7 +334,9 @@ Each bank is granted once a cycle. On a conflict the older block is granted
 and the younger waits one cycle. A pipeline has room while fewer than
 ``DELIVERY_DEPTH`` + 1 of its packets are in the data stage, the data
 register, the delivery buffer and the packet output register together, as
-counted in the cycle before. A block in a pipeline without room requests no
+counted at the end of the cycle before: a grant in that cycle counts, a
+packet that the cluster takes in it does not, and a packet that a kill
+removes at its end still counts. A block in a pipeline without room requests no
 bank, so it is not granted, causes no conflict and holds no fill beat off.
 
 The fill buffer requests one beat at a time. While the lower half is
@@ -393,6 +399,14 @@ Block killed before it allocates                No miss and no request, also whe
                                                 the block would allocate
 =============================================== =====================================
 
+Blocks sent back by a tag write look the tags up again one at a time, in
+program order, from the arbitrate register. A block reads the tags in the
+first cycle without a tag write after both the write and its own entry into
+that register, and requests its banks two cycles after that read.
+
+``l2_req_valid`` and ``l2_req_paddr`` are held until ``l2_req_ready``, and
+only a core reset ends a request.
+
 The victim is the lowest invalid way of the set if there is one, else the way
 given by a 2-bit round-robin counter that is 0 after reset and advances at
 every allocation. A way
@@ -425,7 +439,7 @@ Fill beat that waits    Waits until no block with  The fill buffer's consecutive
 occupancy register, the number of packets in the buffer's entries plus one
 while the packet output register holds a packet. The output register is not
 one of the ``DELIVERY_DEPTH`` entries, so the occupancy runs from 0 to
-``DELIVERY_DEPTH`` + 1 (5 at the default depth of 4), and the comparison
+``DELIVERY_DEPTH`` + 1 (7 at the delivered depth of 6), and the comparison
 takes the register's full 3 bits. A packet that arrives while the output
 register is empty, or is taken in that cycle, with no entry waiting goes
 straight to the output register (section 7.2). It reaches the arbiter as
@@ -830,7 +844,8 @@ Offset  Name            Access Domain  Contents
 0x010   FILL_WAIT       R      clk     Snapshot: cycles in which a buffered fill
                                        beat waited for its banks
 0x014   PARITY_ERRORS   R      clk     Snapshot: tag lookups that found at least
-                                       one parity error, per pipeline
+                                       one parity error, per pipeline, counted
+                                       only while ``parity_check`` is set
 0x018   STATUS          R      pclk    Bit 0 core in reset; bits 7:4 DELIVERY_DEPTH
 0x01C   ARBITRATION     RW     clk     C0 only. Bit 0 occupancy_rule, bit 1
                                        fill_priority (section 7.5); reset value 0x3
