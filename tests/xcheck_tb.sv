@@ -18,6 +18,7 @@ module xcheck_tb;
   logic [11:0]  apb_paddr = '0;
 
   wire          bp_ready;
+  wire          bp_kill_valid;
   wire          c0_pkt_valid;
   wire          c1_pkt_valid;
   wire          c0_kill_valid;
@@ -33,6 +34,8 @@ module xcheck_tb;
     .rst_n             (rst_n),
     .bp_valid          (1'b0),
     .bp_ready          (bp_ready),
+    .bp_kill_valid     (bp_kill_valid),
+    .bp_kill_seq       (),
     .bp_start_addr     (48'd0),
     .bp_taken_valid    (2'd0),
     .bp_taken_end0     (6'd0),
@@ -112,6 +115,7 @@ module xcheck_tb;
     if (core_checked) begin
       core_samples++;
       unknown_output("bp_ready", bp_ready);
+      unknown_output("bp_kill_valid", bp_kill_valid);
       unknown_output("c0_pkt_valid", c0_pkt_valid);
       unknown_output("c1_pkt_valid", c1_pkt_valid);
       unknown_output("c0_kill_valid", c0_kill_valid);
