@@ -6,7 +6,7 @@ XCHECK_OUT     ?= $(or $(CHECKS_OUT),build/checks)
 XCHECK_THREADS ?= 4
 XCHECK_SEED    ?= 1
 XCHECK_NETLIST ?= $(if $(filter final,$(CHECKS_STAGE)),$(CHECKS_NETLIST),build/synth/bachata_ifu.v)
-XCHECK_DAMAGE  := tests/cases/xcheck_bp_ready_hold.sed
+XCHECK_DAMAGE  := tests/cases/xcheck_bp_ready_hold.sed tests/cases/xcheck_bp_kill_valid_hold.sed
 
 .PHONY: xcheck xcheck-bad
 
@@ -39,17 +39,21 @@ endef
 xcheck:
 	$(call xcheck-run,$(XCHECK_NETLIST),$(XCHECK_OUT)/xcheck,$(XCHECK_OUT)/xcheck.txt,)
 
-# bp_ready's register holds its start value, so the run must fail
+# Each damage leaves one output's register at its start value (bp_ready,
+# bp_kill_valid), so each run must fail
 xcheck-bad:
-	@$(MAKE) --no-print-directory -f tools/xcheck.mk XCHECK_OUT=$(XCHECK_OUT)/bad \
-	    XCHECK_NETLIST=build/synth/bachata_ifu.v xcheck-damaged > /dev/null 2>&1; \
-	status=$$?; cat $(XCHECK_OUT)/bad/xcheck.txt; \
-	if [ $$status -ne 0 ] && grep -q '^FAIL xcheck' $(XCHECK_OUT)/bad/xcheck.txt; then \
-	    echo "xcheck failed on $(XCHECK_DAMAGE), as it must"; \
-	else \
-	    echo "xcheck passed a netlist damaged by $(XCHECK_DAMAGE)"; exit 1; \
-	fi
+	@for damage in $(XCHECK_DAMAGE); do \
+	    out=$(XCHECK_OUT)/bad/$$(basename $$damage .sed); \
+	    $(MAKE) --no-print-directory -f tools/xcheck.mk XCHECK_OUT=$$out XCHECK_ONE_DAMAGE=$$damage \
+	        XCHECK_NETLIST=build/synth/bachata_ifu.v xcheck-damaged > /dev/null 2>&1; \
+	    status=$$?; cat $$out/xcheck.txt; \
+	    if [ $$status -ne 0 ] && grep -q '^FAIL xcheck' $$out/xcheck.txt; then \
+	        echo "xcheck failed on $$damage, as it must"; \
+	    else \
+	        echo "xcheck passed a netlist damaged by $$damage"; exit 1; \
+	    fi; \
+	done
 
 .PHONY: xcheck-damaged
 xcheck-damaged:
-	$(call xcheck-run,$(XCHECK_NETLIST),$(XCHECK_OUT)/xcheck,$(XCHECK_OUT)/xcheck.txt,$(XCHECK_DAMAGE))
+	$(call xcheck-run,$(XCHECK_NETLIST),$(XCHECK_OUT)/xcheck,$(XCHECK_OUT)/xcheck.txt,$(XCHECK_ONE_DAMAGE))
