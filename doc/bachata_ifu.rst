@@ -1153,7 +1153,7 @@ The grade ``bachata_ifu_875`` is a new implementation of the C0 design for
 a core clock of 875 MHz. Its RTL is the C0 RTL that ``make c0-sources``
 builds, with both ``ARBITRATION`` bits at their reset value giving B0's
 rules, and with the reset handshake of the register file
-(``grade/g875_reset_rtl.patch``, interface specification, section 8.1),
+(``eco/d0_rtl.patch``, interface specification, section 8.1),
 which ``make g875-sources`` applies to a copy. Every other target of this
 specification holds for it. A0, B0
 and C0 stay as they are. This section derives the grade's budget before

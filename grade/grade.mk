@@ -17,8 +17,8 @@ G875_CONFIGS     = flow/config.mk $(G875_CONFIG)
 # testbench keep their C0 names and paths below the grade's folder. The
 # grade's bench patch adds run reset_handshake and changes no other run.
 G875_SOURCE_DIR    := build/g875/src
-G875_RTL_PATCHES   := grade/g875_reset_rtl.patch
-G875_BENCH_PATCHES := grade/g875_bench.patch
+G875_RTL_PATCHES   := eco/d0_rtl.patch
+G875_BENCH_PATCHES := eco/d0_bench.patch
 G875_STAMP         := $(G875_SOURCE_DIR)/patched
 G875_RTL           := $(subst $(C0_SOURCE_DIR)/,$(G875_SOURCE_DIR)/,$(C0_RTL))
 G875_SOURCES       := $(subst $(C0_SOURCE_DIR)/,$(G875_SOURCE_DIR)/,$(C0_SOURCES))

@@ -70,7 +70,7 @@ stage  = "layout"
 reason = "scan flops and chains are added after synthesis"
 
 # The grade's own run of its reset handshake, in its copy of the C0
-# testbench (grade/g875_bench.patch). The design's bench already holds the
+# testbench (eco/d0_bench.patch). The design's bench already holds the
 # twelve runs that sign-off allows, so the run stands here, where it counts
 # for coverage and mutants outside a release run.
 [[extra_bench]]

@@ -1,11 +1,12 @@
-875 MHz grade: run reset_handshake, which adds core resets of 1 to 24 clk
-cycles with writes completed before them and pending across them, a write
-between two one-cycle resets, an APB reset just after a one-cycle core
-reset, a second one-cycle reset while the first one's handshake ends with
-a write taken around its fall, and reads from the fifth pclk edge after
-long resets. It reads the reset values of MODE and ARBITRATION after each.
-It adds a run and changes none, since C0 keeps the short-reset erratum.
-Applied after the C0 patches to the grade's copy of the testbench.
+Run reset_handshake for the D0 stepping and the 875 MHz grade, which adds
+core resets of 1 to 24 clk cycles with writes completed before them and
+pending across them, a write between two one-cycle resets, an APB reset
+just after a one-cycle core reset, a second one-cycle reset while the
+first one's handshake ends with a write taken around its fall, and reads
+from the fifth pclk edge after long resets. It reads the reset values of
+MODE and ARBITRATION after each. It adds a run and changes none, since C0
+keeps the short-reset erratum. Applied after the C0 patches to the copies
+of the testbench.
 
 --- a/tb/bachata_ifu_tb.sv
 +++ b/tb/bachata_ifu_tb.sv

@@ -1,18 +1,26 @@
-875 MHz grade: reset handshake of the register file, so that a core reset
-of any length leaves every core register at its reset value and services
-no access that is pending across it or taken during it (interface
-specification, sections 8.1 and 9.1). In the C0 RTL a core reset shorter
-than five pclk cycles can leave the request and acknowledgement toggles
-out of phase: run core_reset fails in gate-level simulation of the grade's
-netlist at 1.142 ns (run r28), and the short core reset probe fails on the
-A0 and C0 register files. The core side raises flush on each core reset
-and services nothing until the APB side, through a synchronizer pair of
-its own, has cleared its request toggle and answered. An access to a core
-register taken while the toggles are out of phase ends with apb_pslverr
-instead of waiting for ever. The core reset no longer clears the read
-data, so that a read serviced just before a core reset and completed after
-it returns what it read, not 0. Applied to a copy of the C0 sources for
-the grade alone; A0, B0 and C0 keep their RTL.
+Reset handshake of the register file, so that a core or APB reset of any
+length, of either side alone, leaves the request and acknowledgement
+toggles in phase (interface specification, sections 8.1, 8.2 and 9.1):
+every core register returns to its reset value, no access pending across
+a core reset or taken during it is serviced after it, and the first access
+after either reset completes normally.
+
+- Core reset: the core side raises flush on each core reset and services
+  nothing until the APB side, through a synchronizer pair of its own, has
+  cleared its request toggle and answered, so a reset too short for
+  STATUS bit 0 still ends the accesses it meets with apb_pslverr.
+- APB reset: the core side services nothing after an APB reset until it
+  has seen the cleared request toggle, whichever of the released reset and
+  the toggle crosses first.
+- An access to a core register that cannot start in its setup phase
+  because the toggles are still out of phase waits in its access phase
+  until they agree, instead of being left without apb_pready.
+- The core reset no longer clears the read data, so that a read serviced
+  just before a core reset and completed after it returns what it read.
+
+Applied to a copy of the C0 sources for the D0 stepping, which a
+metal-only ECO stage builds on C0's routed block, and for the 875 MHz
+grade, which is laid out anew. A0, B0 and C0 keep their RTL.
 
 --- a/rtl/ifu_apb_regs.sv
 +++ b/rtl/ifu_apb_regs.sv
@@ -46,7 +54,7 @@ the grade alone; A0, B0 and C0 keep their RTL.
    logic        pending;
    logic [2:0]  held_register;
    logic        held_write;
-@@ -92,11 +111,14 @@
+@@ -92,12 +111,17 @@
    logic        start;
  
    assign core_in_reset   = ~core_reset_n_apb;
@@ -57,12 +65,16 @@ the grade alone; A0, B0 and C0 keep their RTL.
    assign read_only       = (register_index >= CONFLICT_P0) & (register_index != ARBITRATION);
    assign core_register   = register_index != STATUS;
 -  assign immediate_error = ~mapped | (apb_pwrite & read_only) | (core_register & core_in_reset);
-+  assign immediate_error = ~mapped | (apb_pwrite & read_only) |
-+                           (core_register & (core_blocked | (acknowledge_apb != request)));
-   assign take            = apb_psel & ~apb_penable;
+-  assign take            = apb_psel & ~apb_penable;
++  assign immediate_error = ~mapped | (apb_pwrite & read_only) | (core_register & core_blocked);
++  // An access is taken in its setup phase, and one that could not start
++  // there, because the toggles were out of phase after a reset, again on
++  // each edge of its access phase until it starts or ends
++  assign take            = apb_psel & (~apb_penable | (~apb_pready & ~pending));
    assign start           = take & ~immediate_error & core_register & (acknowledge_apb == request);
  
-@@ -108,7 +130,7 @@
+   always_ff @(posedge pclk) begin
+@@ -108,7 +132,7 @@
        apb_prdata  <= '0;
      end else if (pending) begin
        // A core reset ends a pending access with an error
@@ -71,7 +83,7 @@ the grade alone; A0, B0 and C0 keep their RTL.
          pending     <= 1'b0;
          apb_pready  <= 1'b1;
          apb_pslverr <= 1'b1;
-@@ -139,13 +161,22 @@
+@@ -139,13 +163,22 @@
  
    // Reset by either domain to keep the pair in phase when one side resets alone
    always_ff @(posedge pclk) begin
@@ -95,22 +107,24 @@ the grade alone; A0, B0 and C0 keep their RTL.
    // Held stable from the request toggle until the acknowledgement returns
    always_ff @(posedge pclk) begin
      if (start) begin
-@@ -159,6 +190,9 @@
+@@ -159,6 +192,10 @@
    // Core side
    // ===========================================================================
    logic        service;
++  logic        request_stale;
 +  logic        flush_launch;
 +  logic        flush_owned;
 +  logic        flush_wanted;
    logic [3:0]  mode;
    logic [1:0]  arbitration;
    logic [31:0] counter  [4];
-@@ -168,11 +202,48 @@
+@@ -168,11 +205,60 @@
    logic        write_snapshot;
    logic        count_enable;
  
 -  assign service        = (request_core != acknowledge) & apb_reset_n_core;
-+  assign service        = (request_core != acknowledge) & apb_reset_n_core & ~flush & ~flush_wanted;
++  assign service        = (request_core != acknowledge) & apb_reset_n_core & ~request_stale &
++                          ~flush & ~flush_wanted;
    assign write_mode     = service & held_write & (held_register == MODE);
    assign write_snapshot = service & held_write & (held_register == SNAPSHOT);
    assign write_arbitration = service & held_write & (held_register == ARBITRATION);
@@ -152,10 +166,21 @@ the grade alone; A0, B0 and C0 keep their RTL.
 +    end
 +  end
 +
++  // After an APB reset the core side services nothing until it has seen the
++  // cleared request toggle, so that the order in which the released reset
++  // and the cleared toggle cross their synchronizers does not matter
++  always_ff @(posedge clk) begin
++    if (!apb_reset_n_core) begin
++      request_stale <= 1'b1;
++    end else if (!request_core) begin
++      request_stale <= 1'b0;
++    end
++  end
++
    always_ff @(posedge clk) begin
      if (!core_reset_n | !apb_reset_n_core) begin
        acknowledge <= 1'b0;
-@@ -205,11 +276,11 @@
+@@ -205,11 +291,11 @@
    assign count_enable  = mode[2];
    assign parity_inject = mode[3];
  
