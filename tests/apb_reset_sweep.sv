@@ -200,6 +200,8 @@ module apb_reset_sweep;
   // Rules, trace and counts
   // ==========================================================================
   string  case_name;
+  string  case_family;
+  int     family_breaks[string];
   string  trace[$];
   bit     case_dump;
   int     case_shortest;
@@ -244,6 +246,7 @@ module apb_reset_sweep;
       $display("SWEEP AGAIN %s: %s; %s", rule, detail, case_name);
     end
     rule_count[rule]++;
+    family_breaks[case_family]++;
     if (case_shortest > rule_longest[rule]) rule_longest[rule] = case_shortest;
   endfunction
 
@@ -285,6 +288,22 @@ module apb_reset_sweep;
           broke("access serviced after it ended", $sformatf("%s serviced again after it ended", held.name));
         held.service_epoch = core_epoch;
       end
+    end
+  end
+
+  // A synchronizer whose first stage resolves late (+late_sync=request): on
+  // the first clk edge after the request toggle changes, the first stage
+  // keeps the old value, so that the change crosses one clk cycle later
+  // than the other synchronizers' changes launched on the same pclk edge,
+  // as a flop that goes metastable and resolves to its old value does
+  string late_sync = "";
+  initial void'($value$plusargs("late_sync=%s", late_sync));
+
+  always @(dut.u_apb.request) begin
+    if (late_sync == "request") begin
+      force dut.u_apb.u_sync_request.stage1 = ~dut.u_apb.request;
+      @(posedge clk);
+      #0.001 release dut.u_apb.u_sync_request.stage1;
     end
   end
 
@@ -431,6 +450,8 @@ module apb_reset_sweep;
       latest_take[p.family] = 0;
     end
     cases[p.family]++;
+    case_family = p.family;
+    if (!family_breaks.exists(p.family)) family_breaks[p.family] = 0;
 
     // Registers away from their reset values, in either order
     if (HAS_ARBITRATION && case_index % 2) begin
@@ -630,6 +651,318 @@ module apb_reset_sweep;
   endtask
 
   // ==========================================================================
+  // Directed cases: one-edge APB resets, core resets shorter than a pclk
+  // cycle, and reads set up just before a core reset
+  // ==========================================================================
+  // Each case starts from an APB reset of three edges, which leaves both
+  // toggles at 0, and then sets the registers with completed accesses, so
+  // that the toggles stand at 0/0 or 1/1 as the case asks. model_mode and
+  // model_arbitration follow every write that completes normally.
+  logic [3:0] model_mode;
+  logic [1:0] model_arbitration;
+  bit         model_reset_done = 1'b0;
+
+  function automatic void directed_start(string family, string name);
+    case_index++;
+    origin_edge = 0;
+    trace.delete();
+    case_dump = 1'b0;
+    case_shortest = 0;
+    case_name = $sformatf("%s case %0d: %s", family, case_index, name);
+    if (!cases.exists(family)) cases[family] = 0;
+    cases[family]++;
+    case_family = family;
+    if (!family_breaks.exists(family)) family_breaks[family] = 0;
+  endfunction
+
+  function automatic void directed_end();
+    if (case_dump)
+      foreach (trace[i]) $display("SWEEP TRACE %s", trace[i]);
+  endfunction
+
+  // The service count of a completed access, inside the design only
+  function automatic void serviced_once(Access a);
+`ifdef SWEEP_RTL
+    if (!a.error && !a.hung && !a.dropped && a.core && a.services != 1)
+      broke("completed access not serviced once", $sformatf("%s completed after %0d services", a.name,
+                                                            a.services));
+    if (a.error && a.services > 0 && a.service_epoch == a.end_epoch)
+      broke("access ended with apb_pslverr was serviced",
+            $sformatf("%s ended with apb_pslverr after a service that no core reset followed", a.name));
+`endif
+  endfunction
+
+  task automatic directed_prepare(bit toggles_one, ref Access log[$]);
+    Access  a;
+    longint k = edges_through(now_ps()) + 1;
+    int     core_accesses = 0;
+
+    wait_until(edge_ps(k) + 2000);
+    presetn = 1'b0;
+    wait_until(edge_ps(k + 3) + 2000);
+    presetn = 1'b1;
+    wait_until(edge_ps(k + 3 + 3) - 1000);
+    model_mode = mode_value(case_index + 1);
+    if (model_mode == 4'h6) model_mode = 4'h9;
+    a = new($sformatf("MODE write 0x%0h", model_mode), MODE, 1'b1, 32'(model_mode));
+    transfer(a, k + 3 + 3, log);
+    core_accesses++;
+    if (HAS_ARBITRATION) begin
+      model_arbitration = 2'(case_index % 3);
+      a = new($sformatf("ARBITRATION write 0x%0h", model_arbitration), ARBITRATION, 1'b1,
+              32'(model_arbitration));
+      transfer(a, 0, log);
+      core_accesses++;
+    end
+    if (core_accesses % 2 != int'(toggles_one)) begin
+      a = new("MODE read", MODE, 1'b0, 32'h0);
+      a.expected = 32'(model_mode);
+      a.expectation = "the value written";
+      transfer(a, 0, log);
+    end
+    foreach (log[i])
+      if (log[i].error || log[i].hung || (!$isunknown(log[i].expected) && log[i].read_data !== log[i].expected))
+        broke("access before the case failed", $sformatf("%s did not complete as it should", log[i].name));
+    log.delete();
+  endtask
+
+  // An access of the follow-up list: 0 MODE read, 1 MODE write, 2 ARBITRATION
+  // read, 3 ARBITRATION write, 4 SNAPSHOT write
+  function automatic Access follow_up(int kind, int n);
+    Access a;
+    logic [3:0] value = mode_value(case_index + 2 + n);
+    case (kind)
+      1: a = new($sformatf("MODE write 0x%0h", value), MODE, 1'b1, 32'(value));
+      2: a = new("ARBITRATION read", ARBITRATION, 1'b0, 32'h0);
+      3: a = new($sformatf("ARBITRATION write 0x%0h", 2'(n + case_index)), ARBITRATION, 1'b1,
+                 32'(2'(n + case_index)));
+      4: a = new("SNAPSHOT write", SNAPSHOT, 1'b1, 32'h0);
+      default: a = new("MODE read", MODE, 1'b0, 32'h0);
+    endcase
+    return a;
+  endfunction
+
+  // Reads against the model; a write that completes normally updates it
+  function automatic void model_access(Access a, bit after);
+    if (a.error || a.hung || a.dropped) return;
+    if (a.write) begin
+      if (a.address == MODE) model_mode = a.data[3:0];
+      if (a.address == ARBITRATION) model_arbitration = a.data[1:0];
+    end else if (a.address == MODE && a.read_data !== 32'(model_mode)) begin
+      broke(after ? "register not at its reset value or last write" : "pending read completed with wrong data",
+            $sformatf("%s taken on %s returned 0x%0h, not 0x%0h", a.name, edge_name(a.take_edge),
+                      a.read_data, model_mode));
+    end else if (a.address == ARBITRATION && a.read_data !== 32'(model_arbitration)) begin
+      broke(after ? "register not at its reset value or last write" : "pending read completed with wrong data",
+            $sformatf("%s taken on %s returned 0x%0h, not 0x%0h", a.name, edge_name(a.take_edge),
+                      a.read_data, model_arbitration));
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Case 1: presetn seen low on one pclk edge, access on the first edge out
+  // --------------------------------------------------------------------------
+  // presetn falls fall_ns after edge P - 1 and rises rise_ns after edge P,
+  // or after edge P + 1 for a reset of two edges. The APB side leaves its
+  // reset on edge P + 3 (P + 4), where the first access is set up, and
+  // five more follow back to back. No core reset: every access completes
+  // normally, and the registers keep their values.
+  task automatic apb_edge_case(bit toggles_one, real fall_ns, real rise_ns, int edges, int first_kind);
+    Access  log[$];
+    Access  a;
+    longint p;
+    longint reference;
+    int     kinds [6] = '{0, 1, 0, 3, 2, 4};
+
+    directed_start("apb_edge", $sformatf("toggles %0d/%0d, presetn falls %.1f ns after edge P - 1 and rises %.1f ns after edge P + %0d, first access of kind %0d",
+                   toggles_one, toggles_one, fall_ns, rise_ns, edges - 1, first_kind));
+    directed_prepare(toggles_one, log);
+    p = edges_through(now_ps()) + 3;
+    origin_edge = p;
+    wait_until(edge_ps(p - 1) + longint'(fall_ns * 1000.0));
+    presetn = 1'b0;
+    note("presetn falls");
+    wait_until(edge_ps(p + edges - 1) + longint'(rise_ns * 1000.0));
+    presetn = 1'b1;
+    note("presetn rises");
+    reference = p + edges - 1 + 3;
+    kinds[0] = first_kind;
+    for (int n = 0; n < 6; n++) begin
+      if (!HAS_ARBITRATION && (kinds[n] == 2 || kinds[n] == 3)) kinds[n] = n % 2;
+      a = follow_up(kinds[n], n);
+      transfer(a, n == 0 ? reference : 0, log);
+      if (n == 0 && a.take_edge != reference)
+        broke("first access not on the first edge out of reset", $sformatf("%s taken on %s", a.name,
+                                                                          edge_name(a.take_edge)));
+      if (a.error)
+        broke("access after a one-edge APB reset ended with apb_pslverr",
+              $sformatf("%s taken on %s, %0d edges after the APB side left its reset", a.name,
+                        edge_name(a.take_edge), a.take_edge - reference));
+      model_access(a, 1'b1);
+      serviced_once(a);
+    end
+    directed_end();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Case 2: a core reset shorter than one pclk cycle, accesses back to back
+  // --------------------------------------------------------------------------
+  // A write is taken on edge E, rst_n falls offset_ns after E for length clk
+  // cycles, and six accesses follow back to back from the write's end. The
+  // registers hold their reset values after the reset unless written after
+  // it, no access hangs or is serviced twice, and an access taken on the
+  // fifth edge after rst_n rises or later completes normally.
+  task automatic short_reset_case(bit toggles_one, int write_kind, real offset_ns, int length);
+    Access  log[$];
+    Access  a;
+    longint e;
+    longint fall;
+    longint rise;
+    longint reference;
+    int     kinds [6] = '{0, 1, 0, 3, 2, 0};
+
+    directed_start("short", $sformatf("toggles %0d/%0d, %s taken on edge E, rst_n low %0d clk cycles from %.1f ns after E",
+                   toggles_one, toggles_one, write_kind ? "ARBITRATION write" : "MODE write", length, offset_ns));
+    directed_prepare(toggles_one, log);
+    case_shortest = length;
+    e = edges_through(now_ps()) + 2;
+    fall = edge_ps(e) + longint'(offset_ns * 1000.0);
+    rise = fall + length * clk_ps;
+    origin_edge = edges_through(fall);
+    reference = edges_through(rise);
+    fork
+      begin
+        wait_until(fall);
+        rst_n = 1'b0;
+        note("rst_n falls");
+        wait_until(rise);
+        rst_n = 1'b1;
+        note($sformatf("rst_n rises; the bound is %s", edge_name(reference + BOUND_ALONE)));
+      end
+      begin
+        if (write_kind && HAS_ARBITRATION)
+          a = new("ARBITRATION write 0x3", ARBITRATION, 1'b1, 32'h3);
+        else
+          a = new($sformatf("MODE write 0x%0h", mode_value(case_index + 7)), MODE, 1'b1,
+                  32'(mode_value(case_index + 7)));
+        transfer(a, e, log);
+        for (int n = 0; n < 6; n++) begin
+          if (!HAS_ARBITRATION && (kinds[n] == 2 || kinds[n] == 3)) kinds[n] = n % 2;
+          a = follow_up(kinds[n], n);
+          transfer(a, 0, log);
+        end
+        // One more read on the bound, when the bus reaches it first
+        if (edges_through(now_ps() - 1001) + 2 <= reference + BOUND_ALONE) begin
+          a = follow_up(0, 6);
+          transfer(a, reference + BOUND_ALONE, log);
+        end
+      end
+    join
+
+    // The model: values before the reset for accesses taken before rst_n
+    // falls or within two clk cycles of it, which complete only when
+    // serviced before the synchronized reset; reset values from rst_n rising
+    foreach (log[i]) begin
+      longint take_ps = edge_ps(log[i].take_edge);
+      a = log[i];
+      if (take_ps >= fall + 2 * clk_ps && take_ps < rise && a.core && !a.error && !a.hung)
+        broke("access taken in reset completed", $sformatf("%s taken on %s completed", a.name,
+                                                           edge_name(a.take_edge)));
+      if (take_ps >= rise && !model_reset_done) begin
+        model_mode = 4'h6;
+        model_arbitration = 2'h3;
+        model_reset_done = 1'b1;
+      end
+      if (a.take_edge >= reference + BOUND_ALONE && a.error)
+        broke("access on or after the bound ended with apb_pslverr",
+              $sformatf("%s taken on edge %0d after rst_n rose ended with apb_pslverr", a.name,
+                        a.take_edge - reference));
+      if (take_ps < fall + 2 * clk_ps || take_ps >= rise) model_access(a, take_ps >= rise);
+      serviced_once(a);
+    end
+    model_reset_done = 1'b0;
+    directed_end();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Case 3: a MODE read set up lead_ns before rst_n falls
+  // --------------------------------------------------------------------------
+  // The read ends with apb_pslverr, or completes normally with the value
+  // written before the reset. MODE reads 0x6 on the bound after the reset.
+  task automatic read_before_case(real lead_ns, int length);
+    Access  log[$];
+    Access  a;
+    longint e;
+    longint fall;
+    longint rise;
+    longint reference;
+
+    directed_start("read_before", $sformatf("MODE read taken on edge E, rst_n falls %.2f ns after E for %0d clk cycles",
+                   lead_ns, length));
+    directed_prepare(case_index % 2, log);
+    case_shortest = length;
+    e = edges_through(now_ps()) + 2;
+    fall = edge_ps(e) + longint'(lead_ns * 1000.0);
+    rise = fall + length * clk_ps;
+    origin_edge = edges_through(fall);
+    reference = edges_through(rise);
+    fork
+      begin
+        wait_until(fall);
+        rst_n = 1'b0;
+        note("rst_n falls");
+        wait_until(rise);
+        rst_n = 1'b1;
+        note("rst_n rises");
+      end
+      begin
+        a = new("MODE read", MODE, 1'b0, 32'h0);
+        transfer(a, e, log);
+        if (!a.error && !a.hung && a.read_data !== 32'(model_mode))
+          broke("read set up before a core reset returned wrong data",
+                $sformatf("%s taken on %s completed with 0x%0h, not 0x%0h", a.name, edge_name(a.take_edge),
+                          a.read_data, model_mode));
+        serviced_once(a);
+        a = follow_up(0, 0);
+        transfer(a, reference + BOUND_ALONE, log);
+        if (a.error || a.hung || a.read_data !== 32'h6)
+          broke("register not at its reset value", $sformatf("%s taken on %s: %s, data 0x%0h", a.name,
+                edge_name(a.take_edge), a.error ? "apb_pslverr" : a.hung ? "hung" : "completed", a.read_data));
+        serviced_once(a);
+      end
+    join
+    directed_end();
+  endtask
+
+  task automatic directed();
+    real fall_ns [4] = '{0.5, 2.0, 5.0, 9.5};
+    real rise_ns [4] = '{0.5, 2.0, 5.0, 9.5};
+    int  longest = int'((PCLK_PS - 1) / clk_ps);
+
+    // Case 1: toggles 1/1 and 0/0, one edge and two, every first access kind
+    for (int t = 1; t >= 0; t--)
+      foreach (fall_ns[i])
+        foreach (rise_ns[j])
+          for (int edges = 1; edges <= 2; edges++)
+            for (int kind = 0; kind < 5; kind++)
+              apb_edge_case(t, fall_ns[i], rise_ns[j], edges, kind);
+
+    // Case 2: every length below one pclk cycle, falls from 1 to 45 ns
+    // after the write's take edge
+    for (int length = 1; length <= longest; length++)
+      for (real offset = 1.0; offset <= 45.0; offset += 1.7)
+        for (int t = 0; t < 2; t++)
+          short_reset_case(t, (length + int'(offset)) % 2, offset, length);
+
+    // Case 3: falls from 5 to 25 ns after the read's take edge, resets of
+    // three clk cycles, of about five pclk cycles and of fifty clk cycles
+    for (real lead = 5.0; lead <= 25.0; lead += 0.25) begin
+      read_before_case(lead, 3);
+      read_before_case(lead, 50);
+    end
+  endtask
+
+  // ==========================================================================
   // Sweep
   // ==========================================================================
   task automatic isolated(int length, int phase, int kind, int lead, bit probe);
@@ -717,7 +1050,8 @@ module apb_reset_sweep;
     $display("SWEEP clk period %.3f ns, pclk period 10 ns%s%s", clk_ps / 1000.0,
              HAS_ARBITRATION ? ", ARBITRATION checked" : "",
 `ifdef SWEEP_RTL
-             ", services counted inside the design"
+             {", services counted inside the design",
+              late_sync == "" ? "" : {", synchronizer ", late_sync, " resolving one clk cycle late"}}
 `else
              ", port-level checks only"
 `endif
@@ -731,12 +1065,13 @@ module apb_reset_sweep;
     wait_until(edge_ps(40) + 1000);
 
     sweep();
+    directed();
 
     // ------------------------------------------------------------------------
     // Summary
     // ------------------------------------------------------------------------
     foreach (cases[family])
-      $display("SWEEP %s: %0d cases", family, cases[family]);
+      $display("SWEEP %s: %0d cases, %0d rule breaks", family, cases[family], family_breaks[family]);
     $display("SWEEP accesses: %0d taken, %0d ended with apb_pslverr, %0d dropped by presetn", taken_count,
              error_count, dropped_count);
     $display("SWEEP pending core accesses: %0d completed, %0d ended with apb_pslverr", pending_completed,
