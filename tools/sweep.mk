@@ -11,8 +11,11 @@ SWEEP_NETLIST_NAME    ?= netlist
 SWEEP_NETLIST_DEFINES ?= -D SWEEP_ARBITRATION
 SWEEP_NETLIST_TIMEOUT ?= 1800
 SWEEP_NETLIST_THREADS ?= 4
-SWEEP_BAD_PATCH       := tests/cases/g875_reset_old_handshake.patch
+SWEEP_BAD_PATCHES     := tests/cases/g875_reset_old_handshake.patch tests/cases/g875_reset_setup_only.patch \
+                         tests/cases/g875_reset_no_stale_hold.patch
 SWEEP_BAD_SOURCE      := $(SWEEP_DIR)/bad/src
+SWEEP_LATE            := +late_sync=request
+SWEEP_STEPPING_NETLISTS = a0:$(PNR_WORK)/results/asap7/bachata_ifu/base/6_final.v b0:$(B0_RESULTS)/final.v c0:$(C0_FINAL_DIR)/final.v
 
 SWEEP_FILES     = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))'
 SWEEP_RTL_g875 := $(shell $(SWEEP_FILES) grade/design_875.json)
@@ -21,7 +24,8 @@ SWEEP_RTL_b0    = $(patsubst $(C0_SOURCE_DIR)/rtl/%,$(B0_SOURCE_DIR)/rtl/%,$(SWE
 SWEEP_RTL_a0    = $(patsubst $(C0_SOURCE_DIR)/rtl/%,rtl/%,$(SWEEP_RTL_c0))
 SWEEP_RTL_bad   = $(patsubst $(G875_SOURCE_DIR)/rtl/%,$(SWEEP_BAD_SOURCE)/rtl/%,$(SWEEP_RTL_g875))
 
-.PHONY: apb-reset-sweep apb-reset-sweep-steppings apb-reset-sweep-bad apb-reset-sweep-netlist
+.PHONY: apb-reset-sweep apb-reset-sweep-steppings apb-reset-sweep-bad apb-reset-sweep-netlist \
+        apb-reset-sweep-steppings-netlist
 
 # ----------------------------------------------------------------------------
 # One run: name, period, defines, timeout, threads, then the design files
@@ -61,13 +65,17 @@ endef
 # ----------------------------------------------------------------------------
 # The grade's RTL at its period and the steppings'
 # ----------------------------------------------------------------------------
+# The third run has the request toggle's synchronizer resolve one clk cycle
+# late on every change, which only the RTL can model.
 apb-reset-sweep: g875-sources
 	@$(SWEEP_RUN); failed=0; \
 	for period in $(SWEEP_PERIODS); do \
 	  sweep_run g875 $$period "-D SWEEP_RTL -D SWEEP_ARBITRATION" $(SWEEP_TIMEOUT) $(SWEEP_THREADS) \
 	    $(SWEEP_RTL_g875) || failed=$$((failed + 1)); \
 	done; \
-	echo "$$failed of 2 grade runs failed"; [ $$failed -eq 0 ]
+	sweep_run g875-late 1.142 "-D SWEEP_RTL -D SWEEP_ARBITRATION $(SWEEP_LATE)" $(SWEEP_TIMEOUT) \
+	  $(SWEEP_THREADS) $(SWEEP_RTL_g875) || failed=$$((failed + 1)); \
+	echo "$$failed of 3 grade runs failed"; [ $$failed -eq 0 ]
 
 # A0, B0 and C0 have no reset handshake, so every run is expected to fail,
 # and the target is not part of CI
@@ -84,31 +92,42 @@ apb-reset-sweep-steppings: b0-sources c0-sources
 	echo "$$failed of 4 stepping runs failed"; [ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
-# Bad input: the grade's RTL with the old handshake
+# Bad inputs: the grade's RTL with a part of its handshake undone
 # ----------------------------------------------------------------------------
-# The damaged copy must reach a verdict and break a rule that the grade's
-# own RTL keeps in the same run, so a rule that both break is no catch.
+# Each damaged copy runs as its Run: line gives (normal, or late for the
+# late request synchronizer), must reach a verdict and must break a rule
+# that the grade's own RTL keeps in the same run, so a rule that both break
+# is no catch.
 apb-reset-sweep-bad: g875-sources
-	@rm -rf $(SWEEP_BAD_SOURCE); mkdir -p $(SWEEP_BAD_SOURCE); \
-	cp -rp $(G875_SOURCE_DIR)/rtl $(SWEEP_BAD_SOURCE)/; \
-	if ! patch -p1 --fuzz=0 --forward --no-backup-if-mismatch -d $(SWEEP_BAD_SOURCE) < $(SWEEP_BAD_PATCH); then \
-	  echo "$(SWEEP_BAD_PATCH) does not apply"; exit 1; \
-	fi; \
-	$(SWEEP_RUN); \
-	sweep_run g875 1.142 "-D SWEEP_RTL -D SWEEP_ARBITRATION" $(SWEEP_TIMEOUT) $(SWEEP_THREADS) $(SWEEP_RTL_g875); \
-	sweep_run bad 1.142 "-D SWEEP_RTL -D SWEEP_ARBITRATION" $(SWEEP_TIMEOUT) $(SWEEP_THREADS) $(SWEEP_RTL_bad); \
+	@$(SWEEP_RUN); missed=0; \
 	rules() { sed -n 's/^SWEEP rule "\(.*\)" broken in .*/\1/p' $(SWEEP_DIR)/$$1-1.142/sim.log | sort; }; \
 	verdict() { grep -Eq ': SWEEP (PASS|FAILED [0-9]+ rules broken), ' $(SWEEP_DIR)/$$1-1.142/result.txt; }; \
-	if ! verdict g875 || ! verdict bad; then \
-	  echo "the sweep reached no verdict, so nothing is caught"; exit 1; \
-	fi; \
-	caught=$$(comm -13 <(rules g875) <(rules bad)); \
-	if [ -n "$$caught" ] && grep -q '^SWEEP FAIL ' $(SWEEP_DIR)/bad-1.142/sim.log; then \
-	  echo "the sweep failed on $(SWEEP_BAD_PATCH), as it must, by rules the grade keeps:"; \
-	  echo "$$caught" | sed 's/^/  /'; \
-	else \
-	  echo "the sweep broke no rule on $(SWEEP_BAD_PATCH) that the grade's RTL keeps"; exit 1; \
-	fi
+	sweep_run g875 1.142 "-D SWEEP_RTL -D SWEEP_ARBITRATION" $(SWEEP_TIMEOUT) $(SWEEP_THREADS) $(SWEEP_RTL_g875); \
+	sweep_run g875-late 1.142 "-D SWEEP_RTL -D SWEEP_ARBITRATION $(SWEEP_LATE)" $(SWEEP_TIMEOUT) \
+	  $(SWEEP_THREADS) $(SWEEP_RTL_g875); \
+	for fault in $(SWEEP_BAD_PATCHES); do \
+	  name=$$(basename $$fault .patch); \
+	  mode=$$(sed -n 's/^Run: //p' $$fault); mode=$${mode:-normal}; \
+	  case $$mode in late) reference=g875-late; plusargs="$(SWEEP_LATE)";; *) reference=g875; plusargs=;; esac; \
+	  rm -rf $(SWEEP_BAD_SOURCE); mkdir -p $(SWEEP_BAD_SOURCE); \
+	  cp -rp $(G875_SOURCE_DIR)/rtl $(SWEEP_BAD_SOURCE)/; \
+	  if ! patch -s -p1 --fuzz=0 --forward --no-backup-if-mismatch -d $(SWEEP_BAD_SOURCE) < $$fault; then \
+	    echo "$$fault does not apply"; missed=$$((missed + 1)); continue; \
+	  fi; \
+	  sweep_run $$name 1.142 "-D SWEEP_RTL -D SWEEP_ARBITRATION $$plusargs" $(SWEEP_TIMEOUT) $(SWEEP_THREADS) \
+	    $(SWEEP_RTL_bad); \
+	  if ! verdict $$reference || ! verdict $$name; then \
+	    echo "$$name: the sweep reached no verdict, so nothing is caught"; missed=$$((missed + 1)); continue; \
+	  fi; \
+	  caught=$$(comm -13 <(rules $$reference) <(rules $$name)); \
+	  if [ -n "$$caught" ] && grep -q '^SWEEP FAIL ' $(SWEEP_DIR)/$$name-1.142/sim.log; then \
+	    echo "the sweep failed on $$fault, as it must, by rules the grade keeps:"; \
+	    echo "$$caught" | sed 's/^/  /'; \
+	  else \
+	    echo "the sweep broke no rule on $$fault that the grade's RTL keeps"; missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	echo "$$missed of $(words $(SWEEP_BAD_PATCHES)) bad inputs missed"; [ $$missed -eq 0 ]
 
 # ----------------------------------------------------------------------------
 # Netlist: port-level checks only, scan inputs tied off
@@ -127,3 +146,22 @@ apb-reset-sweep-netlist:
 	    $(SWEEP_NETLIST_THREADS) $(SWEEP_NETLIST_COPY) || failed=$$((failed + 1)); \
 	done; \
 	echo "$$failed of 2 netlist runs failed"; [ $$failed -eq 0 ]
+
+# The steppings' final netlists at 1.25 ns, C0's also at the grade's period,
+# each from a copy. Every run is expected to fail, and the target is not
+# part of CI.
+apb-reset-sweep-steppings-netlist:
+	@mkdir -p $(SWEEP_DIR); $(SWEEP_RUN); failed=0; runs=0; \
+	for entry in $(SWEEP_STEPPING_NETLISTS); do \
+	  name=$${entry%%:*}-netlist; netlist=$${entry#*:}; copy=$(SWEEP_DIR)/$$name.v; \
+	  cp $$netlist $$copy || { echo "$$netlist cannot be read"; failed=$$((failed + 1)); continue; }; \
+	  echo "netlist $$netlist, md5 $$(md5sum < $$copy | cut -d' ' -f1)"; \
+	  defines=; periods=1.25; \
+	  case $$name in c0*) defines="-D SWEEP_ARBITRATION"; periods="$(SWEEP_PERIODS)";; esac; \
+	  for period in $$periods; do \
+	    runs=$$((runs + 1)); \
+	    sweep_run $$name $$period "$$defines" $(SWEEP_NETLIST_TIMEOUT) $(SWEEP_NETLIST_THREADS) $$copy \
+	      || failed=$$((failed + 1)); \
+	  done; \
+	done; \
+	echo "$$failed of $$runs stepping netlist runs failed"; [ $$failed -eq 0 ]
