@@ -5,16 +5,20 @@ every core register returns to its reset value, no access pending across
 a core reset or taken during it is serviced after it, and the first access
 after either reset completes normally.
 
-- Core reset: the core side raises flush on each core reset and services
-  nothing until the APB side, through a synchronizer pair of its own, has
-  cleared its request toggle and answered, so a reset too short for
-  STATUS bit 0 still ends the accesses it meets with apb_pslverr.
+- Core reset: the core side raises flush on each core reset, also one that
+  falls within an APB reset, and services nothing until the APB side,
+  through a synchronizer pair of its own, has cleared its request toggle
+  and answered, so a reset too short for STATUS bit 0 still ends the
+  accesses it meets with apb_pslverr. The acknowledgement toggle is cleared
+  when the answer arrives, not by the core reset, so that a cleared toggle
+  is never read as an access's acknowledgement.
 - APB reset: the core side services nothing after an APB reset until it
   has seen the cleared request toggle, whichever of the released reset and
   the toggle crosses first.
 - An access to a core register that cannot start in its setup phase
   because the toggles are still out of phase waits in its access phase
-  until they agree, instead of being left without apb_pready.
+  until they agree. An access phase whose setup phase was not taken, as
+  after an APB reset that the master did not see, ends with apb_pslverr.
 - The core reset no longer clears the read data, so that a read serviced
   just before a core reset and completed after it returns what it read.
 
@@ -54,8 +58,15 @@ grade, which is laid out anew. A0, B0 and C0 keep their RTL.
    logic        pending;
    logic [2:0]  held_register;
    logic        held_write;
-@@ -92,12 +111,17 @@
+@@ -88,17 +107,29 @@
+   logic        read_only;
+   logic        core_register;
+   logic        immediate_error;
++  logic        setup;
++  logic        deferred;
+   logic        take;
    logic        start;
++  logic        orphan;
  
    assign core_in_reset   = ~core_reset_n_apb;
 +  assign flush_clear     = flush_apb & ~flushed;
@@ -67,14 +78,19 @@ grade, which is laid out anew. A0, B0 and C0 keep their RTL.
 -  assign immediate_error = ~mapped | (apb_pwrite & read_only) | (core_register & core_in_reset);
 -  assign take            = apb_psel & ~apb_penable;
 +  assign immediate_error = ~mapped | (apb_pwrite & read_only) | (core_register & core_blocked);
-+  // An access is taken in its setup phase, and one that could not start
-+  // there, because the toggles were out of phase after a reset, again on
-+  // each edge of its access phase until it starts or ends
-+  assign take            = apb_psel & (~apb_penable | (~apb_pready & ~pending));
++  // An access is taken in its setup phase. One that could not start there,
++  // because the toggles were out of phase after a reset, is taken again on
++  // each edge of its access phase until it starts or ends. An access phase
++  // whose setup phase this side never took, such as one that runs on across
++  // an APB reset that the master did not see, ends with an error.
++  assign setup           = apb_psel & ~apb_penable;
++  assign take            = setup | (apb_psel & apb_penable & deferred);
    assign start           = take & ~immediate_error & core_register & (acknowledge_apb == request);
++  assign orphan          = apb_psel & apb_penable & ~apb_pready & ~pending & ~deferred;
  
    always_ff @(posedge pclk) begin
-@@ -108,7 +132,7 @@
+     if (!apb_reset_n) begin
+@@ -108,7 +139,7 @@
        apb_prdata  <= '0;
      end else if (pending) begin
        // A core reset ends a pending access with an error
@@ -83,8 +99,28 @@ grade, which is laid out anew. A0, B0 and C0 keep their RTL.
          pending     <= 1'b0;
          apb_pready  <= 1'b1;
          apb_pslverr <= 1'b1;
-@@ -139,13 +163,22 @@
+@@ -131,21 +162,42 @@
+       pending     <= 1'b1;
+       apb_pready  <= 1'b0;
+       apb_pslverr <= 1'b0;
++    end else if (orphan) begin
++      apb_pready  <= 1'b1;
++      apb_pslverr <= 1'b1;
++      apb_prdata  <= '0;
+     end else begin
+       apb_pready  <= 1'b0;
+       apb_pslverr <= 1'b0;
+     end
+   end
  
++  always_ff @(posedge pclk) begin
++    if (!apb_reset_n) begin
++      deferred <= 1'b0;
++    end else begin
++      deferred <= take & ~immediate_error & core_register & (acknowledge_apb != request);
++    end
++  end
++
    // Reset by either domain to keep the pair in phase when one side resets alone
    always_ff @(posedge pclk) begin
 -    if (!apb_reset_n | core_in_reset) begin
@@ -107,7 +143,7 @@ grade, which is laid out anew. A0, B0 and C0 keep their RTL.
    // Held stable from the request toggle until the acknowledgement returns
    always_ff @(posedge pclk) begin
      if (start) begin
-@@ -159,6 +192,10 @@
+@@ -159,6 +211,10 @@
    // Core side
    // ===========================================================================
    logic        service;
@@ -118,13 +154,13 @@ grade, which is laid out anew. A0, B0 and C0 keep their RTL.
    logic [3:0]  mode;
    logic [1:0]  arbitration;
    logic [31:0] counter  [4];
-@@ -168,11 +205,60 @@
+@@ -168,13 +224,64 @@
    logic        write_snapshot;
    logic        count_enable;
  
 -  assign service        = (request_core != acknowledge) & apb_reset_n_core;
-+  assign service        = (request_core != acknowledge) & apb_reset_n_core & ~request_stale &
-+                          ~flush & ~flush_wanted;
++  assign service        = (request_core != acknowledge) & core_reset_n & apb_reset_n_core &
++                          ~request_stale & ~flush & ~flush_wanted;
    assign write_mode     = service & held_write & (held_register == MODE);
    assign write_snapshot = service & held_write & (held_register == SNAPSHOT);
    assign write_arbitration = service & held_write & (held_register == ARBITRATION);
@@ -134,7 +170,8 @@ grade, which is laid out anew. A0, B0 and C0 keep their RTL.
 +  // ===========================================================================
 +  // A core reset shorter than a pclk cycle can pass unseen by the APB side,
 +  // so each one raises flush until the APB side has cleared its request
-+  // toggle. A reset during a running handshake waits for the next one.
++  // toggle. A reset during a running handshake, or during an APB reset,
++  // waits for the next one.
 +  assign flush_launch = ~flush & ~flushed_core & apb_reset_n_core &
 +                        (flush_wanted | (~core_reset_n & ~flush_owned));
 +
@@ -156,13 +193,12 @@ grade, which is laid out anew. A0, B0 and C0 keep their RTL.
 +    end
 +  end
 +
-+  always_ff @(posedge clk) begin
+   always_ff @(posedge clk) begin
+-    if (!core_reset_n | !apb_reset_n_core) begin
 +    if (flush_launch) begin
 +      flush_wanted <= 1'b0;
 +    end else if (!core_reset_n & !flush_owned) begin
 +      flush_wanted <= 1'b1;
-+    end else if (!apb_reset_n_core) begin
-+      flush_wanted <= 1'b0;
 +    end
 +  end
 +
@@ -177,10 +213,15 @@ grade, which is laid out anew. A0, B0 and C0 keep their RTL.
 +    end
 +  end
 +
-   always_ff @(posedge clk) begin
-     if (!core_reset_n | !apb_reset_n_core) begin
++  // The core reset leaves the acknowledgement, which is cleared only once
++  // the APB side has answered, because a cleared toggle that met a request
++  // toggle just cleared to 0 would read as that access's acknowledgement
++  always_ff @(posedge clk) begin
++    if (!apb_reset_n_core | (flush & flushed_core)) begin
        acknowledge <= 1'b0;
-@@ -205,11 +291,11 @@
+     end else if (service) begin
+       acknowledge <= request_core;
+@@ -205,11 +312,11 @@
    assign count_enable  = mode[2];
    assign parity_inject = mode[3];
  
