@@ -12,7 +12,13 @@ module apb_reset_sweep;
   localparam longint PCLK_FIRST_PS = 3330;
   localparam int     TIMEOUT       = 100;
   localparam int     BOUND_ALONE   = 5;
+  // One more edge where each synchronizer resolves a cycle late
+  int                bound_alone   = BOUND_ALONE;
   localparam int     BOUND_CLOSE   = 12;
+  int                bound_close   = BOUND_CLOSE;
+  // and one more again where an APB reset overlaps, whose end the handshake
+  // waits for twice
+  int                apb_margin    = 0;
   localparam int     LONGEST       = 60;
   localparam int     TRACE_LINES   = 60;
 
@@ -183,6 +189,7 @@ module apb_reset_sweep;
     int          end_epoch;
     int          services;
     int          service_epoch;
+    bit          blind;
 
     function new(string name, logic [11:0] address, bit write, logic [31:0] data);
       this.name     = name;
@@ -291,21 +298,65 @@ module apb_reset_sweep;
     end
   end
 
-  // A synchronizer whose first stage resolves late (+late_sync=request): on
-  // the first clk edge after the request toggle changes, the first stage
-  // keeps the old value, so that the change crosses one clk cycle later
-  // than the other synchronizers' changes launched on the same pclk edge,
-  // as a flop that goes metastable and resolves to its old value does
+  // Synchronizers whose first stage resolves late (+late_sync=NAME, or all):
+  // on the first edge of its clock after the input changes, the first stage
+  // keeps its old value, so that the change crosses one cycle later than
+  // others launched on the same edge, as a flop that goes metastable and
+  // resolves to its old value does
   string late_sync = "";
   initial void'($value$plusargs("late_sync=%s", late_sync));
 
-  always @(dut.u_apb.request) begin
-    if (late_sync == "request") begin
-      force dut.u_apb.u_sync_request.stage1 = ~dut.u_apb.request;
+  always @(dut.u_apb.u_sync_request.data_in) begin
+    if ((late_sync == "request" || late_sync == "all") && $realtime > 500.0) begin
+      force dut.u_apb.u_sync_request.stage1 = ~dut.u_apb.u_sync_request.data_in;
       @(posedge clk);
       #0.001 release dut.u_apb.u_sync_request.stage1;
     end
   end
+
+  always @(dut.u_apb.u_sync_acknowledge.data_in) begin
+    if ((late_sync == "acknowledge" || late_sync == "all") && $realtime > 500.0) begin
+      force dut.u_apb.u_sync_acknowledge.stage1 = ~dut.u_apb.u_sync_acknowledge.data_in;
+      @(posedge pclk);
+      #0.001 release dut.u_apb.u_sync_acknowledge.stage1;
+    end
+  end
+
+  always @(dut.u_apb.u_sync_core_reset.data_in) begin
+    if ((late_sync == "core_reset" || late_sync == "all") && $realtime > 500.0) begin
+      force dut.u_apb.u_sync_core_reset.stage1 = ~dut.u_apb.u_sync_core_reset.data_in;
+      @(posedge pclk);
+      #0.001 release dut.u_apb.u_sync_core_reset.stage1;
+    end
+  end
+
+  always @(dut.u_apb.u_sync_apb_reset.data_in) begin
+    if ((late_sync == "apb_reset" || late_sync == "all") && $realtime > 500.0) begin
+      force dut.u_apb.u_sync_apb_reset.stage1 = ~dut.u_apb.u_sync_apb_reset.data_in;
+      @(posedge clk);
+      #0.001 release dut.u_apb.u_sync_apb_reset.stage1;
+    end
+  end
+
+`ifdef SWEEP_HANDSHAKE
+  always @(dut.u_apb.u_sync_flush.data_in) begin
+    if ((late_sync == "flush" || late_sync == "all") && $realtime > 500.0) begin
+      force dut.u_apb.u_sync_flush.stage1 = ~dut.u_apb.u_sync_flush.data_in;
+      @(posedge pclk);
+      #0.001 release dut.u_apb.u_sync_flush.stage1;
+    end
+  end
+`endif
+
+`ifdef SWEEP_HANDSHAKE
+  always @(dut.u_apb.u_sync_flushed.data_in) begin
+    if ((late_sync == "flushed" || late_sync == "all") && $realtime > 500.0) begin
+      force dut.u_apb.u_sync_flushed.stage1 = ~dut.u_apb.u_sync_flushed.data_in;
+      @(posedge clk);
+      #0.001 release dut.u_apb.u_sync_flushed.stage1;
+    end
+  end
+`endif
 
   always @(dut.u_apb.core_reset_n)
     note($sformatf("synchronized core reset %s", dut.u_apb.core_reset_n ? "ends" : "asserted"));
@@ -341,7 +392,7 @@ module apb_reset_sweep;
     last = take_edge + TIMEOUT;
     for (longint k = take_edge; k < last; k++) begin
       wait_until(edge_ps(k) + 6000);
-      if (presetn !== 1'b1) begin
+      if (presetn !== 1'b1 && !a.blind) begin
         a.dropped = 1'b1;
         dropped_count++;
         note($sformatf("%s dropped by presetn", a.name));
@@ -567,7 +618,7 @@ module apb_reset_sweep;
             a.expected = 32'h6;
             a.expectation = "the reset value";
             transfer(a, k, log);
-            if (a.take_edge >= reference + BOUND_CLOSE || a.hung) break;
+            if (a.take_edge >= reference + bound_close || a.hung) break;
             k = 0;
           end
         end else begin
@@ -837,7 +888,7 @@ module apb_reset_sweep;
         note("rst_n falls");
         wait_until(rise);
         rst_n = 1'b1;
-        note($sformatf("rst_n rises; the bound is %s", edge_name(reference + BOUND_ALONE)));
+        note($sformatf("rst_n rises; the bound is %s", edge_name(reference + bound_alone)));
       end
       begin
         if (write_kind && HAS_ARBITRATION)
@@ -852,9 +903,9 @@ module apb_reset_sweep;
           transfer(a, 0, log);
         end
         // One more read on the bound, when the bus reaches it first
-        if (edges_through(now_ps() - 1001) + 2 <= reference + BOUND_ALONE) begin
+        if (edges_through(now_ps() - 1001) + 2 <= reference + bound_alone) begin
           a = follow_up(0, 6);
-          transfer(a, reference + BOUND_ALONE, log);
+          transfer(a, reference + bound_alone, log);
         end
       end
     join
@@ -873,7 +924,7 @@ module apb_reset_sweep;
         model_arbitration = 2'h3;
         model_reset_done = 1'b1;
       end
-      if (a.take_edge >= reference + BOUND_ALONE && a.error)
+      if (a.take_edge >= reference + bound_alone && a.error)
         broke("access on or after the bound ended with apb_pslverr",
               $sformatf("%s taken on edge %0d after rst_n rose ended with apb_pslverr", a.name,
                         a.take_edge - reference));
@@ -924,13 +975,148 @@ module apb_reset_sweep;
                           a.read_data, model_mode));
         serviced_once(a);
         a = follow_up(0, 0);
-        transfer(a, reference + BOUND_ALONE, log);
+        transfer(a, reference + bound_alone, log);
         if (a.error || a.hung || a.read_data !== 32'h6)
           broke("register not at its reset value", $sformatf("%s taken on %s: %s, data 0x%0h", a.name,
                 edge_name(a.take_edge), a.error ? "apb_pslverr" : a.hung ? "hung" : "completed", a.read_data));
         serviced_once(a);
       end
     join
+    directed_end();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A short core reset inside an APB reset
+  // --------------------------------------------------------------------------
+  // presetn is low for apb_ns from 1 ns after an edge, and rst_n falls
+  // offset_ns after presetn rises (negative: before) for length clk cycles.
+  // A MODE write is set up on the first edge out of the APB reset and four
+  // accesses follow back to back. A write that ends with apb_pslverr has no
+  // effect, and one taken on the bound or later completes normally.
+  task automatic inside_case(bit toggles_one, real apb_ns, real offset_ns, int length);
+    Access  log[$];
+    Access  a;
+    longint k;
+    longint apb_fall;
+    longint apb_rise;
+    longint fall;
+    longint rise;
+    longint reference;
+    int     kinds [4] = '{0, 1, 0, 3};
+
+    directed_start("inside", $sformatf("toggles %0d/%0d, presetn low %.1f ns, rst_n low %0d clk cycles from %.1f ns after presetn rises",
+                   toggles_one, toggles_one, apb_ns, length, offset_ns));
+    directed_prepare(toggles_one, log);
+    case_shortest = length;
+    k = edges_through(now_ps()) + 2;
+    apb_fall = edge_ps(k) + 1000;
+    apb_rise = apb_fall + longint'(apb_ns * 1000.0);
+    fall = apb_rise + longint'(offset_ns * 1000.0);
+    rise = fall + length * clk_ps;
+    origin_edge = edges_through(apb_fall);
+    reference = edges_through(apb_rise) + 3;
+    if (edges_through(rise) > reference) reference = edges_through(rise);
+    fork
+      begin
+        wait_until(apb_fall);
+        presetn = 1'b0;
+        note("presetn falls");
+        wait_until(apb_rise);
+        presetn = 1'b1;
+        note("presetn rises");
+      end
+      begin
+        wait_until(fall);
+        rst_n = 1'b0;
+        note("rst_n falls");
+        wait_until(rise);
+        rst_n = 1'b1;
+        note($sformatf("rst_n rises; the bound is %s", edge_name(reference + bound_alone + apb_margin)));
+      end
+    join
+    model_mode = 4'h6;
+    model_arbitration = 2'h3;
+    a = new($sformatf("MODE write 0x%0h", mode_value(case_index + 3)), MODE, 1'b1, 32'(mode_value(case_index + 3)));
+    transfer(a, edges_through(apb_rise) + 3, log);
+    for (int n = 0; n < 4; n++) begin
+      if (!HAS_ARBITRATION && kinds[n] == 3) kinds[n] = 1;
+      a = follow_up(kinds[n], n);
+      transfer(a, 0, log);
+    end
+    a = follow_up(0, 4);
+    transfer(a, reference + bound_alone + apb_margin, log);
+    foreach (log[i]) begin
+      a = log[i];
+      if (a.take_edge >= reference + bound_alone + apb_margin && a.error)
+        broke("access on or after the bound ended with apb_pslverr",
+              $sformatf("%s taken on edge %0d after the later reset ended with apb_pslverr", a.name,
+                        a.take_edge - reference));
+      model_access(a, 1'b1);
+      serviced_once(a);
+    end
+    directed_end();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // An APB reset that the master does not see
+  // --------------------------------------------------------------------------
+  // A write is taken on edge E and presetn is low from lead_ns before edge
+  // E + pulse_edge to rise_ns after it, so that the design's synchronizer
+  // sees it on one edge, while the master keeps the transfer going. The
+  // transfer must end, with or without apb_pslverr, and be serviced at most
+  // once. The accesses after it complete normally.
+  task automatic blind_case(bit toggles_one, int pulse_edge, real lead_ns, real rise_ns, bit write);
+    Access  log[$];
+    Access  a;
+    longint e;
+    longint reference;
+
+    directed_start("blind", $sformatf("toggles %0d/%0d, %s taken on edge E, presetn low from %.1f ns before edge E + %0d to %.1f ns after it, unseen by the master",
+                   toggles_one, toggles_one, write ? "MODE write" : "MODE read", lead_ns, pulse_edge, rise_ns));
+    directed_prepare(toggles_one, log);
+    e = edges_through(now_ps()) + 2;
+    origin_edge = e;
+    reference = e + pulse_edge + 3;
+    fork
+      begin
+        wait_until(edge_ps(e + pulse_edge) - longint'(lead_ns * 1000.0));
+        presetn = 1'b0;
+        note("presetn falls");
+        wait_until(edge_ps(e + pulse_edge) + longint'(rise_ns * 1000.0));
+        presetn = 1'b1;
+        note("presetn rises");
+      end
+      begin
+        if (write) a = new($sformatf("MODE write 0x%0h", mode_value(case_index + 4)), MODE, 1'b1,
+                           32'(mode_value(case_index + 4)));
+        else       a = new("MODE read", MODE, 1'b0, 32'h0);
+        a.blind = 1'b1;
+        transfer(a, e, log);
+`ifdef SWEEP_RTL
+        if (a.services > 1)
+          broke("access serviced twice", $sformatf("%s serviced %0d times", a.name, a.services));
+`endif
+        if (!a.write && !a.error && !a.hung && a.read_data !== 32'(model_mode))
+          broke("read across an unseen APB reset returned wrong data",
+                $sformatf("%s returned 0x%0h, not 0x%0h", a.name, a.read_data, model_mode));
+      end
+    join
+    a = new($sformatf("MODE write 0x%0h", mode_value(case_index + 6)), MODE, 1'b1, 32'(mode_value(case_index + 6)));
+    transfer(a, reference, log);
+    if (a.error || a.hung)
+      broke("access after an unseen APB reset failed", $sformatf("%s taken on %s: %s", a.name,
+            edge_name(a.take_edge), a.error ? "apb_pslverr" : "hung"));
+    model_access(a, 1'b1);
+    serviced_once(a);
+    for (int n = 0; n < 3; n++) begin
+      a = follow_up(n == 1 ? 1 : 0, n);
+      transfer(a, 0, log);
+      if (a.error || a.hung)
+        broke("access after an unseen APB reset failed", $sformatf("%s taken on %s: %s", a.name,
+              edge_name(a.take_edge), a.error ? "apb_pslverr" : "hung"));
+      model_access(a, 1'b1);
+      serviced_once(a);
+    end
     directed_end();
   endtask
 
@@ -960,6 +1146,21 @@ module apb_reset_sweep;
       read_before_case(lead, 3);
       read_before_case(lead, 50);
     end
+
+    // Short core resets from 30 ns before presetn rises to 28 ns after it,
+    // while the core side may still see the APB reset
+    for (int t = 0; t < 2; t++)
+      for (real offset = -30.0; offset <= 28.0; offset += 1.3)
+        for (int length = 1; length <= 3; length++)
+          inside_case(t, 25.0 + 12.3 * t, offset, length);
+
+    // One-edge APB resets across each edge of a transfer, unseen by the master
+    for (int t = 0; t < 2; t++)
+      for (int edge_index = 0; edge_index <= 4; edge_index++)
+        for (int w = 0; w < 2; w++) begin
+          blind_case(t, edge_index, 2.0, 2.0, w);
+          blind_case(t, edge_index, 8.5, 0.7, w);
+        end
   endtask
 
   // ==========================================================================
@@ -974,7 +1175,7 @@ module apb_reset_sweep;
     p.lengths.push_back(length);
     p.probe  = probe;
     p.probe_start = 1 + (length + phase) % 4;
-    p.bound  = BOUND_ALONE;
+    p.bound  = bound_alone;
     run_case(p);
   endtask
 
@@ -989,7 +1190,7 @@ module apb_reset_sweep;
     p.gaps.push_back(gap);
     p.probe  = probe;
     p.probe_start = 1 + (first + gap + second + phase) % 11;
-    p.bound  = BOUND_CLOSE;
+    p.bound  = bound_close;
     run_case(p);
   endtask
 
@@ -1002,7 +1203,7 @@ module apb_reset_sweep;
     p.lengths.push_back(length);
     p.probe  = phase >= 4;
     p.probe_start = 1 + (length + phase + int'(apb_length_ns)) % 5;
-    p.bound  = BOUND_ALONE;
+    p.bound  = bound_alone + apb_margin;
     p.apb    = 1'b1;
     p.apb_offset_ns = offset_ns;
     p.apb_length_ns = apb_length_ns;
@@ -1046,6 +1247,14 @@ module apb_reset_sweep;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
+`ifdef SWEEP_RTL
+    void'($value$plusargs("late_sync=%s", late_sync));
+    if (late_sync != "") begin
+      bound_alone++;
+      bound_close++;
+      apb_margin++;
+    end
+`endif
     clk_ps = 2 * longint'(period_ns * 500.0);
     $display("SWEEP clk period %.3f ns, pclk period 10 ns%s%s", clk_ps / 1000.0,
              HAS_ARBITRATION ? ", ARBITRATION checked" : "",
