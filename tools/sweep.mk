@@ -12,9 +12,11 @@ SWEEP_NETLIST_DEFINES ?= -D SWEEP_ARBITRATION
 SWEEP_NETLIST_TIMEOUT ?= 1800
 SWEEP_NETLIST_THREADS ?= 4
 SWEEP_BAD_PATCHES     := tests/cases/g875_reset_old_handshake.patch tests/cases/g875_reset_setup_only.patch \
-                         tests/cases/g875_reset_no_stale_hold.patch
+                         tests/cases/g875_reset_no_stale_hold.patch tests/cases/g875_reset_acknowledge_cleared.patch \
+                         tests/cases/g875_reset_wanted_cleared.patch tests/cases/g875_reset_access_retaken.patch
 SWEEP_BAD_SOURCE      := $(SWEEP_DIR)/bad/src
-SWEEP_LATE            := +late_sync=request
+SWEEP_LATE_MODES      := request flush all
+SWEEP_HANDSHAKE       := -D SWEEP_HANDSHAKE
 SWEEP_STEPPING_NETLISTS = a0:$(PNR_WORK)/results/asap7/bachata_ifu/base/6_final.v b0:$(B0_RESULTS)/final.v c0:$(C0_FINAL_DIR)/final.v
 
 SWEEP_FILES     = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))'
@@ -65,17 +67,24 @@ endef
 # ----------------------------------------------------------------------------
 # The grade's RTL at its period and the steppings'
 # ----------------------------------------------------------------------------
-# The third run has the request toggle's synchronizer resolve one clk cycle
-# late on every change, which only the RTL can model.
+# The late runs have the request synchronizer, the flush synchronizer or
+# every synchronizer resolve one cycle late on every change, which only the
+# RTL can model.
+SWEEP_RTL_DEFINES := -D SWEEP_RTL -D SWEEP_ARBITRATION $(SWEEP_HANDSHAKE)
+
 apb-reset-sweep: g875-sources
-	@$(SWEEP_RUN); failed=0; \
+	@$(SWEEP_RUN); failed=0; runs=0; \
 	for period in $(SWEEP_PERIODS); do \
-	  sweep_run g875 $$period "-D SWEEP_RTL -D SWEEP_ARBITRATION" $(SWEEP_TIMEOUT) $(SWEEP_THREADS) \
+	  runs=$$((runs + 1)); \
+	  sweep_run g875 $$period "$(SWEEP_RTL_DEFINES)" $(SWEEP_TIMEOUT) $(SWEEP_THREADS) \
 	    $(SWEEP_RTL_g875) || failed=$$((failed + 1)); \
 	done; \
-	sweep_run g875-late 1.142 "-D SWEEP_RTL -D SWEEP_ARBITRATION $(SWEEP_LATE)" $(SWEEP_TIMEOUT) \
-	  $(SWEEP_THREADS) $(SWEEP_RTL_g875) || failed=$$((failed + 1)); \
-	echo "$$failed of 3 grade runs failed"; [ $$failed -eq 0 ]
+	for late in $(SWEEP_LATE_MODES); do \
+	  runs=$$((runs + 1)); \
+	  sweep_run g875-late-$$late 1.142 "$(SWEEP_RTL_DEFINES) +late_sync=$$late" $(SWEEP_TIMEOUT) \
+	    $(SWEEP_THREADS) $(SWEEP_RTL_g875) || failed=$$((failed + 1)); \
+	done; \
+	echo "$$failed of $$runs grade runs failed"; [ $$failed -eq 0 ]
 
 # A0, B0 and C0 have no reset handshake, so every run is expected to fail,
 # and the target is not part of CI
@@ -94,27 +103,30 @@ apb-reset-sweep-steppings: b0-sources c0-sources
 # ----------------------------------------------------------------------------
 # Bad inputs: the grade's RTL with a part of its handshake undone
 # ----------------------------------------------------------------------------
-# Each damaged copy runs as its Run: line gives (normal, or late for the
-# late request synchronizer), must reach a verdict and must break a rule
-# that the grade's own RTL keeps in the same run, so a rule that both break
-# is no catch.
+# Each damaged copy runs as its Run: line gives (normal, or late-NAME for
+# a late synchronizer), must reach a verdict and must break a rule that the
+# grade's own RTL keeps in the same run, so a rule that both break is no
+# catch.
 apb-reset-sweep-bad: g875-sources
 	@$(SWEEP_RUN); missed=0; \
 	rules() { sed -n 's/^SWEEP rule "\(.*\)" broken in .*/\1/p' $(SWEEP_DIR)/$$1-1.142/sim.log | sort; }; \
 	verdict() { grep -Eq ': SWEEP (PASS|FAILED [0-9]+ rules broken), ' $(SWEEP_DIR)/$$1-1.142/result.txt; }; \
-	sweep_run g875 1.142 "-D SWEEP_RTL -D SWEEP_ARBITRATION" $(SWEEP_TIMEOUT) $(SWEEP_THREADS) $(SWEEP_RTL_g875); \
-	sweep_run g875-late 1.142 "-D SWEEP_RTL -D SWEEP_ARBITRATION $(SWEEP_LATE)" $(SWEEP_TIMEOUT) \
-	  $(SWEEP_THREADS) $(SWEEP_RTL_g875); \
+	sweep_run g875 1.142 "$(SWEEP_RTL_DEFINES)" $(SWEEP_TIMEOUT) $(SWEEP_THREADS) $(SWEEP_RTL_g875); \
+	for late in $(SWEEP_LATE_MODES); do \
+	  sweep_run g875-late-$$late 1.142 "$(SWEEP_RTL_DEFINES) +late_sync=$$late" $(SWEEP_TIMEOUT) \
+	    $(SWEEP_THREADS) $(SWEEP_RTL_g875); \
+	done; \
 	for fault in $(SWEEP_BAD_PATCHES); do \
 	  name=$$(basename $$fault .patch); \
 	  mode=$$(sed -n 's/^Run: //p' $$fault); mode=$${mode:-normal}; \
-	  case $$mode in late) reference=g875-late; plusargs="$(SWEEP_LATE)";; *) reference=g875; plusargs=;; esac; \
+	  case $$mode in late-*) reference=g875-$$mode; plusargs="+late_sync=$${mode#late-}";; \
+	    *) reference=g875; plusargs=;; esac; \
 	  rm -rf $(SWEEP_BAD_SOURCE); mkdir -p $(SWEEP_BAD_SOURCE); \
 	  cp -rp $(G875_SOURCE_DIR)/rtl $(SWEEP_BAD_SOURCE)/; \
 	  if ! patch -s -p1 --fuzz=0 --forward --no-backup-if-mismatch -d $(SWEEP_BAD_SOURCE) < $$fault; then \
 	    echo "$$fault does not apply"; missed=$$((missed + 1)); continue; \
 	  fi; \
-	  sweep_run $$name 1.142 "-D SWEEP_RTL -D SWEEP_ARBITRATION $$plusargs" $(SWEEP_TIMEOUT) $(SWEEP_THREADS) \
+	  sweep_run $$name 1.142 "$(SWEEP_RTL_DEFINES) $$plusargs" $(SWEEP_TIMEOUT) $(SWEEP_THREADS) \
 	    $(SWEEP_RTL_bad); \
 	  if ! verdict $$reference || ! verdict $$name; then \
 	    echo "$$name: the sweep reached no verdict, so nothing is caught"; missed=$$((missed + 1)); continue; \
