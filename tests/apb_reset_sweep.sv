@@ -12,12 +12,12 @@ module apb_reset_sweep;
   localparam longint PCLK_FIRST_PS = 3330;
   localparam int     TIMEOUT       = 100;
   localparam int     BOUND_ALONE   = 5;
-  // One more edge where each synchronizer resolves a cycle late
-  int                bound_alone   = BOUND_ALONE;
   localparam int     BOUND_CLOSE   = 12;
+  // Both bounds are one edge later where synchronizers resolve a cycle
+  // late, and two where an APB reset overlaps, since the handshake then
+  // also waits for the end of the APB reset to cross
+  int                bound_alone   = BOUND_ALONE;
   int                bound_close   = BOUND_CLOSE;
-  // and one more again where an APB reset overlaps, whose end the handshake
-  // waits for twice
   int                apb_margin    = 0;
   localparam int     LONGEST       = 60;
   localparam int     TRACE_LINES   = 60;
