@@ -280,11 +280,25 @@ Mode read data and snapshots       clk to pclk  Held in registers that change on
 Core in reset                      clk to pclk  Two-flop synchronizer
 Reset of the other domain          both         Two-flop synchronizer into each handshake
                                                 flop's own domain
+Reset handshake request (D0,       clk to pclk  Level through two flops, raised for each
+grade)                                          core reset
+Reset handshake answer (D0,        pclk to clk  Level through two flops, raised once the
+grade)                                          request toggle is cleared
 ================================== ============ =============================================
 
-The handshake flops are reset by both domains' synchronized resets, so that a
-reset of one side alone cannot leave request and acknowledge out of phase
-(DR-08).
+The handshake flops are reset by both domains' synchronized resets (DR-08).
+That alone does not keep request and acknowledge in phase when one side
+resets alone, because each side's reset reaches the other through a
+synchronizer of its own, and a short reset can end before the other side
+has cleared its flop. In A0, B0 and C0 a core reset shorter than five
+``pclk`` cycles or an APB reset seen on one ``pclk`` edge can leave them
+out of phase, so that an access is serviced twice or waits for ever
+(interface specification, sections 8.1 and 8.2). D0 and the 875 MHz grade
+close both cases. A core reset raises the handshake request of the table,
+and the core side services nothing until the APB side has cleared its
+request toggle and answered. After an APB reset the core side services
+nothing until it has seen the cleared request toggle. An access that finds
+the toggles out of phase waits in its access phase until they agree.
 
 6.4 Modes and scan
 ------------------

@@ -676,7 +676,7 @@ following table with the run or check that covers each.
        limits are not the project's to change.
      - Sign-off's exceptions record of both modes
 
-The 875 MHz grade's reset handshake (interface specification, sections 8.1, 8.2
+The reset handshake of D0 and the 875 MHz grade (interface specification, sections 8.1, 8.2
 and 9.1) was reviewed before its RTL was written, by a reviewer who had no
 part in the fix and was given the requirements and those sections. It
 worked core resets from one clk cycle to six pclk cycles and longer, the
@@ -684,7 +684,10 @@ pin's edges at every phase against pclk, an APB reset meeting a core
 reset, an access in the first pclk cycle after each reset, and periods of
 1,142 and 1,250 ps, with a timing model of the text. Its faults and the
 cases that held are listed in the following table, with the fix made to the
-text before the RTL and the test that covers each.
+text before the RTL and the test that covers each. Rows RST-17 to RST-21
+were found later in the text and the RTL of D0 and the grade, RST-18 to
+RST-21 by a second reviewer with no part in the fix, who also modelled
+synchronizers that resolve a cycle late, and each was fixed in both.
 
 .. list-table::
    :header-rows: 1
@@ -767,14 +770,16 @@ text before the RTL and the test that covers each.
    * - RST-07
      - If an APB reset cleared the request toggle before the core cleared its
        acknowledgement, the last completed access, such as a SNAPSHOT write,
-       would be serviced again.
-     - Medium
-     - No fault: the core sees the APB reset two clk cycles after the APB
-       side's synchronized reset and services nothing from then, while the
-       cleared toggle reaches it one pclk cycle later. Section 8.2 now states
-       that order.
-     - Run ``apb_reset`` (counters across APB resets); ``make apb-reset-
-       sweep`` (APB reset cases)
+       would be serviced again. A ``presetn`` pulse seen on one pclk edge
+       launches the cleared toggle and the released reset on the same edge,
+       through synchronizers of their own, so the core can stop holding one
+       clk cycle before it sees the cleared toggle.
+     - High
+     - After an APB reset the core side services nothing until it has seen
+       the cleared request toggle, whichever crosses first (section 8.2).
+     - ``make apb-reset-sweep`` (run with the request synchronizer resolving
+       one cycle late); its bad input ``g875_reset_no_stale_hold.patch``
+       fails in 160 one-edge APB reset cases
    * - RST-08
      - An access taken within a clk cycle after rst_n falls can reach the
        core ahead of the synchronized reset and be serviced normally, while
@@ -793,6 +798,70 @@ text before the RTL and the test that covers each.
        request low.
      - ``make apb-reset-sweep`` (first access on the twelfth edge after close
        resets)
+   * - RST-17
+     - With both toggles at 1, a ``presetn`` pulse seen on one pclk edge
+       clears the request toggle one edge before the APB side leaves reset,
+       and the cleared acknowledgement returns two edges after that. The
+       first access, set up on the first edge out of reset, found the
+       toggles out of phase and ended with ``apb_pslverr``, and in A0, B0 and
+       C0 it is never started, so ``apb_pready`` never rises.
+     - High
+     - An access that finds the toggles out of phase in its setup phase waits
+       in its access phase and starts on the first edge on which they agree
+       (sections 8.2 and 9.1). A0, B0 and C0 keep the fault (integration
+       notes, section 3).
+     - ``make apb-reset-sweep`` (family ``apb_edge``, 320 cases); its bad
+       input ``g875_reset_setup_only.patch`` fails in 80 cases
+   * - RST-18
+     - Toggles at 1/1, a read taken so that the request toggle goes to 0,
+       and a one-cycle core reset just after. The core reset cleared the
+       acknowledgement to 0, and with the flush synchronizer resolving one
+       pclk cycle late the APB side read that as the read's acknowledgement,
+       so the read completed without ``apb_pslverr`` with old data and was
+       never serviced.
+     - High
+     - The core reset holds the acknowledgement toggle, which is cleared
+       when the handshake's answer arrives, after the APB side has ended the
+       access, and the core services nothing during its synchronized reset
+       (section 8.1).
+     - ``make apb-reset-sweep`` (run with the flush synchronizer late); its
+       bad input ``g875_reset_acknowledge_cleared.patch``
+   * - RST-19
+     - A core reset of one clk cycle within an APB reset as the core side
+       sees it. The APB reset cancelled the wanted handshake, a write taken on
+       the first edge out of the APB reset was serviced, and STATUS bit 0 then
+       cleared the request toggle, so the write was serviced again although
+       it ended with ``apb_pslverr``.
+     - High
+     - A wanted handshake survives the APB reset and runs once the APB reset
+       has ended and the answer has fallen (sections 8.1 and 8.2).
+     - ``make apb-reset-sweep`` (family ``inside``, 270 cases); its bad input
+       ``g875_reset_wanted_cleared.patch``
+   * - RST-20
+     - A one-edge APB reset that the master does not see, while it keeps a
+       transfer going: the APB side took the access phase again and started
+       an access that the core had already serviced. A pulse that the block
+       misses while the master drops its transfer gives the master that
+       transfer's response in its next one.
+     - Medium
+     - Only an access deferred in its setup phase is taken in its access
+       phase, and any other access phase with no response ends with
+       ``apb_pslverr``. Section 8.2 requires the master to see the same APB
+       resets, and the integration notes give two pclk cycles as the
+       shortest pulse that both always see.
+     - ``make apb-reset-sweep`` (family ``blind``, 40 cases); its bad input
+       ``g875_reset_access_retaken.patch``. The missed pulse is not
+       simulated
+   * - RST-21
+     - Close core resets with synchronizers resolving late: an access taken
+       on the sixth edge after a reset ended with ``apb_pslverr``, while the
+       text gave the fifth for resets eight pclk cycles apart.
+     - Medium
+     - Section 8.1 gives the bounds with on-time synchronizers and one edge
+       later with a late one (sixth and thirteenth, seventh where an APB
+       reset overlaps).
+     - ``make apb-reset-sweep`` (runs with the flush synchronizer and every
+       synchronizer late, checked against those bounds)
    * - RST-10 to RST-16
      - Cases that held: single resets of 1 cycle to 80 ns and 200 cycles at
        every phase and both periods (first normal access by the fifth edge);

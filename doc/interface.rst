@@ -671,8 +671,8 @@ at most twice the ``pclk`` period. At the nominal clocks it is an eighth.
 
 Every core reset sets the bits again. To keep A0 arbitration across a core
 reset, software waits until STATUS bit 0 reads 0 and then writes
-``ARBITRATION``, and in the 875 MHz grade repeats the write if it ends with
-``apb_pslverr`` (section 8.1). The tags are initialized for 256 ``clk`` cycles after the
+``ARBITRATION``, and in D0 and the 875 MHz grade repeats the write if it
+ends with ``apb_pslverr`` (section 8.1). The tags are initialized for 256 ``clk`` cycles after the
 reset (section 8.1), 32 ``pclk`` cycles at the nominal clocks, and no window
 is accepted before that. A write whose setup phase comes within 25 ``pclk``
 cycles of STATUS bit 0 falling is therefore serviced before the first window
@@ -681,7 +681,9 @@ is fetched.
 The A0 and B0 steppings have no ``ARBITRATION`` register, and the block has
 no stepping register. An access to offset 0x01C there completes at once with
 ``apb_pslverr``, so a read of 0x01C that completes without ``apb_pslverr``
-while STATUS bit 0 reads 0 identifies C0.
+while STATUS bit 0 reads 0 identifies C0 or D0. The D0 stepping is C0 with
+the register file's reset handshake of section 8, and arbitrates and maps
+its registers as C0, so software does not tell the two apart.
 
 8 Resets
 ========
@@ -704,24 +706,31 @@ The APB side keeps running through a core reset. STATUS bit 0 follows the
 synchronized core reset through two ``pclk`` flops, so it rises and falls two
 to three ``pclk`` cycles after it, and a core reset shorter than one
 ``pclk`` cycle need not show in it. Since a core reset can be that short,
-the 875 MHz grade also tells the APB side of every core reset by a
+D0 and the 875 MHz grade also tell the APB side of every core reset by a
 four-phase reset handshake, with a two-flop synchronizer each way:
 
-1. The core reset clears the acknowledgement toggle. The core side raises a
-   flush request on the first cycle of the synchronized reset, or, while an
-   earlier handshake is still running, as soon as that one has ended.
+1. The core side raises a flush request on the first cycle of the
+   synchronized reset. While an earlier handshake is still running, or the
+   core side still sees an APB reset, it raises it as soon as that one has
+   ended and the answer has fallen.
 2. On the first ``pclk`` edge that sees the request, the APB side clears its
    request toggle and ends with ``apb_pslverr`` a pending access to a core
    register and one taken on that edge. It raises its answer on the same
    edge, and lowers it on the first edge that sees the request low.
 3. From the first cycle of the reset the core side services no access and
-   keeps its acknowledgement at 0, until the answer to the request raised
-   for this reset arrives. It lowers the request one ``clk`` cycle after
-   the answer arrives and services again from the next cycle. The cleared
-   request toggle and the answer change on the same ``pclk`` edge and cross
-   through synchronizers of their own, and that cycle covers the one by
-   which either can resolve later than the other. The next request is
-   raised only after the answer has fallen.
+   holds its acknowledgement toggle, until the answer to the request raised
+   for this reset arrives. It clears the acknowledgement toggle when the
+   answer arrives, lowers the request one ``clk`` cycle later and services
+   again from the next cycle. The cleared request toggle and the answer
+   change on the same ``pclk`` edge and cross through synchronizers of their
+   own, and that cycle covers the one by which either can resolve later
+   than the other. The next request is raised only after the answer has
+   fallen.
+
+The acknowledgement toggle is cleared only once the APB side has cleared
+its request toggle and ended the access, because a toggle cleared by the
+reset itself could meet a request toggle that an access has just taken to
+0, and read as that access's acknowledgement.
 
 An APB reset ends a running handshake on both sides once it reaches the
 core domain: the core side lowers the request and stops holding, and the
@@ -755,7 +764,12 @@ one taken on the twelfth edge or later completes normally in every case.
 Where an APB reset overlaps, the edges are counted from the later of
 ``rst_n`` rising and the third ``pclk`` edge after ``presetn`` rises, the
 first on which the APB side is out of its own reset. These counts hold for a ``clk`` period
-of 1.25 ns or less and a ``pclk`` period of 10 ns. An access taken within
+of 1.25 ns or less and a ``pclk`` period of 10 ns, with each synchronizer
+resolving on the edge after its input changes. A synchronizer whose first
+flop resolves a cycle late moves the fifth edge to the sixth and the
+twelfth to the thirteenth, and where an APB reset overlaps, the fifth to
+the seventh, since the handshake then also waits for the end of the APB
+reset to cross. An access taken within
 two ``clk`` cycles after ``rst_n`` falls ends as the first or the third row
 gives, and every core register holds its reset value after the reset either
 way.
@@ -764,14 +778,18 @@ STATUS bit 0 need not rise for a short core reset, while accesses to core
 registers still end with ``apb_pslverr`` until the APB side leaves reset.
 Such an access has had no effect, and software repeats it.
 
-A0, B0 and C0 have no reset handshake. There, a core reset reaches the APB
-side only through STATUS bit 0, and one shorter than five ``pclk`` cycles
-can leave the register handshake out of phase, so that the last access to a
-core register is serviced again after the reset. Their core reset also
-clears the read data, so that a read serviced just before a core reset of
-any length can complete after it without ``apb_pslverr`` and return 0. Chip integration holds
-``rst_n`` low for five ``pclk`` cycles or more for them (integration notes,
-section 3).
+A0, B0 and C0 have no reset handshake, and a core reset reaches their APB
+side only through STATUS bit 0. A core reset shorter than five ``pclk``
+cycles can then leave the register handshake out of phase. The last access
+to a core register before the reset is serviced again after it, so that a
+MODE or ``ARBITRATION`` write from before the reset overrides the reset
+value, and the next access can find the toggles out of phase in its setup
+phase and is then never started, so that ``apb_pready`` never rises and the
+bus waits until the next APB reset. Their core reset also clears the read
+data, so that a read serviced just before a core reset of any length can
+complete after it without ``apb_pslverr`` and return 0. A longer reset
+avoids the first two faults and not the third (integration notes, section
+3).
 
 8.2 APB reset
 -------------
@@ -786,16 +804,54 @@ they are. The request of a dropped write can reach the core domain ahead of
 the APB reset, so the write may or may not take effect, and software reads
 the register back. It can only write its own register with its own data,
 so ``ARBITRATION`` holds its old or its new value and no other register
-changes. The acknowledgement toggle is cleared once the APB reset reaches the
-core domain, two ``clk`` cycles after the APB side's synchronized reset and
-before the cleared request toggle can arrive there, one ``pclk`` cycle after
-it. The core side services nothing from then until the APB reset ends, so
-neither toggle's change can be taken as a request, and the first access
-after the reset completes on its own acknowledgement. In the 875 MHz grade
-an APB reset also ends a running reset handshake (section 8.1). A core
-reset whose synchronized reset overlaps the APB reset as the core domain
-sees it gets its handshake after the APB reset, and one that ends before
-needs none, since the APB reset ends every access pending across it.
+changes.
+
+The acknowledgement toggle is cleared once the APB reset reaches the core
+domain, and the cleared value returns to the APB side two ``pclk`` edges
+later. A ``presetn`` pulse that the synchronizer sees on a single ``pclk``
+edge releases the APB side one edge after it clears the request toggle, and
+before the cleared acknowledgement has returned. The same edge launches the
+cleared request toggle and the released reset towards the core domain,
+through synchronizers of their own, which can resolve one ``clk`` cycle
+apart. D0 and the 875 MHz grade keep the toggles in phase through both
+orders:
+
+1. After an APB reset the core side services nothing until it has seen the
+   cleared request toggle, whichever of the two crosses first.
+2. An access to a core register that finds the toggles out of phase in its
+   setup phase is not ended. It waits in its access phase, with
+   ``apb_pready`` low, and starts on the first ``pclk`` edge on which they
+   agree (section 9.1).
+
+The first access after an APB reset of any length then completes normally,
+taken on the third ``pclk`` edge after ``presetn`` rises or later. After a
+reset seen on two edges or more the toggles already agree on that edge and
+the access has no extra wait state. After a reset seen on one edge it has
+one more, and two where the acknowledgement's synchronizer resolves a
+cycle late.
+
+The APB master must see the same APB resets as the block. In D0 and the
+grade, an access phase whose setup phase the APB side did not take, as
+when the master keeps a transfer going across an APB reset that it did not
+see, ends at once with ``apb_pslverr``, and a write in it may or may not
+have taken effect. A ``presetn`` pulse that the block's synchronizer misses
+resets nothing in the block, so a master that drops a transfer on it
+receives that transfer's response in its next one. A pulse of two ``pclk``
+cycles or more is seen by both (integration notes, section 3).
+
+In A0, B0 and C0 an access that finds the toggles out of phase in its setup
+phase is never started, so that after an APB reset seen on one edge, with
+both toggles at 1 before it, the first access on the third edge never gets
+``apb_pready``, and the bus waits until the next APB reset. Where the
+request toggle's synchronizer resolves one cycle after the reset's, their
+core side can also service the last access again. An APB reset of two
+``pclk`` cycles or more avoids both (integration notes, section 3).
+
+In D0 and the grade an APB reset also ends a running reset handshake
+(section 8.1). A core reset whose synchronized reset overlaps the APB reset
+as the core domain sees it gets its handshake after the APB reset, and one
+that ends before needs none, since the APB reset ends every access pending
+across it.
 
 9 Registers
 ===========
@@ -813,17 +869,22 @@ unmapped address or a write to a read-only register completes at once with
 
 An access to a core register completes at once with ``apb_pslverr``, and
 has no effect, while the APB side holds the core in reset. It does so while
-STATUS bit 0 reads 1, and in the 875 MHz grade also on the ``pclk`` edge on
-which the reset handshake clears the request toggle (section 8.1). An
+STATUS bit 0 reads 1, and in D0 and the 875 MHz grade also on the ``pclk``
+edge on which the reset handshake clears the request toggle (section 8.1). An
 access taken while the core is already in reset but before the APB side
 has seen it has no effect, because the core side holds its acknowledgement
 and every register in reset. It is ended with ``apb_pslverr`` once STATUS
-bit 0 rises or, in the grade, on the handshake's edge if that comes first.
-In the grade, an access to a core register taken while the synchronized
-acknowledgement differs from the request toggle, which happens only around
-a reset, also ends at once with ``apb_pslverr``, where the steppings take no
-such access and leave it waiting. In A0, B0 and C0 an access can also be
-serviced after a core reset shorter than five ``pclk`` cycles (section 8.1).
+bit 0 rises or, in D0 and the grade, on the handshake's edge if that comes
+first.
+The synchronized acknowledgement can differ from the request toggle when
+no access is pending only in the few ``pclk`` cycles after a reset. In D0
+and the grade, an access to a core register set up then waits in its
+access phase, with ``apb_pready`` low, and starts on the first edge on
+which the two agree, or ends with ``apb_pslverr`` if the APB side holds the
+core in reset first. In A0, B0 and C0 such an access is never started, and
+``apb_pready`` stays low until the next APB reset (sections 8.1 and 8.2).
+In A0, B0 and C0 an access can also be serviced after a core reset shorter
+than five ``pclk`` cycles (section 8.1).
 
 9.2 Register map
 ----------------
@@ -847,7 +908,7 @@ Offset  Name            Access Domain  Contents
                                        one parity error, per pipeline, counted
                                        only while ``parity_check`` is set
 0x018   STATUS          R      pclk    Bit 0 core in reset; bits 7:4 DELIVERY_DEPTH
-0x01C   ARBITRATION     RW     clk     C0 only. Bit 0 occupancy_rule, bit 1
+0x01C   ARBITRATION     RW     clk     C0 and D0. Bit 0 occupancy_rule, bit 1
                                        fill_priority (section 7.5); reset value 0x3
 ======= =============== ====== ======= =============================================
 
