@@ -2,15 +2,16 @@ Run reset_handshake for the D0 stepping and the 875 MHz grade, which adds
 core resets of 1 to 24 clk cycles with writes completed before them and
 pending across them, a write between two one-cycle resets, an APB reset
 just after a one-cycle core reset, a second one-cycle reset while the
-first one's handshake ends with a write taken around its fall, and reads
+first one's handshake ends with a write taken around its fall, one-edge
+APB resets with the first access on the first edge out of reset, and reads
 from the fifth pclk edge after long resets. It reads the reset values of
-MODE and ARBITRATION after each. It adds a run and changes none, since C0
-keeps the short-reset erratum. Applied after the C0 patches to the copies
+MODE and ARBITRATION after each core reset. It adds a run and changes none,
+since C0 keeps the reset faults. Applied after the C0 patches to the copies
 of the testbench.
 
 --- a/tb/bachata_ifu_tb.sv
 +++ b/tb/bachata_ifu_tb.sv
-@@ -2812,6 +2812,92 @@
+@@ -2812,6 +2812,106 @@
    endtask
  
    // ==========================================================================
@@ -85,6 +86,20 @@ of the testbench.
 +        check_reset_values($sformatf("second reset %0d cycles after the first", wait_cycles));
 +      end
 +
++    // One-edge APB resets with both toggles at 1: the first access, set up
++    // on the first edge out of reset, waits for the toggles and completes
++    for (int count = 0; count < 4; count++) begin
++      bit [31:0] value;
++      apb_reset_pulse(3);
++      while (!apb_up()) @(negedge pclk);
++      apb_write(REG_MODE, {28'b0, 4'(count + 1)});
++      apb_reset_pulse(1);
++      while (pclk_cycle < apb_rise_cycle + 1) @(negedge pclk);
++      apb_read(REG_MODE, value);
++      if (value != {28'b0, 4'(count + 1)})
++        fail($sformatf("MODE %h after a one-edge APB reset", value));
++    end
++
 +    // After a long reset the APB side is back by the fifth pclk edge, and
 +    // no later handshake ends an access
 +    for (int length = 100; length <= 124; length += 8) begin
@@ -103,7 +118,7 @@ of the testbench.
    // Run: arbitration_bits, register and resets
    // ==========================================================================
    // The reset value, every value with the upper write bits set, read back at
-@@ -4700,6 +4786,7 @@
+@@ -4700,6 +4800,7 @@
        "random":       run_random();
        "arbitration":  run_arbitration();
        "arbitration_bits": run_arbitration_bits();
