@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 =============================================
-875 MHz grade: layout runs p875-1 to p875-17
+875 MHz grade: layout runs p875-1 to p875-19
 =============================================
 
 1 Method
@@ -425,4 +425,113 @@ not traced (section 5.1). The worst path's hold cells were not moved
 differently was not traced (section 5.3). p875-17 was made in a
 development build, and the clean whole run of all four levels on its
 commit has not been made.
+
+8 The mended register file, runs p875-18 and p875-19
+=====================================================
+
+From p875-18 on, the grade's register file is D0's (``eco/d0_rtl.patch``,
+interface specification, sections 8.1 and 8.2): an access that finds the
+toggles out of phase after a reset waits in its access phase, and the core
+side services nothing after an APB reset until it has seen the cleared
+request toggle (p875-18). From p875-19 on, the acknowledgement is also
+cleared by the handshake's answer rather than by the core reset, a core
+reset within an APB reset gets its handshake, and an access phase whose
+setup phase was not taken ends with ``apb_pslverr`` (review rows RST-17 to
+RST-21). Synthesis counts 8,699 registers (C0 8,689, p875-17 8,697) and
+23,296 cells. The flow and its settings are p875-17's. The runs are listed
+in the following table, with the flow's setup at SS and hold at FF in ps.
+
+======== ============================= ======== ========= ========= ========== ===========
+Run      RTL                           Placed   Tree      Global    Routed     Overflow,
+                                       setup    setup /   route     setup /    grade
+                                                hold      setup /   hold
+                                                          hold
+======== ============================= ======== ========= ========= ========== ===========
+p875-18  access-phase start,           -114.9   +2.2 /    +20.9 /   +47.0 /    1
+         request_stale                          +5.6      +6.2      +12.9
+p875-19  and the three review fixes    -42.6    +25.9 /   +8.7 /    +23.3 /    1
+         (kept)                                 +7.6      +8.6      +18.1
+======== ============================= ======== ========= ========= ========== ===========
+
+Both were made in ``build/g875`` (8 threads, about 10 minutes each).
+p875-18's sign-off passed its first 20 checks, slack among them, and was
+stopped when the review's faults changed the RTL. Both end global routing
+1 track over at the grade's measure, on one M4 gcell edge (p875-19 at
+(122.0, 43.3) um), and detailed routing with no violation. At the kit's
+25% M7 reserve, global routing of p875-19's tree database (``make g875-grt
+G875_DIR=build/g875-kit M7_ADJUSTMENT=0.25``, whose synthesis and tree
+database were byte-identical to p875-19's) ends 3 tracks over on 3 edges,
+around (122.0, 51.3) um, the same corner under bank 7.
+
+.. code-block:: text
+
+   p875-19, M7 reserve 0     Total  8004334  1247589  15.59%   1 / 0 / 1
+   p875-19, M7 reserve 25%   Total  7584049  1247259  16.45%   2 / 1 / 3
+
+9 Kept layout, p875-19
+======================
+
+Sign-off of p875-19 (``signoff run signoff/bachata_ifu_875.toml -j 6
+--record``, a development build of commit 27b94b9's inputs) gave SIGNOFF
+PASS with 28 checks.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 213 s
+   PASS  rtl          6 of 6 items passed, 1002 s
+   PASS  mutants      2 of 2 items passed
+         note: all: 93.3% by the design's own bench alone
+         note: survivor 26 (all): ifu_apb_regs.sv:130: 'apb_psel & apb_penable'
+               stuck at 0, in the logic of u_apb.take
+   PASS  gatesim      24 of 24 items passed, 1732 s
+   figures: synth_cells=23296 cell_area_um2=6046.6 wire_length_um=7.1451e+05
+   power_mw=133.21 period_ns=1.142 setup_slack_ns=0.041613
+   hold_slack_ns=0.01681 timed_endpoints=41252 excepted_endpoints=824
+   SIGNOFF PASS bachata_ifu_875: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+Survivor 26 disables the access-phase start of a deferred access, so that
+the access ends with ``apb_pslverr``. No bench run had a one-edge APB reset
+with both toggles at 1, and run ``reset_handshake`` now has four (commit
+3f8a3ae); the run fails on the RTL with that mutant. The release run of
+the grade is recorded in ``r29_reset_mend.rst``.
+
+========================================= ==================== ====================
+Figure                                    p875-17              p875-19
+========================================= ==================== ====================
+Setup at SS, sign-off                     +33.4 ps             +41.6 ps
+Hold at FF, sign-off                      +17.1 ps             +16.8 ps
+Worst setup, flow's timer                 +26.8 ps             +23.3 ps
+Placed cells (SLVT check)                 37,651               37,908
+Hold cells                                6,053                6,069
+SLVT share of cells                       3.42%                3.90%
+Port registers from the mean, SS, TT, FF  20.0, 23.3, 24.5 ps  29.1, 12.5, 8.9 ps
+Clock-pin slew at TT                      40.8 ps              37.0 ps
+Power at the workload, TT                 133.2 mW             133.2 mW
+========================================= ==================== ====================
+
+The worst setup path at sign-off runs from ``u_deliver0.g_entry[5].seq_q[0]``
+through the kill's age comparison to the enable of the clock gate of
+``u_deliver0.g_entry[2]`` (+41.6 ps), and carries no hold cell. The hold
+cells by class are scan inputs 3,283, functional 1,552, input ports 736,
+SRAM inputs 557 and output ports 1. Every own check of ``make
+signoff-checks-875`` passed on p875-19: 16 of 16 chains shift 8,791 flops,
+four-state reset, SLVT 3.90% of 37,908 cells, spares 3.47% with 18.81 um
+of reach and 92 spare flops on working leaves and chains, utilization
+45.92%, no shape on a reserved M7 track, the clock report (the port
+registers' worst at SS is 29.1 ps from their mean, against a limit of 30),
+the views with their bad inputs, and the reset sweep on the RTL, on its six
+bad inputs and on the final netlist at 1,142 and 1,250 ps (101 and 96 s).
+
+Its picture is ``images/p875_19_route_small.png``, drawn by
+``flow/route_picture.tcl`` from the final DEF and reduced by ImageMagick's
+``convert``.
+
+10 Not checked on p875-19
+=========================
+
+The judge point after the clock tree was not measured. The port registers' worst arrival at SS, 0.9 ps
+inside its limit, was not improved. p875-19 was made in a development
+build, and the clean whole run of all levels on its commit has not been
+made.
 

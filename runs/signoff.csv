@@ -19,19 +19,19 @@ bachata_ifu_875,bench_fill_loss_first_beat_cycles,1
 bachata_ifu_875,bench_fill_loss_second_beat_cycles,3
 bachata_ifu_875,bench_fill_wait_max_cycles,4
 bachata_ifu_875,bench_latency_cycles,8
-bachata_ifu_875,cell_area_um2,6017.53
+bachata_ifu_875,cell_area_um2,6046.62
 bachata_ifu_875,core_area_um2,66351.4
 bachata_ifu_875,die_area_um2,68731.3
 bachata_ifu_875,excepted_endpoints,824
 bachata_ifu_875,exceptions,20
-bachata_ifu_875,hold_slack_ns,0.017082
+bachata_ifu_875,hold_slack_ns,0.01681
 bachata_ifu_875,max_delays_ns,2.392
 bachata_ifu_875,period_ns,1.142
-bachata_ifu_875,power_mw,133.152
-bachata_ifu_875,setup_slack_ns,0.033445
-bachata_ifu_875,synth_cells,23397
-bachata_ifu_875,timed_endpoints,41224
-bachata_ifu_875,wire_length_um,708787
+bachata_ifu_875,power_mw,133.206
+bachata_ifu_875,setup_slack_ns,0.041613
+bachata_ifu_875,synth_cells,23296
+bachata_ifu_875,timed_endpoints,41252
+bachata_ifu_875,wire_length_um,714508
 bachata_ifu_b0,bench_blocks_per_cycle,2
 bachata_ifu_b0,bench_fill_loss_first_beat_cycles,1
 bachata_ifu_b0,bench_fill_loss_second_beat_cycles,3
