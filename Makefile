@@ -20,8 +20,10 @@ include scripts/checks.mk
 include tb/bench.mk
 include eco/b0.mk
 include eco/c0.mk
+include eco/d0.mk
 include grade/grade.mk
 include tools/grade.mk
+include tools/d0.mk
 include scripts/views.mk
 include scripts/hold.mk
 include scripts/layers.mk
