@@ -68,3 +68,21 @@ bachata_ifu_c0,setup_slack_ns,0.048618
 bachata_ifu_c0,synth_cells,23106
 bachata_ifu_c0,timed_endpoints,41204
 bachata_ifu_c0,wire_length_um,709598
+bachata_ifu_d0,bench_blocks_per_cycle,2
+bachata_ifu_d0,bench_fill_loss_first_beat_cycles,1
+bachata_ifu_d0,bench_fill_loss_second_beat_cycles,3
+bachata_ifu_d0,bench_fill_wait_max_cycles,4
+bachata_ifu_d0,bench_latency_cycles,8
+bachata_ifu_d0,cell_area_um2,6202.03
+bachata_ifu_d0,core_area_um2,66351.4
+bachata_ifu_d0,die_area_um2,68731.3
+bachata_ifu_d0,excepted_endpoints,824
+bachata_ifu_d0,exceptions,20
+bachata_ifu_d0,hold_slack_ns,0.016771
+bachata_ifu_d0,max_delays_ns,1.25
+bachata_ifu_d0,period_ns,1.25
+bachata_ifu_d0,power_mw,121.576
+bachata_ifu_d0,setup_slack_ns,0.046389
+bachata_ifu_d0,synth_cells,23111
+bachata_ifu_d0,timed_endpoints,41224
+bachata_ifu_d0,wire_length_um,714201
