@@ -10,8 +10,8 @@ Bachata-IFU integration notes
 ========
 
 ``bachata_ifu`` is delivered as one hard block, instantiated once in each of
-the 64 cores. It is delivered in three steppings, A0, B0 and C0, which share
-the outline, the pins and the power grid and differ only in metal. The ports and
+the 64 cores. It is delivered in four steppings, A0, B0, C0 and D0, which
+share the outline, the pins and the power grid and differ only in metal. The ports and
 their cycle rules are given in the interface specification.
 
 2 Clocks
@@ -37,23 +37,38 @@ After ``rst_n`` rises, the tags are initialized for 256 cycles, during which
 ``bp_ready`` is low. The effect of each reset is given in the interface
 specification, section 8.
 
-The 875 MHz grade takes a core reset of any length from one ``clk`` cycle
-on. Its reset handshake ends every access that is pending at the reset or
-taken during it with ``apb_pslverr`` and never services it, and every core
-register holds its reset value after the reset (interface specification,
-section 8.1).
+D0 and the 875 MHz grade take a core or APB reset of any length, of either
+side alone, from one cycle of its clock on. Their reset handshake ends
+every access to a core register that is pending at a core reset or taken
+during it with ``apb_pslverr`` and never services it, every core register
+holds its reset value after the reset, and the first access after an APB
+reset completes normally (interface specification, sections 8.1 and 8.2).
+The APB master must be reset by the same ``presetn`` and see the same
+pulses as the block, which a pulse of two ``pclk`` cycles or more ensures.
 
-Erratum of A0, B0 and C0: hold ``rst_n`` low for at least five ``pclk``
-cycles (50 ns at 100 MHz, 40 ``clk`` cycles at 800 MHz). A shorter core
-reset can leave the register handshake out of phase, and the core then
-takes the last APB access to a core register again after the reset. A MODE
-or ``ARBITRATION`` write from before the reset can then override the reset
-value, and an access that the reset ended with ``apb_pslverr`` can be
-serviced twice after it. A read serviced just before a core reset of any
-length can also complete after it without ``apb_pslverr`` and return 0.
-``make apb-reset-sweep-steppings`` shows both on each stepping's RTL (4 of
-4 runs fail, commit 3230988). The steppings are frozen, so the erratum stays, and a
-metal-only fix is costed in section 9.
+A0, B0 and C0 cannot take this mend: their RTL and layouts are frozen, and
+D0 is the stepping that carries it. They keep three faults, which no reset
+length removes entirely.
+
+- A core reset shorter than five ``pclk`` cycles (50 ns at 100 MHz) can
+  leave the register handshake out of phase. The last access to a core
+  register before the reset is then serviced again after it, so that a
+  MODE or ``ARBITRATION`` write from before the reset can override the
+  reset value, and the next access can be left without ``apb_pready``, so
+  that the bus waits until the next APB reset.
+- An APB reset that the synchronizer sees on one ``pclk`` edge only, with
+  both toggles at 1, leaves the first access after it without
+  ``apb_pready`` in the same way.
+- A read serviced just before a core reset of any length can complete
+  after it without ``apb_pslverr`` and return 0.
+
+For these steppings, chip integration holds ``rst_n`` low for at least five
+``pclk`` cycles and ``presetn`` low for at least two, which avoids the
+first two faults, and software reads a core register again, once STATUS
+bit 0 reads 0, where a core reset may have met the first read. The
+reset sweep shows all three on each stepping's RTL and final netlist
+(``make apb-reset-sweep-steppings`` and ``make
+apb-reset-sweep-steppings-netlist``, 4 of 4 runs fail each).
 
 4 Port timing budgets
 =====================
@@ -297,148 +312,27 @@ All      211    195   200  207   205   204  192 209  21             67
 ======== ====== ===== ==== ===== ===== ==== === ==== ============== =============
 
 
-9.1 Metal-only fix of the short-reset erratum (costed, not built)
------------------------------------------------------------------
+9.1 D0
+------
 
-The reset handshake of the 875 MHz grade (interface specification, section
-8.1) was costed as a metal-only change of the routed C0 block. It was not
-built, and no layout, RTL or record of A0, B0 or C0 changed.
+D0 is C0 with the register file's reset handshake (interface
+specification, sections 8.1 and 8.2), made by one ECO stage on C0's routed
+block that connects spare cells with metal alone (run record "D0:
+metal-only ECO stage on the routed C0 block"). The ports, their timing
+budgets, the register map and the arbitration are C0's, and only the
+behaviour around resets changes, so a chip built for C0 takes D0 without a
+change of floorplan or software.
 
-The handshake adds eight registers to the register file. Five are on
-``clk`` (``flush``, ``flush_owned``, ``flush_wanted`` and the two stages of
-the synchronizer that brings the answer back), and three are on ``pclk``
-(``flushed`` and the two stages of the synchronizer that carries
-``flush``). Its gates launch, hold and release the flush request, gate the
-core side's service, and block the APB side's pending access, request toggle
-and immediate error until the answer arrives. Written as a patch on C0's
-nets and mapped onto the spare types (``make regs-patch-cells`` with the
-patch module ``eco/c0_reset_fix_patch.v``, commit 19ac1e4), it takes 18 gates and 8
-spare flops. Six of the flops hold their register's complement, so that
-QN gives the value itself. The patch module is a costing aid: no check of
-the repository compares it with the grade's RTL, and it was compared only
-in a simulation that is not kept.
-
-Both versions of the register file were also synthesized alone (``make
-regs-cells``, on commit dcc0308's sources). The flop count rises by exactly
-8 (347 to 355). The gate count moves by other amounts, because the whole
-module is mapped anew and the grade's core reset no longer clears the read
-data: to the block's own cells 1,175 to 1,251 cells, and to the spare types
-1,540 to 1,522. Keeping the read data through a core reset, as the grade
-does, would change the D logic of the 32 read-data flops. The patch
-module leaves that out, and it was not costed.
-
-The cells that C0 already has are reconnected as listed in the following
-table. The instance names are those of C0's final netlist. Their roles were
-read off that netlist and have not yet been matched by function, as C0's
-ECO stage matched its own nets.
-
-==================================== ================================= ============================
-Pin of C0                            Function in C0                    New net
-==================================== ================================= ============================
-``_30769_/A``                        Immediate error, core register    ~(core_blocked | mismatch)
-                                     in reset
-``_30784_/A1``, ``_30790_/A``,       Pending access ended, read data   ~core_blocked
-``_30778_/A1``                       enable (31 bits) and bit 0
-``_39456_/B``                        Clear of the request toggle       ~core_blocked
-``_39582_/B``                        ``apb_pslverr`` on a pending      core_blocked
-                                     access
-``_30858_/C``,                       APB reset in the service of A0    Service blocked
-``spare_94_NOR2x1_3/B``              and of C0's ``ARBITRATION`` patch (APB reset, flush or wanted)
-==================================== ================================= ============================
-
-The patch also taps four nets without cutting them. These are the
-synchronized core reset, the core side's APB reset, ``core_in_reset`` and the
-XOR2 of the request toggle and the synchronized acknowledgement. STATUS bit 0
-(``_30776_``) stays on ``core_in_reset``.
-
-The handshake flops and the cut pins lie within 4 um of a point at
-(153.9, 164.1) um, beside the APB slave's ``pclk`` leaf. The only exception
-is C0's own service gate, which is 34 um south. Free spares were counted by
-distance from that point, on C0's final DEF, by the router's Tcl
-(``make spare-reach``, on C0's final DEF of this build, byte-identical to
-run r28's) with the ECO stages' own test of a free spare. Two
-reaches were used. At 20 um every point of the die has a spare group, the
-reach for which the spares were placed. At 40 um lie the farthest cells
-that C0's register stage took for the same handshake (41 and 46 um). Over
-the whole block the counts agree with ``make eco-capacity``.
-
-The following table gives the cells needed by type against the free spares
-within each reach. The free flops on ``clk`` leaves serve both flop rows.
-
-==================== ====== ============ ============ ============
-Cell                 Needed Free, 20 um  Free, 40 um  Short, 40 um
-==================== ====== ============ ============ ============
-NAND2x1              3      0            1            2
-NOR2x1               7      0            4            3
-AOI22x1              1      4            10           0
-OAI22x1              2      2            7            0
-XOR2x1               0      2            9            0
-INVx1                5      0            0            5
-BUFx2                0      4            12           0
-SDFHx1 on ``clk``    5      3            7            0
-SDFHx1 on ``pclk``   3      0            0            3
-All gates            18     12           43           10
-All flops            8      3            7            1
-==================== ====== ============ ============ ============
-
-B0 and C0 took the NAND2, NOR2 and INV spares of this area. An AOI22 or
-OAI22 can stand in for each of them, with its unused inputs left on the
-group's tie cell or joined to a used one. The 14 free AOI22 and OAI22 within
-40 um that the patch does not take cover the 10 gates short, but within 20
-um only 3 are left against the 15 NAND2, NOR2 and INV needed. The gates
-therefore fit within 40 um and not within 20 um.
-
-The flops are short in two ways. Within 40 um seven free spare flops
-remain, one fewer than needed, and nine remain within 45 um. None of the
-93 spare flops hangs on ``pclk``. All 26 ungated spare flops sit on
-``clk`` leaves, and the 67 others sit behind clock gates. Three spare flops
-must therefore be moved from their ``clk`` leaf to a ``pclk`` leaf. This
-takes metal alone. The clock pin is cut from the ``clk`` leaf and wired to
-``clknet_leaf_1_pclk`` (BUFx24, 24 sinks, at (154.3, 164.3) um) or to
-``clknet_leaf_0_pclk`` (BUFx24, 24 sinks). The nearest free flops,
-``spare_41``, ``spare_95`` and ``spare_96``, lie 7 to 12 um from those
-buffers. Each ``clk`` leaf that loses a flop drives a lighter load, so its
-other registers arrive a little earlier. The ``pclk`` leaf drives up to
-three more pins and about 30 um more wire, an estimated 1 ps more at that
-leaf. Against a 10 ns period this is of no concern, but hold between
-``pclk`` registers, and the spread of any ``clk`` leaf that holds port
-registers, must be timed again. The ECO stages have no step for any of
-this yet. They keep a spare flop on its own ``clk`` leaf and take only
-its D and QN.
-
-The change needs the following further work.
-
-- Scan. No chain may cross clocks, and chain 15 alone holds ``pclk``
-  registers. Each moved flop must leave its ``clk`` chain, whose
-  neighbours are joined, and enter chain 15 next to an APB register. That
-  takes three scan links per flop, nine in all. The ``clk`` chains lose
-  three flops and chain 15 gains three.
-- Synchronizers. Each stage of the two new synchronizers is a spare flop of
-  its own group, 15 to 20 um from the next, and often on another leaf. The
-  direct QN to D paths between stages need a hold check at FF. A free BUFx2
-  can serve as a delay where one fails. The crossings check must recognize
-  the two pairs.
-- Routing and timing. The patch connects 26 spares and cuts 8 logic pins,
-  with nets of up to 40 um, in the north band by the APB slave, where B0
-  and C0 already routed. The ``clk`` side of the patch had 979 ps of slack by
-  synthesis's estimate. Its only new input to an existing path is the
-  service gate, whose net must reach two pins 31 um apart and may need a
-  BUFx2. The ``pclk`` side and both crossings are bounded by the 10 ns period
-  and the 1,250 ps crossing bound.
-- Equivalence. As for C0, the fixed RTL must be synthesized and proved, and
-  the routed netlist then proved against that synthesis, with the spare
-  flops renamed to the grade's registers. Six of the eight flops hold a
-  complement (four registers and the second stage of each synchronizer).
-  C0's netlist rename supports one such flop.
-
-In short, the fix fits in metal alone only at the edge. It needs 18 gates
-and 8 flops where the spares' own 20 um reach offers 12 gates and 3 flops.
-At 40 to 45 um it fits, with AOI22 and OAI22 in place of 10 simple gates,
-three ``clk`` spare flops moved to ``pclk`` and to chain 15, and eight of
-the nine free spare flops near the APB slave. That leaves the area with
-almost no spare flops for a later respin. The three clock pin moves and the
-scan links are outside what the ECO stages and their checks have done so far.
-
+The handshake adds ten registers, six on ``clk`` and four on ``pclk``. The
+stage takes 10 spare flops and 61 spare gates, moves 27 pins of C0 to the
+patch's nets, and routes 144 nets again. No spare flop hangs on ``pclk``,
+so the four ``pclk`` registers are spare flops whose clock pins the stage
+moves by metal from their ``clk`` leaf to the ``pclk`` leaf beside them.
+Each leaves its ``clk`` scan chain, whose neighbours are joined, and joins
+chain 15, which holds the ``pclk`` registers. Nothing below M1 changes
+(``make layer-compare-d0``), and the clock tree equals A0's but for those
+four clock pins. The spares left free after D0 are 1,351 gates and 11
+ungated flops (``make eco-capacity`` on D0's layout).
 
 10 875 MHz grade
 ================
