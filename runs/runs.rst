@@ -68,6 +68,10 @@ p875-12 grade, read data kept     routed        +41.8 0     +17.6 2        0    
 p875-17 grade, feeds and spare    sign-off      +33.4 0     +17.1 0        0     37,651 31,490
         leaves, kept              pass with
                                   --record
+p875-18 grade, D0 RTL step 1      sign-off part +47.0 0     +12.9 1        0     ..     ..
+p875-19 grade, D0 RTL, kept       sign-off pass +41.6 0     +16.8 1        0     37,908 ..
+                                  (--release)
+r29     D0 by ECO on C0, 076f41b  sign-off pass +46.4 0     +16.8 ..       0     40,438 ..
 ======= ========================= ============= ===== ===== ===== ======== ===== ====== ========
 
 The WNS and hold of r1 to r4, r6 to r8, r11, r13, r14, r16 and r21 are
@@ -111,3 +115,11 @@ p875-8, p875-10 and p875-17 and the flow's for p875-12, and their overflow
 is at the grade's measure. p875-17 was made in a development build of
 commit 9351c17's inputs; its sign-off failed only the record check, whose
 recorded figures were p875-7's, and passed when run with --record.
+p875-18 and p875-19 are the grade on D0's register file (record
+g875_grade, sections 8 and 9); p875-18's figures are the flow's, its
+sign-off was stopped when the RTL changed, and p875-19's are sign-off's.
+Run r29 is the set of runs of the register file's reset mend on one build
+folder (record r29_reset_mend): A0, B0 and C0 rebuilt byte-identically to
+r28, the grade's p875-19 and D0's ECO stage (record d0_eco), whose row
+gives D0's sign-off figures.
+

@@ -14,79 +14,75 @@ decode clusters with an order stream for allocation. It is built in ASAP7 at
 
 ![Routed A0 block, run r24](runs/images/r24_route_small.png)
 
-The block is delivered in three steppings. A0 is the frozen design. B0
+The block is delivered in four steppings. A0 is the frozen design. B0
 changes two bank-arbiter rules by metal-only ECO stages on A0's routed
 block. C0 adds a register whose two bits switch each B0 rule back to A0's,
-by one metal-only ECO stage on B0's routed block.
+by one metal-only ECO stage on B0's routed block. D0 gives the register
+file a reset handshake, so that a core or APB reset of any length keeps
+the register handshake in phase, by one metal-only ECO stage on C0's
+routed block. A0, B0 and C0 keep the reset faults that D0 mends
+(integration notes, section 3).
 
-The 875 MHz grade (`bachata_ifu_875`) is the C0 design laid out anew for a
+The 875 MHz grade (`bachata_ifu_875`) is the D0 design laid out anew for a
 core clock of 875 MHz (1,142 ps), in the same outline, for the next
 product. Its port budgets keep their shares of the cycle, and every other
-target of the specification applies (specification, section 12). Its
-register file has a reset handshake that the steppings lack, so that a
-core reset of any length leaves every register at its reset value and
-services no access pending across it (interface specification, section
-8.1). It meets timing with LVT and SLVT cells on its late paths.
+target of the specification applies (specification, section 12). It meets
+timing with LVT and SLVT cells on its late paths.
 
-![Routed 875 MHz grade, layout p875-17](runs/images/p875_17_route_small.png)
+![Routed 875 MHz grade, layout p875-19](runs/images/p875_19_route_small.png)
 
-## Toward release 2.1
+## Since release 2.0
 
-Release 2.1 is not cut yet: its clean whole run (one `make signoff` of the
-four levels from an empty build folder, then `signoff run --release` on
-each) has not been made, so the grade is **not signed off** yet. The
-commits since release 2.0 change the grade, the C0 testbench and two
-shared layout scripts, whose new steps only the grade's settings switch
-on: A0's clock tree and routing stages rebuilt byte-identically with them,
-and no RTL or layout setting of A0, B0 or C0 changed. What they bring,
-with the runs that measured it:
+Release 2.1 is not cut yet, and the clean whole run of all levels from an
+empty build folder has not been made on these commits. What they bring,
+with the runs that measured it (record `runs/r29_reset_mend.rst`):
 
-- **C0 testbench.** The `ARBITRATION` service prediction of run
-  `arbitration_bits` counts the clk cycle at the next `pclk` edge from the
-  clocks' edge times, which holds for any ratio of the two clocks
-  (`eco/c0_bench.patch`; nothing else in the patch changed). On commit
-  d313418's sources, C0's 31 runs pass at 1,250 ps and `make c0-bench-bad`
-  catches 8 of 8 faults, and the same runs pass on the grade's RTL at
-  1,142 ps.
-- **The grade's reset handshake** (`grade/g875_reset_rtl.patch`, applied
-  by `make g875-sources` to a copy of the C0 sources). It was specified
-  first (interface specification, sections 8.1, 8.2 and 9.1), and the text
-  was reviewed before the RTL by a reviewer with no part in the fix: nine
-  faults of the text were fixed, rows RST-01 to RST-16 in
-  `doc/design_review.rst`. The patch adds 8 registers (8,697 against C0's
-  8,689 at the grade's constraints; 23,421 cells synthesized against
-  23,428) and keeps the read data through a core reset.
-- **Tests of the fix.** `make apb-reset-sweep` runs about 48,000 accesses
-  across core resets of 1 to 60 clk cycles at eight phases against `pclk`,
-  close pairs of resets and APB resets: it passes on the grade's RTL and on
-  its final netlist of p875-17 at 1,142 and 1,250 ps, fails on the old
-  handshake (`make apb-reset-sweep-bad`), and fails on A0, B0 and C0 as
-  their erratum says (`make apb-reset-sweep-steppings`, a listed miss; the
-  RTL and bad-input runs also on commit 3230988, and in the local
-  clean-clone CI run of commit 9351c17).
-  The grade's run `reset_handshake` (`grade/g875_bench.patch`, an extra
-  bench of the grade's sign-off configuration, since the design's bench
-  holds the twelve runs that sign-off allows) catches the two mutants of the
-  handshake that the sign-off bench left.
-- **Layout p875-17** (record `runs/g875_grade.rst`, section 5): the feeds
-  of the clock tree that carry SRAM leaves are resized before the
-  port-register leaves, spare flops hang on full leaves within 25 um, and
-  the routed hold step moves hold chains off late endpoints onto the short
-  branches that need them (review row G875-06). Its sign-off, on a
-  development build of commit 9351c17's inputs, passed 28 checks, the
-  bench, coverage, mutants and gate-level simulation at 1,142 ps among
-  them: setup +33.4 ps at SS, hold +17.1 ps at FF. It failed only the
-  record check, because `runs/signoff.csv` still held release 2.0's
-  figures (excepted endpoints 824 against 816). The same sign-off with
-  `--record` on the same build then gave **SIGNOFF PASS**
-  `bachata_ifu_875` (28 checks; the record check, which writes the figures,
-  not applicable) and renewed `runs/signoff.csv`. Every own check passed.
-  This is a development build: the grade counts as signed off only once the
-  clean whole run passes.
-- **A metal-only fix for the steppings, costed and not built** (integration
-  notes, section 9.1): 18 gates and 8 flops, three on `pclk`, where no
-  spare flop hangs; within the spares' 20 um reach of the register file
-  only 12 gates and 3 flops are free.
+- **The register file's reset mend** (`eco/d0_rtl.patch`, interface
+  specification, sections 8.1, 8.2 and 9.1). Each side's reset reached the
+  other through a synchronizer of its own, so a short reset of either side
+  could leave the request and acknowledgement toggles out of phase: an
+  access was serviced twice, a read returned 0, or an access never got
+  `apb_pready`. The mend adds a four-phase handshake for each core reset,
+  holds the core's service after an APB reset until the cleared request
+  toggle has arrived, clears the acknowledgement only on the handshake's
+  answer, starts an access that finds the toggles out of phase in its
+  access phase, ends an access phase that was never taken with
+  `apb_pslverr`, and keeps the read data through a core reset. Ten
+  registers more than C0. Its text and RTL were reviewed by a reviewer with
+  no part in it (rows RST-17 to RST-21 in `doc/design_review.rst`).
+- **Tests.** `make apb-reset-sweep` gained one-edge APB resets, core resets
+  shorter than a pclk cycle with accesses back to back, reads set up just
+  before a core reset, core resets within APB resets and APB resets that
+  the master does not see, and runs in which a synchronizer resolves a
+  cycle late. It passes on D0's RTL in five runs and on the grade's final
+  netlist, and six bad inputs, each a part of the mend undone, are caught
+  (`make apb-reset-sweep-bad`). A0, B0 and C0 fail it on their RTL and
+  final netlists, as listed below. Run `reset_handshake` of D0's and the
+  grade's testbench (`eco/d0_bench.patch`) gained one-edge APB resets.
+- **875 MHz grade, layout p875-19** (record `runs/g875_grade.rst`, sections
+  8 and 9): **SIGNOFF PASS** `bachata_ifu_875` with `--release` (29
+  checks, the record check included), setup +41.6 ps at SS and hold +16.8
+  ps at FF at 1,142 ps, on a development build of commit 3f8a3ae; every
+  own check passed.
+- **D0** (record `runs/d0_eco.rst`): C0 with the mend, made by one
+  metal-only ECO stage on C0's routed block (`make d0-sources d0-synth
+  d0-eco`). It connects 71 spare cells (10 flops and 61 gates), moves the
+  clock pins of four spare flops from `clk` leaves to `pclk` leaves and
+  their scan links into chain 15, moves 27 of C0's pins, and routes 144
+  nets again with no violation; nothing below M1 changes. **SIGNOFF PASS**
+  `bachata_ifu_d0` (29 checks, `--record`, run r29, commit 076f41b's
+  inputs): setup +46.4 ps at SS and hold +16.8 ps at FF at 1,250 ps,
+  frozen against A0 with only the four clock pins excepted, equivalence
+  with D0's RTL. Every own check passed (`make signoff-checks-d0`: scan,
+  four-state reset, clocks, layer comparison against A0, wiring comparison
+  against C0, the own two-job proof and its bad input). Its `--release`
+  run is not recorded yet.
+- **Four-state check.** It now samples `bp_kill_valid` too, and fails on a
+  bad input that leaves that output unknown after reset.
+- **Specifications.** Eight rules of the interface specification and the
+  specification were stated or corrected (the room count, parity counting,
+  the re-lookups after a tag write, held requests, end0, `bp_ready`, the
+  delivered depth and the credit release).
 
 ## Release 2.0
 
@@ -173,45 +169,42 @@ that made it (records in `runs/`). Run r25 is the whole sign-off run of
 release 1.2's build inputs (commit 40d8051); its A0 and B0 layouts equal
 those of run r24, the whole run of release 1.1. Run r28, the whole run of
 release 2.0 (commit 4eb2648), gave the same figures on byte-identical
-layouts of the steppings. The grade's column is layout p875-17, on the
-grade's RTL with its reset handshake (development build of commit 9351c17's
-inputs, record `runs/g875_grade.rst`, section 5); release 2.0's grade
-figures (p875-7) are in that record. The grade's limits are the same
+layouts of the steppings. The grade's column is layout p875-19, on D0's
+register file (development build of commit 3f8a3ae, record
+`runs/g875_grade.rst`, section 9, release run in `runs/r29_reset_mend.rst`);
+earlier grade figures are in that record. The D0 column is run r29's
+(record `runs/d0_eco.rst`). The grade's limits are the same
 but for the clock, the port budgets as shares of the cycle, and the SRAM
 power for the drop.
 
-| Target | Limit | A0 | B0 | C0 | Grade, 875 MHz | Run |
-|---|---|---|---|---|---|---|
-| Throughput, sequential all-hit windows | 2.0 blocks/cycle | 2.0 | 2.0 | 2.0 | 2.0 | r25 bench; p875-17 bench |
-| Window-to-packet latency, no conflict or miss | at most 9 cycles | 8 | 8 | 8 | 8 | r25 bench; p875-17 bench |
-| Throughput at DELIVERY_DEPTH 3 and 6 | 2.0 | 2.000 and 2.000 | .. | .. | .. | make bench-depths, 8d999c0 |
-| Setup at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | >= 0 at 1,250 ps (grade 1,142 ps) | +71.6 ps | +53.2 ps | +48.6 ps | +33.4 ps | r25; p875-17 |
-| Hold at FF, 10 ps uncertainty | >= 10 ps hand-off (section 8.6) | +17.0 ps | +17.0 ps | +17.0 ps | +17.1 ps | r25; p875-17 |
-| Arbitrate stage, B0 reserve | >= 100 ps at SS in A0 | 233.0 ps (flow's timer) | 108.7 ps (flow's timer) | 83.0 ps (flow's timer) | 157.4 ps (flow's timer) | r25; p875-17 |
-| Port registers' arrival | within 30 ps of the mean | 22.8 ps at SS, 17.7 at TT | 23.1 ps at SS, 17.7 at TT | 23.2 ps at SS, 17.7 at TT | 20.0 ps at SS, 23.3 at TT | r25; p875-17 |
-| Clock-pin slew at TT, SRAM pins included | at most 60 ps | 37.8 ps | 37.8 ps | 37.8 ps | 40.8 ps | r25; p875-17 |
-| Bank conflict (B0) | the pipeline whose buffer holds fewer packets | .. | compared in the conflict's cycle; cases that differ from release 1.0's rule pass | as B0 with `occupancy_rule` set, the older block with it clear | as C0 | r25 bench; make c0-bench, g875-bench |
-| Fill beat's longest wait behind fetch reads | 4 cycles (B0) | .. | 4 | 4 with `fill_priority` set | 4 | r25 bench; p875-17 bench |
-| SLVT share | at most 25% of cells | 0% | 0% | 0% | 3.42% | r25; p875-17 (own check) |
-| Utilization at floorplan, spares included | 46% | 45.86% | same placement | same placement | 45.91% in the same outline | r25; p875-17 (own check) |
-| Spare cells | 3% of cell area, a group within 20 um of every point, spare flops on existing clock leaves and scan chains | 3.39%, 18.81 um worst reach, 93 spare flops on leaves that clock working flops and on the chains (26 ungated, 67 behind a clock gate) | 39 spare cells connected (3 flops, 36 gates); nothing placed, moved or resized | 32 more spare cells connected (2 flops, 30 gates), 2 of B0's gates reconnected and 1 returned; nothing placed, moved or resized | 3.41%, 18.82 um worst reach, 82 spare flops on working leaves and the chains, all free | r25 (own check, record c0_eco); p875-17 |
-| Static IR drop | at most 3% per rail | 0.67% (VDD), 0.62% (VSS) | 0.67% (VDD), 0.62% (VSS) | 0.67% (VDD), 0.62% (VSS) | 0.79% (VDD), 0.73% (VSS), SRAMs at 3.3 and 1.65 mW | r25; p875-17 |
-| Signals on M1 to M7, every third M7 track free | no shape on a reserved track | 0 shapes on reserved tracks | 0 shapes on reserved tracks | 0 shapes on reserved tracks | 0 shapes on reserved tracks | r25; p875-17 |
-| Global-route overflow before detailed routing | none (flow rule) | 5 tracks | .. | .. | none with M7's reserve dropped; 1 track at the kit's M7 reserve | r25; p875-17; p875-17 at the kit's reserve |
-| Identical to A0 below M1 | no difference | .. | no layer below M1 changed (M1 too is unchanged; M2 to M7 changed); 0 of 193,740 cell placements differ; only the kit's layers | the same, against A0; against B0, 69 nets rewired on M2 to M7 | not a stepping | r25 (make layer-compare, layer-compare-c0, wiring-compare-c0) |
-| Standard cells (estimate) | about 50,000 | 23,255 synthesized, 40,438 placed with spares and hold buffers | 23,075 synthesized (B0 RTL), 40,438 placed (A0's) | 23,106 synthesized (C0 RTL), 40,438 placed (A0's) | 23,421 synthesized (the grade's RTL), 37,651 placed, 6,053 of them hold cells (A0: 9,123) | r25; p875-17 |
-| Power at the workload, TT | none, recorded | 121.6 mW at 800 MHz | 121.6 mW | 121.6 mW | 133.2 mW at 875 MHz | r25; p875-17 |
-| Coverage, lines and branches | 90% | 551/551, 248/248 | 558/558, 252/252 | 566/566, 258/258 | 100%, 100% | r25; make bench-signoff-875 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | 29 of 30, 16 of 20 | 30 of 30, 16 of 20 | 28 of 30, 16 of 20 (by the design's bench) | r25; make bench-signoff-875 |
+| Target | Limit | A0 | B0 | C0 | D0 | Grade, 875 MHz | Run |
+|---|---|---|---|---|---|---|---|
+| Throughput, sequential all-hit windows | 2.0 blocks/cycle | 2.0 | 2.0 | 2.0 | 2.0 | 2.0 | r25 bench; p875-19 bench |
+| Window-to-packet latency, no conflict or miss | at most 9 cycles | 8 | 8 | 8 | 8 | 8 | r25 bench; p875-19 bench |
+| Throughput at DELIVERY_DEPTH 3 and 6 | 2.0 | 2.000 and 2.000 | .. | .. | .. | .. | make bench-depths, 8d999c0 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | >= 0 at 1,250 ps (grade 1,142 ps) | +71.6 ps | +53.2 ps | +48.6 ps | +46.4 ps | +41.6 ps | r25; p875-19 |
+| Hold at FF, 10 ps uncertainty | >= 10 ps hand-off (section 8.6) | +17.0 ps | +17.0 ps | +17.0 ps | +16.8 ps | +16.8 ps | r25; p875-19 |
+| Arbitrate stage, B0 reserve | >= 100 ps at SS in A0 | 233.0 ps (flow's timer) | 108.7 ps (flow's timer) | 83.0 ps (flow's timer) | .. | 137.0 ps (flow's timer) | r25; p875-19 |
+| Port registers' arrival | within 30 ps of the mean | 22.8 ps at SS, 17.7 at TT | 23.1 ps at SS, 17.7 at TT | 23.2 ps at SS, 17.7 at TT | 23.5 ps at SS, 17.7 at TT (sign-off's clocks check) | 29.1 ps at SS, 12.5 at TT | r25; p875-19 |
+| Clock-pin slew at TT, SRAM pins included | at most 60 ps | 37.8 ps | 37.8 ps | 37.8 ps | 37.8 ps | 37.0 ps | r25; p875-19 |
+| Bank conflict (B0) | the pipeline whose buffer holds fewer packets | .. | compared in the conflict's cycle; cases that differ from release 1.0's rule pass | as B0 with `occupancy_rule` set, the older block with it clear | as C0 | as C0 | r25 bench; make c0-bench, g875-bench |
+| Fill beat's longest wait behind fetch reads | 4 cycles (B0) | .. | 4 | 4 with `fill_priority` set | 4 with `fill_priority` set | 4 | r25 bench; p875-19 bench |
+| SLVT share | at most 25% of cells | 0% | 0% | 0% | 0% | 3.90% | r25; p875-19 (own check) |
+| Utilization at floorplan, spares included | 46% | 45.86% | same placement | same placement | same placement | 45.92% in the same outline | r25; p875-19 (own check) |
+| Spare cells | 3% of cell area, a group within 20 um of every point, spare flops on existing clock leaves and scan chains | 3.39%, 18.81 um worst reach, 93 spare flops on leaves that clock working flops and on the chains (26 ungated, 67 behind a clock gate) | 39 spare cells connected (3 flops, 36 gates); nothing placed, moved or resized | 32 more spare cells connected (2 flops, 30 gates), 2 of B0's gates reconnected and 1 returned; nothing placed, moved or resized | 71 more spare cells connected (10 flops, 61 gates), 4 of the flops moved to `pclk` leaves by metal; nothing placed, moved or resized | 3.47%, 18.81 um worst reach, 92 spare flops on working leaves and the chains, all free | r25 (own check, record c0_eco); p875-19 |
+| Static IR drop | at most 3% per rail | 0.67% (VDD), 0.62% (VSS) | 0.67% (VDD), 0.62% (VSS) | 0.67% (VDD), 0.62% (VSS) | 0.67% (VDD), 0.62% (VSS) | 0.70% (VDD), 0.68% (VSS), SRAMs at 3.3 and 1.65 mW | r25; p875-19 |
+| Signals on M1 to M7, every third M7 track free | no shape on a reserved track | 0 shapes on reserved tracks | 0 shapes on reserved tracks | 0 shapes on reserved tracks | 0 shapes on reserved tracks | 0 shapes on reserved tracks | r25; p875-19 |
+| Global-route overflow before detailed routing | none (flow rule) | 5 tracks | .. | .. | .. | 1 track with M7's reserve dropped; 3 tracks at the kit's M7 reserve | r25; p875-19; p875-19 at the kit's reserve |
+| Identical to A0 below M1 | no difference | .. | no layer below M1 changed (M1 too is unchanged; M2 to M7 changed); 0 of 193,740 cell placements differ; only the kit's layers | the same, against A0; against B0, 69 nets rewired on M2 to M7 | the same, against A0; against C0, 144 nets rewired on M1 to M7 | not a stepping | r25 (make layer-compare, layer-compare-c0, wiring-compare-c0) |
+| Standard cells (estimate) | about 50,000 | 23,255 synthesized, 40,438 placed with spares and hold buffers | 23,075 synthesized (B0 RTL), 40,438 placed (A0's) | 23,106 synthesized (C0 RTL), 40,438 placed (A0's) | 23,111 synthesized (D0 RTL), 40,438 placed (A0's) | 23,296 synthesized (the grade's RTL), 37,908 placed, 6,069 of them hold cells (A0: 9,123) | r25; p875-19 |
+| Power at the workload, TT | none, recorded | 121.6 mW at 800 MHz | 121.6 mW | 121.6 mW | 121.6 mW | 133.2 mW at 875 MHz | r25; p875-19 |
+| Coverage, lines and branches | 90% | 551/551, 248/248 | 558/558, 252/252 | 566/566, 258/258 | 596/600, 274/275 | 596/600, 274/275 (99.3%, 99.6%) | r25; p875-19 release run |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | 29 of 30, 16 of 20 | 30 of 30, 16 of 20 | 29 of 30, 15 of 20 | 28 of 30, 16 of 20 (by the design's bench) | r25; p875-19 release run |
 
-The grade's worst path at sign-off (p875-17, +33.4 ps) runs from the
-ready input `c0_pkt_ready` through the load logic of cluster 0's packet
-output registers to `u_deliver0.pkt_data[196]`: the ready inputs, which
-enable the output registers directly within the 60% of the cycle that
-their budget leaves, limit its speed. It ends in two hold cells (57 ps)
-behind a one-input inverter, which the routed hold step does not move,
-since the short path that needs them enters two gates earlier
-(specification, section 12.8).
+The grade's worst path at sign-off (p875-19, +41.6 ps) runs from an
+entry's sequence number in cluster 0's delivery buffer through the kill's
+age comparison to the enable of another entry's clock gate, and carries no
+hold cell.
 
 ## What is closed and what is open
 
@@ -239,79 +232,70 @@ Closed on run r25 and again on run r28, the whole run of release 2.0, in all thr
   ECO stage on spare cells on B0's routed block. B0-10's case is in the C0
   bench.
 
-Closed for the 875 MHz grade on layout p875-7 in release 2.0 (run r28),
-and again on layout p875-17 with the grade's own RTL (development build of
-commit 9351c17's inputs; the clean whole run of release 2.1 is still to be
-made):
+Closed for the 875 MHz grade on layout p875-19, with D0's register file
+(development build of commit 3f8a3ae, `signoff run --release`; run r29):
 
 - Timing at 1,142 ps in both modes at SS, TT and FF, clocks, electrical
-  limits, constraints and exceptions, crossings (the handshake's new pair
-  of synchronizers included), structure, placement, macros, supply grid,
-  static IR drop, power, routing, DRC, LVS and the goals, as the command
-  runs them; the bench, coverage, mutants and gate-level simulation of the
-  synthesized and final netlists; equivalence of the final netlist with
-  the synthesized one and of that with the grade's RTL. On p875-17 all of
-  these passed, and the record check failed on release 2.0's recorded
-  figures, as above.
-- The own checks, as A0's, on p875-17 (`make signoff-checks-875`, all
-  passed): 16 of 16 chains shift 8,779 flops, four-state reset, SLVT 3.42%
-  of 37,651 cells, spares 3.41% with 18.82 um of reach and 82 spare flops
-  on working leaves and the chains, utilization 45.91%, no shape on a
-  reserved M7 track, the clock report (port registers within +20.0 ps of
-  their mean at SS, +23.3 at TT and +24.5 at FF; clock-pin slew 40.8 ps at
-  TT), the hold cells by class (6,053 against A0's 9,123), the views with
-  their bad input, and the reset sweep on the RTL, on its bad input and on
-  the final netlist.
+  limits, constraints and exceptions, crossings (the handshake's pairs of
+  synchronizers included), structure, placement, macros, supply grid,
+  static IR drop, power, routing, DRC, LVS, the goals and the record, as
+  the command runs them; the bench, coverage, mutants and gate-level
+  simulation of the synthesized and final netlists; equivalence of the
+  final netlist with the synthesized one and of that with the grade's RTL.
+- The own checks, as A0's, on p875-19 (`make signoff-checks-875`, all
+  passed): 16 of 16 chains shift 8,791 flops, four-state reset, SLVT 3.90%
+  of 37,908 cells, spares 3.47% with 18.81 um of reach and 92 spare flops
+  on working leaves and the chains, utilization 45.92%, no shape on a
+  reserved M7 track, the clock report (port registers within 29.1 ps of
+  their mean at SS, 12.5 at TT and 8.9 at FF; clock-pin slew 37.0 ps at
+  TT), the hold cells by class (6,069), the views with their bad inputs,
+  and the reset sweep on the RTL, on its six bad inputs and on the final
+  netlist.
 - The grade's function: its bench (the C0 testbench's twelve sign-off runs
-  at 1,142 ps and run `reset_handshake`), coverage (100% of lines and
-  branches) and mutants (28 of 30, and 16 of 20 in control, by the
-  design's own bench) in `make bench-signoff-875`, which CI runs (local
-  clean-clone CI run of commit 9351c17, and the sign-off of p875-17).
+  at 1,142 ps and run `reset_handshake`), coverage (596 of 600 lines and
+  274 of 275 branches by the design's bench, the four lines of the
+  never-taken access phase being reached by the sweep alone) and mutants
+  (28 of 30, and 16 of 20 in control, by the design's own bench).
+  Survivors 26 (the access-phase start of a deferred access) and 93
+  (`flush_wanted` never set) lie in the reset handshake; run
+  `reset_handshake`, an extra bench outside the release count, catches
+  both. Survivors 7 (bit 0 of cluster 1's age in the stale-resteer
+  compare), 101, 109 and 111 lie outside it and match A0's 100, 107 and
+  109, with 7 a weakness of the bench that is listed and not mended.
 - The reset handshake, specified and reviewed before its RTL (RST-01 to
-  RST-16), with the sweep above.
+  RST-16), with the faults found later fixed in text and RTL (RST-07 and
+  RST-17 to RST-21), and the sweep above.
 - The budget and plan (specification, section 12), reviewed before the
   layout was judged: G875-01 to G875-08 in `doc/design_review.rst`.
 
 Open for the grade:
 
-- The worst setup path's hold cells (review row G875-06): 57 ps at its
-  end, behind a one-input inverter, stay in place, since the short path
-  that needs them enters two gates earlier and the routed hold step looks
-  only at the gate ahead of a chain (specification, section 12.8). The
-  hold chains of 40 other late endpoints were moved onto their short
-  branches.
-- Global-route overflow at the kit's M7 reserve (in `signoff/pending`):
-  p875-17 ends with none by
-  the grade's settings, which drop M7's reserve in the global router, and 1
-  track over at the kit's 25% reserve (p875-8: 2 and none). Dropping the
-  reserve changes the measure, not the demand (review row G875-04). The
-  lever that the map points at, a keep-out under bank 7's corner, is the
-  one that broke the port-register spread before, and no layout change was
-  made for it (runs/g875_grade.rst, section 5.4).
-- The flow's judge point after the clock tree (listed here, since it is not
-  a target of the specification): on the grade's RTL the clock
-  report reads a leaf of `u_pipe1.lookup_tag` 61 ps from the mean on the
-  tree's estimated wires, and the routed, extracted block 20.0 ps. The
-  layout was kept on the routed figure, and the gap between the two
-  estimates was not traced.
+- Global-route overflow (in `signoff/pending`): p875-19 ends 1 track over
+  on one M4 edge by the grade's settings, which drop M7's reserve in the
+  global router, and 3 tracks over at the kit's 25% reserve. Detailed
+  routing ends with no violation. The lever that the map points at, a
+  keep-out under bank 7's corner, is the one that broke the port-register
+  spread before, and no layout change was made for it.
+- The port registers' worst arrival at SS, 29.1 ps from the mean against a
+  limit of 30, passes with 0.9 ps to spare and was not improved.
+- The flow's judge point after the clock tree (not a target of the
+  specification) was not measured on p875-19; on p875-17 it failed on the
+  tree's estimated wires (61 ps) and passed on the routed block.
 
-Found while closing the grade, and open for the steppings:
+Open for the steppings A0, B0 and C0, which cannot take the mend because
+they are frozen (integration notes, section 3; `apb-reset-sweep-steppings`
+in `signoff/pending`, a listed miss):
 
-- A0, B0 and C0 keep the short-reset erratum (integration notes, section
-  3; `apb-reset-sweep-steppings` in `signoff/pending`, a listed miss): a
-  core reset shorter than five `pclk` cycles can leave the register
-  handshake out of phase, so that the last MODE or `ARBITRATION` write is
-  taken again after the reset, or an access that the reset ended with
-  `apb_pslverr` is serviced after it; and a read serviced just before a
-  core reset of any length can complete after it with data 0. `make
-  apb-reset-sweep-steppings` fails 4 of 4 runs (A0 and B0 at 1,250 ps, C0
-  at 1,250 and 1,142 ps, commit 3230988). The steppings are frozen and their RTL is not
-  changed; a metal-only fix is costed in the integration notes, section
-  9.1.
-- Gate-level run `core_reset` of the testbench fails on A0's and C0's r25
-  netlists at 1,200 ps and on C0's at 1,142 ps, below their 1,250 ps
-  period, on the same erratum. These were probe simulations on r25's
-  netlists, with no record in `runs/`.
+- A core reset shorter than five `pclk` cycles can leave the register
+  handshake out of phase: the last MODE or `ARBITRATION` write is serviced
+  again after the reset, and the next access can wait for ever.
+- An APB reset seen on one `pclk` edge with both toggles at 1 leaves the
+  first access after it without `apb_pready`.
+- A read serviced just before a core reset of any length can complete with
+  data 0.
+- `make apb-reset-sweep-steppings` and `make
+  apb-reset-sweep-steppings-netlist` fail 4 of 4 runs each (A0 and B0 at
+  1,250 ps, C0 at 1,250 and 1,142 ps, on RTL and final netlists, run r29).
 
 Open, each in `signoff/pending` or listed here with its figure and cause:
 
@@ -321,8 +305,8 @@ Open, each in `signoff/pending` or listed here with its figure and cause:
   the best, one track, broke the port-register spread.
 - Spare flops behind clock gates: of the 93 spare flops, 26 sit on ungated
   clock leaves, which an ECO stage can take, and 67 on leaves behind a
-  clock gate, which it cannot. B0 takes 3 and C0 takes 2, so 21 remain for
-  a further respin (integration notes, section 9).
+  clock gate, which it cannot. B0 takes 3, C0 takes 2 and D0 takes 10, so
+  11 remain for a further respin (integration notes, section 9.1).
 - B0's wait count belongs to the fill buffer, not to a beat (design review
   B0-09): an upper half that has waited four cycles is written one cycle
   after a lower half that arrived later and took the priority cycle, both
@@ -383,13 +367,14 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 | `make g875-sources`, `make g875-synth`, `make g875-place`, `make g875-grt`, `make g875-final-def` | The grade's sources (the C0 sources with its reset handshake and its bench run), its synthesis with its constraints, and its layout to placement, global routing or GDS, in `build/g875/` |
 | `make g875-bench`, `make bench-signoff-875`, `make early-875` | The C0 testbench's 31 runs and run `reset_handshake` on the grade's RTL at its period; the grade's lock, design, sign-off bench, coverage and mutants; its early sign-off on the placed block |
 | `make signoff-checks-875`, `make g875-hold-classes`, `make views-875` | The grade's own checks (as A0's, with hold cells by class, spare capacity, the views with their bad input, and the reset sweep on the RTL, on its bad input and on the final netlist); the views alone, in `build/views-875/` |
-| `make apb-reset-sweep`, `make apb-reset-sweep-bad`, `make apb-reset-sweep-netlist`, `make apb-reset-sweep-steppings` | The sweep of register accesses across core and APB resets on the grade's RTL at 1,142 and 1,250 ps; on the grade's RTL with the old handshake, which must fail; on a netlist (the grade's final one unless `SWEEP_NETLIST` is given); and on A0's, B0's and C0's RTL, which fail today (a listed miss) |
-| `make regs-cells`, `make regs-patch-cells`, `make spare-reach` | The register file of C0 and of the grade synthesized alone, by cell type; a patch module mapped onto the spare types; the free spares by type within 20 and 40 um of C0's register file (integration notes, section 9.1) |
+| `make apb-reset-sweep`, `make apb-reset-sweep-bad`, `make apb-reset-sweep-netlist`, `make apb-reset-sweep-steppings`, `make apb-reset-sweep-steppings-netlist` | The sweep of register accesses across core and APB resets on D0's and the grade's RTL at 1,142 and 1,250 ps and with the request, the flush or every synchronizer resolving a cycle late; on six copies of that RTL, each with a part of the handshake undone, each of which must fail; on a netlist (the grade's final one unless `SWEEP_NETLIST` is given); and on A0's, B0's and C0's RTL and final netlists, which fail (a listed miss) |
+| `make regs-cells`, `make regs-patch-cells`, `make spare-reach` | The register file of C0 and of the grade synthesized alone, by cell type; a patch module mapped onto the spare types; the free spares by type within 20 and 40 um of C0's register file, with which the fix was costed before D0 was built |
 | `make b0-sources`, `make b0-bench`, `make b0-eco` | B0's patched sources, its testbench runs, and its ECO stages on the routed A0 block |
 | `make b0-bench-bad`, `make b0-bound-bad` | The B0 bench on the A0 RTL and on release 1.0's B0 RTL, and with the 11-cycle bound lowered to 10; each must fail |
 | `make b0-equiv`, `make b0-equiv-bad` | The own proof of the routed B0 netlist, through the B0 synthesized netlist, and its bad input |
 | `make c0-sources`, `make c0-bench`, `make c0-bench-bad` | C0's patched sources, its 31 testbench runs, and its eight faults, each of which run `arbitration_bits` must catch |
 | `make c0-synth`, `make c0-eco`, `make c0-equiv`, `make c0-equiv-bad` | C0's synthesis, its ECO stage on the routed B0 block, the own two-proof equivalence job and its bad input |
+| `make d0-sources`, `make d0-bench`, `make d0-synth`, `make d0-eco`, `make d0-equiv`, `make d0-equiv-bad`, `make signoff-checks-d0` | D0's patched sources, its C0 runs and run `reset_handshake` at 1,250 ps, its synthesis, its ECO stage on the routed C0 block, the own two-job equivalence proof and its bad input, and A0's own checks on D0 with the layer comparison against A0 and the wiring comparison against C0. `make signoff` does not build D0 yet: its sign-off is `signoff run signoff/bachata_ifu_d0.toml` after `make d0-eco` |
 | `make layer-compare`, `make layer-compare-c0`, `make hold-classes` | The layer comparison of B0 and of C0 against A0's GDS; hold buffers by the class of endpoint they serve |
 | `make wiring-compare-c0`, `make layer-compare-bad`, `make wiring-compare-bad` | C0's final DEF against B0's, net by net for each metal and cut layer, in `build/layers-c0/`; the two comparisons on damaged layouts, each of which must fail |
 | `make eco-capacity`, `make eco-picture` | The spare cells still free for a later ECO, by cell type and by region, for the layout in `CAPACITY_DB` (C0's final DEF unless given); a picture of the C0 ECO area with the stage's cells marked |
