@@ -231,6 +231,12 @@ Closed on run r25 and again on run r28, the whole run of release 2.0, in all thr
   patched copy of the sources (`make c0-bench`, 31 runs), and built by one
   ECO stage on spare cells on B0's routed block. B0-10's case is in the C0
   bench.
+- D0 (record `runs/d0_eco.rst`, run r29, design review RST-01 to RST-21):
+  the register file's reset handshake, specified and reviewed, tested by
+  the reset sweep on its RTL and by run `reset_handshake`, built by one
+  ECO stage on spare cells on C0's routed block, proved equal to its RTL
+  by sign-off and by the own two-job proof, and signed off (SIGNOFF PASS,
+  29 checks) with every own check passing.
 
 Closed for the 875 MHz grade on layout p875-19, with D0's register file
 (development build of commit 3f8a3ae, `signoff run --release`; run r29):
@@ -368,7 +374,7 @@ step each runs are listed in [tools/README.rst](tools/README.rst).
 | `make g875-bench`, `make bench-signoff-875`, `make early-875` | The C0 testbench's 31 runs and run `reset_handshake` on the grade's RTL at its period; the grade's lock, design, sign-off bench, coverage and mutants; its early sign-off on the placed block |
 | `make signoff-checks-875`, `make g875-hold-classes`, `make views-875` | The grade's own checks (as A0's, with hold cells by class, spare capacity, the views with their bad input, and the reset sweep on the RTL, on its bad input and on the final netlist); the views alone, in `build/views-875/` |
 | `make apb-reset-sweep`, `make apb-reset-sweep-bad`, `make apb-reset-sweep-netlist`, `make apb-reset-sweep-steppings`, `make apb-reset-sweep-steppings-netlist` | The sweep of register accesses across core and APB resets on D0's and the grade's RTL at 1,142 and 1,250 ps and with the request, the flush or every synchronizer resolving a cycle late; on six copies of that RTL, each with a part of the handshake undone, each of which must fail; on a netlist (the grade's final one unless `SWEEP_NETLIST` is given); and on A0's, B0's and C0's RTL and final netlists, which fail (a listed miss) |
-| `make regs-cells`, `make regs-patch-cells`, `make spare-reach` | The register file of C0 and of the grade synthesized alone, by cell type; a patch module mapped onto the spare types; the free spares by type within 20 and 40 um of C0's register file, with which the fix was costed before D0 was built |
+| `make regs-cells`, `make regs-patch-cells`, `make spare-reach` | The register file of C0 and of the grade synthesized alone, by cell type; a patch module mapped onto the spare types; the free spares by type within 20 and 40 um of C0's register file, with which the fix was costed before D0 was built. The costing's patch module, `eco/c0_reset_fix_patch.v`, is not D0's and is kept outside the build and CI; it was run at commit 19ac1e4 |
 | `make b0-sources`, `make b0-bench`, `make b0-eco` | B0's patched sources, its testbench runs, and its ECO stages on the routed A0 block |
 | `make b0-bench-bad`, `make b0-bound-bad` | The B0 bench on the A0 RTL and on release 1.0's B0 RTL, and with the 11-cycle bound lowered to 10; each must fail |
 | `make b0-equiv`, `make b0-equiv-bad` | The own proof of the routed B0 netlist, through the B0 synthesized netlist, and its bad input |
