@@ -1424,54 +1424,48 @@ The grade has 38,162 placed cells by the count of the SLVT check (A0:
 ------------
 
 The grade's results against the targets of this specification are listed
-in the following table. The figures are those of layout p875-17, on the
-grade's RTL with its reset handshake, from ``signoff run`` and ``make
-signoff-checks-875`` on a development build of commit 9351c17's inputs.
+in the following table. The figures are those of layout p875-19, on D0's
+register file, from ``signoff run --release`` and ``make
+signoff-checks-875`` on a development build of commit 3f8a3ae (run r29).
 Release 2.0's layout p875-7, on the C0 RTL, is given beside it.
 
 =================================== =============================== =============================== ===================
-Target                              p875-17                         p875-7 (release 2.0)            Check
+Target                              p875-19                         p875-7 (release 2.0)            Check
 =================================== =============================== =============================== ===================
-Setup at SS, 5% OCV, 1,142 ps       +33.4 ps                        +31.0 ps                        sign-off slack
-Hold at FF, hand-off 10 ps          +17.1 ps                        +17.0 ps                        sign-off slack
+Setup at SS, 5% OCV, 1,142 ps       +41.6 ps                        +31.0 ps                        sign-off slack
+Hold at FF, hand-off 10 ps          +16.8 ps                        +17.0 ps                        sign-off slack
 Throughput, latency                 2.0 blocks a cycle, 8 cycles    the same                        sign-off bench
-Bench, coverage, mutants            pass; 100% of lines and         open                            sign-off bench,
-                                    branches; 28 of 30, 16 of 20                                    coverage, mutants
-SLVT share, at most 25%             3.42% of 37,651 cells           6.41% of 38,162 cells           own check
-Utilization at floorplan, 46%       45.91%                          45.90%                          own check
-Spare cells                         3.41% of cell area, 18.82 um    3.49%, 18.72 um, 84 spare       own check
-                                    worst reach, 82 spare flops on  flops
+Bench, coverage, mutants            pass; 596 of 600 lines, 274 of  open                            sign-off bench,
+                                    275 branches; 28 of 30, 16 of                                   coverage, mutants
+                                    20
+SLVT share, at most 25%             3.90% of 37,908 cells           6.41% of 38,162 cells           own check
+Utilization at floorplan, 46%       45.92%                          45.90%                          own check
+Spare cells                         3.47% of cell area, 18.81 um    3.49%, 18.72 um, 84 spare       own check
+                                    worst reach, 92 spare flops on  flops
                                     working leaves and chains
-Static IR drop, 3% per rail         0.79% (VDD), 0.73% (VSS)        0.70%                           sign-off ir
+Static IR drop, 3% per rail         0.70% (VDD), 0.68% (VSS)        0.70%                           sign-off ir
 Reserved M7 tracks                  no shape on one                 no shape on one                 own checks
-Port registers, 30 ps of the mean   20.0 ps at SS, 23.3 ps at TT    23.6 ps at SS, 14.9 ps at TT    own clock report
-Clock-pin slew, 60 ps               40.8 ps at TT                   36.5 ps at TT                   own clock report
-Scan, 16 chains                     16 of 16 shift, 8,779 flops     16 of 16, 8,773 flops           own check
+Port registers, 30 ps of the mean   29.1 ps at SS, 12.5 ps at TT    23.6 ps at SS, 14.9 ps at TT    own clock report
+Clock-pin slew, 60 ps               37.0 ps at TT                   36.5 ps at TT                   own clock report
+Scan, 16 chains                     16 of 16 shift, 8,791 flops     16 of 16, 8,773 flops           own check
 Four-state reset                    no control output unknown       the same                        own check
-Hold cells                          6,053                           6,260                           own hold classes
+Hold cells                          6,069                           6,260                           own hold classes
 Equivalence with the grade's RTL    proved (final against           proved against the C0 RTL       sign-off equiv, rtl
                                     synthesized, synthesized
                                     against RTL)
 Reset sweep                         passes on the RTL and the       not run                         own check
                                     final netlist at 1,142 and
                                     1,250 ps
-Global-route overflow               none with M7's reserve          none; 4 tracks                  flow
-                                    dropped, 1 track at the kit's
+Global-route overflow               1 track with M7's reserve       none; 4 tracks                  flow
+                                    dropped, 3 tracks at the kit's
                                     reserve
 =================================== =============================== =============================== ===================
 
-Sign-off of p875-17 passes 28 checks, among them the bench, coverage,
-mutants and gate-level simulation at 1,142 ps, which were open at release
-2.0, and fails only the record check, whose recorded figures were still
-p875-7's. Run with ``--record`` on the same build, it gives SIGNOFF PASS.
-The own checks all pass.
+Sign-off of p875-19 with ``--release`` passes 29 checks, the record check
+among them. The own checks all pass. The port registers' worst arrival at
+SS lies 0.9 ps inside its limit.
 
-The worst setup path at sign-off runs from ``c0_pkt_ready`` through the
-load logic of cluster 0's packet output registers to
-``u_deliver0.pkt_data[196]``, and it ends in two hold cells (57 ps) that
-sit behind a one-input inverter. The routed hold step moves a hold chain
-onto the short branch only where a gate of two or more inputs stands
-directly ahead of the chain (``HOLD_BRANCH_SETUP``, runs record, section
-5.2); here the short path that needs the delay enters two gates earlier,
-so the chain stays, and the path keeps 33.4 ps of slack.
+The worst setup path at sign-off runs from an entry's sequence number in
+cluster 0's delivery buffer through the kill's age comparison to the
+enable of another entry's clock gate (+41.6 ps), and carries no hold cell.
 

@@ -337,21 +337,20 @@ ungated flops (``make eco-capacity`` on D0's layout).
 10 875 MHz grade
 ================
 
-``bachata_ifu_875`` is the C0 design laid out anew for a core clock of
-875 MHz (period 1,142 ps, layout p875-17 on a development build of commit
-9351c17's inputs; release 2.1's clean whole run is still to be made). It
-has C0's function, registers and reset values, with the reset handshake of
-section 3 in its register file, and the same outline (368.928 x 186.300 um), pin edges,
+``bachata_ifu_875`` is the D0 design laid out anew for a core clock of
+875 MHz (period 1,142 ps, layout p875-19 on a development build of commit
+3f8a3ae, run r29; release 2.1's clean whole run is still to be made). It
+has D0's function, registers and reset values, and the same outline (368.928 x 186.300 um), pin edges,
 supply pins and grid as the steppings. Its pins lie at other places along
 those edges, so a chip takes the grade with its own abstract and views
 (``make views-875``, in ``build/views-875/``), not as a drop-in for A0, B0
 or C0.
 
 ``clk`` runs at 875 MHz and ``pclk`` at 100 MHz, and scan shifts at 100 MHz,
-as before. The port registers arrive within 20.0 ps of their mean at SS
-after extraction, and every clock pin within 40.8 ps of slew at TT. The
-grade is handed off with 17.1 ps of hold at FF after sign-off's extraction.
-Its views were rebuilt and read back on p875-17 (``make
+as before. The port registers arrive within 29.1 ps of their mean at SS
+after extraction, and every clock pin within 37.0 ps of slew at TT. The
+grade is handed off with 16.8 ps of hold at FF after sign-off's extraction.
+Its views were rebuilt and read back on p875-19 (``make
 signoff-checks-875``).
 
 The core-clock port budgets keep the share of the cycle that they had at
@@ -372,16 +371,13 @@ East         APB          ``apb_*`` on ``pclk``                 4 ns           4
 East         Test         ``scan_*``, ``test_mode``             25%            25%
 ============ ============ ===================================== ============== ==============
 
-The ready inputs limit the grade's speed. Its worst path at sign-off
-(+33.4 ps at SS, p875-17) runs from ``c0_pkt_ready`` through the load
-logic of cluster 0's packet output registers to
-``u_deliver0.pkt_data[196]``, within the 60% of the cycle that the input's
-budget leaves, and ends in two hold cells (57 ps) behind a one-input
-inverter.
+The grade's worst path at sign-off (+41.6 ps at SS, p875-19) runs through
+the kill's age comparison in cluster 0's delivery buffer to the enable of
+an entry's clock gate.
 
 Power at the workload, at TT with the testbench's activity, is listed in
 the following table for the grade at 875 MHz and for A0 at 800 MHz, both
-from sign-off (run p875-7 and run r25; p875-17's total is 133.15 mW and its
+from sign-off (run p875-7 and run r25; p875-19's total is 133.21 mW and its
 parts were not broken down). The SRAMs take most of it, and their power
 scales with the clock.
 
