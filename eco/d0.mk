@@ -100,7 +100,8 @@ d0-layout:
 # Own checks on the D0 layout
 # ============================================================================
 # The block checks, D0 against A0 by layer and against C0 by net, the own
-# equivalence proof with its bad input, and the spares left free
+# equivalence proof with its bad input, the spares left free, and the reset
+# sweep on the final netlist
 D0_CHECKS     := $(D0_DIR)/checks
 D0_LAYERS_OUT := $(D0_DIR)/layers
 
@@ -109,7 +110,8 @@ D0_LAYERS_OUT := $(D0_DIR)/layers
 signoff-checks-d0:
 	@mkdir -p $(D0_CHECKS)
 	$(MAKE) --no-print-directory -k checks clock-report check-routed layer-compare-d0 wiring-compare-d0 \
-	    d0-equiv d0-equiv-bad d0-eco-capacity \
+	    d0-equiv d0-equiv-bad d0-eco-capacity apb-reset-sweep-netlist \
+	    SWEEP_NETLIST=$(D0_NETLIST) SWEEP_NETLIST_NAME=d0-netlist \
 	    CHECKS_OUT=$(D0_CHECKS) CHECKS_STAGE=final CHECKS_DEF=$(D0_FINAL_DEF) \
 	    CHECKS_NETLIST=$(D0_NETLIST) CLOCK_DEF=$(D0_FINAL_DEF) FINAL_DEF=$(D0_FINAL_DEF) \
 	    PNR_LOGS=$(D0_CHECKS)

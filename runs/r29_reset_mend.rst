@@ -72,6 +72,8 @@ Grade RTL        1.25 ns   PASS        0        0       0            0      0   
 Grade RTL        late      PASS        0        0       0            0      0       11 to 15 s, three runs
 Grade netlist    1.142 ns  PASS        ..       ..      ..           ..     ..      101 s (p875-19)
 Grade netlist    1.25 ns   PASS        ..       ..      ..           ..     ..      96 s
+D0 netlist       1.142 ns  PASS        ..       ..      ..           ..     ..      133 s
+D0 netlist       1.25 ns   PASS        ..       ..      ..           ..     ..      87 s
 A0 RTL           1.25 ns   FAIL (11)   80       960     115          99     46      10 s
 B0 RTL           1.25 ns   FAIL (11)   80       960     115          99     46      10 s
 C0 RTL           1.142 ns  FAIL (10)   80       1,040   118          95     46      12 s
@@ -82,8 +84,8 @@ C0 netlist       1.142 ns  FAIL (6)    80       184     118          17     46  
 C0 netlist       1.25 ns   FAIL (7)    80       163     115          19     46      94 s
 ================ ========= =========== ======== ======= ============ ====== ======= ========================
 
-The netlist runs check at the ports only, and the figure in brackets is the
-number of rules broken. In every stepping all 80 ``apb_edge`` cases with
+D0's RTL is the grade's, file for file. The netlist runs check at the
+ports only, and the figure in brackets is the number of rules broken. In every stepping all 80 ``apb_edge`` cases with
 both toggles at 1 and a one-edge reset hang, and none of the others.
 
 Each of the sweep's six bad inputs (``make apb-reset-sweep-bad``) was

@@ -54,8 +54,8 @@ with the runs that measured it (record `runs/r29_reset_mend.rst`):
   shorter than a pclk cycle with accesses back to back, reads set up just
   before a core reset, core resets within APB resets and APB resets that
   the master does not see, and runs in which a synchronizer resolves a
-  cycle late. It passes on D0's RTL in five runs and on the grade's final
-  netlist, and six bad inputs, each a part of the mend undone, are caught
+  cycle late. It passes on D0's RTL, which the grade shares, in five runs
+  and on D0's and the grade's final netlists, and six bad inputs, each a part of the mend undone, are caught
   (`make apb-reset-sweep-bad`). A0, B0 and C0 fail it on their RTL and
   final netlists, as listed below. Run `reset_handshake` of D0's and the
   grade's testbench (`eco/d0_bench.patch`) gained one-edge APB resets.
