@@ -230,5 +230,7 @@ The mutants that survive the design's bench, 100, 101, 109 and 111, lie
 outside the register file and are the four of A0's list (99, 100, 107 and
 109) under the numbers of D0's draw. The four uncovered lines and the one
 uncovered branch are the access phase that was never taken, which the
-reset sweep reaches. The release run is not recorded yet.
+reset sweep reaches. ``signoff run signoff/bachata_ifu_d0.toml --release
+-j 8`` on the same build then gave SIGNOFF PASS bachata_ifu_d0 with 30
+checks, the record check included.
 

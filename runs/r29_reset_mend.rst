@@ -128,8 +128,8 @@ A0, B0, C0   not run again; final DEFs equal r28's, which     r28's stand
              passed
 Grade        SIGNOFF PASS, 28 checks (``--record``), setup    SIGNOFF PASS, 29 checks,
              +41.6 ps, hold +16.8 ps                          record included
-D0           SIGNOFF PASS, 29 checks (``--record``), setup    not recorded yet
-             +46.4 ps, hold +16.8 ps
+D0           SIGNOFF PASS, 29 checks (``--record``), setup    SIGNOFF PASS, 30 checks,
+             +46.4 ps, hold +16.8 ps                          record included
 ============ ================================================ ===============================
 
 A local clean-clone run of ``.ci/run`` on commit 076f41b passed in 2,123

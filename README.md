@@ -75,8 +75,9 @@ with the runs that measured it (record `runs/r29_reset_mend.rst`):
   frozen against A0 with only the four clock pins excepted, equivalence
   with D0's RTL. Every own check passed (`make signoff-checks-d0`: scan,
   four-state reset, clocks, layer comparison against A0, wiring comparison
-  against C0, the own two-job proof and its bad input). Its `--release`
-  run is not recorded yet.
+  against C0, the own two-job proof and its bad input, and the reset sweep
+  on its final netlist). `signoff run --release` on the same build: **SIGNOFF
+  PASS** `bachata_ifu_d0`, 30 checks, the record check included.
 - **Four-state check.** It now samples `bp_kill_valid` too, and fails on a
   bad input that leaves that output unknown after reset.
 - **Specifications.** Eight rules of the interface specification and the
