@@ -653,8 +653,10 @@ following table with the run or check that covers each.
        was added, and the worst setup path still ends in a 44 ps hold
        cell. On the grade's own RTL the routed hold step moves a chain
        ahead of a late endpoint onto the gate input of the short path
-       (``HOLD_BRANCH_SETUP``, 40 chains in p875-17); the worst path's two
-       cells (57 ps) sit behind a one-input inverter and stay.
+       (``HOLD_BRANCH_SETUP``, 40 chains in p875-17); there the worst
+       path's two cells (57 ps) sat behind a one-input inverter and stayed.
+       The kept layout p875-19's worst path, a clock-gate enable, carries
+       no hold cell.
      - ``make g875-hold-classes`` against r21's 5,570, 1,546, 1,189 and
        880; sign-off's setup of the moved endpoints (runs record
        ``g875_grade``, section 5.2)
