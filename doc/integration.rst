@@ -68,7 +68,7 @@ first two faults, and software reads a core register again, once STATUS
 bit 0 reads 0, where a core reset may have met the first read. The
 reset sweep shows all three on each stepping's RTL and final netlist
 (``make apb-reset-sweep-steppings`` and ``make
-apb-reset-sweep-steppings-netlist``, 4 of 4 runs fail each).
+apb-reset-sweep-steppings-netlist``, 4 of 4 runs fail each in run r29).
 
 4 Port timing budgets
 =====================
@@ -318,7 +318,8 @@ All      211    195   200  207   205   204  192 209  21             67
 D0 is C0 with the register file's reset handshake (interface
 specification, sections 8.1 and 8.2), made by one ECO stage on C0's routed
 block that connects spare cells with metal alone (run record "D0:
-metal-only ECO stage on the routed C0 block"). The ports, their timing
+metal-only ECO stage on the routed C0 block", run r29, SIGNOFF PASS with
+``--release``). The ports, their timing
 budgets, the register map and the arbitration are C0's, and only the
 behaviour around resets changes, so a chip built for C0 takes D0 without a
 change of floorplan or software.

@@ -180,6 +180,17 @@ No B0 or C0 cell changes type or place. C0's ARBITRATION service gate
 (``spare_94_NOR2x1_3``) and read data gate (``spare_98_NOR2x1_3``) each
 move one input.
 
+The area around the arbiter and the APB slave is drawn in
+``images/r29_d0_area.png`` by scripts/eco_picture.py (``make eco-picture
+ECO_PICTURE_GDS=build/d0/flow/results/final.gds
+ECO_PICTURE_RECORDS=build/d0/flow/results/asap7/bachata_ifu/d0/spares.txt
+ECO_PICTURE_AREA="95 40 260 200"``) from the D0 GDS of run r29, with the
+stage's 71 cells marked (red gates, yellow flops), and the whole routed
+block in ``images/r29_d0_route_small.png`` by flow/route_picture.tcl,
+reduced by ImageMagick's ``convert``.
+
+.. image:: images/r29_d0_area.png
+
 5 Sign-off
 ==========
 
@@ -225,6 +236,10 @@ SIGNOFF PASS with 29 checks and wrote D0's figures to ``runs/signoff.csv``.
    setup_slack_ns=0.046389 hold_slack_ns=0.016771
    SIGNOFF PASS bachata_ifu_d0: 29 passed; not applicable: antenna, rebuilt,
    levels, faults, record
+   with --release:
+   PASS  record       (D0's figures against runs/signoff.csv)
+   SIGNOFF PASS bachata_ifu_d0: 30 passed; not applicable: antenna, rebuilt,
+   levels, faults
 
 The mutants that survive the design's bench, 100, 101, 109 and 111, lie
 outside the register file and are the four of A0's list (99, 100, 107 and

@@ -132,8 +132,23 @@ D0           SIGNOFF PASS, 29 checks (``--record``), setup    SIGNOFF PASS, 30 c
              +46.4 ps, hold +16.8 ps                          record included
 ============ ================================================ ===============================
 
-A local clean-clone run of ``.ci/run`` on commit 076f41b passed in 2,123
-s (``steppings 0, grade 0``).
+The release runs ended as follows.
+
+.. code-block:: text
+
+   signoff run signoff/bachata_ifu_875.toml --release -j 6   (p875-19, 3f8a3ae)
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS bachata_ifu_875: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+   signoff run signoff/bachata_ifu_d0.toml --release -j 8    (D0, 076f41b)
+   SIGNOFF PASS bachata_ifu_d0: 30 passed; not applicable: antenna, rebuilt,
+   levels, faults
+
+D0's picture is ``images/r29_d0_area.png`` (the ECO area) and
+``images/r29_d0_route_small.png``, the grade's
+``images/p875_19_route_small.png``. Local clean-clone runs of ``.ci/run``
+passed on commit 076f41b in 2,123 s and on commit da1a07b in 2,067 s
+(``steppings 0, grade 0``).
 
 6 Four-state check
 ==================

@@ -341,7 +341,12 @@ Open, each in `signoff/pending` or listed here with its figure and cause:
   during core reset, while `ord_valid` is low; 109 loads a sequence
   register in cycles where its valid bit is low. B0's draw leaves five
   survivors and C0's the same four as A0, all in logic that the respins do
-  not change.
+  not change. D0's draw (run r29) leaves the same four, as 100, 101, 109
+  and 111. The grade's draw (run r29, release run of p875-19) leaves 101,
+  109 and 111 of those four, 93 and 26 in the reset handshake, which run
+  `reset_handshake` catches outside the release count, and 7 (bit 0 of
+  cluster 1's age inverted in the stale-resteer compare), which no run
+  catches and which stays as a listed weakness of the bench.
 - Weakness found and not mended: a back-end redirect that names a block
   removed by a cluster kill one cycle earlier would open a second ignore
   window (the interface forbids such a redirect, section 6.1).
