@@ -113,7 +113,10 @@ p875-19, ``g875_grade.rst``, sections 8 and 9). Its testbench, the C0
 bench's 31 runs and run ``reset_handshake``, passed 32 of 32 at 1,142 ps on
 commit 27b94b9's sources. The mutants of that sign-off left survivor 26 in
 the new access-phase start, and run ``reset_handshake`` gained four
-one-edge APB resets that catch it (commit 3f8a3ae).
+one-edge APB resets that catch it (commit 3f8a3ae). Survivor 93 of the
+release run (``flush_wanted`` never set) is caught by the same run: on
+commit 3f8a3ae's sources with that mutant, run ``reset_handshake`` fails
+with MODE reading 0x5 after two core resets 17 cycles apart.
 
 5 D0 and the sign-off of each level
 ===================================
